@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. They worked concrete cases
+through it and reported the faults that they could show. A second set of
+cases, also found by reading the plan, was worked into the specification
+later. Each row below names the failing case, its severity, the fix and the
+test or run that covers it. Bench runs are named by their plusargs
+(`+test=NAME`).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - `fs_tready` behind an input register: at full rate a word is taken
+       twice, or lost, and only every other cycle can carry a word.
+     - serious
+     - `fs_tready` drives the output register's load enable and the skid
+       buffer's pop in the same cycle.
+     - bench `stream` (random and one-in-four TREADY, each word once, data
+       held while stalled); the workload figure.
+   * - DR-2
+     - A one-cycle `reg_ack`: the old request, still registered, is served
+       again when the SoC changes the address at the acknowledge edge; a
+       flush happens twice.
+     - serious
+     - Four-phase register port: `reg_ack` stays high until `reg_req` is
+       seen low.
+     - bench `regs` (two drivers, back-to-back reads of distinct registers
+       and flush writes, each access once).
+   * - DR-3
+     - Sixteen back-to-back AW handshakes that all miss overflow a small
+       queue; a sync record after each drop cuts the traced rate to a
+       quarter.
+     - serious
+     - Drops happen before coding and need no extra record; four-entry
+       queue; the sustained rate and the loss-free burst are stated.
+     - bench `overflow`, with the bench predicting each drop.
+   * - DR-4
+     - A sync record with full address and timestamp needs four words; a
+       delta over 2^32 cycles wraps; the latency count had no margin.
+     - serious
+     - Two-word time record that clears the history, placed ahead of an
+       event; records never exceed three words; pipeline planned at 6
+       edges.
+     - model tests (every format within three words, `HIST_DEPTH` 2 to 8,
+       timestamps across 2^32); bench `time` (interval 1, large gaps);
+       latency assertion in the RTL.
+   * - DR-5
+     - A filter on with response tracing on pairs a DECERR with the wrong
+       address.
+     - serious
+     - Responses are traced only while no filter of the port is enabled,
+       enforced in capture.
+     - bench `filters`.
+   * - DR-6
+     - `rst_mac_n` alone in mid-frame: one busy level cannot tell a cut
+       frame from a sent one; `rst_core_n` alone cleared a handed buffer's
+       length.
+     - serious
+     - Full (core), reading and sent (MAC side) levels per buffer; each side
+       answers a pending request after its reset; the output resends every
+       full buffer whole; held data in flops with no reset.
+     - bench `resets`.
+   * - DR-7
+     - `rst_core_n` during a settings transfer left both sides waiting, and
+       the core ran on reset values while the registers read back
+       programmed ones.
+     - serious
+     - The core answers a pending request after its reset, raises
+       configuration wanted and keeps capture off until a full copy loads.
+     - bench `resets` (core reset in each cycle of a transfer, then a write
+       and filtered traffic).
+   * - DR-8
+     - A flush written while both buffers belong to the output was lost; an
+       exact-fit frame did not close; a limit of 2 closed empty frames
+       forever; a limit past the buffer overwrote the header.
+     - serious
+     - Flush pending until a frame holding every earlier record has closed;
+       close at payload equal to the limit; limit clamped to 3 to 371.
+     - bench `flush`; model framing tests.
+   * - DR-9
+     - The west strip held capture, queues, compressors and the register
+       block at 69 to 90%, and the area budget implied cells smaller than
+       an inverter.
+     - serious
+     - Area budget about 600,000 um2 with scan flops; core about 2,050 x
+       1,575 um; west strip about 500 um; register block in the east half.
+     - first synthesis area per unit (runs/); the floorplan check's density
+       per region.
+   * - DR-10
+     - The packer channel at 72 um held about 416 flops before any logic,
+       over its own target, with no room for the ECO.
+     - serious
+     - Frame-buffer channel about 130 um; frame output east of the pair;
+       close-logic area under 50%.
+     - floorplan check, density per region.
+   * - DR-11
+     - The ECO's new `clk_core` flops had no clock-tree leaf to join, and
+       the plan named a packer gate that it did not have.
+     - serious
+     - A packer clock gate; leaves near the close logic and the control
+       register built with at least eight free sink slots.
+     - not run yet: the sink-slot count after the clock tree, and the ECO
+       revision's sign-off.
+   * - DR-12
+     - Six macros and three 72 um channels filled the core height, with no
+       room for the 0.21 um between back-to-back macros.
+     - minor
+     - Joint clearance at least 0.21 um; channel height from the rest.
+     - floorplan check (macro spacing); DRC of the placed macros (not run
+       yet).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - Tracing disabled before a flush stops the packer's clock, so the last
+       records never leave and flush stays pending.
+     - serious
+     - The packer's gate is also enabled while a FIFO or prefetch buffer
+       holds a word, a frame is open, a flush is pending or a buffer
+       handshake is unfinished.
+     - bench `flush` (disable, then flush).
+   * - SR-2
+     - A queued event waits more than 65,536 cycles behind a MAC stall and
+       is stamped 65,536 cycles late from a 16-bit queued timestamp.
+     - serious
+     - Each queue entry keeps all 48 timestamp bits.
+     - bench `stall` (stall over 65,536 cycles, exact deltas).
+   * - SR-3
+     - A busy channel never sends a time record, so decoding cannot resume
+       after a lost frame and a long stall truncates a delta.
+     - serious
+     - The time record is placed ahead of the event that makes it due,
+       stamped with that event's time, whatever the queue holds.
+     - bench `workload` and `time` (time record every `TIME_INTERVAL`
+       records under load); model tests.
+   * - SR-4
+     - After a live start or a dropped address, responses pair with the
+       wrong addresses forever.
+     - serious
+     - An outstanding-transaction count per channel, kept while tracing is
+       off; address records carry a quiet flag; the analyzer pairs from a
+       quiet record.
+     - bench `filters` (tracing enabled with a read in flight); model
+       pairing tests.
+   * - SR-5
+     - Several DECERR beats of one burst give several responses for one
+       address, and word 0 cannot tell them apart.
+     - serious
+     - Response records carry `last` and the response code; only records
+       with `last` are paired.
+     - bench `filters` (burst with DECERR beats); model pairing tests.
+   * - SR-6
+     - An asynchronous `rst_mac_n` changes a frame buffer's read address
+       inside the SRAM hold window, and the damaged frame is sent again.
+     - serious
+     - Port B controls and read-pin registers reset synchronously, in
+       assertion too; the minimum reset length counts those cycles.
+     - RTL structure (synchronous reset on those registers); gate-level
+       simulation; not covered by static timing.

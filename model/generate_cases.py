@@ -1,0 +1,382 @@
+import argparse
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+from .analyzer import Decoder, Pairing
+from .capture import ChannelCapture
+from .compressor import TIME_INTERVAL_DEFAULT, AddressEvent, ChannelCoder, ResponseEvent
+from .frames import (DESTINATION_DEFAULT, ETHERTYPE_DEFAULT, PAYLOAD_LIMIT_DEFAULT, SOURCE_DEFAULT, Frame,
+                     Packer, clamp_limit)
+from .records import CHANNELS, DECERR, OKAY, SLVERR, Kind, encode
+
+SCRIPT = "python3 -m model.generate_cases"
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+PORTS = ("cpu", "dsp", "mot")
+DEPTHS = range(2, 9)
+
+# Line formats, one item per line. Addresses, register values and words are hex without a prefix,
+# other numbers decimal.
+#   hist_depth N|any             the build's HIST_DEPTH that the expected records need
+#   register NAME VALUE          register written before tracing is enabled
+#   ar CYCLE PORT ID ADDR LEN    AR handshake, likewise aw
+#   r CYCLE PORT ID RESP LAST    R handshake
+#   b CYCLE PORT ID RESP         B handshake
+#   flush                        CONTROL.FLUSH written once every handshake above is traced
+#   time CHANNEL CYCLE           time record stamped with the timestamp of that case cycle
+#   record CHANNEL WORD...       any other record, exactly
+#   pair CHANNEL ID ADDR RESP    response paired with its address by an analyzer
+#   header WORD0 WORD1 WORD2 WORD3
+#   frame SEQUENCE REASON LOST PAYLOAD, followed by the frame's records
+# Each case starts after a core reset, with every channel and response enable on and no filter.
+
+
+class Case:
+    def __init__(self, name, summary, hist_depth=None):
+        self.name = name
+        self.summary = summary
+        self.hist_depth = hist_depth
+        self.registers = {}
+        self.handshakes = []
+        self.flush = False
+        self.frames = False
+
+    def register(self, name, value):
+        self.registers[name] = value
+
+    def ar(self, cycle, port, ident, address, length):
+        self.handshakes.append((cycle, "ar", port, (ident, address, length)))
+
+    def aw(self, cycle, port, ident, address, length):
+        self.handshakes.append((cycle, "aw", port, (ident, address, length)))
+
+    def r(self, cycle, port, ident, resp, last):
+        self.handshakes.append((cycle, "r", port, (ident, resp, last)))
+
+    def b(self, cycle, port, ident, resp):
+        self.handshakes.append((cycle, "b", port, (ident, resp, True)))
+
+    def setting(self, name, default):
+        return self.registers.get(name, default)
+
+    def records(self, depth=None):
+        depth = depth or self.hist_depth or 4
+        interval = self.setting("TIME_INTERVAL", TIME_INTERVAL_DEFAULT)
+        slots = defaultdict(lambda: [None, None])
+        for cycle, kind, port, fields in self.handshakes:
+            channel = PORTS.index(port) * 2 + (kind in ("aw", "b"))
+            place = 0 if kind in ("ar", "aw") else 1
+            if slots[cycle, channel][place] is not None:
+                raise ValueError(f"{self.name}: two {kind} handshakes in cycle {cycle}")
+            slots[cycle, channel][place] = fields
+
+        captures = [ChannelCapture(write=channel % 2 == 1) for channel in range(CHANNELS)]
+        coders = [ChannelCoder(channel, depth, interval) for channel in range(CHANNELS)]
+        records = [[] for _ in range(CHANNELS)]
+        for (cycle, channel), (address, response) in sorted(slots.items()):
+            for event in captures[channel].cycle(cycle, address, response):
+                records[channel].extend(coders[channel].code(event))
+        return records
+
+    def pairs(self, records):
+        pairs = []
+        for channel_records in records:
+            decoder = Decoder(self.hist_depth or 4, self.setting("TIME_INTERVAL", TIME_INTERVAL_DEFAULT))
+            pairing = Pairing()
+            for record in channel_records:
+                item = decoder.record(record)
+                if item is not None:
+                    pairing.traced(item)
+            if pairing.unmatched:
+                raise ValueError(f"{self.name}: unmatched responses {pairing.unmatched}")
+            pairs.extend(pairing.pairs)
+        return pairs
+
+    def packed(self, records):
+        used = [channel for channel in range(CHANNELS) if records[channel]]
+        if len(used) != 1:
+            raise ValueError(f"{self.name}: a frame case uses exactly one channel")
+        packer = Packer(self.setting("PAYLOAD_LIMIT", PAYLOAD_LIMIT_DEFAULT))
+        for record in records[used[0]]:
+            packer.push(encode(record))
+        if self.flush:
+            packer.flush()
+        return packer, records[used[0]]
+
+    def render(self):
+        records = self.records()
+        if self.hist_depth is None:
+            for depth in DEPTHS:
+                if self.records(depth) != records:
+                    raise ValueError(f"{self.name}: records depend on HIST_DEPTH {depth}")
+
+        lines = [f"# generated by {SCRIPT}, do not edit", f"# {self.summary}"]
+        lines.append(f"hist_depth {self.hist_depth or 'any'}")
+        for name, value in self.registers.items():
+            lines.append(f"register {name} {value:08x}")
+        for cycle, kind, port, fields in sorted(self.handshakes, key=lambda handshake: handshake[0]):
+            if kind in ("ar", "aw"):
+                ident, address, length = fields
+                lines.append(f"{kind} {cycle} {port} {ident} {address:08x} {length}")
+            elif kind == "r":
+                ident, resp, last = fields
+                lines.append(f"r {cycle} {port} {ident} {resp} {int(last)}")
+            else:
+                ident, resp, _ = fields
+                lines.append(f"b {cycle} {port} {ident} {resp}")
+        if self.flush:
+            lines.append("flush")
+
+        if self.frames:
+            packer, ordered = self.packed(records)
+            if packer.open is not None:
+                raise ValueError(f"{self.name}: a frame is left open")
+            lines.append("header " + " ".join(f"{word:08x}" for word in self.header_words()))
+            position = 0
+            for frame in packer.frames:
+                lines.append(f"frame {frame.sequence} {int(frame.reason)} {int(frame.lost)} {frame.payload}")
+                for _ in frame.records:
+                    lines.append(record_line(ordered[position]))
+                    position += 1
+        else:
+            for channel_records in records:
+                lines.extend(record_line(record) for record in channel_records)
+            for pair in self.pairs(records):
+                lines.append(f"pair {pair.channel} {pair.id} {pair.address:08x} {pair.resp}")
+        return "\n".join(lines) + "\n"
+
+    def header_words(self):
+        destination = self.setting("MAC_DST_HIGH", DESTINATION_DEFAULT >> 32) << 32 | self.setting(
+            "MAC_DST_LOW", DESTINATION_DEFAULT & 0xFFFF_FFFF)
+        source = self.setting("MAC_SRC_HIGH", SOURCE_DEFAULT >> 32) << 32 | self.setting(
+            "MAC_SRC_LOW", SOURCE_DEFAULT & 0xFFFF_FFFF)
+        ethertype = self.setting("ETHERTYPE", ETHERTYPE_DEFAULT)
+        return Frame(0, destination=destination, source=source, ethertype=ethertype).header()[:4]
+
+
+def record_line(record):
+    if record.kind == Kind.TIME:
+        return f"time {record.channel} {record.timestamp}"
+    return f"record {record.channel} " + " ".join(f"{word:08x}" for word in encode(record))
+
+
+# history
+
+def history_case(depth):
+    case = Case(f"history_depth_{depth}",
+                f"history of {depth} entries: fill, hits, offsets, length, lowest index, "
+                "back-to-back hits, replacement", depth)
+    cycle = 0
+    issued = []
+
+    def ar(address, length=3, gap=12):
+        nonlocal cycle
+        cycle += gap
+        ident = len(issued) % 8
+        case.ar(cycle, "cpu", ident, address, length)
+        issued.append(ident)
+
+    for index in range(depth):
+        ar(0x1000_0000 * (index + 1))
+    for index in range(depth):
+        ar(0x1000_0000 * (index + 1) + 0x40)
+
+    ar(0x1000_0040 + 127)
+    ar(0x1000_00BF - 128)
+    ar(0x1000_003F + 128)
+    ar(0x2000_0040 - 129)
+    ar(0x1000_00BF, length=7)
+
+    ar(0x5000_0000)
+    ar(0x5000_0090)
+    ar(0x5000_0048)
+
+    ar(0x6000_0000)
+    ar(0x6000_0020)
+    ar(0x6000_0090, gap=1)
+    ar(0x6000_0030, gap=1)
+
+    for index in range(depth + 1):
+        ar(0x7000_0000 + index * 0x1000)
+    ar(0x7000_0004)
+    ar(0x7000_0000 + depth * 0x1000 + 4)
+
+    for ident in issued:
+        cycle += 4
+        case.r(cycle, "cpu", ident, OKAY, True)
+    return case
+
+
+# deltas at each field limit
+
+def delta_case():
+    case = Case("deltas", "deltas at the limits of the hit, miss and response fields, and delta 0")
+    cycle = 10
+    case.ar(cycle, "dsp", 1, 0x2000_0000, 3)
+    cycle += 62
+    case.ar(cycle, "dsp", 2, 0x2000_0004, 3)
+    cycle += 63
+    case.ar(cycle, "dsp", 3, 0x2000_0008, 3)
+    cycle += 510
+    case.ar(cycle, "dsp", 4, 0x2100_0000, 3)
+    cycle += 511
+    case.ar(cycle, "dsp", 5, 0x2200_0000, 3)
+    cycle += 32766
+    case.r(cycle, "dsp", 1, OKAY, True)
+    cycle += 32767
+    case.r(cycle, "dsp", 2, SLVERR, True)
+    cycle += 20
+    case.r(cycle, "dsp", 3, OKAY, True)
+    cycle += 20
+    case.ar(cycle, "dsp", 6, 0x2300_0000, 0)
+    case.r(cycle, "dsp", 4, OKAY, True)
+    cycle += 20
+    case.r(cycle, "dsp", 5, OKAY, True)
+    cycle += 20
+    case.r(cycle, "dsp", 6, OKAY, True)
+    return case
+
+
+# time records by interval
+
+def interval_case(interval):
+    case = Case(f"time_interval_{interval}", f"TIME_INTERVAL {interval}, long gaps, AW and B in one cycle")
+    case.register("TIME_INTERVAL", interval)
+    case.aw(10, "mot", 1, 0x3000_0000, 0)
+    case.b(20, "mot", 1, OKAY)
+    case.aw(30, "mot", 2, 0x3000_0010, 0)
+    case.aw(5030, "mot", 3, 0x3000_0020, 0)
+    case.b(5040, "mot", 2, SLVERR)
+    case.aw(45040, "mot", 4, 0x3000_0030, 0)
+    case.b(45040, "mot", 3, OKAY)
+    case.b(45050, "mot", 4, OKAY)
+    for number in range(6):
+        case.aw(45060 + 10 * number, "mot", 5, 0x3000_0040 + 4 * number, 0)
+    for number in range(6):
+        case.b(45130 + 10 * number, "mot", 5, OKAY)
+    return case
+
+
+# pairing of responses with addresses
+
+def pairing_case():
+    case = Case("pairing", "per-ID pairing, data and error beats, quiet address with a response "
+                "in its cycle, B responses")
+    case.ar(10, "dsp", 3, 0x4000_0000, 3)
+    case.ar(20, "dsp", 5, 0x4000_1000, 0)
+    case.ar(30, "dsp", 3, 0x4000_2000, 3)
+    case.r(40, "dsp", 5, OKAY, True)
+    for cycle in (50, 51, 52):
+        case.r(cycle, "dsp", 3, OKAY, False)
+    case.r(53, "dsp", 3, OKAY, True)
+    for cycle in (60, 61, 62):
+        case.r(cycle, "dsp", 3, DECERR, False)
+    case.r(63, "dsp", 3, DECERR, True)
+    case.ar(80, "dsp", 7, 0x4000_3000, 0)
+    case.ar(90, "dsp", 7, 0x4000_4000, 0)
+    case.r(90, "dsp", 7, OKAY, True)
+    case.r(100, "dsp", 7, SLVERR, True)
+    case.aw(110, "dsp", 1, 0x5000_0000, 1)
+    case.aw(111, "dsp", 1, 0x5000_1000, 1)
+    case.b(130, "dsp", 1, OKAY)
+    case.b(140, "dsp", 1, SLVERR)
+    return case
+
+
+# frames at the payload limit
+
+class FrameBuilder:
+    def __init__(self, case, limit):
+        self.case = case
+        self.coder = ChannelCoder(0, 4, TIME_INTERVAL_DEFAULT)
+        self.packer = Packer(limit)
+        self.cycle = 10
+        self.address = 0x1000_0000
+        self.ident = 0
+
+    def code(self, event):
+        for record in self.coder.code(event):
+            self.packer.push(encode(record))
+
+    def transaction(self, far=False):
+        gap = 600 if far else 8
+        self.cycle += gap
+        self.address += 0x10000 if far else 16
+        self.ident = (self.ident + 1) % 16
+        self.case.ar(self.cycle, "cpu", self.ident, self.address, 1)
+        self.code(AddressEvent(self.cycle, self.ident, self.address, 1, True))
+        self.case.r(self.cycle + 4, "cpu", self.ident, OKAY, True)
+        self.code(ResponseEvent(self.cycle + 4, self.ident))
+
+    @property
+    def payload(self):
+        return self.packer.open.payload if self.packer.open else 0
+
+
+def frame_case(value, registers=None):
+    limit = clamp_limit(value)
+    case = Case(f"frames_limit_{value}", f"PAYLOAD_LIMIT {value} (used as {limit}): exact fit, "
+                "record that does not fit, flush")
+    case.frames = True
+    case.flush = True
+    case.register("PAYLOAD_LIMIT", value)
+    for name, setting in (registers or {}).items():
+        case.register(name, setting)
+    builder = FrameBuilder(case, value)
+
+    while len(builder.packer.frames) < 2:
+        builder.transaction()
+    while builder.payload < limit - 2:
+        builder.transaction()
+    builder.transaction(far=True)
+    builder.transaction()
+    while builder.packer.open is None:
+        builder.transaction()
+
+    frames = builder.packer.frames
+    if not any(frame.payload == limit for frame in frames):
+        raise ValueError(f"{case.name}: no exact fit")
+    if not any(frame.payload < limit for frame in frames):
+        raise ValueError(f"{case.name}: no record that does not fit")
+    return case
+
+
+def all_cases():
+    cases = [history_case(depth) for depth in DEPTHS]
+    cases.append(delta_case())
+    cases.extend(interval_case(interval) for interval in (0, 1, 3))
+    cases.append(pairing_case())
+    for value in (0, 2, 3, 372):
+        cases.append(frame_case(value))
+    cases.append(frame_case(371, {"MAC_DST_HIGH": 0x0A0B, "MAC_DST_LOW": 0x0C0D_0E0F,
+                                  "MAC_SRC_HIGH": 0x1020, "MAC_SRC_LOW": 0x3040_5060,
+                                  "ETHERTYPE": 0x9000}))
+    return cases
+
+
+def render_all():
+    return {f"{case.name}.txt": case.render() for case in all_cases()}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the directed record and frame cases.")
+    parser.add_argument("--check", action="store_true", help="compare with the files instead of writing")
+    parser.add_argument("--output", type=Path, default=CASES)
+    arguments = parser.parse_args(argv)
+
+    stale = []
+    arguments.output.mkdir(parents=True, exist_ok=True)
+    for name, text in render_all().items():
+        path = arguments.output / name
+        if arguments.check:
+            if not path.exists() or path.read_text() != text:
+                stale.append(name)
+        else:
+            path.write_text(text)
+    for name in stale:
+        print(f"out of date: {name}", file=sys.stderr)
+    return 1 if stale else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
