@@ -193,8 +193,8 @@ R handshake with rlast or rresp not OKAY,   response record                     
 responses enabled, no filter on the port
 R handshake with rlast low and OKAY         nothing                              none
 B handshake, responses enabled, no filter   response record with last = 1        as above
-AR and traced R in one cycle                address record, then response        both
-                                            record (address first)
+AR and traced R in one cycle                address record, then response        address as above;
+                                            record (address first)               response after it
 queue full at a handshake                   event dropped, DROP_COUNT + 1, next  drop at edge 1
                                             event record of the channel has
                                             lost = 1

@@ -160,7 +160,8 @@ time record. A time record is never sent on its own, so it never delays an
 event beyond the two words that it adds.
 
 The delta of a record is its event's timestamp minus the timestamp of the
-channel's previous record, time records included.
+channel's previous record, time records included. The timestamp wraps at
+2^48 cycles (28 days at 115 MHz), and deltas are taken modulo 2^48.
 
 Serializer and trace FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -289,15 +290,19 @@ word 2.
 
 The analyzer pairs the k-th response record of an ID that has `last` set with
 the k-th address record of that ID on the same channel, counting from a quiet
-address record. Response records without `last` report an error beat
-(`RRESP` not OKAY) and are not paired.
+address record. A response of the same cycle as a quiet address belongs to
+an earlier transaction. Response records without `last` report a beat whose
+`RRESP` is not OKAY (an error, or EXOKAY of an exclusive read) and are not
+paired.
 
 Frame format
 ------------
 
 Every frame word is sent least significant byte first: `fs_tdata[7:0]` is the
-first byte on the wire. A frame is seven header words followed by 3 to 371
-payload words of records.
+first byte on the wire. A frame is seven header words followed by up to the
+payload limit (3 to 371 words) of records. A frame closed by a flush, or
+because the next record does not fit, can hold fewer words than the limit,
+down to one.
 
 ====== ==================================================================
 word   content (bytes in wire order)
@@ -343,8 +348,10 @@ clk_reg     50 MHz     register block
 
 The three clocks are mutually asynchronous. Scan shift runs all three at
 50 MHz. Clock gates (`btu_clock_gate`) are placed on the history and
-capture groups of each channel, the core settings, the packer and each
-register group; their test enable is `scan_en`.
+capture groups of each channel, on each entry of the event queues, the
+history and the prefetch buffers (an entry is loaded only when written, so
+its flops need no hold multiplexer), on the core settings, the packer and
+each register group. Their test enable is `scan_en`.
 
 Crossings and handshakes
 ~~~~~~~~~~~~~~~~~~~~~~~~
