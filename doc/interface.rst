@@ -195,7 +195,7 @@ R handshake with rlast low and OKAY         nothing                             
 B handshake, responses enabled, no filter   response record with last = 1        as above
 AR and traced R in one cycle                address record, then response        address as above;
                                             record (address first)               response after it
-queue full at a handshake                   event dropped, DROP_COUNT + 1, next  drop at edge 1
+queue full at a handshake                   event dropped, DROP_COUNT + 1, next  drop at edge 2
                                             event record of the channel has
                                             lost = 1
 FIFO full                                   compressor stops; queue fills;       none

@@ -72,23 +72,27 @@ edge  step
 ===== =====================================================================
 0     The input registers of `btu_capture` sample the port. Nothing is
       decoded in front of them.
-1     Handshake detection, trace decision (enables and filters), and the
-      event queue write. The event carries the timestamp of edge 0.
-2     The compressor takes the head of the queue, matches it against the
+1     Handshake detection and the trace decision (enables and filters) are
+      registered.
+2     The event queue write. The event carries the timestamp of edge 0.
+3     The compressor takes the head of the queue, matches it against the
       history, updates the history and loads the coded record into the
       serializer.
-3-5   The serializer writes one word per cycle into the FIFO's write pin
+4-6   The serializer writes one word per cycle into the FIFO's write pin
       registers.
-4-6   The SRAM writes each word one edge after its pin registers load. The
+5-7   The SRAM writes each word one edge after its pin registers load. The
       write pointer is published after the last word is written.
 ===== =====================================================================
 
 A record whose event finds its queue empty and its serializer idle is
-therefore in the SRAM 4 to 6 edges after its handshake, and every such record
-within 8 edges. An assertion in `btu_trace_fifo` checks the 8-edge bound on
-every such record. A record preceded by a time record (below) takes two more
-edges, still within 8, because the event record that follows a time record is
-at most two words long.
+therefore in the SRAM 5 to 7 edges after its handshake. A record preceded by
+a time record (below) takes two more edges: the time record's words leave at
+edges 4 and 5 and the event record, at most two words long after a time
+record, at 6 and 7, so its last word is written at edge 8. Every such record
+is in the SRAM within 8 edges. An assertion in the RTL checks this bound and
+the exact age of each such record. The trace decision has its own stage
+because the filter comparison and the queue update did not fit one
+`clk_core` cycle together at the slow corner.
 
 Capture
 ~~~~~~~
@@ -116,7 +120,14 @@ and the next record coded from a later event of that channel carries the lost
 flag. An entry holds the event kind, ID, address, length, `rresp`/`bresp`,
 `rlast`, the quiet flag and the full 48-bit timestamp. Keeping all 48 bits
 means that an event may wait in a stalled queue for any time and still be
-stamped correctly.
+stamped correctly. At the queue write, capture also compares the event's
+timestamp with that of the previous event written into the channel's queue
+and stores the result in the entry: a far bit (2^31 cycles or more) and two
+bits that say whether the delta fits the short field of its record kind. The
+compressor then decides the time record and the record length from stored
+bits, with no subtraction between the queue head and the queue's pop.
+Entries move one place towards the head at each pop, so the compressor reads
+the head straight from flops.
 
 Each channel counts its outstanding transactions: plus one at every address
 handshake and minus one at every R handshake with `rlast` high (read channel)

@@ -44,6 +44,8 @@ module btu_capture #(
   output logic             event_last_rd,
   output logic             event_quiet_rd,
   output logic             event_lost_rd,
+  output logic             event_far_rd,
+  output logic [1:0]       event_short_rd,
   output logic [47:0]      event_timestamp_rd,
   output logic             channel_active_rd,
   output logic [15:0]      drop_count_rd,
@@ -58,12 +60,17 @@ module btu_capture #(
   output logic             event_last_wr,
   output logic             event_quiet_wr,
   output logic             event_lost_wr,
+  output logic             event_far_wr,
+  output logic [1:0]       event_short_wr,
   output logic [47:0]      event_timestamp_wr,
   output logic             channel_active_wr,
   output logic [15:0]      drop_count_wr
 );
 
-  // a response keeps its code in length bits 1:0, and flag is quiet for an address, last for a response
+  // A response keeps its code in length bits 1:0, and flag is quiet for an address, last for a
+  // response. far_apart and short_delta compare the timestamp with that of the event written
+  // before it: far_apart is set at 2^31 or more, short_delta bit 0 below 63 for an address or
+  // 32,767 for a response, bit 1 below 511.
   typedef struct packed {
     logic        kind;
     logic [5:0]  id;
@@ -71,8 +78,19 @@ module btu_capture #(
     logic [7:0]  length;
     logic        flag;
     logic        lost;
+    logic        far_apart;
+    logic [1:0]  short_delta;
     logic [47:0] timestamp;
   } queue_entry_t;
+
+  // upper == lower + 1 modulo 2^17, from the carry that each bit would need, with no carry chain
+  function automatic logic follows(input logic [16:0] upper, input logic [16:0] lower);
+    logic [16:0] carry_in;
+    logic [15:0] carry_out;
+    carry_in  = upper ^ lower ^ 17'd1;
+    carry_out = (lower[15:0] & 16'd1) | ((lower[15:0] | 16'd1) & carry_in[15:0]);
+    return carry_in == {carry_out, 1'b0};
+  endfunction
 
   localparam int QUEUE_DEPTH = 4;
 
@@ -99,13 +117,15 @@ module btu_capture #(
   assign response_code_in  = {bresp, rresp};
   assign event_ready       = {event_ready_wr, event_ready_rd};
 
-  logic             filters_on;
-  logic [1:0]       head_valid;
+  logic               filters_on;
+  logic [1:0]         active_now;
+  logic [1:0]         head_valid;
   queue_entry_t [1:0] head;
-  logic [1:0]       channel_active;
-  logic [1:0][15:0] drop_count;
+  logic [1:0]         channel_active;
+  logic [1:0][15:0]   drop_count;
 
   assign filters_on = filter_enable[2*PORT] | filter_enable[2*PORT+1];
+  assign active_now = {2{trace_enable & settings_loaded}} & channel_enable[2*PORT+1:2*PORT];
 
   // input registers for the handshakes and the outstanding counts stay on the free-running clock
   logic rlast_q;
@@ -116,6 +136,21 @@ module btu_capture #(
     end else begin
       rlast_q <= rlast;
     end
+  end
+
+  // timestamp of edge 0, as the queue write at edge 2 sees it
+  logic        timestamp_clk;
+  logic [47:0] timestamp_q;
+
+  btu_clock_gate u_clock_gate_timestamp (
+    .clk         (clk),
+    .enable      (|active_now),
+    .test_enable (scan_en),
+    .gated_clk   (timestamp_clk)
+  );
+
+  always_ff @(posedge timestamp_clk) begin
+    timestamp_q <= timestamp;
   end
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_channel
@@ -132,16 +167,8 @@ module btu_capture #(
     logic        response_last;
 
     logic        capture_clk;
-    logic        active_now;
     logic        active_q;
-    logic [15:0] dropped;
-    queue_entry_t [QUEUE_DEPTH-1:0] queue;
     logic [8:0]  outstanding;
-    logic [2:0]  count;
-    logic [1:0]  head_slot;
-    logic [1:0]  tail_slot;
-    logic        lost_pending;
-
     logic        address_handshake;
     logic        response_handshake;
     logic        response_closes;
@@ -149,6 +176,28 @@ module btu_capture #(
     logic        filter_pass;
     logic        address_traced;
     logic        response_traced;
+
+    logic        address_traced_q;
+    logic        response_traced_q;
+    logic [31:0] stage_address;
+    logic [7:0]  stage_length;
+    logic [5:0]  stage_address_id;
+    logic        stage_quiet;
+    logic [5:0]  stage_response_id;
+    logic [1:0]  stage_response_code;
+    logic        stage_response_last;
+
+    queue_entry_t [QUEUE_DEPTH-1:0] queue;
+    logic [2:0]  count;
+    logic        lost_pending;
+    logic [15:0] dropped;
+    logic        written_clk;
+    logic [47:0] written_timestamp;
+    logic [31:0] elapsed;
+    logic        borrow;
+    logic        far_apart;
+    logic [1:0]  short_address;
+    logic        short_response;
     logic        pop;
     logic [2:0]  level;
     logic        write_address;
@@ -161,17 +210,15 @@ module btu_capture #(
     queue_entry_t address_entry;
     queue_entry_t response_entry;
 
-    // settings as the channel sees them
-    assign active_now = trace_enable & channel_enable[2*PORT+channel] & settings_loaded;
-
-    // capture group, open while tracing or while the queue drains
+    // capture group, open while tracing, while an event is staged or while the queue drains
     btu_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (active_now | (count != 3'd0)),
+      .enable      (active_now[channel] | address_traced_q | response_traced_q | (count != 3'd0)),
       .test_enable (scan_en),
       .gated_clk   (capture_clk)
     );
 
+    // edge 0, input registers
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         address_valid_q  <= 1'b0;
@@ -184,7 +231,7 @@ module btu_capture #(
         address_ready_q  <= address_ready_in[channel];
         response_valid_q <= response_valid_in[channel];
         response_ready_q <= response_ready_in[channel];
-        active_q <= active_now;
+        active_q <= active_now[channel];
       end
     end
 
@@ -236,10 +283,10 @@ module btu_capture #(
 
     assign quiet = (outstanding == 9'd0) | (outstanding == 9'd1 & response_closes);
 
-    // trace decision
+    // edge 1, trace decision
     // The data registers loaded at the last edge only if the channel was active before it, so the
-    // registered and the present enable must both be high. A handshake at a settings change is then
-    // judged wholly by the old or wholly by the new settings.
+    // registered and the present enable must both be high. The decision is complete at this edge,
+    // so a handshake at a settings change is judged wholly by the old or wholly by the new settings.
     assign filter_pass = ~filters_on
                        | (filter_enable[2*PORT]
                           & address_q >= filter_base[2*PORT]
@@ -248,64 +295,128 @@ module btu_capture #(
                           & address_q >= filter_base[2*PORT+1]
                           & address_q <= filter_limit[2*PORT+1]);
 
-    assign address_traced = address_handshake & active_now & active_q & filter_pass;
+    assign address_traced = address_handshake & active_now[channel] & active_q & filter_pass;
 
     assign response_traced = response_handshake
                            & (response_last | response_code_q != 2'b00)
-                           & active_now
+                           & active_now[channel]
                            & active_q
                            & response_enable[PORT]
                            & ~filters_on;
 
-    // queue slots, an entry popped in this cycle is free for a write
-    assign pop            = event_ready[channel] & (count != 3'd0);
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        address_traced_q  <= 1'b0;
+        response_traced_q <= 1'b0;
+      end else begin
+        address_traced_q  <= address_traced;
+        response_traced_q <= response_traced;
+      end
+    end
+
+    always_ff @(posedge capture_clk) begin
+      stage_address       <= address_q;
+      stage_length        <= length_q;
+      stage_address_id    <= address_id_q;
+      stage_quiet         <= quiet;
+      stage_response_id   <= response_id_q;
+      stage_response_code <= response_code_q;
+      stage_response_last <= response_last;
+    end
+
+    // edge 2, queue slots, an entry popped in this cycle is free for a write
+    assign pop            = event_ready[channel];
     assign level          = count - {2'b00, pop};
-    assign write_address  = address_traced & (level != 3'd4);
+    assign write_address  = address_traced_q & (level != 3'd4);
     assign response_level = level + {2'b00, write_address};
-    assign write_response = response_traced & (response_level != 3'd4);
-    assign drop_address   = address_traced & ~write_address;
-    assign drop_response  = response_traced & ~write_response;
-    assign tail_slot      = head_slot + count[1:0];
+    assign write_response = response_traced_q & (response_level != 3'd4);
+    assign drop_address   = address_traced_q & ~write_address;
+    assign drop_response  = response_traced_q & ~write_response;
+
+    // distance to the last event written, a response behind an address of the same cycle is near
+    // The upper 17 bits are compared for equality or a difference of one, so that the 48-bit
+    // borrow chain stays out of the cycle.
+    assign elapsed        = timestamp_q[31:0] - written_timestamp[31:0];
+    assign borrow         = elapsed[31] ^ timestamp_q[31] ^ written_timestamp[31];
+    assign far_apart      = borrow ? ~follows(timestamp_q[47:31], written_timestamp[47:31])
+                                   : timestamp_q[47:31] != written_timestamp[47:31];
+    assign short_address  = {elapsed < 32'd511, elapsed < 32'd63};
+    assign short_response = elapsed < 32'd32767;
+
+    btu_clock_gate u_clock_gate_written (
+      .clk         (clk),
+      .enable      (write_address | write_response),
+      .test_enable (scan_en),
+      .gated_clk   (written_clk)
+    );
+
+    always_ff @(posedge written_clk) begin
+      written_timestamp <= timestamp_q;
+    end
 
     assign address_entry = '{
-      kind:      1'b0,
-      id:        address_id_q,
-      address:   address_q,
-      length:    length_q,
-      flag:      quiet,
-      lost:      lost_pending,
-      timestamp: timestamp
+      kind:        1'b0,
+      id:          stage_address_id,
+      address:     stage_address,
+      length:      stage_length,
+      flag:        stage_quiet,
+      lost:        lost_pending,
+      far_apart:   far_apart,
+      short_delta: short_address,
+      timestamp:   timestamp_q
     };
 
     assign response_entry = '{
-      kind:      1'b1,
-      id:        response_id_q,
-      address:   address_q,
-      length:    {length_q[7:2], response_code_q},
-      flag:      response_last,
-      lost:      lost_pending & ~write_address,
-      timestamp: timestamp
+      kind:        1'b1,
+      id:          stage_response_id,
+      address:     stage_address,
+      length:      {stage_length[7:2], stage_response_code},
+      flag:        stage_response_last,
+      lost:        lost_pending & ~write_address,
+      far_apart:   far_apart & ~write_address,
+      short_delta: {2{short_response | write_address}},
+      timestamp:   timestamp_q
     };
 
-    // event queue, one clock gate per entry in place of load multiplexers
+    // event queue, entry 0 is the head
+    // The entries move towards the head at a pop, so the compressor reads the head straight from
+    // flops. A multiplexer on a head pointer would put a select with hundreds of loads in front of
+    // the compressor's own logic.
     for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
       logic         entry_clk;
       queue_entry_t entry;
       logic         load_address;
-      logic load_response;
+      logic         load_response;
+      logic         move;
 
-      assign load_address  = write_address & (tail_slot == 2'(slot));
-      assign load_response = write_response & (tail_slot + {1'b0, write_address} == 2'(slot));
+      assign load_address  = write_address & (level == 3'(slot));
+      assign load_response = write_response & (response_level == 3'(slot));
 
       btu_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (load_address | load_response),
+        .enable      (load_address | load_response | move),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
-      always_ff @(posedge entry_clk) begin
-        entry <= load_address ? address_entry : response_entry;
+      if (slot == QUEUE_DEPTH - 1) begin : g_last
+        assign move = 1'b0;
+
+        always_ff @(posedge entry_clk) begin
+          entry <= load_address ? address_entry : response_entry;
+        end
+      end else begin : g_inner
+        assign move = pop & (count > 3'(slot + 1));
+
+        always_ff @(posedge entry_clk) begin
+          if (load_address) begin
+            entry <= address_entry;
+          end else if (load_response) begin
+            entry <= response_entry;
+          end else begin
+            entry <= queue[slot+1];
+          end
+        end
       end
 
       assign queue[slot] = entry;
@@ -318,12 +429,10 @@ module btu_capture #(
     always_ff @(posedge capture_clk or negedge rst_n) begin
       if (!rst_n) begin
         count <= 3'd0;
-        head_slot <= 2'd0;
         lost_pending <= 1'b0;
         dropped <= 16'd0;
       end else begin
         count <= response_level + {2'b00, write_response};
-        head_slot <= head_slot + {1'b0, pop};
         lost_pending <= drop_address | drop_response | (lost_pending & ~write_address & ~write_response);
         if (drop_address && drop_response) begin
           dropped <= drop_plus_two;
@@ -334,7 +443,7 @@ module btu_capture #(
     end
 
     assign head_valid[channel]     = count != 3'd0;
-    assign head[channel]           = queue[head_slot];
+    assign head[channel]           = queue[0];
     assign channel_active[channel] = active_q;
     assign drop_count[channel]     = dropped;
 
@@ -358,6 +467,8 @@ module btu_capture #(
   assign event_last_rd      = head[0].flag;
   assign event_quiet_rd     = head[0].flag;
   assign event_lost_rd      = head[0].lost;
+  assign event_far_rd       = head[0].far_apart;
+  assign event_short_rd     = head[0].short_delta;
   assign event_timestamp_rd = head[0].timestamp;
   assign channel_active_rd  = channel_active[0];
   assign drop_count_rd      = drop_count[0];
@@ -371,6 +482,8 @@ module btu_capture #(
   assign event_last_wr      = head[1].flag;
   assign event_quiet_wr     = head[1].flag;
   assign event_lost_wr      = head[1].lost;
+  assign event_far_wr       = head[1].far_apart;
+  assign event_short_wr     = head[1].short_delta;
   assign event_timestamp_wr = head[1].timestamp;
   assign channel_active_wr  = channel_active[1];
   assign drop_count_wr      = drop_count[1];

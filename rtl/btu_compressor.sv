@@ -7,7 +7,7 @@ module btu_compressor #(
   input  logic        scan_en,
   input  logic        channel_active,
   input  logic [15:0] time_interval,
-  input  logic [47:0] timestamp,
+  input  logic [31:0] timestamp,
 
   input  logic        event_valid,
   output logic        event_ready,
@@ -19,6 +19,8 @@ module btu_compressor #(
   input  logic        event_last,
   input  logic        event_quiet,
   input  logic        event_lost,
+  input  logic        event_far,
+  input  logic [1:0]  event_short,
   input  logic [47:0] event_timestamp,
 
   output logic        word_valid,
@@ -39,7 +41,7 @@ module btu_compressor #(
   logic             take;
 
   logic             history_clk;
-  logic [47:0]      previous_timestamp;
+  logic [31:0]      previous_timestamp;
   logic [15:0]      records_since_time;
   logic             time_sent;
   logic             active_previous;
@@ -59,18 +61,37 @@ module btu_compressor #(
   assign take = event_valid & serializer_free;
 
   // time record rule
-  logic [47:0] delta;
+  // Capture sets the far bit against the event before it in the queue, which is this channel's
+  // previous record unless a time record for the head itself has just been sent. The bit is
+  // therefore ignored while no event record follows the last time record.
+  logic        records_coded;
+  logic [15:0] records_next;
+  logic        at_interval;
   logic        interval_reached;
   logic        time_needed;
 
-  assign delta = event_timestamp - previous_timestamp;
-  assign interval_reached = (records_since_time >= time_interval) & (records_since_time != 16'd0);
-  assign time_needed = ~time_sent | interval_reached | (delta[47:31] != '0);
+  assign records_next     = records_since_time + 16'd1;
+  assign at_interval      = records_since_time >= time_interval;
+  assign time_needed      = ~time_sent | interval_reached | (event_far & records_coded);
 
   assign event_ready = take & ~time_needed;
 
+  // upper == lower + 1 modulo 2^24, from the carry that each bit would need, with no carry chain
+  function automatic logic follows(input logic [23:0] upper, input logic [23:0] lower);
+    logic [23:0] carry_in;
+    logic [22:0] carry_out;
+    carry_in  = upper ^ lower ^ 24'd1;
+    carry_out = (lower[22:0] & 23'd1) | ((lower[22:0] | 23'd1) & carry_in[22:0]);
+    return carry_in == {carry_out, 1'b0};
+  endfunction
+
   // history match, lowest hitting entry
-  logic [HIST_DEPTH-1:0][31:0] offset;
+  // The offset lies in -128 to +127 when the upper 24 address bits are equal and the 9-bit
+  // difference of the low bytes lies in that range, or when they differ by one and the low-byte
+  // difference lies beyond it on the other side. This keeps a 32-bit subtraction per entry out of
+  // the one-cycle loop.
+  logic [HIST_DEPTH-1:0][8:0]  offset;
+  logic [HIST_DEPTH-1:0]       near;
   logic [HIST_DEPTH-1:0]       hit;
   logic [HIST_DEPTH-1:0]       first_hit;
   logic                        hit_any;
@@ -79,10 +100,14 @@ module btu_compressor #(
   logic [HIST_DEPTH-1:0]       lower_hit;
 
   for (genvar entry = 0; entry < HIST_DEPTH; entry++) begin : g_match
-    assign offset[entry] = event_address - history_address[entry];
-    assign hit[entry] = history_valid[entry]
-                      & history_length[entry] == event_length
-                      & (offset[entry][31:7] == '0 | offset[entry][31:7] == '1);
+    assign offset[entry] = {1'b0, event_address[7:0]} - {1'b0, history_address[entry][7:0]};
+    assign near[entry] = (event_address[31:8] == history_address[entry][31:8]
+                          & offset[entry][8] == offset[entry][7])
+                       | (follows(event_address[31:8], history_address[entry][31:8])
+                          & offset[entry][8:7] == 2'b10)
+                       | (follows(history_address[entry][31:8], event_address[31:8])
+                          & offset[entry][8:7] == 2'b01);
+    assign hit[entry] = history_valid[entry] & history_length[entry] == event_length & near[entry];
     if (entry == 0) begin : g_first
       assign lower_hit[entry] = 1'b0;
     end else begin : g_next
@@ -103,6 +128,10 @@ module btu_compressor #(
   end
 
   // record coding
+  // An event record always follows a record less than 2^31 cycles earlier, so the low 32 bits of
+  // the timestamps give its delta. Capture has compared the delta with the escape values against
+  // the event before it, and after a time record the delta is 0.
+  logic [31:0]      delta;
   logic [2:0][31:0] record_word;
   logic [1:0]       record_words;
   logic             delta_short_hit;
@@ -112,9 +141,10 @@ module btu_compressor #(
   logic [1:0]       miss_words;
   logic [1:0]       response_words;
 
-  assign delta_short_hit      = delta < 48'd63;
-  assign delta_short_miss     = delta < 48'd511;
-  assign delta_short_response = delta < 48'd32767;
+  assign delta                = event_timestamp[31:0] - previous_timestamp;
+  assign delta_short_hit      = event_short[0] | ~records_coded;
+  assign delta_short_miss     = event_short[1] | ~records_coded;
+  assign delta_short_response = event_short[0] | ~records_coded;
   assign hit_words            = delta_short_hit ? 2'd1 : 2'd2;
   assign miss_words           = delta_short_miss ? 2'd2 : 2'd3;
   assign response_words       = delta_short_response ? 2'd1 : 2'd2;
@@ -129,20 +159,20 @@ module btu_compressor #(
       record_word[0] = {CHANNEL_FIELD, KIND_RESPONSE, response_words, event_lost, event_id,
                         event_last, event_response,
                         delta_short_response ? delta[14:0] : 15'd32767};
-      record_word[1] = delta[31:0];
+      record_word[1] = delta;
       record_words = response_words;
     end else if (hit_any) begin
       record_word[0] = {CHANNEL_FIELD, KIND_HIT, hit_words, event_lost, event_id,
                         event_quiet, hit_index, hit_offset,
                         delta_short_hit ? delta[5:0] : 6'd63};
-      record_word[1] = delta[31:0];
+      record_word[1] = delta;
       record_words = hit_words;
     end else begin
       record_word[0] = {CHANNEL_FIELD, KIND_MISS, miss_words, event_lost, event_id,
                         event_quiet, event_length,
                         delta_short_miss ? delta[8:0] : 9'd511};
       record_word[1] = event_address;
-      record_word[2] = delta[31:0];
+      record_word[2] = delta;
       record_words = miss_words;
     end
   end
@@ -158,8 +188,10 @@ module btu_compressor #(
     end
   end
 
+  // The words load whenever the serializer is free, with or without an event, so that the queue's
+  // valid and the pop do not drive the 96 load selects. words_left decides what is sent.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (serializer_free) begin
       serial_word <= record_word;
     end else if (word_valid && word_ready) begin
       serial_word[0] <= serial_word[1];
@@ -168,16 +200,26 @@ module btu_compressor #(
   end
 
   // time record state, cleared when the channel is enabled or disabled
+  // The interval comparison is registered for the count that the next take will see, to keep it
+  // out of the path from the queue head to the pop. A new TIME_INTERVAL applies one cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_previous <= 1'b0;
       time_sent <= 1'b0;
+      interval_reached <= 1'b0;
     end else begin
       active_previous <= channel_active;
       if (channel_active != active_previous) begin
         time_sent <= 1'b0;
       end else if (take && time_needed) begin
         time_sent <= 1'b1;
+      end
+      if (take && time_needed) begin
+        interval_reached <= 1'b0;
+      end else if (take) begin
+        interval_reached <= at_interval | (records_next == time_interval);
+      end else begin
+        interval_reached <= at_interval & records_coded;
       end
     end
   end
@@ -195,12 +237,15 @@ module btu_compressor #(
       history_valid <= '0;
       replace_pointer <= 3'd0;
       records_since_time <= 16'd0;
+      records_coded <= 1'b0;
     end else if (time_needed) begin
       history_valid <= '0;
       replace_pointer <= 3'd0;
       records_since_time <= 16'd0;
+      records_coded <= 1'b0;
     end else begin
-      records_since_time <= records_since_time + 16'd1;
+      records_since_time <= records_next;
+      records_coded <= 1'b1;
       if (!event_kind && !hit_any) begin
         for (int entry = 0; entry < HIST_DEPTH; entry++) begin
           if (replace_pointer == 3'(entry)) begin
@@ -213,13 +258,15 @@ module btu_compressor #(
   end
 
   always_ff @(posedge history_clk) begin
-    previous_timestamp <= event_timestamp;
+    previous_timestamp <= event_timestamp[31:0];
   end
 
   // one clock gate per entry, a hit reloads the same length
   // A time record invalidates every entry, so an address written with it is never used.
   for (genvar entry = 0; entry < HIST_DEPTH; entry++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [31:0] address;
+    logic [7:0]  length;
 
     btu_clock_gate u_clock_gate (
       .clk         (clk),
@@ -229,17 +276,20 @@ module btu_compressor #(
     );
 
     always_ff @(posedge entry_clk) begin
-      history_address[entry] <= event_address;
-      history_length[entry] <= event_length;
+      address <= event_address;
+      length <= event_length;
     end
+
+    assign history_address[entry] = address;
+    assign history_length[entry]  = length;
   end
 
   // latency of an uncontended record
   // This state feeds only the assertions. It follows the first event that arrives while the queue
   // is empty, the serializer idle and the FIFO ready, and counts the words written for it, time
   // record included. The SRAM writes the last word two edges after it leaves here, so 6 cycles is
-  // the 8-edge limit. A single record has one edge to spare under that limit, so the exact age is
-  // checked as well, which fails for one more stage anywhere up to the FIFO input.
+  // the 8-edge limit. The first word leaves 3 cycles after the handshake, and the exact age is
+  // checked as well because a record without a time record meets the limit even one stage later.
   logic [1:0] latency_state;
   logic [2:0] latency_words;
 
@@ -267,8 +317,8 @@ module btu_compressor #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else if (latency_state == 2'd2 && word_valid && word_ready && word_last) begin
-      assert (timestamp - previous_timestamp <= 48'd6);
-      assert (timestamp - previous_timestamp == 48'(latency_words) + 48'd2);
+      assert (timestamp - previous_timestamp <= 32'd6);
+      assert (timestamp - previous_timestamp == 32'(latency_words) + 32'd3);
     end
   end
 
