@@ -1,5 +1,5 @@
 module btu #(
-  parameter int HIST_DEPTH = 4
+  parameter int HIST_DEPTH = 2
 ) (
   input  logic        snp_cpu_arvalid,
   input  logic        snp_cpu_arready,

@@ -1,0 +1,113 @@
+THREADS ?= 4
+HIST_DEPTH ?= 2
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+BUILD := build/btu
+LOGS := $(BUILD)/logs
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+
+export BUILD_DIR := $(BUILD)
+export THREADS
+export HIST_DEPTH
+export RTL_FILES
+export TMPDIR ?= /tmp
+export QT_QPA_PLATFORM ?= offscreen
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+OPENROAD := openroad -no_init -exit
+LOAD := flow/load.tcl flow/settings.tcl
+SDC := constraints/btu_func.sdc constraints/btu_shift.sdc constraints/btu_interfaces.sdc
+
+.PHONY: synth floorplan pdn global-place place image power-estimate flow-ci check-floorplan check-floorplan-bad
+.PHONY: FORCE
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_1_floorplan.odb
+pdn: $(BUILD)/2_2_pdn.odb
+global-place: $(BUILD)/3_1_global_place.odb
+place: $(BUILD)/3_place.odb
+image: $(BUILD)/place.png
+
+# Each stage depends on a digest of its inputs' contents. The digest file
+# is rewritten only when the contents change, so a stage reruns on new
+# content and never on a new date alone.
+define digest
+	@mkdir -p $(dir $@)
+	@{ echo "$(1)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth.digest: $(RTL_FILES) flow/synth.tcl constraints/btu_func.sdc FORCE
+	$(call digest,HIST_DEPTH=$(HIST_DEPTH) $(RTL_FILES))
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.digest
+	@mkdir -p $(LOGS)
+	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+
+$(BUILD)/floorplan.digest: $(BUILD)/1_synth.v $(LOAD) flow/floorplan.tcl flow/scan_replace.tcl flow/regions.tcl flow/pins.tcl FORCE
+	$(call digest,floorplan)
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.digest
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
+
+$(BUILD)/pdn.digest: $(BUILD)/2_1_floorplan.odb $(LOAD) flow/pdn.tcl FORCE
+	$(call digest,pdn)
+
+$(BUILD)/2_2_pdn.odb: $(BUILD)/pdn.digest
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_2_pdn.log
+
+$(BUILD)/global_place.digest: $(BUILD)/2_2_pdn.odb $(LOAD) $(SDC) flow/global_place.tcl flow/pins.tcl flow/scan_stitch.tcl FORCE
+	$(call digest,global_place)
+
+$(BUILD)/3_1_global_place.odb: $(BUILD)/global_place.digest
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
+
+$(BUILD)/place.digest: $(BUILD)/3_1_global_place.odb $(LOAD) $(SDC) flow/place.tcl flow/timing_summary.tcl FORCE
+	$(call digest,place)
+
+$(BUILD)/3_place.odb: $(BUILD)/place.digest
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+$(BUILD)/place.png: $(BUILD)/3_place.odb flow/image.py scripts/check_floorplan.py
+	$(KLAYOUT_PYTHON) flow/image.py $(BUILD)/3_place.def $@
+
+power-estimate: $(BUILD)/3_1_global_place.odb
+	$(OPENROAD) flow/power_estimate.tcl 2>&1 | tee $(LOGS)/power_estimate.log
+
+flow-ci: $(BUILD)/3_1_global_place.odb
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def \
+		--def $(BUILD)/3_1_global_place.def --settings flow/settings.tcl
+	signoff run signoff/btu.toml --early $(BUILD)/3_1_global_place.odb
+
+check-floorplan: $(BUILD)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def \
+		--def $(BUILD)/3_place.def --settings flow/settings.tcl
+
+# the bad case must fail, and on each of its planted faults
+BAD_CASE_FAULTS := "macro orientation" "macro keep-outs" "pin sides" "density west_cpu" "scan flops" "scan chains" "routing layers"
+check-floorplan-bad:
+	@mkdir -p $(BUILD)
+	@! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.tcl \
+		> $(BUILD)/floorplan_bad.txt
+	@for fault in $(BAD_CASE_FAULTS); do \
+		grep -q "^FAIL  $$fault" $(BUILD)/floorplan_bad.txt || { echo "not caught: $$fault"; exit 1; }; \
+	done
+	@echo "the bad floorplan fails on every planted fault"
+
+# tests: the reference model, the bench through signoff, and the flow through
+# global placement with the early sign-off and the floorplan check
+.PHONY: test test-model test-bench
+
+test: test-model test-bench flow-ci check-floorplan-bad
+
+test-model:
+	$(PYTHON) -m pytest -q tests/model
+
+test-bench:
+	signoff run signoff/btu.toml --only $(BENCH_CHECKS)
+
+BENCH_CHECKS ?= lock,design,bench

@@ -1,0 +1,322 @@
+Floorplan, clocks and power grid
+================================
+
+The block is a rectangle of 2207.04 x 1697.22 um. The six trace FIFO SRAMs
+form a column of three facing pairs 660 um from the west edge, flush with the
+north and south edges. The two frame-buffer SRAMs form a facing pair in the
+east half, level with the `dsp` channel. Capture and compression fill the west
+strip, each AXI port beside its own pair of FIFOs, and the packer, frame output
+and register block share the east half. The figures in this chapter were
+measured on the netlist synthesised with `HIST_DEPTH` 4 and are derived again
+whenever the netlist changes size.
+
+Outline
+-------
+
+The core is sized from the cell area measured after scan replacement, at 56%
+utilization and an aspect ratio of 1.3 to 1. Die and core coincide.
+
+=========================================== ================
+item                                        value
+=========================================== ================
+standard-cell area, scan flops and ties in  892,380 um2
+SRAM area (8 x 685.49 x 219.77 um)          1,205,201 um2
+core area at 56%                            3,745,680 um2
+width, rounded up to the 0.48 um site       2207.04 um
+height, rounded up to the 3.78 um row       1697.22 um
+utilization as built                        56.0%
+aspect ratio as built                       1.300 to 1
+=========================================== ================
+
+The width is the square root of 1.3 times the core area, and the height is
+the core area over the width. The plan assumed 600,000 um2 of cells and
+2,050 x 1,575 um. The RTL maps to 9,780 flops instead of about 6,000, so the
+measured area and the core are larger.
+
+Synthesis of the hierarchy gives the size of each unit before scan
+replacement. Flat mapping, which the flow uses, gives 38,228 cells in all,
+of which 119 are clock gates.
+
+================== ========= ======= ============
+unit               instances cells   area (um2)
+================== ========= ======= ============
+capture            3         11,705  269,200
+compressor         6         12,063  193,000
+trace FIFO logic   6         2,082   51,000
+prefetch           6         1,734   59,400
+packer             1         1,565   26,200
+frame output       1         659     14,800
+registers          1         2,294   72,900
+core settings      1         711     33,300
+timestamp          1         149     3,500
+================== ========= ======= ============
+
+Every flop becomes a scan flop (`sg13g2_sdfrbpq_1`, 63.5 um2 against
+49.0 um2). A flop without a reset still uses a flop with a reset pin, tied
+inactive. Synthesis leaves one tie cell of each value, and the floorplan
+splits their loads into groups of eight, the fanout limit of the library,
+taken in name order so that the bits of one register or macro bus share a tie
+cell. This gives 1,276 tie cells.
+
+Macros
+------
+
+All signal pins of `RM_IHPSG13_2P_512x32_c2_bm_bist` lie on Metal2 along the
+south edge of the unrotated macro. A macro placed R0 therefore faces south and
+one placed MX faces north. The flow reads the pin edge from the LEF and sets
+the orientation from it.
+
+From the south, each AXI port has its read FIFO (MX, pins north) and its write
+FIFO (R0, pins south) around one horizontal channel. The write FIFO of one
+port lies back to back with the read FIFO of the next, 0.24 um apart, because
+Metal2 and Metal4 shapes run to the macro edge and need 0.21 um. The channel
+height is what the core height leaves:
+
+    (1697.22 - 6 x 219.77 - 2 x 0.24) / 3 = 126.04 um
+
+The channel holds the FIFO pin registers of both macros along their 685 um
+of pins.
+
+The frame buffers stand 70 um from the east edge. Frame buffer 0 (MX) lies
+below and frame buffer 1 (R0) above, with a channel of 130 um between them
+whose centre is level with the centre of the `dsp` channel.
+
+================== ========== ========== ======== ============
+macro              x (um)     y (um)     orient   pins face
+================== ========== ========== ======== ============
+u_fifo_cpu_rd      660.00     0.00       MX       north
+u_fifo_cpu_wr      660.00     345.81     R0       south
+u_fifo_dsp_rd      660.00     565.82     MX       north
+u_fifo_dsp_wr      660.00     911.63     R0       south
+u_fifo_mot_rd      660.00     1131.64    MX       north
+u_fifo_mot_wr      660.00     1477.45    R0       south
+u_frame_buffer_0   1451.52    563.84     MX       north
+u_frame_buffer_1   1451.52    913.61     R0       south
+================== ========== ========== ======== ============
+
+The position of the column sets the width of the west strip. The three
+west regions together hold 597,000 um2 of cells, two thirds of the block,
+because the filter settings and their comparators sit with the capture
+units. At a planned 53% to 54% over a band height of 566 um, each band needs about
+660 um of width, which puts the column at 660 um. The east half then keeps
+about 100 um between the column and the frame buffers for the prefetch
+buffers, and 70 um east of the frame buffers for the frame output.
+
+Every macro has rows removed for 4 um beyond its ends and 8 um beyond its long
+edges, so no cell sits against a pin face or the macro's outline.
+
+Regions
+-------
+
+Each unit is held in a fenced region. Synthesis keeps the names of the
+registers only, so the floorplan assigns every other cell to the region that
+most of its neighbours belong to, one level of logic at a time, counting nets
+of at most 16 pins. A macro pin counts for the region on that macro's pin
+face. The core settings have no region of their own: each shadow register
+follows the logic that it feeds, so the filter settings end up beside their
+capture unit. The reset synchronizers and a few cells whose neighbours split
+evenly stay free, and they are placed north of the frame buffers.
+
+Cells that repair adds later join the region in which they are placed, or the
+nearest region when they land over a macro. Global placement is not timing
+driven, because its buffering pass stops with RSZ-2008 once the block has
+fenced regions. Timing is repaired after placement at the slow corner, with
+the fast corner loaded and data slews held to 1.5 ns.
+
+============== ========================================= ============= =======
+region         units                                     rows (um2)    density
+============== ========================================= ============= =======
+west_cpu       capture and compressors of `cpu`          371,375       52.9%
+west_dsp       the same for `dsp`, and the timestamp     371,470       54.0%
+west_mot       the same for `mot`                        371,375       53.3%
+channel_cpu    trace FIFOs of `cpu` (pin registers)      72,552        31.0%
+channel_dsp    trace FIFOs of `dsp`                      75,143        29.7%
+channel_mot    trace FIFOs of `mot`                      72,552        29.8%
+prefetch       prefetch buffers                          172,024       44.8%
+packer         packer, frame-buffer ties                 75,143        39.3%
+frame_output   frame output                              37,921        48.8%
+registers      register block                            420,350       24.7%
+============== ========================================= ============= =======
+
+Density is the cell area over the row area inside the region, measured at the
+floorplan. It must not exceed 55% in any region. The west bands meet at the
+middle of each back-to-back gap, so each port's band is level with its own
+channel. The timestamp sits in the middle band because it feeds all three
+capture units.
+
+Pins
+----
+
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+south edge, at least two tracks apart.
+
+========================================= ====== ==========================================
+ports                                     edge   place
+========================================= ====== ==========================================
+`snp_P_*` of port P                       west   within 100 um of the centre of P's channel
+`clk_core`, `rst_core_n`                  west   level with the `dsp` channel
+`fs_*`, `clk_mac`, `rst_mac_n`            east   level with the frame-buffer channel
+`reg_*`, `clk_reg`, `rst_reg_n`           south  below the register block
+`test_mode`, `scan_en`, `scan_in`,        south  below the register block
+`scan_out`
+========================================= ====== ==========================================
+
+Routing layers
+--------------
+
+Signals route on Metal2 to Metal5, and Metal1 is used inside cells only.
+Routing tracks on Metal1 to Metal5 lie at 0.48 um in x, the site width, and
+0.42 um in y, a ninth of the row height, so that they meet the cell pins.
+Global routing derates Metal2 by 0.65, Metal3 by 0.5 and Metal4 and Metal5 by
+0.15. Metal5 is the only signal layer over the SRAMs.
+
+Clocks
+------
+
+The three clocks are mutually asynchronous, and their names in the
+constraints are their port names.
+
+========= ========== ============ ============= ===========
+clock     mode       period (ns)  setup uncert. hold uncert.
+========= ========== ============ ============= ===========
+clk_core  func       8.695        0.261         0.050
+clk_mac   func       8.0          0.240         0.050
+clk_reg   func       20.0         0.600         0.050
+all three shift      20.0         0.600         0.050
+========= ========== ============ ============= ===========
+
+Timing derates of 0.95 early and 1.05 late apply to cell and net delays.
+Every input is driven by `sg13g2_buf_4` and every output drives 10 fF.
+
+Port budgets count from the mean arrival of the port's clock at the
+registers. Before the clock tree is built they count from the ideal clock.
+
+============================== ======== =========== ===========
+ports                          clock    input (ns)  output (ns)
+============================== ======== =========== ===========
+`snp_*`                        clk_core 0 to 4.3
+`fs_tready`                    clk_mac  0 to 3.2
+`fs_tdata`, `fs_tvalid`,       clk_mac              0 to 3.2
+`fs_tlast`
+`reg_req`, `reg_we`,           clk_reg  0 to 8.0
+`reg_addr`, `reg_wdata`
+`reg_ack`, `reg_rdata`         clk_reg              0 to 8.0
+`scan_in[i]`, `scan_out[i]`    chain i  0 to 40%    0 to 40%
+============================== ======== =========== ===========
+
+Crossings between the clocks go through two-flop synchronizers or carry data
+held stable by a four-phase handshake. Each crossing path is bounded by
+`set_max_delay` of one period of the destination clock, without clock latency,
+and has no hold check. The held data must settle before the request that
+qualifies it has passed the destination's synchronizer, which takes at least
+one destination period, so one period is the largest bound that keeps the
+handshake safe. The crossings that exist are `clk_reg` to `clk_core` and back
+(configuration, flush, status) and `clk_core` to `clk_mac` and back (buffer
+levels, frame length).
+
+The resets have no clock at the port. Each is bounded by one period of its own
+domain from the port, so that release reaches the synchronizer within a cycle,
+and has no hold check. In `shift`, `test_mode` takes each reset straight from
+its port to the flops, under the same bound.
+
+The functional mode holds `scan_en` and `test_mode` at 0 by case analysis, and
+`shift` holds both at 1 with all three clocks at 20 ns. The flow itself leaves
+both free, so that the shift paths get hold repair together with the
+functional ones.
+
+The scan ports use 40% of their chain's clock period outside the block in
+each direction. In `shift` that is 8 ns each way at 20 ns, the same split as
+the register port, and it leaves 11.4 ns after uncertainty for the path from a
+south-edge pin to the far end of a chain, which is at most about 3.9 mm. In
+`func` the same share of the chain's clock applies, because the last flop of a
+chain also drives its `scan_out` port.
+
+Each SRAM clock pin shares its clock with the pin registers. The SRAM read
+path leaves about 2.2 ns of slack at `clk_core` and 1.5 ns at `clk_mac` when
+the SRAM clock pin is fed about 0.9 ns ahead of the register leaves, which is
+for the clock tree to provide. These figures rest on the SRAM Liberty models
+and are estimates.
+
+Scan
+----
+
+Every flop is a scan flop with a reset (`sg13g2_sdfrbpq_1`). The flow swaps
+the flops by a database script before the power grid is built, because the
+scan replacement command stops on IHP once a grid exists. All scan enables are
+driven by `scan_en`.
+
+After global placement the flops are stitched into eight chains by location.
+Chains 0 to 5 share the `clk_core` flops in equal parts, chain 6 holds the
+`clk_mac` flops and chain 7 the `clk_reg` flops, so no chain mixes clocks.
+Within a domain the flops are ordered along columns 50 um wide, upward and
+downward in turn. Each chain is turned so that it ends nearer its `scan_out`
+pin. A chain never ends on a flop whose D input comes from another clock, a
+port or a tie cell, because the first stage of a synchronizer must feed
+nothing but its second stage. The SRAMs are not scanned.
+
+===== ======== ===================
+chain clock    flops
+===== ======== ===================
+0-5   clk_core 1,377 to 1,378 each
+6     clk_mac  219
+7     clk_reg  1,294
+===== ======== ===================
+
+Power grid
+----------
+
+The cells take their supply from Metal1 rails along the rows. Vertical
+TopMetal1 straps and horizontal TopMetal2 straps, 4 um wide, carry VDD and VSS
+at a pitch of 150 um for each net, with the two nets interleaved 75 um apart.
+The TopMetal2 straps reach the block edge and are the block's supply pins.
+Because no TopMetal2 line is wider than 5 um, the kit's rule of 5 um between
+wide TopMetal2 lines that run side by side for over 50 um does not apply, and
+the two nets stand 71 um apart in any case. There is no ring.
+
+The SRAMs bring VDD, VDDARRAY and VSS up on vertical Metal4 stripes. A macro
+grid over each SRAM crosses them with horizontal Metal5 straps, 2 um wide at a
+pitch of 40 um for each net, and connects those to the TopMetal1 straps above.
+Metal5 is the only signal layer over the SRAMs, so these straps take about a
+tenth of its tracks there and no more.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% of 1.2 V, 36 mV on each rail. The figures below are an
+estimate from the Liberty power at the typical corner, with every input
+toggling once in ten cycles on the placed netlist before the clock tree
+(`make power-estimate`). They give 189 mW, of which 29 mW is in the SRAMs. The
+estimate allows 220 mW to cover the clock tree.
+
+=============================================== =====================
+quantity                                        value
+=============================================== =====================
+cell power, with the tree                       about 190 mW
+cell current density, average over the rows     6.2e-8 A/um2
+current density in the densest region (54.0%)   9.5e-8 A/um2
+Metal1 rail, 0.44 um at 0.135 ohm/sq            0.31 ohm/um
+rail current per um (one row of 3.78 um)        3.6e-7 A/um
+=============================================== =====================
+
+A rail is fed from both ends by TopMetal1 straps of its net 150 um apart, so
+its worst drop is the current per length times the resistance per length
+times the square of the span, over eight:
+
+    3.6e-7 x 0.31 x 150^2 / 8 = 0.31 mV
+
+A TopMetal1 strap (4 um at 0.021 ohm/sq, 0.0053 ohm/um) collects a column
+150 um wide, 1.4e-5 A/um at the densest region, between TopMetal2 straps
+150 um apart:
+
+    1.4e-5 x 0.0053 x 150^2 / 8 = 0.21 mV
+
+The via stack from Metal1 to TopMetal1 passes about 5.4e-5 A at each crossing
+through roughly 4 ohm, 0.22 mV. An SRAM draws about 5 mW, 4.2 mA, through five
+Metal5 straps of each net. A Metal5 strap (0.052 ohm/um) that carries a fifth
+of it over 150 um between TopMetal1 crossings drops about 0.2 mV.
+
+The block's own drop is therefore below 1 mV on each rail, well under 3%,
+which leaves nearly all of the limit to the levels above the block. Widths and
+pitches are chosen for the connection of the upper level and for current
+density rather than for drop. The figure from the sign-off run replaces this
+estimate once the block is routed.

@@ -1,0 +1,183 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc box_of {prefix} {
+    return [[macro_of $prefix] getBBox]
+}
+
+proc add_region {name x0 y0 x1 y1 prefixes} {
+    global unit_prefixes
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($x0)}] [expr {round($y0)}] [expr {round($x1)}] [expr {round($y1)}]
+    odb::dbGroup_create $region $name
+    foreach prefix $prefixes {
+        lappend unit_prefixes $prefix $name
+    }
+}
+
+set pin_halo [expr {round($macro_halo_pins * $dbu)}]
+set column_west [[box_of u_fifo_cpu_rd] xMin]
+set column_east [[box_of u_fifo_cpu_rd] xMax]
+set frame_west [[box_of u_frame_buffer_0] xMin]
+set frame_east [[box_of u_frame_buffer_0] xMax]
+
+# The reset synchronizers stay free of any region. The core settings have
+# no place of their own: each shadow register follows the logic it feeds,
+# so the filter settings sit beside their capture unit.
+set unit_prefixes {u_reset_sync_core {} u_reset_sync_mac {} u_reset_sync_reg {}}
+
+# Regions abut the macros, and the halos are kept free by the cut rows
+# alone. The global placer cannot converge on the thin strips that would
+# otherwise be left between regions and macros.
+
+# capture and compressors west of their channel, split at the back-to-back gaps
+set band_top(cpu) [expr {([[box_of u_fifo_cpu_wr] yMax] + [[box_of u_fifo_dsp_rd] yMin]) / 2}]
+set band_top(dsp) [expr {([[box_of u_fifo_dsp_wr] yMax] + [[box_of u_fifo_mot_rd] yMin]) / 2}]
+set band_top(mot) [$core yMax]
+set band_bottom 0
+foreach port {cpu dsp mot} {
+    set members [list u_capture_$port u_compressor_${port}_rd u_compressor_${port}_wr]
+    if {$port eq "dsp"} {
+        # the timestamp feeds all three captures from the middle band
+        lappend members u_timestamp
+    }
+    add_region west_$port 0 $band_bottom $column_west $band_top($port) $members
+    set band_bottom $band_top($port)
+}
+
+# fifo pin registers along the pin faces
+foreach port {cpu dsp mot} {
+    add_region channel_$port $column_west [[box_of u_fifo_${port}_rd] yMax] \
+        $column_east [[box_of u_fifo_${port}_wr] yMin] \
+        [list u_fifo_${port}_rd u_fifo_${port}_wr]
+}
+
+# prefetch buffers between the fifo column and the frame buffers
+add_region prefetch $column_east [$core yMin] $frame_west [$core yMax] \
+    {u_prefetch_cpu_rd u_prefetch_cpu_wr u_prefetch_dsp_rd u_prefetch_dsp_wr u_prefetch_mot_rd u_prefetch_mot_wr}
+
+# packer between the frame buffers
+add_region packer $frame_west [[box_of u_frame_buffer_0] yMax] $frame_east [[box_of u_frame_buffer_1] yMin] \
+    {u_packer u_frame_buffer_0 u_frame_buffer_1}
+
+# frame output east of the pair, register block south of it
+add_region frame_output $frame_east [[box_of u_frame_buffer_0] yMin] \
+    [$core xMax] [[box_of u_frame_buffer_1] yMax] {u_frame_out}
+add_region registers $frame_west [$core yMin] [$core xMax] [[box_of u_frame_buffer_0] yMin] \
+    {u_regs}
+
+# cells that keep their unit's name
+set label {}
+set open {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    foreach {prefix region} $unit_prefixes {
+        if {[string match "$prefix\[./\]*" $name]} {
+            dict set label $inst $region
+            break
+        }
+    }
+    if {![dict exists $label $inst]} {
+        lappend open $inst
+    }
+}
+
+# A macro pin belongs to the region on the macro's pin face.
+proc region_at_pin_face {macro} {
+    global pins_down pin_halo dbu
+    set box [$macro getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$macro getOrient] eq $pins_down} {
+        set y [expr {[$box yMin] - $pin_halo - $dbu}]
+    } else {
+        set y [expr {[$box yMax] + $pin_halo + $dbu}]
+    }
+    foreach region [[ord::get_db_block] getRegions] {
+        set boundary [lindex [$region getBoundaries] 0]
+        if {[$boundary xMin] <= $x && $x <= [$boundary xMax] && [$boundary yMin] <= $y && $y <= [$boundary yMax]} {
+            return [$region getName]
+        }
+    }
+    return {}
+}
+
+# Synthesis names only the registers, so every other cell joins the region
+# that most of its neighbours belong to, a level of logic per pass. Nets of
+# more than 16 pins (clocks, resets, scan enable, broadcast settings) are
+# left out of the count.
+set neighbours {}
+foreach inst $open {
+    set near {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set pins [$net getITerms]
+        if {[llength $pins] > 16} continue
+        foreach pin $pins {
+            set other [$pin getInst]
+            if {$other eq $inst} continue
+            if {[[$other getMaster] isBlock]} {
+                lappend near [list macro $other]
+            } else {
+                lappend near [list inst $other]
+            }
+        }
+    }
+    dict set neighbours $inst $near
+}
+for {set pass 0} {$pass < 64 && [llength $open] > 0} {incr pass} {
+    set still_open {}
+    foreach inst $open {
+        set votes {}
+        foreach item [dict get $neighbours $inst] {
+            lassign $item kind other
+            if {$kind eq "macro"} {
+                dict incr votes [region_at_pin_face $other]
+            } elseif {[dict exists $label $other]} {
+                dict incr votes [dict get $label $other]
+            }
+        }
+        if {[dict size $votes] == 0} {
+            lappend still_open $inst
+            continue
+        }
+        set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]
+        if {[dict size $votes] > 1 && [lindex $ranked 1] == [lindex $ranked 3]} {
+            lappend still_open $inst
+            continue
+        }
+        dict set label $inst [lindex $ranked 0]
+    }
+    if {[llength $still_open] == [llength $open]} break
+    set open $still_open
+}
+
+dict for {inst region_name} $label {
+    if {$region_name eq ""} continue
+    set region [$block findRegion $region_name]
+    $region addInst $inst
+    [lindex [$region getGroups] 0] addInst $inst
+}
+puts "cells left free: [expr {[llength [$block getInsts]] - [llength [dict keys $label]]}]"
+
+# density of each region: its cells over the row area inside it
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set area 0.0
+    foreach row [$block getRows] {
+        set span [$row getBBox]
+        set dx [expr {min([$span xMax], [$box xMax]) - max([$span xMin], [$box xMin])}]
+        set dy [expr {min([$span yMax], [$box yMax]) - max([$span yMin], [$box yMin])}]
+        if {$dx > 0 && $dy > 0} {
+            set area [expr {$area + double($dx) * $dy}]
+        }
+    }
+    set used 0.0
+    foreach inst [$region getRegionInsts] {
+        set used [expr {$used + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    }
+    puts [format "region %-14s %8.0f um2 of rows  %5.1f%%" [$region getName] [expr {$area / $dbu / $dbu}] [expr {100 * $used / $area}]]
+}

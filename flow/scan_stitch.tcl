@@ -1,0 +1,159 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc driver_of {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list inst [$iterm getInst]]
+        }
+    }
+    return {none {}}
+}
+
+# the clock port behind a flop, through clock gates and buffers
+proc clock_port {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        lassign [driver_of $net] kind driver
+        if {$kind eq "port"} {
+            return $driver
+        }
+        if {$kind ne "inst"} break
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+    }
+    error "no clock port found for [$flop getName]"
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+        lappend flops $inst
+        set domain($inst) [clock_port $inst]
+    }
+}
+
+# A chain may not end on a flop whose D comes from another clock, a port
+# or a tie, because its Q would then also drive scan_out and the first
+# stage of a synchronizer must feed nothing but the second.
+proc may_end_chain {flop} {
+    upvar #0 domain domain
+    set net [[$flop findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    lassign [driver_of $net] kind driver
+    if {$kind ne "inst"} {
+        return 0
+    }
+    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        return 0
+    }
+    if {[info exists domain($driver)] && $domain($driver) ne $domain($flop)} {
+        return 0
+    }
+    return 1
+}
+
+# serpentine order through columns, so each chain covers one area
+proc serpentine {insts column} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set band [expr {int($x / $column)}]
+        set key [expr {$band % 2 ? -$y : $y}]
+        lappend keyed [list $band $key $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+set column [expr {50 * $dbu}]
+set core_flops {}
+set mac_flops {}
+set reg_flops {}
+foreach flop $flops {
+    switch $domain($flop) {
+        clk_core { lappend core_flops $flop }
+        clk_mac { lappend mac_flops $flop }
+        clk_reg { lappend reg_flops $flop }
+        default { error "[$flop getName] is clocked by $domain($flop)" }
+    }
+}
+
+# chains 0 to 5 share clk_core evenly, 6 and 7 take clk_mac and clk_reg
+set core_flops [serpentine $core_flops $column]
+set chains {}
+set total [llength $core_flops]
+for {set chain 0} {$chain < $scan_chains_core} {incr chain} {
+    set first [expr {$chain * $total / $scan_chains_core}]
+    set last [expr {($chain + 1) * $total / $scan_chains_core - 1}]
+    lappend chains [lrange $core_flops $first $last]
+}
+lappend chains [serpentine $mac_flops $column]
+lappend chains [serpentine $reg_flops $column]
+
+proc output_net {flop} {
+    set q [$flop findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan_q"]
+        $q connect $net
+    }
+    return [$q getNet]
+}
+
+set index 0
+foreach chain $chains {
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+
+    # end next to scan_out, on a flop that may end a chain
+    lassign [$scan_out getFirstPinLocation] found out_x out_y
+    lassign [[lindex $chain 0] getLocation] head_x head_y
+    lassign [[lindex $chain end] getLocation] tail_x tail_y
+    if {abs($head_x - $out_x) + abs($head_y - $out_y) < abs($tail_x - $out_x) + abs($tail_y - $out_y)} {
+        set chain [lreverse $chain]
+    }
+    set end [expr {[llength $chain] - 1}]
+    while {$end >= 0 && ![may_end_chain [lindex $chain $end]]} {
+        incr end -1
+    }
+    if {$end < 0} {
+        error "chain $index has no flop that may end it"
+    }
+    set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
+
+    # scan_in to the head, Q to SCD along the chain, the tail to scan_out
+    if {[$scan_in getNet] eq "NULL"} {
+        $scan_in connect [odb::dbNet_create $block "scan_in\[$index\]"]
+    }
+    set previous [$scan_in getNet]
+    foreach flop $chain {
+        [$flop findITerm SCD] connect $previous
+        set previous [output_net $flop]
+    }
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+        set driver [[lindex [$tied getITerms] 0] getInst]
+        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $tied
+        }
+    }
+    puts [format "scan chain %d: %d flops on %s" $index [llength $chain] $domain([lindex $chain 0])]
+    incr index
+}

@@ -1,0 +1,24 @@
+estimate_parasitics -placement
+set summary [open $reports/timing_summary.txt w]
+puts $summary [format "%-10s %-6s %10s %10s %10s" group corner wns_ns tns_ns violators]
+foreach {check corner} {max slow min fast} {
+    foreach group {clk_core clk_mac clk_reg} {
+        set paths [find_timing_paths -path_group $group -path_delay $check -corner $corner \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+        set tns 0.0
+        foreach path $paths {
+            set tns [expr {$tns + [get_property $path slack]}]
+        }
+        set worst [find_timing_paths -path_group $group -path_delay $check -corner $corner]
+        set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+        puts $summary [format "%-10s %-6s %10s %10.3f %10d" "$group/$check" $corner \
+            [expr {$wns eq "none" ? $wns : [format %.3f $wns]}] $tns [llength $paths]]
+    }
+}
+close $summary
+puts [exec cat $reports/timing_summary.txt]
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $reports/place_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 3 > $reports/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+check_setup -verbose > $reports/place_check_setup.txt
+report_design_area
