@@ -72,7 +72,8 @@
       "+test=stall",
       "+test=resets",
       "+test=reset_settings",
-      "+test=reset_buffers"
+      "+test=reset_buffers",
+      "+test=resets +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
