@@ -1,7 +1,7 @@
 # floorplan
 set core_utilization 0.56
 set core_aspect_ratio 1.3
-set fifo_column_x 660.0
+set fifo_column_x 630.0
 set macro_gap 0.24
 set channel_min_height 70.0
 set frame_buffer_channel 130.0

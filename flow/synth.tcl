@@ -24,7 +24,7 @@ foreach cell {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # area recipe with a delay target: without {D} abc ignores -D, and the first
 # placement then met a 32-bit ripple incrementer 3.9 ns late. abc's delays
 # carry no wire load, so the target is 60% of the clk_core period.
-set abc_script "+strash;dch;map -D {D};topo;stime -c;upsize -c;dnsize -c"
+set abc_script "+strash;dch;map {D};topo;stime -c;upsize -c;dnsize -c"
 set abc_delay_share 0.6
 
 # per-unit size from a hierarchical pass

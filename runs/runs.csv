@@ -1,0 +1,5 @@
+run,date,commit,hist_depth,stage,clk_core_wns_ns,clk_core_tns_ns,clk_mac_wns_ns,clk_reg_wns_ns,hold_wns_ns,overflow,drc,cell_area_um2,cells,note
+place-1,2026-12-25,24d5fc1,4,placement,-6.064,-5665.854,-0.031,7.758,-0.248,n/a,n/a,n/a,36458,settings to queue counters through the filter comparison and a 48-bit subtraction on the queue pop
+place-2,2026-12-25,24d5fc1+,4,placement,-0.024,-0.034,-0.188,0.35,-0.247,n/a,n/a,892380,38228,RTL with the registered trace decision before its commit (fd91324); hold not repaired
+place-3,2026-12-25,fd91324,2,placement,-3.929,-125.394,-0.183,8.307,-0.248,n/a,n/a,876981,34682,abc without a delay target gave a 32-bit ripple incrementer in the packer
+place-4,2026-12-25,4a37c6d+,2,placement,-0.294,-2.258,-0.174,9.916,-0.248,n/a,n/a,878162,35616,abc with map {D} at 60% of the period; prefetch region 69.3% against 55%
