@@ -102,7 +102,7 @@ check-floorplan-bad:
 # global placement with the early sign-off and the floorplan check
 .PHONY: test test-model test-bench
 
-test: test-model test-bench flow-ci check-floorplan-bad
+test: test-model test-bench flow-ci check-floorplan-bad check-port-b check-port-b-bad
 
 test-model:
 	$(PYTHON) -m pytest -q tests/model
@@ -111,3 +111,12 @@ test-bench:
 	signoff run signoff/btu.toml --only $(BENCH_CHECKS)
 
 BENCH_CHECKS ?= lock,design,bench
+
+# the frame buffers' port B controls reset synchronously
+.PHONY: check-port-b check-port-b-bad
+check-port-b: $(BUILD)/1_synth.v
+	$(PYTHON) scripts/check_port_b_reset.py $< 'u_frame_buffer_[01]\.u_macro'
+
+check-port-b-bad:
+	@! $(PYTHON) scripts/check_port_b_reset.py tests/cases/port_b_async_bad.v 'u_frame_buffer_[01]\.u_macro'
+	@echo "the asynchronous port B control fails as it should"

@@ -54,7 +54,7 @@ First review
        event; records never exceed three words; pipeline planned at 6
        edges.
      - model tests (every format within three words, `HIST_DEPTH` 2 to 8,
-       timestamps across 2^32); bench `time` (interval 1, large gaps);
+       timestamps across 2^32); bench `records` (interval 1, large gaps);
        latency assertion in the RTL.
    * - DR-5
      - A filter on with response tracing on pairs a DECERR with the wrong
@@ -71,7 +71,8 @@ First review
      - Full (core), reading and sent (MAC side) levels per buffer; each side
        answers a pending request after its reset; the output resends every
        full buffer whole; held data in flops with no reset.
-     - bench `resets`.
+     - bench `resets` and `reset_buffers` (each reset alone, in each cycle
+       of a buffer hand-over).
    * - DR-7
      - `rst_core_n` during a settings transfer left both sides waiting, and
        the core ran on reset values while the registers read back
@@ -79,7 +80,7 @@ First review
      - serious
      - The core answers a pending request after its reset, raises
        configuration wanted and keeps capture off until a full copy loads.
-     - bench `resets` (core reset in each cycle of a transfer, then a write
+     - bench `reset_settings` (core reset in each cycle of a transfer, then a write
        and filtered traffic).
    * - DR-8
      - A flush written while both buffers belong to the output was lost; an
@@ -153,8 +154,8 @@ Second review
      - serious
      - The time record is placed ahead of the event that makes it due,
        stamped with that event's time, whatever the queue holds.
-     - bench `workload` and `time` (time record every `TIME_INTERVAL`
-       records under load); model tests.
+     - bench `records` (a busy channel gets a time record every
+       `TIME_INTERVAL` records); model tests.
    * - SR-4
      - After a live start or a dropped address, responses pair with the
        wrong addresses forever.
@@ -162,7 +163,7 @@ Second review
      - An outstanding-transaction count per channel, kept while tracing is
        off; address records carry a quiet flag; the analyzer pairs from a
        quiet record.
-     - bench `filters` (tracing enabled with a read in flight); model
+     - bench `records` (tracing enabled with a read in flight); model
        pairing tests.
    * - SR-5
      - Several DECERR beats of one burst give several responses for one
@@ -170,12 +171,15 @@ Second review
      - serious
      - Response records carry `last` and the response code; only records
        with `last` are paired.
-     - bench `filters` (burst with DECERR beats); model pairing tests.
+     - bench `overflow` (read bursts with error beats); model pairing
+       tests.
    * - SR-6
      - An asynchronous `rst_mac_n` changes a frame buffer's read address
        inside the SRAM hold window, and the damaged frame is sent again.
      - serious
      - Port B controls and read-pin registers reset synchronously, in
        assertion too; the minimum reset length counts those cycles.
-     - RTL structure (synchronous reset on those registers); gate-level
-       simulation; not covered by static timing.
+     - the netlist check `make check-port-b` (every flop on a frame
+       buffer's port B controls has its asynchronous reset tied off; seen
+       failing on a hand-written bad netlist); not covered by static timing
+       or by RTL simulation.
