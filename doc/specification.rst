@@ -189,9 +189,15 @@ pointer is published in the cycle after the SRAM has written the last word of
 a record, so the read side sees whole records only and never reads the word
 that is being written in the same cycle. The read side issues a read when its
 prefetch buffer has a free place counting reads in flight. Read data is
-registered at the macro pins and then moved into the prefetch buffer of four
-words next to the packer. The prefetch buffer covers the three-cycle read
-round trip, so a channel can deliver one word per cycle to the packer.
+registered at the macro pins and then moved into the prefetch buffer of seven
+words next to the packer. A read reaches the buffer four cycles after it is
+issued, and a record must be whole in the buffer before it is granted, so one
+channel needs four places for the round trip plus three for a record: with
+seven words a lone channel delivers one word per cycle to the packer for
+records of any length (with four it would deliver 0.5 words per cycle for
+three-word records). The prefetch buffer also shows whether the record behind
+its head is whole, so the packer can grant the same channel again in the
+cycle of the current record's last word.
 
 Packer and frames
 ~~~~~~~~~~~~~~~~~

@@ -58,6 +58,11 @@ foreach port {cpu dsp mot} {
 add_region prefetch $column_east [$core yMin] $frame_west [$core yMax] \
     {u_prefetch_cpu_rd u_prefetch_cpu_wr u_prefetch_dsp_rd u_prefetch_dsp_wr u_prefetch_mot_rd u_prefetch_mot_wr}
 
+# Seven-word prefetch buffers fill the strip to about 68%, so the region also
+# takes the corner north of the frame buffers, beside the mot channel's east end.
+odb::dbBox_create [$block findRegion prefetch] $frame_west [[box_of u_frame_buffer_1] yMax] \
+    [$core xMax] [$core yMax]
+
 # packer between the frame buffers
 add_region packer $frame_west [[box_of u_frame_buffer_0] yMax] $frame_east [[box_of u_frame_buffer_1] yMin] \
     {u_packer u_frame_buffer_0 u_frame_buffer_1}

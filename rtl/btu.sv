@@ -133,6 +133,7 @@ module btu #(
   logic [47:0]       mac_source;
   logic [15:0]       ethertype;
   logic              settings_loaded;
+  logic              settings_load;
 
   logic [47:0] timestamp;
 
@@ -164,6 +165,11 @@ module btu #(
   logic [5:0]        word_last;
   logic [5:0]        word_ready;
 
+  // A read issued in one cycle is in the prefetch buffer four cycles later, and a record must be
+  // whole there before its grant, so one channel needs four words in flight plus a three-word
+  // record to deliver one word per cycle.
+  localparam int PREFETCH_WORDS = 7;
+
   logic [5:0]        read_credit;
   logic [5:0]        read_valid;
   logic [5:0][31:0]  read_data;
@@ -172,6 +178,8 @@ module btu #(
   logic [5:0]        head_valid;
   logic [5:0][1:0]   head_words;
   logic [5:0][31:0]  head_data;
+  logic [5:0]        next_valid;
+  logic [5:0][1:0]   next_words;
   logic [5:0]        pop;
   logic [5:0][9:0]   pending_words;
 
@@ -204,6 +212,7 @@ module btu #(
     .channel_enable     (channel_enable),
     .response_enable    (response_enable),
     .settings_loaded    (settings_loaded),
+    .settings_load      (settings_load),
     .filter_base        (filter_base),
     .filter_limit       (filter_limit),
     .filter_enable      (filter_enable),
@@ -269,6 +278,7 @@ module btu #(
     .channel_enable     (channel_enable),
     .response_enable    (response_enable),
     .settings_loaded    (settings_loaded),
+    .settings_load      (settings_load),
     .filter_base        (filter_base),
     .filter_limit       (filter_limit),
     .filter_enable      (filter_enable),
@@ -334,6 +344,7 @@ module btu #(
     .channel_enable     (channel_enable),
     .response_enable    (response_enable),
     .settings_loaded    (settings_loaded),
+    .settings_load      (settings_load),
     .filter_base        (filter_base),
     .filter_limit       (filter_limit),
     .filter_enable      (filter_enable),
@@ -399,7 +410,9 @@ module btu #(
     .word_ready      (word_ready[0])
   );
 
-  btu_trace_fifo u_fifo_cpu_rd (
+  btu_trace_fifo #(
+    .PREFETCH_WORDS (PREFETCH_WORDS)
+  ) u_fifo_cpu_rd (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .word_valid        (word_valid[0]),
@@ -412,7 +425,9 @@ module btu #(
     .published_pointer (published_pointer[0])
   );
 
-  btu_prefetch u_prefetch_cpu_rd (
+  btu_prefetch #(
+    .PREFETCH_WORDS (PREFETCH_WORDS)
+  ) u_prefetch_cpu_rd (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
@@ -423,6 +438,8 @@ module btu #(
     .head_valid        (head_valid[0]),
     .head_words        (head_words[0]),
     .head_data         (head_data[0]),
+    .next_valid        (next_valid[0]),
+    .next_words        (next_words[0]),
     .pop               (pop[0]),
     .pending_words     (pending_words[0])
   );
@@ -456,7 +473,9 @@ module btu #(
     .word_ready      (word_ready[1])
   );
 
-  btu_trace_fifo u_fifo_cpu_wr (
+  btu_trace_fifo #(
+    .PREFETCH_WORDS (PREFETCH_WORDS)
+  ) u_fifo_cpu_wr (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .word_valid        (word_valid[1]),
@@ -469,7 +488,9 @@ module btu #(
     .published_pointer (published_pointer[1])
   );
 
-  btu_prefetch u_prefetch_cpu_wr (
+  btu_prefetch #(
+    .PREFETCH_WORDS (PREFETCH_WORDS)
+  ) u_prefetch_cpu_wr (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
@@ -480,6 +501,8 @@ module btu #(
     .head_valid        (head_valid[1]),
     .head_words        (head_words[1]),
     .head_data         (head_data[1]),
+    .next_valid        (next_valid[1]),
+    .next_words        (next_words[1]),
     .pop               (pop[1]),
     .pending_words     (pending_words[1])
   );
@@ -513,7 +536,9 @@ module btu #(
     .word_ready      (word_ready[2])
   );
 
-  btu_trace_fifo u_fifo_dsp_rd (
+  btu_trace_fifo #(
+    .PREFETCH_WORDS (PREFETCH_WORDS)
+  ) u_fifo_dsp_rd (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .word_valid        (word_valid[2]),
@@ -526,7 +551,9 @@ module btu #(
     .published_pointer (published_pointer[2])
   );
 
-  btu_prefetch u_prefetch_dsp_rd (
+  btu_prefetch #(
+    .PREFETCH_WORDS (PREFETCH_WORDS)
+  ) u_prefetch_dsp_rd (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
@@ -537,6 +564,8 @@ module btu #(
     .head_valid        (head_valid[2]),
     .head_words        (head_words[2]),
     .head_data         (head_data[2]),
+    .next_valid        (next_valid[2]),
+    .next_words        (next_words[2]),
     .pop               (pop[2]),
     .pending_words     (pending_words[2])
   );
@@ -570,7 +599,9 @@ module btu #(
     .word_ready      (word_ready[3])
   );
 
-  btu_trace_fifo u_fifo_dsp_wr (
+  btu_trace_fifo #(
+    .PREFETCH_WORDS (PREFETCH_WORDS)
+  ) u_fifo_dsp_wr (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .word_valid        (word_valid[3]),
@@ -583,7 +614,9 @@ module btu #(
     .published_pointer (published_pointer[3])
   );
 
-  btu_prefetch u_prefetch_dsp_wr (
+  btu_prefetch #(
+    .PREFETCH_WORDS (PREFETCH_WORDS)
+  ) u_prefetch_dsp_wr (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
@@ -594,6 +627,8 @@ module btu #(
     .head_valid        (head_valid[3]),
     .head_words        (head_words[3]),
     .head_data         (head_data[3]),
+    .next_valid        (next_valid[3]),
+    .next_words        (next_words[3]),
     .pop               (pop[3]),
     .pending_words     (pending_words[3])
   );
@@ -627,7 +662,9 @@ module btu #(
     .word_ready      (word_ready[4])
   );
 
-  btu_trace_fifo u_fifo_mot_rd (
+  btu_trace_fifo #(
+    .PREFETCH_WORDS (PREFETCH_WORDS)
+  ) u_fifo_mot_rd (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .word_valid        (word_valid[4]),
@@ -640,7 +677,9 @@ module btu #(
     .published_pointer (published_pointer[4])
   );
 
-  btu_prefetch u_prefetch_mot_rd (
+  btu_prefetch #(
+    .PREFETCH_WORDS (PREFETCH_WORDS)
+  ) u_prefetch_mot_rd (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
@@ -651,6 +690,8 @@ module btu #(
     .head_valid        (head_valid[4]),
     .head_words        (head_words[4]),
     .head_data         (head_data[4]),
+    .next_valid        (next_valid[4]),
+    .next_words        (next_words[4]),
     .pop               (pop[4]),
     .pending_words     (pending_words[4])
   );
@@ -684,7 +725,9 @@ module btu #(
     .word_ready      (word_ready[5])
   );
 
-  btu_trace_fifo u_fifo_mot_wr (
+  btu_trace_fifo #(
+    .PREFETCH_WORDS (PREFETCH_WORDS)
+  ) u_fifo_mot_wr (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .word_valid        (word_valid[5]),
@@ -697,7 +740,9 @@ module btu #(
     .published_pointer (published_pointer[5])
   );
 
-  btu_prefetch u_prefetch_mot_wr (
+  btu_prefetch #(
+    .PREFETCH_WORDS (PREFETCH_WORDS)
+  ) u_prefetch_mot_wr (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
@@ -708,6 +753,8 @@ module btu #(
     .head_valid        (head_valid[5]),
     .head_words        (head_words[5]),
     .head_data         (head_data[5]),
+    .next_valid        (next_valid[5]),
+    .next_words        (next_words[5]),
     .pop               (pop[5]),
     .pending_words     (pending_words[5])
   );
@@ -749,6 +796,8 @@ module btu #(
     .head_valid        (head_valid),
     .head_words        (head_words),
     .head_data         (head_data),
+    .next_valid        (next_valid),
+    .next_words        (next_words),
     .pending_words     (pending_words),
     .pop               (pop),
     .fb_write_enable   (fb_write_enable),
@@ -909,6 +958,7 @@ module btu #(
     .mac_source           (mac_source),
     .ethertype            (ethertype),
     .settings_loaded      (settings_loaded),
+    .settings_load        (settings_load),
     .flush_request        (flush_request),
     .flush_ack            (flush_ack),
     .flush_start          (flush_start),

@@ -29,6 +29,7 @@ module btu_capture #(
   input  logic [5:0]       channel_enable,
   input  logic [2:0]       response_enable,
   input  logic             settings_loaded,
+  input  logic             settings_load,
   input  logic [5:0][31:0] filter_base,
   input  logic [5:0][31:0] filter_limit,
   input  logic [5:0]       filter_enable,
@@ -211,9 +212,12 @@ module btu_capture #(
     queue_entry_t response_entry;
 
     // capture group, open while tracing, while an event is staged or while the queue drains
+    // It is also open at a settings load, so that a channel enabled by the load has the data of a
+    // handshake sampled at the same edge.
     btu_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (active_now[channel] | address_traced_q | response_traced_q | (count != 3'd0)),
+      .enable      (active_now[channel] | settings_load | address_traced_q | response_traced_q
+                    | (count != 3'd0)),
       .test_enable (scan_en),
       .gated_clk   (capture_clk)
     );
@@ -284,9 +288,8 @@ module btu_capture #(
     assign quiet = (outstanding == 9'd0) | (outstanding == 9'd1 & response_closes);
 
     // edge 1, trace decision
-    // The data registers loaded at the last edge only if the channel was active before it, so the
-    // registered and the present enable must both be high. The decision is complete at this edge,
-    // so a handshake at a settings change is judged wholly by the old or wholly by the new settings.
+    // Every term uses the settings in force after edge 0, so all handshakes of a port sampled at
+    // one edge are judged by the same settings, including on a channel that the load enabled.
     assign filter_pass = ~filters_on
                        | (filter_enable[2*PORT]
                           & address_q >= filter_base[2*PORT]
@@ -295,12 +298,11 @@ module btu_capture #(
                           & address_q >= filter_base[2*PORT+1]
                           & address_q <= filter_limit[2*PORT+1]);
 
-    assign address_traced = address_handshake & active_now[channel] & active_q & filter_pass;
+    assign address_traced = address_handshake & active_now[channel] & filter_pass;
 
     assign response_traced = response_handshake
                            & (response_last | response_code_q != 2'b00)
                            & active_now[channel]
-                           & active_q
                            & response_enable[PORT]
                            & ~filters_on;
 

@@ -31,6 +31,7 @@ module btu_config (
   output logic [47:0]      mac_source,
   output logic [15:0]      ethertype,
   output logic             settings_loaded,
+  output logic             settings_load,
 
   input  logic             flush_request,
   output logic             flush_ack,
@@ -64,7 +65,8 @@ module btu_config (
   // no frame carries halves of two different MAC addresses
   logic load;
 
-  assign load = config_request_seen & ~config_ack & ~header_busy;
+  assign load          = config_request_seen & ~config_ack & ~header_busy;
+  assign settings_load = load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -15,6 +15,8 @@ module btu_packer (
   input  logic [5:0]       head_valid,
   input  logic [5:0][1:0]  head_words,
   input  logic [5:0][31:0] head_data,
+  input  logic [5:0]       next_valid,
+  input  logic [5:0][1:0]  next_words,
   input  logic [5:0][9:0]  pending_words,
   output logic [5:0]       pop,
 
@@ -109,8 +111,8 @@ module btu_packer (
   assign moving    = (state == STATE_MOVE);
   assign last_word = moving & (words_left == 2'd1);
 
-  // a one-word record is still at the head in its own last-word cycle
-  assign eligible = head_valid & ~(moving ? grant : 6'd0);
+  // the channel that pops its last word now offers the record behind it
+  assign eligible = (head_valid & ~pop) | (next_valid & pop);
 
   // channel 5 is not stored, because after it the search starts at channel 0
   for (genvar channel = 0; channel < 6; channel++) begin : g_after_last
@@ -127,11 +129,12 @@ module btu_packer (
   assign any_candidate = |eligible;
 
   // room left in the frame
-  logic [9:0] room;
-  logic       limit_reached;
-  logic [5:0] fits;
-  logic [1:0] candidate_words;
-  logic       candidate_fits;
+  logic [9:0]      room;
+  logic            limit_reached;
+  logic [5:0][1:0] offered_words;
+  logic [5:0]      fits;
+  logic [1:0]      candidate_words;
+  logic            candidate_fits;
 
   assign room          = {1'b0, payload_limit} - {1'b0, reserved};
   assign limit_reached = room[9] | (room == 10'd0);
@@ -139,9 +142,10 @@ module btu_packer (
   always_comb begin
     candidate_words = '0;
     for (int channel = 0; channel < 6; channel++) begin
-      fits[channel] = ~room[9] & ({8'd0, head_words[channel]} <= room);
+      offered_words[channel] = pop[channel] ? next_words[channel] : head_words[channel];
+      fits[channel] = ~room[9] & ({8'd0, offered_words[channel]} <= room);
       if (candidate[channel]) begin
-        candidate_words = candidate_words | head_words[channel];
+        candidate_words = candidate_words | offered_words[channel];
       end
     end
   end

@@ -1,4 +1,6 @@
-module btu_prefetch (
+module btu_prefetch #(
+  parameter int PREFETCH_WORDS = 7
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -11,37 +13,62 @@ module btu_prefetch (
   output logic        head_valid,
   output logic [1:0]  head_words,
   output logic [31:0] head_data,
+  output logic        next_valid,
+  output logic [1:0]  next_words,
   input  logic        pop,
   output logic [9:0]  pending_words
 );
 
-  localparam int BUFFER_WORDS = 4;
+  localparam int SLOT_BITS  = $clog2(PREFETCH_WORDS);
+  localparam int COUNT_BITS = $clog2(PREFETCH_WORDS + 1);
 
-  logic [BUFFER_WORDS-1:0][31:0] buffer_word;
-  logic [2:0]                    count;
-  logic [1:0]                    head_slot;
-  logic [1:0]                    tail_slot;
-  logic [1:0]                    record_left;
-  logic [9:0]                    pop_pointer;
+  localparam logic [SLOT_BITS-1:0]  LAST_SLOT = SLOT_BITS'(PREFETCH_WORDS - 1);
+  localparam logic [COUNT_BITS-1:0] FULL      = COUNT_BITS'(PREFETCH_WORDS);
+
+  function automatic logic [SLOT_BITS-1:0] following(input logic [SLOT_BITS-1:0] slot);
+    return (slot == LAST_SLOT) ? '0 : slot + 1'b1;
+  endfunction
+
+  logic [PREFETCH_WORDS-1:0][31:0] buffer_word;
+  logic [COUNT_BITS-1:0]           count;
+  logic [PREFETCH_WORDS-1:0]       head_select;
+  logic [PREFETCH_WORDS-1:0]       next_select;
+  logic [SLOT_BITS-1:0]            tail_slot;
+  logic [1:0]                      record_left;
+  logic [9:0]                      pop_pointer;
 
   // every word popped frees a place for the FIFO to read into
   assign read_credit = pop;
 
+  // The head pointer is one-hot, so that the head and next words are selected straight from flops
+  // on the path into the packer's arbiter.
+  assign next_select = {head_select[PREFETCH_WORDS-2:0], head_select[PREFETCH_WORDS-1]};
+
+  always_comb begin
+    head_data  = '0;
+    next_words = '0;
+    for (int slot = 0; slot < PREFETCH_WORDS; slot++) begin
+      head_data  = head_data | ({32{head_select[slot]}} & buffer_word[slot]);
+      next_words = next_words | ({2{next_select[slot]}} & buffer_word[slot][26:25]);
+    end
+  end
+
   // head record, complete only at a record boundary
-  assign head_data  = buffer_word[head_slot];
   assign head_words = head_data[26:25];
-  assign head_valid = (record_left == 2'd0) & (count != 3'd0) & (count >= {1'b0, head_words});
+  assign head_valid = (record_left == 2'd0) & (count != '0) & (count >= COUNT_BITS'(head_words));
+
+  // The record behind the head word, for a grant in the cycle that pops the last word of the head
+  // record. The packer uses it only in that cycle.
+  assign next_valid = (count >= COUNT_BITS'(2)) & (count > COUNT_BITS'(next_words));
 
   // one clock gate per word in place of load multiplexers
-  assign tail_slot = head_slot + count[1:0];
-
-  for (genvar slot = 0; slot < BUFFER_WORDS; slot++) begin : g_slot
+  for (genvar slot = 0; slot < PREFETCH_WORDS; slot++) begin : g_slot
     logic        word_clk;
     logic [31:0] word;
 
     btu_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (read_valid & (tail_slot == 2'(slot))),
+      .enable      (read_valid & (tail_slot == SLOT_BITS'(slot))),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
@@ -55,16 +82,20 @@ module btu_prefetch (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= 3'd0;
-      head_slot <= 2'd0;
+      count <= '0;
+      head_select <= PREFETCH_WORDS'(1);
+      tail_slot <= '0;
       record_left <= 2'd0;
       pop_pointer <= 10'd0;
       pending_words <= 10'd0;
     end else begin
-      count <= count - {2'b00, pop} + {2'b00, read_valid};
-      head_slot <= head_slot + {1'b0, pop};
+      count <= count - COUNT_BITS'(pop) + COUNT_BITS'(read_valid);
       if (pop) begin
+        head_select <= next_select;
         record_left <= ((record_left == 2'd0) ? head_words : record_left) - 2'd1;
+      end
+      if (read_valid) begin
+        tail_slot <= following(tail_slot);
       end
       pop_pointer <= pop_pointer + {9'd0, pop};
       pending_words <= published_pointer - pop_pointer;
@@ -74,8 +105,8 @@ module btu_prefetch (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      assert (!(pop && count == 3'd0));
-      assert (!(read_valid && !pop && count == 3'(BUFFER_WORDS)));
+      assert (!(pop && count == '0));
+      assert (!(read_valid && !pop && count == FULL));
     end
   end
 

@@ -1,4 +1,6 @@
-module btu_trace_fifo (
+module btu_trace_fifo #(
+  parameter int PREFETCH_WORDS = 7
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -13,7 +15,7 @@ module btu_trace_fifo (
   output logic [9:0]  published_pointer
 );
 
-  localparam logic [2:0] PREFETCH_WORDS = 3'd4;
+  localparam int CREDIT_BITS = $clog2(PREFETCH_WORDS + 1);
 
   logic        accept;
   logic [9:0]  write_pointer;
@@ -24,7 +26,7 @@ module btu_trace_fifo (
   logic [31:0] write_data_pin;
 
   logic [9:0]  read_pointer;
-  logic [2:0]  credits;
+  logic [CREDIT_BITS-1:0] credits;
   logic        issue;
   logic        read_enable_pin;
   logic [8:0]  read_address_pin;
@@ -65,18 +67,18 @@ module btu_trace_fifo (
   end
 
   // read issue, one credit per free place in the prefetch buffer counting reads in flight
-  assign issue = (published_pointer != read_pointer) & ((credits != 3'd0) | read_credit);
+  assign issue = (published_pointer != read_pointer) & ((credits != '0) | read_credit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= 10'd0;
-      credits <= PREFETCH_WORDS;
+      credits <= CREDIT_BITS'(PREFETCH_WORDS);
       read_enable_pin <= 1'b0;
       macro_read_valid <= 1'b0;
       read_valid <= 1'b0;
     end else begin
       read_pointer <= read_pointer + {9'd0, issue};
-      credits <= credits - {2'd0, issue} + {2'd0, read_credit};
+      credits <= credits - CREDIT_BITS'(issue) + CREDIT_BITS'(read_credit);
       read_enable_pin <= issue;
       macro_read_valid <= read_enable_pin;
       read_valid <= macro_read_valid;
@@ -113,7 +115,7 @@ module btu_trace_fifo (
     if (!rst_n) begin
     end else begin
       assert (!(write_enable_pin && read_enable_pin && write_address_pin[8:0] == read_address_pin));
-      assert (credits <= PREFETCH_WORDS);
+      assert (!(read_credit && !issue && credits == CREDIT_BITS'(PREFETCH_WORDS)));
     end
   end
 

@@ -207,6 +207,10 @@ def inside(point, box):
     return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
 
 
+def inside_any(point, boxes):
+    return any(inside(point, box) for box in boxes)
+
+
 def pin_face(component, macros):
     """The edge that holds the macro's signal pins once it is placed."""
     master = macros[component["master"]]
@@ -385,14 +389,14 @@ def check_regions(report, design, floorplan, macros, settings, found):
             assigned[component["region"]] += master["width"] * master["height"] * dbu * dbu
     strays = 0
     for name, boxes in sorted(floorplan["regions"].items()):
-        area = rows_area(floorplan, boxes[0])
+        area = sum(rows_area(floorplan, box) for box in boxes)
         density = assigned[name] / area if area else 1.0
-        placed = sum((b[2] - b[0]) * (b[3] - b[1]) for _, _, b in cells if inside(centre(b), boxes[0]))
+        placed = sum((b[2] - b[0]) * (b[3] - b[1]) for _, _, b in cells if inside_any(centre(b), boxes))
         report.line(f"density {name}", density <= limit,
                     f"{100 * density:.1f}% of {area / dbu / dbu:.0f} um2 at the floorplan, at most {100 * limit:.0f}%; "
                     f"{100 * placed / area if area else 0:.1f}% as placed")
         strays += sum(1 for _, component, b in cells if component["region"] == name
-                      and not inside(centre(b), design["regions"].get(name, boxes)[0]))
+                      and not inside_any(centre(b), design["regions"].get(name, boxes)))
     report.line("region members", strays == 0, f"{strays} cells outside their own region")
 
     # the plan's places for the units, tested on their named cells
@@ -411,19 +415,21 @@ def check_regions(report, design, floorplan, macros, settings, found):
         places.append((f"u_compressor_{port}_(rd|wr)", west))
         places.append((f"u_fifo_{port}_(rd|wr)", (column_west, boxes[f"{port}_rd"][3], column_east, boxes[f"{port}_wr"][1])))
     frame_west, frame_east = boxes["frame_0"][0], boxes["frame_0"][2]
-    places.append(("u_prefetch_[a-z]+_(rd|wr)", (column_east, y0, frame_west, y1)))
+    north_east = (column_east, boxes["frame_1"][3], x1, y1)
+    places.append(("u_prefetch_[a-z]+_(rd|wr)", [(column_east, y0, frame_west, y1), north_east]))
     places.append(("u_packer", (frame_west, boxes["frame_0"][3], frame_east, boxes["frame_1"][1])))
     places.append(("u_frame_out", (frame_east, boxes["frame_0"][1], x1, boxes["frame_1"][3])))
     places.append(("u_regs", (frame_west, y0, x1, boxes["frame_0"][1])))
     misplaced = []
     for pattern, area in places:
         members = [b for name, _, b in cells if re.match(pattern + r"[./]", name)]
-        away = sum(1 for b in members if not inside(centre(b), area))
+        areas = area if isinstance(area, list) else [area]
+        away = sum(1 for b in members if not inside_any(centre(b), areas))
         if not members or away:
             misplaced.append(f"{pattern}: {away} of {len(members)}")
     report.line("unit places", not misplaced,
                 "captures and compressors west of their channel, fifo registers in the channels, prefetch "
-                "between the column and the frame buffers, packer between them, output east, registers south"
+                "between the column and the frame buffers or north-east of them, packer between them, output east, registers south"
                 + (f"; away: {misplaced}" if misplaced else ""))
 
 
