@@ -110,7 +110,7 @@ test-model:
 test-bench:
 	signoff run signoff/btu.toml --only $(BENCH_CHECKS)
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 
 # the frame buffers' port B controls reset synchronously
 .PHONY: check-port-b check-port-b-bad

@@ -56,12 +56,14 @@ foreach port {cpu dsp mot} {
 
 # prefetch buffers between the fifo column and the frame buffers
 add_region prefetch $column_east [$core yMin] $frame_west [$core yMax] \
-    {u_prefetch_cpu_rd u_prefetch_cpu_wr u_prefetch_dsp_rd u_prefetch_dsp_wr u_prefetch_mot_rd u_prefetch_mot_wr}
+    {u_prefetch_cpu_rd u_prefetch_cpu_wr u_prefetch_dsp_rd u_prefetch_dsp_wr}
 
-# Seven-word prefetch buffers fill the strip to about 68%, so the region also
-# takes the corner north of the frame buffers, beside the mot channel's east end.
-odb::dbBox_create [$block findRegion prefetch] $frame_west [[box_of u_frame_buffer_1] yMax] \
-    [$core xMax] [$core yMax]
+# Six seven-word prefetch buffers would fill the strip to about 68%, so those
+# of the mot port take the corner north of the frame buffers, beside the east
+# end of the mot channel. A second box on one region stops the global placer,
+# and the corner east of it stays free for the cells of no unit.
+add_region prefetch_north $frame_west [[box_of u_frame_buffer_1] yMax] $frame_east [$core yMax] \
+    {u_prefetch_mot_rd u_prefetch_mot_wr}
 
 # packer between the frame buffers
 add_region packer $frame_west [[box_of u_frame_buffer_0] yMax] $frame_east [[box_of u_frame_buffer_1] yMin] \

@@ -37,4 +37,5 @@ wide, while the west bands stood at 48%. The next run moves the FIFO column
 from 660 um to 630 um from the west edge, which widens the strip by 30 um and
 leaves the west bands near 50%.
 
-The placement picture is runs/place-4.png.
+The placement picture of this run is not kept; runs/place-6.png shows the
+later floorplan.

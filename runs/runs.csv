@@ -4,3 +4,4 @@ place-2,2026-12-25,24d5fc1+,4,placement,-0.024,-0.034,-0.188,0.35,-0.247,n/a,n/a
 place-3,2026-12-25,fd91324,2,placement,-3.929,-125.394,-0.183,8.307,-0.248,n/a,n/a,876981,34682,abc without a delay target gave a 32-bit ripple incrementer in the packer
 place-4,2026-12-25,4a37c6d+,2,placement,-0.294,-2.258,-0.174,9.916,-0.248,n/a,n/a,878162,35616,abc with map {D} at 60% of the period; prefetch region 69.3% against 55%
 place-5,2026-12-25,0d1098a,2,placement,-0.531,-1.801,-0.171,9.932,-0.245,n/a,n/a,873177,35616,FIFO column at 630 um: every region at most 52.2%; 48-bit timestamp incrementer 0.53 ns late
+place-6,2026-12-25,3019861+,2,placement,0.046,0.000,-0.188,0.556,-0.244,n/a,n/a,915898,36483,seven-word prefetch and lone-channel grant; timestamp in three counters; mot prefetch north of the frame buffers
