@@ -470,3 +470,17 @@ Every flop is a scan flop. Eight chains never mix clocks: chains 0 to 5 on
 `clk_core`, chain 6 on `clk_mac`, chain 7 on `clk_reg`, stitched by location,
 none ending on the first stage of a synchronizer. In `shift` all three clocks
 run at 20 ns with `scan_en` and `test_mode` at 1. The SRAMs are not scanned.
+
+Floorplan
+---------
+
+The block is a rectangle of about 2,196 x 1,690 um, sized from the measured
+standard-cell area (scan flops in) at 56% utilization and an aspect ratio of
+1.3 to 1, with eight SRAMs of 685.49 x 219.77 um. The six trace FIFOs form a
+column of three facing pairs 630 um from the west edge, flush with the north
+and south edges, with a channel of about 117 um for each AXI port's pin
+registers. Capture and compression of each port sit in the west strip at the
+height of their pair. The frame buffers form a facing pair in the east half
+around a 130 um channel that holds the packer, level with the `dsp` channel.
+The derivation of every size, the regions and their densities, the pins and
+the power grid are in the chapter "Floorplan, clocks and power grid".

@@ -9,41 +9,39 @@ into Ethernet frames that leave as a 32-bit AXI4-Stream to the SoC's Gigabit
 MAC. It is one flat block, `btu`, in IHP SG13G2 with eight two-port 512x32
 SRAMs, at 115 MHz.
 
-<img src="runs/place-4.png" width="420" alt="placed btu">
+<img src="runs/place-6.png" width="420" alt="placed btu">
 
-The picture is the placed block of run place-4: capture and compression of
+The picture is the placed block of run place-6: capture and compression of
 the three ports on the west (one colour per port), the FIFO column of three
 facing SRAM pairs with their pin registers in the channels, the prefetch
-strip, the frame-buffer pair with the packer between them, the frame output
-on the east edge and the register block in the south-east.
+strip and, north of the frame buffers, the `mot` prefetch buffers, the
+frame-buffer pair with the packer between them, the frame output on the east
+edge and the register block in the south-east.
 
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the reference
 model, the constraints and the flow through detailed placement exist at full
-size. Clock-tree synthesis, routing, GDS, the whole `signoff` run and the
-functional ECO revision `btu_eco` have not been built yet. Every open item is
-listed in `signoff/pending`.
+size, and every bench run passes. Clock-tree synthesis, routing, GDS, the
+whole `signoff` run and the functional ECO revision `btu_eco` have not been
+built yet. Every open item is listed in `signoff/pending`. The figures below
+come from commit fd9d6e2 (run place-6 and the bench at that commit).
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| packer throughput, workload run | at least 0.99 frame words per `clk_core` cycle | 0.9977 | bench `workload`, commit 6dcc7f2 |
-| size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 35,616 cells after synthesis at `HIST_DEPTH` 2 (38,228 at 4) | run place-4, commit 0d1098a |
-| `clk_core` 115 MHz, slow corner, setup | WNS 0 after routing | -0.294 ns at placement (ideal clocks) | run place-4 |
-| `clk_mac` 125 MHz, setup | WNS 0 after routing | -0.174 ns at placement | run place-4 |
-| `clk_reg` 50 MHz, setup | WNS 0 after routing | +9.916 ns at placement | run place-4 |
-| hold, 50 ps, fast corner | no violation | -0.248 ns, not repaired before the clock tree | run place-4 |
-| utilization at the floorplan | 56% | 56.0% (57% placed, macros in) | run place-4 |
-| density per floorplan region | at most 55% | 52.2% worst (west dsp band) | floorplan check, run place-5 |
-| record latency, uncontended | at most 8 `clk_core` cycles | at most 8 by design; RTL assertion holds in every bench run | bench, commit 6dcc7f2 |
-| static IR drop | 3% per rail | not measured (estimate below 1 mV in doc/floorplan.rst) | open |
+| packer throughput, workload run | at least 0.99 frame words per `clk_core` cycle | 0.9979 | bench `workload` |
+| size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 36,483 cells after synthesis at `HIST_DEPTH` 2, the nearest setting | run place-6; runs/place-3.rst gives 2, 4 and 8 |
+| `clk_core` 115 MHz, slow corner, setup | WNS 0 after routing | +0.046 ns at placement (ideal clocks) | run place-6 |
+| `clk_mac` 125 MHz, setup | WNS 0 after routing | -0.188 ns at placement, SRAM read data | run place-6 |
+| `clk_reg` 50 MHz, setup | WNS 0 after routing | +0.556 ns at placement | run place-6 |
+| hold, 50 ps, fast corner | no violation | -0.244 ns, not repaired before the clock tree | run place-6 |
+| utilization at the floorplan | 56% | 56.0% (57% placed, macros in) | run place-6 |
+| density per floorplan region | at most 55% | 51.8% worst (west `dsp` band) | floorplan check, run place-6 |
+| record latency, uncontended | at most 8 `clk_core` cycles | 5 to 7, 8 after a time record; the RTL assertion holds in every bench run | bench |
+| mutants | 85% of 30, 70% of 20 in control | 76.7% (23 of 30), control bar met | `signoff run --only mutants` |
+| static IR drop | 3% per rail | not measured (an estimate below 1 mV in doc/floorplan.rst) | open |
 | DRC, LVS, antennas | clean | not built | open |
-| scan | eight chains, full scan | eight chains stitched by location, 9,288 scan flops | run place-4 |
-
-Two bench runs fail on design faults and stay in the bench as listed misses:
-`records` (one busy channel alone moves about 0.51 words per cycle, where the
-specification states one) and `resets` with seed 3 (two channels stop
-tracing after a register reset while the FIFOs are backed up).
+| scan | eight chains, full scan | eight chains stitched by location over every flop | run place-6 |
 
 ## Layout of the repository
 
@@ -69,9 +67,10 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
 
 ## Commands
 
-    make test        # the test command: model tests, signoff lock/design/bench,
-                     # the flow through global placement with the early sign-off
-                     # and the floorplan check, and the port B reset check
+    make test        # the test command: model tests, signoff lock, design,
+                     # bench and mutants, the flow through global placement with
+                     # the early sign-off and the floorplan check, and the port B
+                     # reset check (about 8 minutes on 8 threads)
     make place       # synthesis, floorplan, power grid, placement (build/btu/)
     make image       # placement picture
 
