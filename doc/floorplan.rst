@@ -1,14 +1,15 @@
 Floorplan, clocks and power grid
 ================================
 
-The block is a rectangle of 2207.04 x 1697.22 um. The six trace FIFO SRAMs
-form a column of three facing pairs 660 um from the west edge, flush with the
+The block is a rectangle of 2196.00 x 1689.66 um. The six trace FIFO SRAMs
+form a column of three facing pairs 630 um from the west edge, flush with the
 north and south edges. The two frame-buffer SRAMs form a facing pair in the
 east half, level with the `dsp` channel. Capture and compression fill the west
-strip, each AXI port beside its own pair of FIFOs, and the packer, frame output
-and register block share the east half. The figures in this chapter were
-measured on the netlist synthesised with `HIST_DEPTH` 4 and are derived again
-whenever the netlist changes size.
+strip, each AXI port beside its own pair of FIFOs. The packer, frame output,
+register block and prefetch buffers share the east half, with the prefetch
+buffers of the `mot` port north of frame buffer 1. The figures in this
+chapter come from run place-6, on the netlist synthesised with `HIST_DEPTH` 2,
+and are derived again whenever the netlist changes size.
 
 Outline
 -------
@@ -19,36 +20,47 @@ utilization and an aspect ratio of 1.3 to 1. Die and core coincide.
 =========================================== ================
 item                                        value
 =========================================== ================
-standard-cell area, scan flops and ties in  892,380 um2
+standard-cell area, scan flops and ties in  872,070 um2
 SRAM area (8 x 685.49 x 219.77 um)          1,205,201 um2
-core area at 56%                            3,745,680 um2
-width, rounded up to the 0.48 um site       2207.04 um
-height, rounded up to the 3.78 um row       1697.22 um
+core area at 56%                            3,709,412 um2
+width, rounded up to the 0.48 um site       2196.00 um
+height, rounded up to the 3.78 um row       1689.66 um
+core area as built                          3,710,493 um2
 utilization as built                        56.0%
 aspect ratio as built                       1.300 to 1
+utilization after placement repair          57%
 =========================================== ================
 
 The width is the square root of 1.3 times the core area, and the height is
-the core area over the width. The plan assumed 600,000 um2 of cells and
-2,050 x 1,575 um. The RTL maps to 9,780 flops instead of about 6,000, so the
-measured area and the core are larger.
+the core area over the width. Repair after placement, mostly buffering of
+long nets, brings the standard-cell area to 915,898 um2. The plan assumed
+600,000 um2 of cells and 2,050 x 1,575 um. The RTL maps to 9,914 flops
+instead of about 6,000, so the measured area and the core are larger.
 
 Synthesis of the hierarchy gives the size of each unit before scan
-replacement. Flat mapping, which the flow uses, gives 38,228 cells in all,
-of which 119 are clock gates.
+replacement, 31,613 standard cells and 712,200 um2 in all. Each unit's figures
+include its clock gates and synchronizers. Flat mapping, which the flow uses,
+gives 36,483 cells with the eight SRAMs, of which 9,914 are flops and 125 are
+clock gates, and 719,300 um2 of standard cells. The two passes map the same
+logic differently. The flat pass breaks most multiplexers into NAND gates and
+inverters, so it counts about 4,900 more cells for 1% more area. The table
+gives the hierarchy pass, which keeps the units apart, while the flow places
+the flat netlist.
 
 ================== ========= ======= ============
 unit               instances cells   area (um2)
 ================== ========= ======= ============
-capture            3         11,705  269,200
-compressor         6         12,063  193,000
-trace FIFO logic   6         2,082   51,000
-prefetch           6         1,734   59,400
-packer             1         1,565   26,200
-frame output       1         659     14,800
-registers          1         2,294   72,900
-core settings      1         711     33,300
-timestamp          1         149     3,500
+capture            3         11,834  270,500
+compressor         6         8,895   141,000
+trace FIFO logic   6         2,052   50,800
+prefetch           6         3,354   96,000
+packer             1         1,596   26,800
+frame output       1         664     15,000
+registers          1         2,322   74,000
+core settings      1         717     33,600
+timestamp          1         161     3,700
+reset release      3         18      700
+total                        31,613  712,200
 ================== ========= ======= ============
 
 Every flop becomes a scan flop (`sg13g2_sdfrbpq_1`, 63.5 um2 against
@@ -56,7 +68,7 @@ Every flop becomes a scan flop (`sg13g2_sdfrbpq_1`, 63.5 um2 against
 inactive. Synthesis leaves one tie cell of each value, and the floorplan
 splits their loads into groups of eight, the fanout limit of the library,
 taken in name order so that the bits of one register or macro bus share a tie
-cell. This gives 1,276 tie cells.
+cell. This gives 1,288 tie cells (1,097 tie-high and 191 tie-low).
 
 Macros
 ------
@@ -64,7 +76,7 @@ Macros
 All signal pins of `RM_IHPSG13_2P_512x32_c2_bm_bist` lie on Metal2 along the
 south edge of the unrotated macro. A macro placed R0 therefore faces south and
 one placed MX faces north. The flow reads the pin edge from the LEF and sets
-the orientation from it.
+the orientation from it. DEF writes R0 as N and MX as FS.
 
 From the south, each AXI port has its read FIFO (MX, pins north) and its write
 FIFO (R0, pins south) around one horizontal channel. The write FIFO of one
@@ -72,35 +84,46 @@ port lies back to back with the read FIFO of the next, 0.24 um apart, because
 Metal2 and Metal4 shapes run to the macro edge and need 0.21 um. The channel
 height is what the core height leaves:
 
-    (1697.22 - 6 x 219.77 - 2 x 0.24) / 3 = 126.04 um
+    (1689.66 - 6 x 219.77 - 2 x 0.24) / 3 = 123.52 um
 
 The channel holds the FIFO pin registers of both macros along their 685 um
 of pins.
 
 The frame buffers stand 70 um from the east edge. Frame buffer 0 (MX) lies
 below and frame buffer 1 (R0) above, with a channel of 130 um between them
-whose centre is level with the centre of the `dsp` channel.
+whose centre is level with the centre of the `dsp` channel, 844.83 um from
+the south edge.
 
 ================== ========== ========== ======== ============
 macro              x (um)     y (um)     orient   pins face
 ================== ========== ========== ======== ============
-u_fifo_cpu_rd      660.00     0.00       MX       north
-u_fifo_cpu_wr      660.00     345.81     R0       south
-u_fifo_dsp_rd      660.00     565.82     MX       north
-u_fifo_dsp_wr      660.00     911.63     R0       south
-u_fifo_mot_rd      660.00     1131.64    MX       north
-u_fifo_mot_wr      660.00     1477.45    R0       south
-u_frame_buffer_0   1451.52    563.84     MX       north
-u_frame_buffer_1   1451.52    913.61     R0       south
+u_fifo_cpu_rd      630.24     0.00       MX       north
+u_fifo_cpu_wr      630.24     343.29     R0       south
+u_fifo_dsp_rd      630.24     563.30     MX       north
+u_fifo_dsp_wr      630.24     906.59     R0       south
+u_fifo_mot_rd      630.24     1126.60    MX       north
+u_fifo_mot_wr      630.24     1469.89    R0       south
+u_frame_buffer_0   1440.48    560.06     MX       north
+u_frame_buffer_1   1440.48    909.83     R0       south
 ================== ========== ========== ======== ============
 
-The position of the column sets the width of the west strip. The three
-west regions together hold 597,000 um2 of cells, two thirds of the block,
-because the filter settings and their comparators sit with the capture
-units. At a planned 53% to 54% over a band height of 566 um, each band needs about
-660 um of width, which puts the column at 660 um. The east half then keeps
-about 100 um between the column and the frame buffers for the prefetch
-buffers, and 70 um east of the frame buffers for the frame output.
+The column is set at 630 um and snapped to the site grid, which gives
+630.24 um. Its position divides the width between the west strip and the
+prefetch strip, which lies between the column (east edge at 1315.73 um) and
+the frame buffers and is 124.75 um wide. The three west regions hold
+533,300 um2 of cells, three fifths of the standard-cell area, because the
+filter settings and their comparators sit with the capture units. The densest
+band, `west_dsp` with 182,700 um2 over a height of 563 um, stays within 55%
+only if the column is at least about 595 um from the west edge. The prefetch
+strip holds 81,200 um2 and stays within 55% only if it is at least about 91 um
+wide, which puts the column no further east than about 665 um. Both limits
+are estimates that scale the measured row area with the width. At 630 um the
+bands stand at 49.5% to 51.8% and the strip at 40.0%.
+
+The strip holds the prefetch buffers of `cpu` and `dsp` only. All six
+seven-word buffers would put about 121,600 um2 into it, 60% of its rows, so
+those of `mot` are placed north of frame buffer 1, level with the `mot`
+channel. The frame output takes the 70 um east of the frame buffers.
 
 Every macro has rows removed for 4 um beyond its ends and 8 um beyond its long
 edges, so no cell sits against a pin face or the macro's outline.
@@ -114,8 +137,14 @@ most of its neighbours belong to, one level of logic at a time, counting nets
 of at most 16 pins. A macro pin counts for the region on that macro's pin
 face. The core settings have no region of their own: each shadow register
 follows the logic that it feeds, so the filter settings end up beside their
-capture unit. The reset synchronizers and a few cells whose neighbours split
-evenly stay free, and they are placed north of the frame buffers.
+capture unit. The reset synchronizers and the cells whose neighbours split
+evenly stay free, 116 cells in all. The synchronizers are placed in the
+corner east of `prefetch_north`, which no region covers.
+
+A region has a single box. The global placer stops when one region has two
+boxes (GPL-0301, with the whole core counted as fixed area), so the prefetch
+buffers of `mot` have a region of their own. `prefetch_north` is no wider
+than frame buffer 1, which leaves the 70 um corner east of it free.
 
 Cells that repair adds later join the region in which they are placed, or the
 nearest region when they land over a macro. Global placement is not timing
@@ -123,26 +152,28 @@ driven, because its buffering pass stops with RSZ-2008 once the block has
 fenced regions. Timing is repaired after placement at the slow corner, with
 the fast corner loaded and data slews held to 1.5 ns.
 
-============== ========================================= ============= =======
-region         units                                     rows (um2)    density
-============== ========================================= ============= =======
-west_cpu       capture and compressors of `cpu`          371,375       52.9%
-west_dsp       the same for `dsp`, and the timestamp     371,470       54.0%
-west_mot       the same for `mot`                        371,375       53.3%
-channel_cpu    trace FIFOs of `cpu` (pin registers)      72,552        31.0%
-channel_dsp    trace FIFOs of `dsp`                      75,143        29.7%
-channel_mot    trace FIFOs of `mot`                      72,552        29.8%
-prefetch       prefetch buffers                          172,024       44.8%
-packer         packer, frame-buffer ties                 75,143        39.3%
-frame_output   frame output                              37,921        48.8%
-registers      register block                            420,350       24.7%
-============== ========================================= ============= =======
+============== ====================================== =========== ========= ======
+region         units                                  rows (um2)  floorplan placed
+============== ====================================== =========== ========= ======
+west_cpu       capture and compressors of `cpu`       352,947     49.5%     51.3%
+west_dsp       the same for `dsp`, and the timestamp  353,022     51.8%     53.7%
+west_mot       the same for `mot`                     352,947     49.8%     52.0%
+channel_cpu    trace FIFOs of `cpu` (pin registers)   69,961      31.2%     33.3%
+channel_dsp    trace FIFOs of `dsp`                   69,961      31.5%     33.6%
+channel_mot    trace FIFOs of `mot`                   69,961      31.0%     33.0%
+prefetch       prefetch buffers of `cpu` and `dsp`    202,820     40.0%     41.8%
+prefetch_north prefetch buffers of `mot`              378,308     10.7%     11.2%
+packer         packer, frame-buffer ties              75,143      39.4%     42.4%
+frame_output   frame output                           37,921      48.3%     52.4%
+registers      register block                         417,494     24.5%     26.9%
+============== ====================================== =========== ========= ======
 
-Density is the cell area over the row area inside the region, measured at the
-floorplan. It must not exceed 55% in any region. The west bands meet at the
-middle of each back-to-back gap, so each port's band is level with its own
-channel. The timestamp sits in the middle band because it feeds all three
-capture units.
+Density is the cell area over the row area inside the region, measured by
+`make check-floorplan` at the floorplan and again on the placed design after
+repair. It must not exceed 55% in any region at the floorplan, and the placed
+figure is reported only. The west bands meet at the middle of each
+back-to-back gap, so each port's band is level with its own channel. The
+timestamp sits in the middle band because it feeds all three capture units.
 
 Pins
 ----
@@ -231,11 +262,13 @@ south-edge pin to the far end of a chain, which is at most about 3.9 mm. In
 `func` the same share of the chain's clock applies, because the last flop of a
 chain also drives its `scan_out` port.
 
-Each SRAM clock pin shares its clock with the pin registers. The SRAM read
-path leaves about 2.2 ns of slack at `clk_core` and 1.5 ns at `clk_mac` when
-the SRAM clock pin is fed about 0.9 ns ahead of the register leaves, which is
-for the clock tree to provide. These figures rest on the SRAM Liberty models
-and are estimates.
+Each SRAM clock pin shares its clock with the pin registers. With ideal
+clocks at placement, the SRAM read path has 0.76 ns of slack at `clk_core`
+and -0.19 ns at `clk_mac`, where the frame buffer's clock to output is
+7.1 ns at the slow corner. Feeding the SRAM clock pin about 0.9 ns ahead of
+the register leaves raises these to about 1.7 ns and 0.7 ns, which is for the
+clock tree to provide. These figures rest on the SRAM Liberty models and are
+estimates.
 
 Scan
 ----
@@ -257,7 +290,7 @@ nothing but its second stage. The SRAMs are not scanned.
 ===== ======== ===================
 chain clock    flops
 ===== ======== ===================
-0-5   clk_core 1,377 to 1,378 each
+0-5   clk_core 1,400 to 1,401 each
 6     clk_mac  219
 7     clk_reg  1,294
 ===== ======== ===================
@@ -284,25 +317,25 @@ Static IR drop
 
 The limit is 3% of 1.2 V, 36 mV on each rail. The figures below are an
 estimate from the Liberty power at the typical corner, with every input
-toggling once in ten cycles on the placed netlist before the clock tree
-(`make power-estimate`). They give 189 mW, of which 29 mW is in the SRAMs. The
-estimate allows 220 mW to cover the clock tree.
+toggling once in ten cycles on the globally placed netlist of run place-6,
+before the clock tree (`make power-estimate`). They give 181 mW, of which
+32 mW is in the SRAMs. The estimate allows 220 mW to cover the clock tree.
 
 =============================================== =====================
 quantity                                        value
 =============================================== =====================
 cell power, with the tree                       about 190 mW
 cell current density, average over the rows     6.2e-8 A/um2
-current density in the densest region (54.0%)   9.5e-8 A/um2
+current density in the densest region (51.8%)   9.3e-8 A/um2
 Metal1 rail, 0.44 um at 0.135 ohm/sq            0.31 ohm/um
-rail current per um (one row of 3.78 um)        3.6e-7 A/um
+rail current per um (one row of 3.78 um)        3.5e-7 A/um
 =============================================== =====================
 
 A rail is fed from both ends by TopMetal1 straps of its net 150 um apart, so
 its worst drop is the current per length times the resistance per length
 times the square of the span, over eight:
 
-    3.6e-7 x 0.31 x 150^2 / 8 = 0.31 mV
+    3.5e-7 x 0.31 x 150^2 / 8 = 0.31 mV
 
 A TopMetal1 strap (4 um at 0.021 ohm/sq, 0.0053 ohm/um) collects a column
 150 um wide, 1.4e-5 A/um at the densest region, between TopMetal2 straps
@@ -310,10 +343,11 @@ A TopMetal1 strap (4 um at 0.021 ohm/sq, 0.0053 ohm/um) collects a column
 
     1.4e-5 x 0.0053 x 150^2 / 8 = 0.21 mV
 
-The via stack from Metal1 to TopMetal1 passes about 5.4e-5 A at each crossing
-through roughly 4 ohm, 0.22 mV. An SRAM draws about 5 mW, 4.2 mA, through five
-Metal5 straps of each net. A Metal5 strap (0.052 ohm/um) that carries a fifth
-of it over 150 um between TopMetal1 crossings drops about 0.2 mV.
+The via stack from Metal1 to TopMetal1 passes about 5.3e-5 A at each crossing
+through roughly 4 ohm, 0.21 mV. The busiest SRAM draws 5.3 mW, 4.4 mA,
+through five Metal5 straps of each net. A Metal5 strap (0.052 ohm/um) that
+carries a fifth of it over 150 um between TopMetal1 crossings drops about
+0.2 mV.
 
 The block's own drop is therefore below 1 mV on each rail, well under 3%,
 which leaves nearly all of the limit to the levels above the block. Widths and

@@ -478,7 +478,7 @@ The block is a rectangle of about 2,196 x 1,690 um, sized from the measured
 standard-cell area (scan flops in) at 56% utilization and an aspect ratio of
 1.3 to 1, with eight SRAMs of 685.49 x 219.77 um. The six trace FIFOs form a
 column of three facing pairs 630 um from the west edge, flush with the north
-and south edges, with a channel of about 117 um for each AXI port's pin
+and south edges, with a channel of about 124 um for each AXI port's pin
 registers. Capture and compression of each port sit in the west strip at the
 height of their pair. The frame buffers form a facing pair in the east half
 around a 130 um channel that holds the packer, level with the `dsp` channel.

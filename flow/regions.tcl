@@ -58,7 +58,7 @@ foreach port {cpu dsp mot} {
 add_region prefetch $column_east [$core yMin] $frame_west [$core yMax] \
     {u_prefetch_cpu_rd u_prefetch_cpu_wr u_prefetch_dsp_rd u_prefetch_dsp_wr}
 
-# Six seven-word prefetch buffers would fill the strip to about 68%, so those
+# Six seven-word prefetch buffers would fill the strip to about 60%, so those
 # of the mot port take the corner north of the frame buffers, beside the east
 # end of the mot channel. A second box on one region stops the global placer,
 # and the corner east of it stays free for the cells of no unit.
