@@ -719,37 +719,41 @@ module btu_tb;
       reg_read(REG_DROP_COUNT + 8'(c), value);
       cs = sb.newest().channel[c];
       low = cs.drops + late;
-      high = cs.drops + cs.unsure_drops + late;
+      high = cs.drops + cs.unsure_drops + late + sb.unsettled(c, cut);
       if (low > DROP_COUNT_MAX) low = DROP_COUNT_MAX;
       if (high > DROP_COUNT_MAX) high = DROP_COUNT_MAX;
       if (int'(value[15:0]) >= low && int'(value[15:0]) <= high) begin
         sb.settle_overdue(c, cut, 1);
       end else begin
-        fail($sformatf("channel %0d: %0d handshakes missing, DROP_COUNT reads %0d with %0d to %0d drops seen", c,
-                       late, value[15:0], cs.drops, cs.drops + cs.unsure_drops));
+        fail($sformatf("channel %0d: %0d handshakes missing, DROP_COUNT reads %0d, expected %0d to %0d", c,
+                       late, value[15:0], low, high));
         sb.report_overdue(c, cut);
         sb.settle_overdue(c, cut, 0);
       end
     end
   endtask
 
-  task automatic flush_once(realtime limit, bit timed);
+  task automatic wait_flush(realtime limit);
     logic [31:0] value;
     realtime start;
+    start = $realtime;
+    do begin
+      reg_read(REG_CONTROL, value);
+      if (value[1] && $realtime - start > limit) begin
+        fail($sformatf("CONTROL.FLUSH still reads 1 after %0.0f ns", limit));
+        break;
+      end
+    end while (value[1]);
+  endtask
+
+  task automatic flush_once(realtime limit, bit timed);
     bit idle;
     int started;
     idle = !frame_open && fs_tvalid !== 1'b1;
     write_control(reg_image.control | CONTROL_FLUSH);
     flush_cut = last_ack_cycle;
-    start = $realtime;
     started = frames_started;
-    do begin
-      reg_read(REG_CONTROL, value);
-      if (value[1] && $realtime - start > limit) begin
-        fail("CONTROL.FLUSH still reads 1");
-        break;
-      end
-    end while (value[1]);
+    wait_flush(limit);
 
     // a frame closed by the flush starts on an idle stream within 40 clk_mac cycles
     if (timed && idle && frames_started == started) begin
@@ -1139,6 +1143,26 @@ module btu_tb;
     wait_core(300);
     flush_check();
 
+    // AR and traced R in one cycle after 0 to 7 back-to-back misses, to reach every queue level
+    push_address(0, 0, 0, 32'h5000_0000, 8'd2, 6'd9);
+    push_response(0, 0, 4, 6'd9, 2'd0, 1);
+    wait_lanes();
+    wait_core(150);
+    for (int n = 0; n < 8; n++) begin
+      push_address(0, 0, 0, 32'h5800_0000 + 32'(n) * 32'h1000, 8'd1, 6'd60);
+      wait_lanes();
+      wait_core(40);
+      for (int i = 0; i <= n; i++)
+        push_address(0, 0, 0, 32'h5000_0000 + 32'(n * 8 + i + 1) * 32'h1000, 8'(i % 3), 6'(8 * n + i));
+      push_response(0, 0, n, 6'd60, 2'(n % 4), 1);
+      wait_lanes();
+      wait_core(40);
+      for (int i = 0; i <= n; i++) push_response(0, 0, 0, 6'(8 * n + i), 2'd0, 1);
+      wait_lanes();
+      wait_core(40);
+    end
+    flush_check();
+
     // read bursts with error beats
     push_address(0, 0, 0, 32'h3000_0000, 8'd7, 6'd5);
     push_response(0, 0, 3, 6'd5, 2'd0, 0);
@@ -1317,6 +1341,69 @@ module btu_tb;
     wait_core(50);
   endtask
 
+  // four ranges per filter that set every bit of its base and limit both ways
+  function automatic void filter_range(int pair, logic [31:0] noise_base, logic [31:0] noise_limit,
+                                       output logic [31:0] base, output logic [31:0] limit);
+    case (pair)
+      0: begin
+        base = {1'b0, noise_base[30:0]};
+        limit = {1'b1, noise_limit[30:0]};
+      end
+      1: begin
+        base = {1'b0, ~noise_base[30:0]};
+        limit = {1'b1, ~noise_limit[30:0]};
+      end
+      2: begin
+        base = {2'b10, noise_base[29:0]};
+        limit = {2'b11, noise_limit[29:0]};
+      end
+      default: begin
+        base = {2'b00, ~noise_base[29:0]};
+        limit = {2'b01, ~noise_limit[29:0]};
+      end
+    endcase
+  endfunction
+
+  // addresses on both sides of each bound, on both address channels of every port
+  task automatic filter_bits();
+    logic [31:0] noise_base[6];
+    logic [31:0] noise_limit[6];
+    logic [31:0] base[6];
+    logic [31:0] limit[6];
+    logic [31:0] points[4];
+    int k;
+    for (k = 0; k < 6; k++) begin
+      noise_base[k] = $urandom;
+      noise_limit[k] = $urandom;
+    end
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int second = 0; second < 2; second++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          k = 2 * port + second;
+          filter_range(pair, noise_base[k], noise_limit[k], base[k], limit[k]);
+          reg_write(REG_FILTER_BASE + 8'(4 * k), base[k]);
+          reg_write(REG_FILTER_LIMIT + 8'(4 * k), limit[k]);
+          reg_write(REG_FILTER_ENABLE + 8'(4 * k), 32'h1);
+          reg_write(REG_FILTER_ENABLE + 8'(4 * (k ^ 1)), 32'h0);
+        end
+        wait_settings();
+        for (int port = 0; port < PORTS; port++) begin
+          k = 2 * port + second;
+          points = '{base[k] - 1, base[k], limit[k], limit[k] + 1};
+          foreach (points[i]) begin
+            push_address(port, 0, 2, points[i], 8'd0, 6'(16 + i));
+            push_address(port, 1, 2, points[i], 8'd0, 6'(16 + i));
+            push_response(port, 0, 4, 6'(16 + i), 2'd0, 1);
+            push_response(port, 1, 4, 6'(16 + i), 2'd0, 1);
+          end
+        end
+        wait_lanes();
+        wait_core(40);
+      end
+    end
+    for (k = 0; k < 6; k++) reg_write(REG_FILTER_ENABLE + 8'(4 * k), 32'h0);
+  endtask
+
   task automatic random_filter_change();
     int k;
     logic [31:0] base;
@@ -1369,6 +1456,7 @@ module btu_tb;
     boundary_sequence(1);
     reg_write(REG_FILTER_ENABLE + 8'd12, 32'h0);
     reg_write(REG_FILTER_ENABLE + 8'd16, 32'h0);
+    filter_bits();
 
     // response enables, channel enables and the global enable
     write_control(CONTROL_TRACE_ALL & ~32'h0001_0000);
@@ -1400,9 +1488,36 @@ module btu_tb;
     final_check();
   endtask
 
+  // Both frame buffers closed and waiting on the stream, and behind them a backlog of one-word
+  // records, most of them on one channel. A short payload limit keeps this quick.
+  task automatic channel_backlog(int channel, int count);
+    tready_mode = 3;
+    for (int c = 0; c < CHANNELS; c++)
+      for (int i = 0; i < 40; i++)
+        push_address(c / 2, c % 2, 0, 32'h2400_0000 + 32'(c) * 32'h0100_0000 + 32'(i * 4), 8'd1, 6'(i));
+    for (int i = 0; i < count; i++)
+      push_address(channel / 2, channel % 2, 0, 32'h2800_0000 + 32'(i * 4), 8'd1, 6'(i % 64));
+    wait_lanes();
+    wait_core(100);
+    if (fs_tvalid !== 1'b1) fail("no frame waiting on the stream with fs_tready held low");
+  endtask
+
+  // both frame buffers closed and waiting on the stream, with records behind them in the FIFOs
+  task automatic fill_buffers();
+    tready_mode = 3;
+    plan.profile = make_profile(12, 6, 10, 50, 2, 5);
+    start_traffic(7);
+    wait_ns(6000.0);
+    stop_traffic();
+    wait_ns(1000.0);
+    if (fs_tvalid !== 1'b1) fail("no frame waiting on the stream with fs_tready held low");
+  endtask
+
   task automatic test_flush();
     logic [31:0] value;
     realtime start;
+    longint cut;
+    int flushed;
     int started;
     int limits[$];
     settings_t s;
@@ -1441,6 +1556,45 @@ module btu_tb;
     flush_check();
     predict_drops = 0;
     tready_mode = 0;
+
+    // a single flush carries every record waiting at the write, whichever channel holds them
+    reg_write(REG_PAYLOAD_LIMIT, 32'd120);
+    wait_settings();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_backlog(channel, 200);
+      tready_mode = 1;
+      flush_once(60000.0, 0);
+      check_overdue(flush_cut - 40);
+      tready_mode = 0;
+    end
+    reg_write(REG_PAYLOAD_LIMIT, 32'd371);
+    wait_settings();
+
+    // a flush cut by the register reset, then a new one that must mark its own records
+    fill_buffers();
+    write_control(reg_image.control | CONTROL_FLUSH);
+    wait_ns(400.0);
+    reset_reg(8);
+    tready_mode = 1;
+    flush_once(60000.0, 0);
+    check_overdue(flush_cut - 40);
+    tready_mode = 0;
+    configure(standard_settings());
+
+    // one flush while the packer falls behind closes at most one frame for the flush
+    plan.profile = make_profile(12, 6, 10, 50, 2, 5);
+    start_traffic(7);
+    wait_ns(3000.0);
+    flushed = sb.flush_frames;
+    write_control(reg_image.control | CONTROL_FLUSH);
+    cut = last_ack_cycle;
+    wait_flush(30000.0);
+    stop_traffic();
+    wait_stream_idle();
+    if (sb.flush_frames > flushed + 1)
+      fail($sformatf("one flush closed %0d frames with reason flush", sb.flush_frames - flushed));
+    check_overdue(cut - 40);
+    flush_check();
 
     // exact fit: with an interval of 1 every event is a time record and a miss, four words
     reg_write(REG_PAYLOAD_LIMIT, 32'd12);
@@ -1697,7 +1851,42 @@ module btu_tb;
         flush_check();
       end
     end
+    reads_in_flight_resets();
     final_check();
+  endtask
+
+  // A backlog on one channel is read out one word a cycle once a frame buffer is free, so the
+  // core reset lands while that FIFO has reads in flight.
+  task automatic reads_in_flight_resets();
+    int started;
+    int waited;
+    reg_write(REG_PAYLOAD_LIMIT, 32'd120);
+    wait_settings();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_backlog(channel, 300);
+      started = frames_started;
+      tready_mode = 0;
+      waited = 0;
+      while (frames_started == started && waited < 2000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (frames_started == started) fail("no second frame started after fs_tready rose");
+      wait_core($urandom_range(200, 20));
+      reset_core(16);
+      wait_ns(2500.0);
+      for (int port = 0; port < PORTS; port++) begin
+        push_address(port, 0, 2, 32'h2C00_0000 + 32'(port * 64), 8'd0, 6'(port));
+        push_address(port, 1, 2, 32'h2C00_1000 + 32'(port * 64), 8'd0, 6'(port));
+        push_response(port, 0, 6, 6'(port), 2'd0, 1);
+        push_response(port, 1, 6, 6'(port), 2'd0, 1);
+      end
+      wait_lanes();
+      wait_core(60);
+      flush_check();
+    end
+    reg_write(REG_PAYLOAD_LIMIT, 32'd371);
+    wait_settings();
   endtask
 
   // start and watchdog

@@ -1214,6 +1214,24 @@ package btu_tb_pkg;
       return count;
     endfunction
 
+    // handshakes that DROP_COUNT may already count, the unsure ones before the cut and every one
+    // after it that may be traced, because the counter goes on counting past the cut
+    function int unsettled(int channel, longint cut_cycle);
+      epoch_check ep;
+      int base;
+      int verdict;
+      int count;
+      longint unsigned mask;
+      longint unsigned span;
+      ep = newest();
+      count = 0;
+      foreach (ep.channel[channel].expected[i]) begin
+        verdict = settings.verdict(ep.channel[channel].expected[i], channel, base, mask, span);
+        if (verdict == 2 || (verdict == 1 && ep.channel[channel].expected[i].cycle >= cut_cycle)) count++;
+      end
+      return count;
+    endfunction
+
     function bit overdue_any(longint before_cycle);
       for (int c = 0; c < CHANNELS; c++)
         if (overdue(c, before_cycle) > 0) return 1;
@@ -1224,13 +1242,16 @@ package btu_tb_pkg;
     function void settle_overdue(int channel, longint before_cycle, bit as_drops);
       channel_check cs;
       trace_event_t e;
+      int verdict;
       int base;
       longint unsigned mask;
       longint unsigned span;
       cs = newest().channel[channel];
       while (cs.expected.size() > 0 && cs.expected[0].cycle < before_cycle) begin
         e = cs.expected.pop_front();
-        if (settings.verdict(e, channel, base, mask, span) != 1) continue;
+        verdict = settings.verdict(e, channel, base, mask, span);
+        if (verdict == 2 && as_drops) cs.unsure_drops++;
+        if (verdict != 1) continue;
         if (as_drops) begin
           cs.drops++;
           cs.lost_pending = 1;

@@ -38,7 +38,7 @@ come from commit fd9d6e2 (run place-6 and the bench at that commit).
 | utilization at the floorplan | 56% | 56.0% (57% placed, macros in) | run place-6 |
 | density per floorplan region | at most 55% | 51.8% worst (west `dsp` band) | floorplan check, run place-6 |
 | record latency, uncontended | at most 8 `clk_core` cycles | 5 to 7, 8 after a time record; the RTL assertion holds in every bench run | bench |
-| mutants | 85% of 30, 70% of 20 in control | 76.7% (23 of 30), control bar met | `signoff run --only mutants` |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) in control | `signoff run --only mutants` |
 | static IR drop | 3% per rail | not measured (an estimate below 1 mV in doc/floorplan.rst) | open |
 | DRC, LVS, antennas | clean | not built | open |
 | scan | eight chains, full scan | eight chains stitched by location over every flop | run place-6 |
