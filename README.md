@@ -43,6 +43,22 @@ come from commit fd9d6e2 (run place-6 and the bench at that commit).
 | DRC, LVS, antennas | clean | not built | open |
 | scan | eight chains, full scan | eight chains stitched by location over every flop | run place-6 |
 
+## Known gaps in verification
+
+- The time record forced by a delta of 2^31 cycles or more, and timestamps
+  across 2^32, are covered by the model's tests and by a unit test of
+  capture and the compressor against the model, not by the top-level bench
+  (18.7 s of simulated time) and not by a proof.
+- Mutant survivors that no short test reaches: a packer clock-gate enable term
+  (power only), a timestamp bit that changes after 2^28 cycles, a record bit
+  that is 0 anyway, a lost reset on a FIFO read flag that the reset
+  synchronizer's release makes redundant, and a queue-slot load that is
+  always followed by a fresh load.
+- Gate-level simulation, equivalence, crossings and coverage have not run;
+  they need the routed netlist.
+- The bench cannot see when a settings transfer begins, so "two writes
+  before a transfer take effect together" is checked only as per-port order.
+
 ## Layout of the repository
 
 | path | contents |
