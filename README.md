@@ -46,9 +46,9 @@ come from commit fd9d6e2 (run place-6 and the bench at that commit).
 ## Known gaps in verification
 
 - The time record forced by a delta of 2^31 cycles or more, and timestamps
-  across 2^32, are covered by the model's tests and by a unit test of
-  capture and the compressor against the model, not by the top-level bench
-  (18.7 s of simulated time) and not by a proof.
+  across 2^32, are covered by the model's tests alone, not by the top-level
+  bench (a 2^31-cycle gap is 18.7 s of simulated time) and not by a proof of
+  the RTL.
 - Mutant survivors that no short test reaches: a packer clock-gate enable term
   (power only), a timestamp bit that changes after 2^28 cycles, a record bit
   that is 0 anyway, a lost reset on a FIFO read flag that the reset
