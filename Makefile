@@ -102,7 +102,7 @@ check-floorplan-bad:
 # global placement with the early sign-off and the floorplan check
 .PHONY: test test-model test-bench
 
-test: test-model test-bench flow-ci check-floorplan-bad check-port-b check-port-b-bad
+test: test-model test-bench flow-ci check-floorplan-bad check-port-b check-port-b-bad check-xprop check-xprop-bad
 
 test-model:
 	$(PYTHON) -m pytest -q tests/model
@@ -120,3 +120,17 @@ check-port-b: $(BUILD)/1_synth.v
 check-port-b-bad:
 	@! $(PYTHON) scripts/check_port_b_reset.py tests/cases/port_b_async_bad.v 'u_frame_buffer_[01]\.u_macro'
 	@echo "the asynchronous port B control fails as it should"
+
+# four-state simulation: no control output unknown after each reset
+.PHONY: check-xprop check-xprop-bad
+check-xprop:
+	scripts/xcheck.sh
+
+# the bad case must fail in simulation, on an unknown reg_ack, not in the build
+check-xprop-bad:
+	@mkdir -p build/xcheck
+	@scripts/xcheck.sh -DXCHECK_BAD > build/xcheck/bad.txt; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^unknown reg_ack" build/xcheck/bad.txt; then \
+		cat build/xcheck/bad.txt; echo "FAIL the bad case did not fail on an unknown reg_ack"; exit 1; \
+	fi
+	@echo "PASS the bench fails on an unknown reg_req, as it should"

@@ -357,27 +357,27 @@ module btu_capture #(
     end
 
     assign address_entry = '{
-      kind:        1'b0,
-      id:          stage_address_id,
-      address:     stage_address,
-      length:      stage_length,
-      flag:        stage_quiet,
-      lost:        lost_pending,
-      far_apart:   far_apart,
-      short_delta: short_address,
-      timestamp:   timestamp_q
+      1'b0,
+      stage_address_id,
+      stage_address,
+      stage_length,
+      stage_quiet,
+      lost_pending,
+      far_apart,
+      short_address,
+      timestamp_q
     };
 
     assign response_entry = '{
-      kind:        1'b1,
-      id:          stage_response_id,
-      address:     stage_address,
-      length:      {stage_length[7:2], stage_response_code},
-      flag:        stage_response_last,
-      lost:        lost_pending & ~write_address,
-      far_apart:   far_apart & ~write_address,
-      short_delta: {2{short_response | write_address}},
-      timestamp:   timestamp_q
+      1'b1,
+      stage_response_id,
+      stage_address,
+      {stage_length[7:2], stage_response_code},
+      stage_response_last,
+      lost_pending & ~write_address,
+      far_apart & ~write_address,
+      {2{short_response | write_address}},
+      timestamp_q
     };
 
     // event queue, entry 0 is the head

@@ -123,7 +123,7 @@ module btu_compressor #(
     hit_offset = 8'd0;
     for (int entry = 0; entry < HIST_DEPTH; entry++) begin
       hit_index  = hit_index | ({3{first_hit[entry]}} & 3'(entry));
-      hit_offset = hit_offset | ({8{first_hit[entry]}} & offset[entry][7:0]);
+      hit_offset = hit_offset | ({8{first_hit[entry]}} & 8'(offset[entry]));
     end
   end
 

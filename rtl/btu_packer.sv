@@ -225,7 +225,12 @@ module btu_packer (
       grant_held   <= 1'b0;
       flush_active <= 1'b0;
       frame_count  <= '0;
+      active_buffer <= 1'b0;
     end else begin
+      if (open_frame) begin
+        active_buffer <= open_buffer;
+      end
+
       case (state)
         STATE_IDLE: begin
           if (open_frame) begin
@@ -305,10 +310,6 @@ module btu_packer (
       header_step <= '0;
     end else if (state == STATE_HEADER) begin
       header_step <= header_step + 3'd1;
-    end
-
-    if (open_frame) begin
-      active_buffer <= open_buffer;
     end
 
     if (close_frame) begin

@@ -49,7 +49,7 @@ module btu_prefetch #(
     next_words = '0;
     for (int slot = 0; slot < PREFETCH_WORDS; slot++) begin
       head_data  = head_data | ({32{head_select[slot]}} & buffer_word[slot]);
-      next_words = next_words | ({2{next_select[slot]}} & buffer_word[slot][26:25]);
+      next_words = next_words | ({2{next_select[slot]}} & 2'(buffer_word[slot] >> 25));
     end
   end
 
