@@ -1,7 +1,7 @@
 xcheck-1: first four-state simulation
 =====================================
 
-Commit 4bd0fde's parent, `make check-xprop` (Icarus Verilog 13, every input
+Commit a8d725f, `make check-xprop` (Icarus Verilog 13, every input
 at X but the clocks, each reset at its minimum length, then each reset alone
 in mid-run).
 
