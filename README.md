@@ -24,8 +24,11 @@ The design is **not signed off**. The RTL, the testbench, the reference
 model, the constraints and the flow through detailed placement exist at full
 size, and every bench run passes. Clock-tree synthesis, routing, GDS, the
 whole `signoff` run and the functional ECO revision `btu_eco` have not been
-built yet. Every open item is listed in `signoff/pending`. The figures below
-come from commit fd9d6e2 (run place-6 and the bench at that commit).
+built yet. Every open item is listed in `signoff/pending`. The placement
+figures come from run place-6 (commit 3019861 with the regions of fd9d6e2);
+the bench, mutant and four-state figures from commit 69e9eea, whose only RTL
+changes since place-6 are a reset on the packer's active buffer and three
+lines rewritten for Icarus.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
@@ -41,6 +44,7 @@ come from commit fd9d6e2 (run place-6 and the bench at that commit).
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) in control | `signoff run --only mutants` |
 | static IR drop | 3% per rail | not measured (an estimate below 1 mV in doc/floorplan.rst) | open |
 | DRC, LVS, antennas | clean | not built | open |
+| control outputs after each reset, four-state | never unknown | never unknown in 5,662 checks | `make check-xprop` |
 | scan | eight chains, full scan | eight chains stitched by location over every flop | run place-6 |
 
 ## Known gaps in verification
@@ -55,7 +59,8 @@ come from commit fd9d6e2 (run place-6 and the bench at that commit).
   synchronizer's release makes redundant, and a queue-slot load that is
   always followed by a fresh load.
 - Gate-level simulation, equivalence, crossings and coverage have not run;
-  they need the routed netlist.
+  the first three need the routed netlist, and coverage joins at RTL freeze.
+- The scan shift simulation through every chain has not been written yet.
 - The bench cannot see when a settings transfer begins, so "two writes
   before a transfer take effect together" is checked only as per-port order.
 
@@ -66,10 +71,10 @@ come from commit fd9d6e2 (run place-6 and the bench at that commit).
 | `rtl/` | SystemVerilog, one module per file; top `btu` |
 | `tb/` | self-checking top-level testbench (twelve runs) |
 | `model/`, `tests/model/` | Python reference model of record coding, decoding and framing, with its tests |
-| `tests/cases/` | directed cases written by the model's generator, and bad inputs for the project's own checks |
+| `tests/cases/`, `tests/xcheck/` | directed cases written by the model's generator, bad inputs for the project's own checks, and the four-state bench |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage |
-| `scripts/` | the project's own checks (floorplan targets, port B reset structure) |
+| `scripts/` | the project's own checks (floorplan targets, port B reset structure, four-state reset simulation) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface description, floorplan, design review |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -85,8 +90,9 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
 
     make test        # the test command: model tests, signoff lock, design,
                      # bench and mutants, the flow through global placement with
-                     # the early sign-off and the floorplan check, and the port B
-                     # reset check (about 8 minutes on 8 threads)
+                     # the early sign-off and the floorplan check, the port B
+                     # reset check and the four-state reset simulation
+                     # (about 6 minutes on 8 threads)
     make place       # synthesis, floorplan, power grid, placement (build/btu/)
     make image       # placement picture
 
