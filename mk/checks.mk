@@ -1,0 +1,39 @@
+CHECKS := build/checks
+GDS ?= build/btu/6_final.gds
+
+.PHONY: check-tm2 check-tm2-bad check-latency check-latency-bad
+
+# TopMetal2 spacing beside wide lines (TM2.bR) on the final layout
+check-tm2:
+	@mkdir -p $(CHECKS)
+	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $(GDS) btu | tee $(CHECKS)/tm2.txt
+
+# the bad layout must fail on its planted gaps and on nothing else
+check-tm2-bad:
+	@mkdir -p $(CHECKS)
+	@$(KLAYOUT_PYTHON) tests/cases/tm2_bad.py $(CHECKS)/tm2_bad.gds $(CHECKS)/tm2_bad.expected
+	@$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $(CHECKS)/tm2_bad.gds tm2_bad > $(CHECKS)/tm2_bad.txt; status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(CHECKS)/tm2_bad.txt; echo "FAIL the bad layout did not fail on spacing"; exit 1; fi
+	@grep '^VIOLATION' $(CHECKS)/tm2_bad.txt | LC_ALL=C sort | diff - $(CHECKS)/tm2_bad.expected \
+		|| { echo "FAIL the bad layout failed elsewhere than on its planted gaps"; exit 1; }
+	@echo "PASS the bad layout fails on each planted gap and nowhere else"
+
+# record latency from handshake to the SRAM write of the record's last word
+check-latency:
+	scripts/record_latency.sh $(CHECKS)/latency
+
+# One register stage more in the FIFO write path must fail the measurement. The assertion in the
+# compressor watches the serializer, so it cannot see this stage and must stay silent.
+LATENCY_BAD := $(CHECKS)/latency_bad
+check-latency-bad:
+	@rm -rf $(LATENCY_BAD)/source
+	@mkdir -p $(LATENCY_BAD)/source
+	@cp -r rtl $(LATENCY_BAD)/source/
+	@patch -s -p1 -d $(LATENCY_BAD)/source < tests/cases/latency_extra_stage.patch
+	@scripts/record_latency.sh $(LATENCY_BAD) $(LATENCY_BAD)/source > $(LATENCY_BAD).txt; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^ERROR .* in the SRAM 9 edges after its handshake" $(LATENCY_BAD).txt \
+		|| grep "^ERROR" $(LATENCY_BAD).txt | grep -qv "edges after its handshake" \
+		|| grep -q "Assertion failed in [^ ]*\.dut\." $(LATENCY_BAD).txt; then \
+		cat $(LATENCY_BAD).txt; echo "FAIL the extra write stage did not fail on latency alone"; exit 1; \
+	fi
+	@echo "PASS the extra write stage fails the latency measurement, with no assertion of the design firing"
