@@ -27,6 +27,7 @@ module btu_tb;
   logic reg_ack;
   logic [31:0] reg_rdata;
 
+  logic test_mode;
   logic [7:0] scan_out;
 
   logic lane_valid[LANES];
@@ -113,7 +114,7 @@ module btu_tb;
     .reg_wdata(reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(8'h00),
     .scan_out(scan_out)
@@ -457,6 +458,7 @@ module btu_tb;
 
   // register port protocol
   int reg_release_edges;
+  int reg_release_needed;
   int reg_state;
   int reg_edges;
 
@@ -467,6 +469,7 @@ module btu_tb;
 
   initial begin
     reg_release_edges = 1000;
+    reg_release_needed = 3;
     reg_state = REG_IDLE;
     reg_edges = 0;
   end
@@ -477,7 +480,9 @@ module btu_tb;
     request = reg_req;
     acknowledge = reg_ack;
     if (!rst_reg_n) begin
+      // in test mode the reset comes straight from the port, so the first edge samples reg_req
       reg_release_edges = 0;
+      reg_release_needed = test_mode ? 1 : 3;
       reg_state = REG_IDLE;
     end else begin
       if (reg_release_edges < 1000) reg_release_edges++;
@@ -510,11 +515,11 @@ module btu_tb;
         reg_state = REG_RELEASE;
         reg_edges = 0;
       end
-      if (reg_state == REG_IDLE && request === 1'b1 && reg_release_edges >= 3) begin
+      if (reg_state == REG_IDLE && request === 1'b1 && reg_release_edges >= reg_release_needed) begin
         reg_state = REG_WAIT;
         reg_edges = 0;
       end
-      if (reg_state == REG_IDLE && reg_release_edges < 3 && acknowledge === 1'b1)
+      if (reg_state == REG_IDLE && reg_release_edges < reg_release_needed && acknowledge === 1'b1)
         fail("reg_ack high during the two edges of the register reset release");
     end
   end
@@ -1764,7 +1769,33 @@ module btu_tb;
       tready_mode = 0;
       flush_check();
     end
+
+    // in test mode, the MAC reset alone in mid-frame, then all together with a read raised at the release
+    test_mode_resets();
     final_check();
+  endtask
+
+  // Test mode is switched only while every reset is high and settled, so that no internal reset moves.
+  task automatic test_mode_resets();
+    tready_mode = 1;
+    start_traffic(7);
+    wait_ns(4000.0);
+    test_mode = 1;
+    reset_mac(16);
+    wait_ns(3000.0);
+    fork
+      reset_core(16);
+      reset_mac(16);
+      reset_reg_then_read(8);
+    join
+    wait_ns(100.0);
+    test_mode = 0;
+    wait_ns(3000.0);
+    configure(standard_settings());
+    wait_ns(2000.0);
+    stop_traffic();
+    tready_mode = 0;
+    flush_check();
   endtask
 
   task automatic directed_events();
@@ -1903,6 +1934,7 @@ module btu_tb;
     reg_image = reset_settings();
     watchdog_ns = 2.0e6;
 
+    test_mode = 0;
     rst_core_n = 1;
     rst_mac_n = 1;
     rst_reg_n = 1;
