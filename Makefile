@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -exit
 LOAD := flow/load.tcl flow/settings.tcl
 SDC := constraints/btu_func.sdc constraints/btu_shift.sdc constraints/btu_interfaces.sdc
 
-.PHONY: synth floorplan pdn global-place place image power-estimate flow-ci check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn global-place place cts route final gds image power-estimate flow-ci check-floorplan check-floorplan-bad
 .PHONY: FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -30,6 +30,10 @@ floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
 global-place: $(BUILD)/3_1_global_place.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 image: $(BUILD)/place.png
 
 # Each stage depends on a digest of its inputs' contents. The digest file
@@ -72,11 +76,54 @@ $(BUILD)/place.digest: $(BUILD)/3_1_global_place.odb $(LOAD) $(SDC) flow/place.t
 $(BUILD)/3_place.odb: $(BUILD)/place.digest
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 
+$(BUILD)/cts.digest: $(BUILD)/3_place.odb $(LOAD) $(SDC) flow/cts.tcl flow/clock_taps.tcl flow/timing_summary.tcl FORCE
+	$(call digest,cts)
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.digest
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+$(BUILD)/route.digest: $(BUILD)/4_cts.odb $(LOAD) $(SDC) flow/route.tcl flow/timing_summary.tcl FORCE
+	$(call digest,route)
+
+$(BUILD)/5_route.odb: $(BUILD)/route.digest
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+$(BUILD)/final.digest: $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/final.tcl flow/timing_summary.tcl FORCE
+	$(call digest,final)
+
+$(BUILD)/6_final.odb: $(BUILD)/final.digest
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+$(BUILD)/6_final.v $(BUILD)/6_final.def: $(BUILD)/6_final.odb
+
+# The layout is streamed with a technology file whose LEF paths count
+# from the folder of the DEF, or the vias are lost with a warning only.
+# The kit's SRAM layout holds empty bit cells, which the merge accepts by name.
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(BUILD)/klayout.lyt: $(KLAYOUT_TECH)
+	cp $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(BUILD)/klayout_tech.lef
+	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $@ \
+		--lef-files $(BUILD)/klayout_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+		$(SRAM_VIEWS)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+		--reference-dir $(BUILD) --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+	klayout -zz -rd design_name=btu -rd in_def=$(BUILD)/6_final.def \
+		-rd in_files="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+
 $(BUILD)/place.png: $(BUILD)/3_place.odb flow/image.py scripts/check_floorplan.py
 	$(KLAYOUT_PYTHON) flow/image.py $(BUILD)/3_place.def $@
 
 power-estimate: $(BUILD)/3_1_global_place.odb
 	$(OPENROAD) flow/power_estimate.tcl 2>&1 | tee $(LOGS)/power_estimate.log
+
+$(BUILD)/3_1_global_place.v: $(BUILD)/3_1_global_place.odb
 
 flow-ci: $(BUILD)/3_1_global_place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def \
@@ -102,7 +149,13 @@ check-floorplan-bad:
 # global placement with the early sign-off and the floorplan check
 .PHONY: test test-model test-bench
 
-test: test-model test-bench flow-ci check-floorplan-bad check-port-b check-port-b-bad check-xprop check-xprop-bad
+test: test-model test-bench flow-ci check-floorplan-bad check-port-b check-port-b-bad check-xprop check-xprop-bad \
+	check-scan-placed check-tm2-bad check-latency check-latency-bad
+
+# scan chains of the placed netlist, and the cut chain that must fail
+.PHONY: check-scan-placed
+check-scan-placed: $(BUILD)/3_1_global_place.v
+	$(MAKE) check-scan check-scan-bad NETLIST=$<
 
 test-model:
 	$(PYTHON) -m pytest -q tests/model
@@ -110,7 +163,7 @@ test-model:
 test-bench:
 	signoff run signoff/btu.toml --only $(BENCH_CHECKS)
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 # the frame buffers' port B controls reset synchronously
 .PHONY: check-port-b check-port-b-bad
@@ -134,3 +187,6 @@ check-xprop-bad:
 		cat build/xcheck/bad.txt; echo "FAIL the bad case did not fail on an unknown reg_ack"; exit 1; \
 	fi
 	@echo "PASS the bench fails on an unknown reg_req, as it should"
+
+# checks kept in their own fragments
+-include mk/*.mk

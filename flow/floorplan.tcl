@@ -14,27 +14,56 @@ source flow/scan_replace.tcl
 
 # Synthesis leaves one tie cell of each kind for the whole block. Its
 # loads are split into groups of eight, the kit's fanout limit, taken in
-# name order so that the bits of one register or macro bus share a tie.
+# name order so that the bits of one register share a tie. Macro pins are
+# taken in their order along the macro's edge, and a group ends where the
+# next pin lies more than tie_span away, because a tie that spans a
+# macro's width breaks the macro's input slew limit.
+set tie_count 0
 foreach tie [$block getInsts] {
     set output [$tie findITerm L_HI]
+    set kind high
     if {$output eq "NULL"} {
         set output [$tie findITerm L_LO]
+        set kind low
     }
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     set net [$output getNet]
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm getInst] ne $tie} {
-            lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+        set inst [$iterm getInst]
+        if {$inst eq $tie} continue
+        set position ""
+        set key "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[[$inst getMaster] isBlock]} {
+            set position [[[$iterm getMTerm] getBBox] xMin]
+            set key [format "%s/%012d" [$inst getName] $position]
         }
+        lappend loads [list $key $iterm [$inst getName] $position]
     }
     set loads [lsort -dictionary -index 0 $loads]
-    for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
-        set group [expr {$first / $tie_fanout}]
-        set copy [odb::dbInst_create $block [$tie getMaster] "[$tie getName]_$group"]
-        set copy_net [odb::dbNet_create $block "[$net getName]_$group"]
+    set groups {}
+    set group {}
+    foreach load $loads {
+        lassign $load key iterm owner position
+        if {[llength $group]} {
+            lassign [lindex $group 0] first_key first_iterm first_owner first_position
+            if {[llength $group] >= $tie_fanout || $owner ne $first_owner && ($position ne "" || $first_position ne "")
+                    || $position ne "" && abs($position - $first_position) > $tie_span * $dbu} {
+                lappend groups $group
+                set group {}
+            }
+        }
+        lappend group $load
+    }
+    if {[llength $group]} {
+        lappend groups $group
+    }
+    foreach group $groups {
+        set index [incr tie_count]
+        set copy [odb::dbInst_create $block [$tie getMaster] "tie_${kind}_$index"]
+        set copy_net [odb::dbNet_create $block "tie_${kind}_${index}_net"]
         [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
-        foreach load [lrange $loads $first [expr {$first + $tie_fanout - 1}]] {
+        foreach load $group {
             set iterm [lindex $load 1]
             $iterm disconnect
             $iterm connect $copy_net
@@ -46,7 +75,10 @@ foreach tie [$block getInsts] {
     }
 }
 
-# core size from the measured cell area
+# outline
+# The outline was fixed at RTL freeze from the measured cell area. A
+# netlist whose area has moved the utilization away from the target by
+# more than two points needs the outline derived again.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -58,17 +90,18 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+if {abs($utilization - $core_utilization) > 0.02} {
+    error "utilization [format %.3f $utilization] is off the target $core_utilization"
+}
 foreach lib [[ord::get_db] getLibs] {
     if {[$lib findSite CoreSite] ne "NULL"} {
         set site [$lib findSite CoreSite]
     }
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_area * $core_aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" -site CoreSite
 
 # tracks

@@ -23,3 +23,4 @@ source flow/scan_stitch.tcl
 
 write_db $build/3_1_global_place.odb
 write_def $build/3_1_global_place.def
+write_verilog $build/3_1_global_place.v

@@ -10,78 +10,32 @@ unset_case_analysis [get_ports test_mode]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# Buffers from repair join no region, and the legalizer would push them
-# out of the fences. Each cell without a region joins the nearest region
-# among those of the cells it connects to, which is the region it was put
-# in whenever that one qualifies. Buffers on nets that only pass through a
-# region, such as the prefetch strip between the fifo column and the frame
-# buffers, would otherwise fill it.
-proc region_box_distance {region x y} {
-    set boundary [lindex [$region getBoundaries] 0]
-    set dx [expr {max([$boundary xMin] - $x, 0, $x - [$boundary xMax])}]
-    set dy [expr {max([$boundary yMin] - $y, 0, $y - [$boundary yMax])}]
-    return [expr {$dx + $dy}]
+# fences end with global placement
+# Port, repair, tree and hold buffers join no fence, and a fence that they
+# fill stops the legalizer (DPL-0017), so from here on every cell
+# legalizes freely near the place that the fenced global placement gave it.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    foreach inst [$region getRegionInsts] {
+        $region removeInst $inst
+    }
+    odb::dbRegion_destroy $region
 }
 
-proc adopt_new_cells {} {
-    set block [ord::get_db_block]
-    set all_regions [$block getRegions]
-    set macros {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend macros [$inst getBBox]
-        }
-    }
-    foreach inst [$block getInsts] {
-        if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set fenced 0
-        foreach region $all_regions {
-            if {[region_box_distance $region $x $y] == 0} {
-                set fenced 1
-            }
-        }
-        foreach outline $macros {
-            if {[$outline xMin] <= $x && $x < [$outline xMax] && [$outline yMin] <= $y && $y < [$outline yMax]} {
-                set fenced 1
-            }
-        }
-        if {!$fenced} continue
-        set candidates {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            foreach pin [$net getITerms] {
-                set region [[$pin getInst] getRegion]
-                if {$region ne "NULL" && $region ni $candidates} {
-                    lappend candidates $region
-                }
-            }
-        }
-        if {[llength $candidates] == 0} {
-            set candidates $all_regions
-        }
-        set home ""
-        set distance inf
-        foreach region $candidates {
-            if {[region_box_distance $region $x $y] < $distance} {
-                set distance [region_box_distance $region $x $y]
-                set home $region
-            }
-        }
-        $home addInst $inst
-        [lindex [$home getGroups] 0] addInst $inst
-    }
-}
+# port buffers
+buffer_ports
 
 # electrical repair, with slews held inside the 2.5 ns of the library
 # so that long nets between regions are buffered
 set_max_transition 1.5 [current_design]
 estimate_parasitics -placement
 repair_design
-adopt_new_cells
 detailed_placement -max_displacement {500 400}
 
 # setup repair at the slow corner, both corners loaded
@@ -107,7 +61,6 @@ if {[llength $chained] > 0} {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
 }
-adopt_new_cells
 detailed_placement -max_displacement {500 400}
 check_placement -verbose
 check_power_grid -net VDD
@@ -116,4 +69,6 @@ check_power_grid -net VSS
 write_db $build/3_place.odb
 write_def $build/3_place.def
 
+estimate_parasitics -placement
+set stage place
 source flow/timing_summary.tcl

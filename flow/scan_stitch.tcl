@@ -114,6 +114,40 @@ proc output_net {flop} {
     return [$q getNet]
 }
 
+# the flop whose D the given flop drives, if it is in the chain
+proc second_stage {flop chain} {
+    foreach iterm [[output_net $flop] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [$iterm getInst] in $chain} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Each flop that may not end a chain, such as a synchronizer's first
+# stage, is moved right in front of the flop that it drives, so that its
+# Q feeds no other flop's scan input.
+proc first_stages_ahead {chain} {
+    set ahead {}
+    foreach flop $chain {
+        if {[may_end_chain $flop]} continue
+        set second [second_stage $flop $chain]
+        if {$second ne "" && $second ne $flop} {
+            dict lappend ahead $second $flop
+        }
+    }
+    set moved [concat {*}[dict values $ahead]]
+    set ordered {}
+    foreach flop $chain {
+        if {$flop in $moved} continue
+        if {[dict exists $ahead $flop]} {
+            lappend ordered {*}[dict get $ahead $flop]
+        }
+        lappend ordered $flop
+    }
+    return $ordered
+}
+
 set index 0
 foreach chain $chains {
     set scan_in [$block findBTerm "scan_in\[$index\]"]
@@ -134,6 +168,7 @@ foreach chain $chains {
         error "chain $index has no flop that may end it"
     }
     set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
+    set chain [first_stages_ahead $chain]
 
     # scan_in to the head, Q to SCD along the chain, the tail to scan_out
     if {[$scan_in getNet] eq "NULL"} {

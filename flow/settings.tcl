@@ -1,6 +1,8 @@
 # floorplan
 set core_utilization 0.56
 set core_aspect_ratio 1.3
+set core_width 2196.00
+set core_height 1689.66
 set fifo_column_x 630.0
 set macro_gap 0.24
 set channel_min_height 70.0
@@ -11,10 +13,15 @@ set macro_halo_sides 4.0
 set region_density_max 0.55
 
 set tie_fanout 8
+set tie_span 40.0
 
 # routing
 set min_routing_layer Metal2
 set max_routing_layer Metal5
+set metal2_adjustment 0.65
+set metal3_adjustment 0.5
+set upper_adjustment 0.15
+set antenna_margin 30
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
@@ -32,3 +39,16 @@ set place_density 0.65
 
 # scan
 set scan_chains_core 6
+
+# clock tree
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 150
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_lead 0.9
+set tap_buffer_delay 0.15
+set eco_free_slots 8
+set hold_margin 0.03
+set setup_margin 0.05

@@ -1,5 +1,4 @@
-estimate_parasitics -placement
-set summary [open $reports/timing_summary.txt w]
+set summary [open $reports/${stage}_timing.txt w]
 puts $summary [format "%-10s %-6s %10s %10s %10s" group corner wns_ns tns_ns violators]
 foreach {check corner} {max slow min fast} {
     foreach group {clk_core clk_mac clk_reg} {
@@ -16,9 +15,9 @@ foreach {check corner} {max slow min fast} {
     }
 }
 close $summary
-puts [exec cat $reports/timing_summary.txt]
-report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $reports/place_setup.txt
-report_checks -path_delay min -corner fast -group_path_count 3 > $reports/place_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
-check_setup -verbose > $reports/place_check_setup.txt
+puts [exec cat $reports/${stage}_timing.txt]
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $reports/${stage}_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 3 > $reports/${stage}_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
+check_setup -verbose > $reports/${stage}_check_setup.txt
 report_design_area

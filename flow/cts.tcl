@@ -1,0 +1,165 @@
+source flow/load.tcl
+read_db $build/3_place.odb
+source $platform/setRC.tcl
+read_sdc constraints/btu_func.sdc
+
+# scan_en and test_mode stay free in the flow, so that shift paths get hold repair
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+source flow/clock_taps.tcl
+set block [ord::get_db_block]
+
+# sram clock pins off the tree
+# The read data leaves a macro about 6.6 ns after its clock at the slow
+# corner, so the macros are clocked ahead of the registers. The builder
+# ignores pin latencies, so their pins are taken off before the tree and
+# fed from an early tree net afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin]
+        dict lappend sram_clock_pins [[$iterm getNet] getName] $iterm
+        $iterm disconnect
+    }
+}
+
+# register trees
+# The kit's fanout limit of 8 holds on clock nets too, so clusters are 8
+# sinks at most. A buffer distance of 150 um is the largest that still
+# splits the small trees behind the clock gates into levels of 8.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance \
+    -repair_clock_nets
+detailed_placement -max_displacement {500 400}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clk_mac register delay
+# The clk_mac registers sit next to the port, so their tree is too short
+# to tap the frame buffers' read clock ahead of them. Buffers are added in
+# front of the register tree until the lead is reached.
+if {[lsort [dict keys $sram_clock_pins]] ne {clk_core clk_mac}} {
+    error "sram clock pins on unexpected nets: [dict keys $sram_clock_pins]"
+}
+set mac_root [$block findNet clk_mac]
+set mac_tap [odb::dbNet_create $block clk_mac_sram]
+$mac_tap setSigType CLOCK
+foreach iterm [dict get $sram_clock_pins clk_mac] {
+    $iterm connect $mac_tap
+}
+tap_buffer $mac_root $mac_tap clk_mac_sram_buf
+estimate_parasitics -placement
+set mac_pin [iterm_name [lindex [dict get $sram_clock_pins clk_mac] 0]]
+set mac_delay 0
+while {[mean_clock_arrival clk_mac slow] - [pin_latency $mac_pin clk_mac slow] < $sram_clock_lead} {
+    if {[incr mac_delay] > 12} {
+        error "clk_mac lead not reached with 12 delay buffers"
+    }
+    delay_root $mac_root clk_mac_delay_$mac_delay
+    set mac_root [$block findNet clk_mac_delay_${mac_delay}_net]
+    estimate_parasitics -placement
+}
+puts "clk_mac delay buffers: $mac_delay"
+
+# clk_core sram taps
+# Each macro gets one buffer on the tree net whose arrival is nearest the
+# lead before the registers' mean, among nets with a free fanout slot.
+set target [expr {[mean_clock_arrival clk_core slow] - $sram_clock_lead - $tap_buffer_delay}]
+set candidates [tree_net_arrivals clk_core]
+set by_macro {}
+foreach iterm [dict get $sram_clock_pins clk_core] {
+    dict lappend by_macro [[$iterm getInst] getName] $iterm
+}
+set used {}
+dict for {macro iterms} $by_macro {
+    set tap_net [odb::dbNet_create $block ${macro}_clock]
+    $tap_net setSigType CLOCK
+    foreach iterm $iterms {
+        $iterm connect $tap_net
+    }
+    lassign [sink_centre $tap_net] x y
+    set best [best_tap $candidates $used $target $x $y]
+    dict incr used [$best getName]
+    tap_buffer $best $tap_net ${macro}_clock_buf
+    puts "sram clock $macro on [$best getName]"
+}
+detailed_placement -max_displacement {500 400}
+estimate_parasitics -placement
+
+# sram clock lead
+set lead_report [open $reports/cts_sram_clock_lead.txt w]
+puts $lead_report [format "%-36s %-6s %-9s %10s %10s" macro pin clock slow_ns fast_ns]
+dict for {clock iterms} $sram_clock_pins {
+    foreach iterm $iterms {
+        set pin [iterm_name $iterm]
+        set slow [expr {[mean_clock_arrival $clock slow] - [pin_latency $pin $clock slow]}]
+        set fast [expr {[mean_clock_arrival $clock fast] - [pin_latency $pin $clock fast]}]
+        puts $lead_report [format "%-36s %-6s %-9s %10.3f %10.3f" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] $clock $slow $fast]
+    }
+}
+close $lead_report
+puts [exec cat $reports/cts_sram_clock_lead.txt]
+
+# free sink slots for the eco
+# The ECO adds flops to the packer's leaves after the tree is frozen, and
+# its enable bit joins the control register, its holding flops and the
+# core's settings copy. A gate with fewer than eight free slots gets a
+# second leaf beside its fullest one.
+set slot_report [open $reports/cts_free_slots.txt w]
+puts $slot_report [format "%-36s %6s %6s %6s" gate leaves sinks free]
+set split 0
+foreach gate {u_packer.u_gate_packer u_regs.g_register_gate[0].u_gate u_regs.u_gate_hold u_config.u_gate_settings} {
+    set cell ""
+    foreach inst [$block getInsts] {
+        if {[string map {\\ ""} [$inst getName]] eq "$gate.u_cell"} {
+            set cell $inst
+        }
+    }
+    if {$cell eq ""} {
+        error "no clock gate $gate"
+    }
+    set gated [[$cell findITerm GCLK] getNet]
+    while {[free_slots $gated] < $eco_free_slots} {
+        split_leaf $gated clkbuf_eco_leaf_[incr split]
+    }
+    set sinks 0
+    foreach leaf [gated_leaves $gated] {
+        incr sinks [lindex $leaf 1]
+    }
+    puts $slot_report [format "%-36s %6d %6d %6d" $gate [llength [gated_leaves $gated]] $sinks [free_slots $gated]]
+}
+close $slot_report
+puts [exec cat $reports/cts_free_slots.txt]
+detailed_placement -max_displacement {500 400}
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc constraints/btu_func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# repair with both corners loaded
+set_max_transition 1.5 [current_design]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement {500 400}
+check_placement -verbose
+
+write_db $build/4_cts.odb
+write_def $build/4_cts.def
+
+estimate_parasitics -placement
+set stage cts
+source flow/timing_summary.tcl
+report_clock_skew -corner slow
+report_clock_skew -corner fast

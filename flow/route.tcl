@@ -1,0 +1,55 @@
+source flow/load.tcl
+read_db $build/4_cts.odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/btu_func.sdc
+
+# scan_en and test_mode stay free in the flow, so that shift paths get hold repair
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# global route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment Metal2 $metal2_adjustment
+set_global_routing_layer_adjustment Metal3 $metal3_adjustment
+set_global_routing_layer_adjustment Metal4-Metal5 $upper_adjustment
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+set stage global_route
+source flow/timing_summary.tcl
+
+# repair at global route
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement {500 400}
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+set stage global_route_repaired
+source flow/timing_summary.tcl
+
+# antennas
+repair_antennas -ratio_margin $antenna_margin
+check_placement -verbose
+
+# fill ahead of detailed routing
+# Decap cells break the kit's Metal1 rule M1.b, so only fill cells are placed.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+
+# antennas after routing
+set antenna_round 0
+while {[check_antennas -report_file $reports/route_antenna_$antenna_round.rpt] && $antenna_round < 3} {
+    incr antenna_round
+    repair_antennas -ratio_margin $antenna_margin
+    detailed_route -output_drc $reports/route_drc_$antenna_round.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer -verbose 1
+}
+write_db $build/5_route.odb
