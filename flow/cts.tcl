@@ -30,13 +30,15 @@ foreach inst [$block getInsts] {
 # register trees
 # The kit's fanout limit of 8 holds on clock nets too, so clusters are 8
 # sinks at most. A buffer distance of 150 um is the largest that still
-# splits the small trees behind the clock gates into levels of 8.
+# splits the small trees behind the clock gates into levels of 8. Clock
+# nets get no wider spacing, because the channels between the SRAMs are
+# the block's routing bottleneck.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
-    -repair_clock_nets
+    -apply_ndr none -repair_clock_nets
 detailed_placement -max_displacement {500 400}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -18,9 +18,9 @@ set tie_span 40.0
 # routing
 set min_routing_layer Metal2
 set max_routing_layer Metal5
-set metal2_adjustment 0.65
-set metal3_adjustment 0.5
-set upper_adjustment 0.15
+set metal2_adjustment 0.2
+set metal3_adjustment 0.1
+set upper_adjustment 0.0
 set antenna_margin 30
 set track_pitch_x 0.48
 set track_pitch_y 0.42
@@ -48,6 +48,8 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 150
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_lead 0.9
+set sram_lead_min_slow 0.3
+set sram_lead_min_fast 0.1
 set tap_buffer_delay 0.15
 set eco_free_slots 8
 set hold_margin 0.03

@@ -1,7 +1,7 @@
 CHECKS := build/checks
 GDS ?= build/btu/6_final.gds
 
-.PHONY: check-tm2 check-tm2-bad check-latency check-latency-bad
+.PHONY: check-tm2 check-tm2-bad check-latency check-latency-bad check-clock-tree check-clock-tree-bad
 
 # TopMetal2 spacing beside wide lines (TM2.bR) on the final layout
 check-tm2:
@@ -37,3 +37,19 @@ check-latency-bad:
 		cat $(LATENCY_BAD).txt; echo "FAIL the extra write stage did not fail on latency alone"; exit 1; \
 	fi
 	@echo "PASS the extra write stage fails the latency measurement, with no assertion of the design firing"
+
+# SRAM clock lead and the ECO's free sink slots on the final layout
+CLOCK_TREE_DB ?= 6_final
+check-clock-tree:
+	@mkdir -p $(CHECKS)
+	CLOCK_TREE_DB=$(CLOCK_TREE_DB) $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS)/clock_tree.txt
+
+# the late SRAM clock and the full leaves must both fail
+check-clock-tree-bad:
+	@mkdir -p $(CHECKS)
+	@CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_BAD=1 $(OPENROAD) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_bad.txt 2>&1; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^u_frame_buffer_0.* B_CLK .*FAIL" $(CHECKS)/clock_tree_bad.txt \
+		|| ! grep -q "^u_regs.g_register_gate\[0\].u_gate .*FAIL" $(CHECKS)/clock_tree_bad.txt; then \
+		cat $(CHECKS)/clock_tree_bad.txt; echo "FAIL the bad clock tree was not caught on both items"; exit 1; \
+	fi
+	@echo "PASS the late SRAM clock and the full control-register leaves fail, as they should"

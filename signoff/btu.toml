@@ -58,3 +58,10 @@ load_ff = 10
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement, so scan_in and scan_out connect only in the final netlist"
