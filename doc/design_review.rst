@@ -112,8 +112,9 @@ First review
      - serious
      - A packer clock gate; leaves near the close logic and the control
        register built with at least eight free sink slots.
-     - not run yet: the sink-slot count after the clock tree, and the ECO
-       revision's sign-off.
+     - `make check-clock-tree` on the built tree (run cts-1: 13, 14, 60 and
+       90 free slots below the packer, control-register, holding and
+       settings gates); the ECO revision's sign-off is not run yet.
    * - DR-12
      - Six macros and three 72 um channels filled the core height, with no
        room for the 0.21 um between back-to-back macros.

@@ -198,8 +198,13 @@ Routing layers
 Signals route on Metal2 to Metal5, and Metal1 is used inside cells only.
 Routing tracks on Metal1 to Metal5 lie at 0.48 um in x, the site width, and
 0.42 um in y, a ninth of the row height, so that they meet the cell pins.
-Global routing derates Metal2 by 0.65, Metal3 by 0.5 and Metal4 and Metal5 by
-0.15. Metal5 is the only signal layer over the SRAMs.
+Metal5 is the only signal layer over the SRAMs, but the global router
+counts no track over them on any layer, so every signal that crosses the
+FIFO column or the frame buffers passes through a channel. The configuration
+and status buses between the register block in the south-east and the
+capture units in the west (about 650 wires) take the `cpu` channel and the
+`dsp` channel. Global routing therefore derates Metal2 by 0.2 and Metal3 by
+0.1 only, and Metal4 and Metal5 not at all (run cts-1 and route-1).
 
 Clocks
 ------

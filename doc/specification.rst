@@ -59,7 +59,9 @@ The SRAMs (`RM_IHPSG13_2P_512x32_c2_bm_bist`), clock gates
 wrappers `btu_sram_2p512x32`, `btu_clock_gate` and `btu_sync`.
 
 The parameter `HIST_DEPTH` sets the history entries per channel, from 2 to 8.
-It is fixed at RTL freeze from the measured cell count.
+It is 2, the setting nearest the planned 30,000 cells. Synthesis of an earlier
+revision gave 34,682 cells at 2, 38,228 at 4 and 45,894 at 8 (run place-3),
+and the frozen RTL gives 36,483 at 2.
 
 Pipeline of a channel
 ---------------------
@@ -474,9 +476,13 @@ run at 20 ns with `scan_en` and `test_mode` at 1. The SRAMs are not scanned.
 Floorplan
 ---------
 
-The block is a rectangle of about 2,196 x 1,690 um, sized from the measured
-standard-cell area (scan flops in) at 56% utilization and an aspect ratio of
-1.3 to 1, with eight SRAMs of 685.49 x 219.77 um. The six trace FIFOs form a
+The block is a rectangle of 2196.00 x 1689.66 um, die and core alike, fixed at
+RTL freeze. It was sized from the standard-cell area measured at the floorplan
+(872,070 um2, scan flops and ties in) and the eight SRAMs of 685.49 x
+219.77 um (1,205,201 um2), at 56% utilization and an aspect ratio of 1.3 to 1.
+The width is the square root of 1.3 times the core area (3,709,412 um2),
+rounded up to the 0.48 um site, and the height is the core area over the
+width, rounded up to the 3.78 um row. The six trace FIFOs form a
 column of three facing pairs 630 um from the west edge, flush with the north
 and south edges, with a channel of about 124 um for each AXI port's pin
 registers. Capture and compression of each port sit in the west strip at the
@@ -484,3 +490,10 @@ height of their pair. The frame buffers form a facing pair in the east half
 around a 130 um channel that holds the packer, level with the `dsp` channel.
 The derivation of every size, the regions and their densities, the pins and
 the power grid are in the chapter "Floorplan, clocks and power grid".
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a8d725f, with `HIST_DEPTH` 2, and the outline
+above is fixed from then on. A later RTL change needs a reason from a report,
+a review or a failing test, and is listed here.

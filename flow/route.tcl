@@ -25,12 +25,16 @@ set stage global_route
 source flow/timing_summary.tcl
 
 # repair at global route
-global_route -start_incremental
+# Repair reads the parasitics of the routes above, and the block is routed
+# again afterwards. Incremental routing during repair took over ten minutes
+# before its first pass ended.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {500 400}
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt -allow_congestion
+check_placement -verbose
+global_route -congestion_report_file $reports/route_congestion_repaired.rpt -congestion_iterations 50 \
+    -allow_congestion -verbose
 estimate_parasitics -global_routing
 set stage global_route_repaired
 source flow/timing_summary.tcl
@@ -43,6 +47,7 @@ check_placement -verbose
 # Decap cells break the kit's Metal1 rule M1.b, so only fill cells are placed.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+write_db $build/5_1_global_route.odb
 
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
