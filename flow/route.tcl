@@ -27,8 +27,10 @@ source flow/timing_summary.tcl
 # repair at global route
 # Repair reads the parasitics of the routes above, and the block is routed
 # again afterwards. Incremental routing during repair took over ten minutes
-# before its first pass ended.
-repair_design
+# before its first pass ended. Long wires get buffers, because a wire that
+# detours around the SRAMs left single gates with over 2 ns of delay.
+set_max_transition 1.5 [current_design]
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {500 400}
@@ -39,21 +41,20 @@ estimate_parasitics -global_routing
 set stage global_route_repaired
 source flow/timing_summary.tcl
 
-# antennas
-repair_antennas -ratio_margin $antenna_margin
-check_placement -verbose
+write_db $build/5_1_global_route.odb
 
 # fill ahead of detailed routing
 # Decap cells break the kit's Metal1 rule M1.b, so only fill cells are placed.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-write_db $build/5_1_global_route.odb
 
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1
 
 # antennas after routing
+# Repair before detailed routing stalled for over twenty minutes in its
+# incremental global routing, so antennas are repaired on the routed block.
 set antenna_round 0
 while {[check_antennas -report_file $reports/route_antenna_$antenna_round.rpt] && $antenna_round < 3} {
     incr antenna_round
