@@ -49,8 +49,10 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 # detailed route
+# The router's passes are capped, so that a run whose last faults do not
+# converge still ends, with those faults reported.
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -verbose 1
+    -top_routing_layer $max_routing_layer -droute_end_iter $route_passes -verbose 1
 
 # antennas after routing
 # Repair before detailed routing stalled for over twenty minutes in its
@@ -60,6 +62,6 @@ while {[check_antennas -report_file $reports/route_antenna_$antenna_round.rpt] &
     incr antenna_round
     repair_antennas -ratio_margin $antenna_margin
     detailed_route -output_drc $reports/route_drc_$antenna_round.rpt -bottom_routing_layer $min_routing_layer \
-        -top_routing_layer $max_routing_layer -verbose 1
+        -top_routing_layer $max_routing_layer -droute_end_iter $route_passes -verbose 1
 }
 write_db $build/5_route.odb

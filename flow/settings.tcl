@@ -23,6 +23,7 @@ set metal3_adjustment 0.1
 set upper_adjustment 0.0
 set antenna_margin 30
 set max_wire_length 600
+set route_passes 24
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
