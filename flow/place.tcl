@@ -31,11 +31,11 @@ foreach region [$block getRegions] {
 # port buffers
 buffer_ports
 
-# electrical repair, with slews held inside the 2.5 ns of the library and
-# wires cut at 600 um, so that long nets between regions are buffered
+# electrical repair, with slews held inside the 2.5 ns of the library
+# so that long nets between regions are buffered
 set_max_transition 1.5 [current_design]
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design
 detailed_placement -max_displacement {500 400}
 
 # setup repair at the slow corner, both corners loaded

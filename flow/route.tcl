@@ -27,10 +27,9 @@ source flow/timing_summary.tcl
 # repair at global route
 # Repair reads the parasitics of the routes above, and the block is routed
 # again afterwards. Incremental routing during repair took over ten minutes
-# before its first pass ended. Long wires get buffers, because a wire that
-# detours around the SRAMs left single gates with over 2 ns of delay.
+# before its first pass ended.
 set_max_transition 1.5 [current_design]
-repair_design -max_wire_length $max_wire_length
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {500 400}

@@ -22,7 +22,6 @@ set metal2_adjustment 0.2
 set metal3_adjustment 0.1
 set upper_adjustment 0.0
 set antenna_margin 30
-set max_wire_length 600
 set route_passes 24
 set track_pitch_x 0.48
 set track_pitch_y 0.42
