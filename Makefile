@@ -190,3 +190,18 @@ check-xprop-bad:
 
 # checks kept in their own fragments
 -include mk/*.mk
+
+# sign-off from a clean checkout: the layout, the signoff command and the
+# project's own checks, each run whatever the others gave
+OWN_CHECKS := check-floorplan check-clock-tree check-clock-tree-bad check-scan check-scan-bad \
+	check-tm2 check-tm2-bad check-latency check-latency-bad check-xprop check-xprop-bad \
+	check-port-b check-port-b-bad check-floorplan-bad
+.PHONY: signoff
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	signoff run signoff/btu.toml || status=1; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check > $(LOGS)/$$check.log 2>&1 \
+			&& echo "PASS  $$check" || { echo "FAIL  $$check (see $(LOGS)/$$check.log)"; status=1; }; \
+	done; \
+	exit $$status

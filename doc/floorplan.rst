@@ -275,6 +275,32 @@ the register leaves raises these to about 1.7 ns and 0.7 ns, which is for the
 clock tree to provide. These figures rest on the SRAM Liberty models and are
 estimates.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock has its own tree, built by the stock tree builder after
+placement. The library's fanout limit of 8 also holds on clock nets, so the
+registers are clustered by eight within 60 um, and buffers stand at most
+150 um apart. At that distance the small trees behind the 125 clock gates are
+split into levels of eight; at 400 um the first buffer behind a gate drove up
+to 32 leaves. Clock nets keep the default spacing, because the channels are
+the routing bottleneck.
+
+The SRAM clock pins are taken off the tree before it is built. Each
+`clk_core` macro then gets one buffer from the tree net whose arrival is
+nearest 0.9 ns before the registers' mean arrival, counting 2 ns for each
+millimetre from the net's nearest load. The `clk_mac` registers sit next to
+their port and arrive only 0.5 ns after it, so the frame buffers' read clocks
+leave from the port and the register tree is delayed behind buffers until
+the lead reaches 0.9 ns (six buffers in run cts-1). The lead must be at least
+0.3 ns at the slow corner and 0.1 ns at the fast corner on every SRAM clock
+pin, which `make check-clock-tree` measures.
+
+The ECO adds flops behind the packer's gate and the control register's,
+holding and settings gates. Each of these keeps at least eight free sink
+slots below the fanout limit; a gate with fewer gets a second leaf beside its
+fullest one. The same check counts them.
+
 Scan
 ----
 
