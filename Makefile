@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -exit
 LOAD := flow/load.tcl flow/settings.tcl
 SDC := constraints/btu_func.sdc constraints/btu_shift.sdc constraints/btu_interfaces.sdc
 
-.PHONY: synth floorplan pdn global-place place cts route final gds image power-estimate flow-ci check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn global-place place cts global-route route final gds image power-estimate flow-ci check-floorplan check-floorplan-bad
 .PHONY: FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -31,6 +31,7 @@ pdn: $(BUILD)/2_2_pdn.odb
 global-place: $(BUILD)/3_1_global_place.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
+global-route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
@@ -82,11 +83,17 @@ $(BUILD)/cts.digest: $(BUILD)/3_place.odb $(LOAD) $(SDC) flow/cts.tcl flow/clock
 $(BUILD)/4_cts.odb: $(BUILD)/cts.digest
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
-$(BUILD)/route.digest: $(BUILD)/4_cts.odb $(LOAD) $(SDC) flow/route.tcl flow/timing_summary.tcl FORCE
+$(BUILD)/global_route.digest: $(BUILD)/4_cts.odb $(LOAD) $(SDC) flow/route.tcl flow/timing_summary.tcl FORCE
+	$(call digest,global_route)
+
+$(BUILD)/5_1_global_route.odb: $(BUILD)/global_route.digest
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log
+
+$(BUILD)/route.digest: $(BUILD)/5_1_global_route.odb $(LOAD) $(SDC) flow/detail_route.tcl FORCE
 	$(call digest,route)
 
 $(BUILD)/5_route.odb: $(BUILD)/route.digest
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
 
 $(BUILD)/final.digest: $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/final.tcl flow/timing_summary.tcl FORCE
 	$(call digest,final)

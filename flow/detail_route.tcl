@@ -1,0 +1,29 @@
+source flow/load.tcl
+read_db $build/5_1_global_route.odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/btu_func.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# fill ahead of detailed routing
+# Decap cells break the kit's Metal1 rule M1.b, so only fill cells are placed.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# detailed route
+# The router's passes are capped, so that a run whose last faults do not
+# converge still ends, with those faults reported.
+detailed_route -output_drc $reports/route_drc.rpt \
+    -droute_end_iter $route_passes -verbose 1
+
+# antennas after routing
+# Repair before detailed routing stalled for over twenty minutes in its
+# incremental global routing, so antennas are repaired on the routed block.
+set antenna_round 0
+while {[check_antennas -report_file $reports/route_antenna_$antenna_round.rpt] && $antenna_round < 3} {
+    incr antenna_round
+    repair_antennas -ratio_margin $antenna_margin
+    detailed_route -output_drc $reports/route_drc_$antenna_round.rpt \
+        -droute_end_iter $route_passes -verbose 1
+}
+write_db $build/5_route.odb
