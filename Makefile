@@ -90,7 +90,7 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/global_route.digest
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log
 
 $(BUILD)/route.digest: $(BUILD)/5_1_global_route.odb $(LOAD) $(SDC) flow/detail_route.tcl FORCE
-	$(call digest,route)
+	$(call digest,route ROUTE_PASSES=$(ROUTE_PASSES) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS))
 
 $(BUILD)/5_route.odb: $(BUILD)/route.digest
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log

@@ -20,7 +20,7 @@ detailed_route -output_drc $reports/route_drc.rpt \
 # Repair before detailed routing stalled for over twenty minutes in its
 # incremental global routing, so antennas are repaired on the routed block.
 set antenna_round 0
-while {[check_antennas -report_file $reports/route_antenna_$antenna_round.rpt] && $antenna_round < 3} {
+while {$antenna_rounds > 0 && [check_antennas -report_file $reports/route_antenna_$antenna_round.rpt] && $antenna_round < $antenna_rounds} {
     incr antenna_round
     repair_antennas -ratio_margin $antenna_margin
     detailed_route -output_drc $reports/route_drc_$antenna_round.rpt \

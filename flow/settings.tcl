@@ -22,7 +22,9 @@ set metal2_adjustment 0.2
 set metal3_adjustment 0.1
 set upper_adjustment 0.0
 set antenna_margin 30
-set route_passes 24
+# a short trial route may lower both: make route ROUTE_PASSES=3 ANTENNA_ROUNDS=0
+set route_passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 24}]
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
