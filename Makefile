@@ -36,6 +36,7 @@ route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 image: $(BUILD)/place.png
+layout-image: $(BUILD)/route.png
 
 # Each stage depends on a digest of its inputs' contents. The digest file
 # is rewritten only when the contents change, so a stage reruns on new
@@ -123,6 +124,9 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 		-rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+
+$(BUILD)/route.png: $(BUILD)/6_final.gds flow/layout_image.py
+	$(KLAYOUT_PYTHON) flow/layout_image.py $< $@
 
 $(BUILD)/place.png: $(BUILD)/3_place.odb flow/image.py scripts/check_floorplan.py
 	$(KLAYOUT_PYTHON) flow/image.py $(BUILD)/3_place.def $@
