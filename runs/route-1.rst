@@ -88,9 +88,19 @@ and the layout was streamed with KLayout (runs/route-1.png).
 Sign-off on the trial layout
 ----------------------------
 
-`signoff run signoff/btu.toml` ran on the trial layout, with the timing,
-layout, DRC and LVS groups also started alone so that their results came
-sooner. Every check below ran on the routed database of this run.
+`signoff run signoff/btu.toml` ran whole on the trial layout (both modes, the
+slow, typical and fast corners) and ended::
+
+    SIGNOFF FAIL btu (not signed off): 5 passed; failed: gatesim, size, equiv, rtl,
+    structure, crossings, frozen, placement, macros, grid, power, ir, corners,
+    parasitics, sdc, constrained, exceptions, goals; open: routing, antenna, drc,
+    lvs, slack, clocks, electrical, record
+
+Each check in the "failed" list failed on one item only, a row of the
+pending list under which nothing failed any more ("nothing fails under the
+pending row btu:gatesim: remove the row"); all its other items passed, and
+those rows have been removed. With the pending list as committed the same
+results leave only the open checks below.
 
 =================== =========== ==============================================
 check               result      figure
@@ -111,7 +121,9 @@ electrical          open        143 slew and 188 capacitance misses
 routing             open        router violations of the unfinished route
 antenna             open        489 nets
 lvs                 open        167 shorts
-drc                 not ended   the kit's deck was still running at the end
+drc                 open        M2.b 949, NW.b1 264, M4.b 145, M3.b 73, M2.a 16,
+                                M5.b 13, Metal2 off grid 2, M4.e 1
+record              open        figures recorded from this trial route only
 =================== =========== ==============================================
 
 The project's own checks on the same layout: the scan shift simulation of

@@ -29,11 +29,12 @@ converge: the global router counts no routing track over the SRAMs, every
 crossing of the FIFO column takes one of three 124 um channels, and a trial
 route of four passes ends with 7,015 router violations. `signoff` ran on
 that trial layout: the functional, structural, crossing, power-grid, IR and
-constraint checks pass; slack, clocks, electrical, routing, antennas and LVS
-are open, and the DRC deck had not ended when the session closed. Every open
-item is listed in `signoff/pending` with its figure, and runs/route-1.rst
+constraint checks pass; slack, clocks, electrical, routing, antennas, DRC and
+LVS are open. Every open item is listed in `signoff/pending` with its figure, and runs/route-1.rst
 gives the causes and the next attempts. The functional ECO revision
-`btu_eco` has not been built. Figures come from run cts-1 (flow of commit 4d00cbf) and run route-1
+`btu_eco` has not been built.
+
+Figures come from run cts-1 (flow of commit 4d00cbf) and run route-1
 (global route at 41a8215, detailed route at 56ba84d), on the frozen RTL; the
 bench, mutant and coverage figures from the CI run of commit 0829d93, whose
 bench is the current one.
@@ -54,7 +55,7 @@ bench is the current one.
 | coverage | 90% of lines and branches | 99.75% of lines, 99.73% of branches | `signoff run --only coverage` |
 | routing | no overflow, no DRC | global overflow 1,685; 7,015 violations after four detailed passes | run route-1 |
 | static IR drop | 3% per rail | 0.28% on VDD, 0.23% on VSS (59.4 mW on the workload run) | `signoff`, run route-1 |
-| DRC, LVS, antennas | clean | 489 antenna nets, 167 LVS shorts, DRC deck not ended in the session | `signoff`, run route-1 |
+| DRC, LVS, antennas | clean | 489 antenna nets, 167 LVS shorts, 1,463 DRC markers (949 of them M2.b) | `signoff`, run route-1 |
 | control outputs after each reset, four-state | never unknown | never unknown in 5,662 checks | `make check-xprop` |
 | scan | eight chains, full scan | eight chains over 9,914 flops shift a pattern end to end | `make check-scan` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no TopMetal2 line wider than 5 um, so no pair to check | `make check-tm2`, run route-1 |
@@ -113,7 +114,9 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
                      # the port B reset check, the four-state reset simulation,
                      # the record-latency bench and the TopMetal2 check's bad
                      # case (about 7 minutes on 8 threads)
-    make gds         # synthesis to the streamed layout (build/btu/)
+    make gds         # synthesis to the streamed layout (build/btu/);
+                     # ROUTE_PASSES=3 ANTENNA_ROUNDS=0 gives the trial route
+                     # of run route-1
     make signoff     # the layout, the signoff command and every own check,
                      # each run whatever the others gave (hours)
     make image       # placement picture
