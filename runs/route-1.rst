@@ -115,7 +115,7 @@ power               pass        59.4 mW on the workload run, typical corner
 corners, sdc        pass
 constrained         pass
 exceptions          pass
-slack               open        setup -3.60 ns (214 endpoints), hold -0.057 ns
+slack               open        setup -3.60 ns (214 endpoints), hold -0.081 ns
 clocks              open        clock-pin slew 435 ps on 36 pins (limit 150)
 electrical          open        143 slew and 188 capacitance misses
 routing             open        router violations of the unfinished route
@@ -123,7 +123,8 @@ antenna             open        489 nets
 lvs                 open        167 shorts
 drc                 open        M2.b 949, NW.b1 264, M4.b 145, M3.b 73, M2.a 16,
                                 M5.b 13, Metal2 off grid 2, M4.e 1
-record              open        figures recorded from this trial route only
+record              recorded   size, slack, power and IR run again with
+                                --record wrote runs/signoff.csv
 =================== =========== ==============================================
 
 The project's own checks on the same layout: the scan shift simulation of

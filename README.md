@@ -46,7 +46,7 @@ bench is the current one.
 | `clk_core` 115 MHz, slow corner, setup | WNS 0 after routing | -0.024 ns after the tree; -3.60 ns in `signoff` on the trial route (214 endpoints) | runs cts-1, route-1 |
 | `clk_mac` 125 MHz, setup | WNS 0 after routing | +0.103 ns after the tree; +0.131 ns extracted on the trial route | runs cts-1, route-1 |
 | `clk_reg` 50 MHz, setup | WNS 0 after routing | +9.92 ns after the tree; +9.44 ns extracted on the trial route | runs cts-1, route-1 |
-| hold, 50 ps, fast corner | no violation | +0.027 ns after the tree; -0.057 ns in `signoff` on the trial route (6 endpoints) | runs cts-1, route-1 |
+| hold, 50 ps, fast corner | no violation | +0.027 ns after the tree; -0.081 ns in `signoff` on the trial route (fast corner, 18 endpoints) | runs cts-1, route-1 |
 | utilization at the floorplan | 56%, 1.3 to 1 | 56.0%, 1.300 to 1 | floorplan check |
 | density per floorplan region | at most 55% | 51.2% worst (west `dsp` band) | floorplan check |
 | record latency, uncontended | at most 8 `clk_core` cycles | 5 to 7, 8 after a time record, on all six channels | `make check-latency` |
@@ -79,6 +79,8 @@ bench is the current one.
   only, and its "no record on a channel" failure has no bad case.
 - The TopMetal2 spacing check breaks a side-by-side run at every edge of a
   merged shape, as the kit's deck does.
+- The constraints set no clock-path slew limit, so no own clock-slew
+  measurement is kept; `signoff`'s clocks check reads the clock-pin slew.
 - The bench cannot see when a settings transfer begins, so "two writes
   before a transfer take effect together" is checked only as per-port order.
 
