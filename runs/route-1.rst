@@ -123,7 +123,7 @@ antenna             open        489 nets
 lvs                 open        167 shorts
 drc                 open        M2.b 949, NW.b1 264, M4.b 145, M3.b 73, M2.a 16,
                                 M5.b 13, Metal2 off grid 2, M4.e 1
-record              recorded   size, slack, power and IR run again with
+record              recorded    size, slack, power and IR run again with
                                 --record wrote runs/signoff.csv
 =================== =========== ==============================================
 
