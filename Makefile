@@ -84,7 +84,7 @@ $(BUILD)/cts.digest: $(BUILD)/3_place.odb $(LOAD) $(SDC) flow/cts.tcl flow/clock
 $(BUILD)/4_cts.odb: $(BUILD)/cts.digest
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
-$(BUILD)/global_route.digest: $(BUILD)/4_cts.odb $(LOAD) $(SDC) flow/route.tcl flow/timing_summary.tcl FORCE
+$(BUILD)/global_route.digest: $(BUILD)/4_cts.odb $(LOAD) $(SDC) flow/route.tcl flow/route_over_macros.tcl flow/timing_summary.tcl FORCE
 	$(call digest,global_route)
 
 $(BUILD)/5_1_global_route.odb: $(BUILD)/global_route.digest

@@ -80,11 +80,13 @@ the orientation from it. DEF writes R0 as N and MX as FS.
 
 From the south, each AXI port has its read FIFO (MX, pins north) and its write
 FIFO (R0, pins south) around one horizontal channel. The write FIFO of one
-port lies back to back with the read FIFO of the next, 0.24 um apart, because
-Metal2 and Metal4 shapes run to the macro edge and need 0.21 um. The channel
-height is what the core height leaves:
+port lies back to back with the read FIFO of the next, 2.0 um apart. Metal2
+and Metal4 shapes run to the macro edge and need 0.21 um, but the n-wells of
+the two macros also reach it, and the kit's NW.b1 keeps n-wells of different
+nets 1.8 um apart: at 0.24 um the sign-off DRC of run route-1 marked 264
+points along both gaps. The channel height is what the core height leaves:
 
-    (1689.66 - 6 x 219.77 - 2 x 0.24) / 3 = 123.52 um
+    (1689.66 - 6 x 219.77 - 2 x 2.0) / 3 = 122.35 um
 
 The channel holds the FIFO pin registers of both macros along their 685 um
 of pins.
@@ -98,10 +100,10 @@ the south edge.
 macro              x (um)     y (um)     orient   pins face
 ================== ========== ========== ======== ============
 u_fifo_cpu_rd      630.24     0.00       MX       north
-u_fifo_cpu_wr      630.24     343.29     R0       south
-u_fifo_dsp_rd      630.24     563.30     MX       north
-u_fifo_dsp_wr      630.24     906.59     R0       south
-u_fifo_mot_rd      630.24     1126.60    MX       north
+u_fifo_cpu_wr      630.24     342.115    R0       south
+u_fifo_dsp_rd      630.24     563.885    MX       north
+u_fifo_dsp_wr      630.24     906.005    R0       south
+u_fifo_mot_rd      630.24     1127.775   MX       north
 u_fifo_mot_wr      630.24     1469.89    R0       south
 u_frame_buffer_0   1440.48    560.06     MX       north
 u_frame_buffer_1   1440.48    909.83     R0       south
@@ -136,9 +138,13 @@ registers only, so the floorplan assigns every other cell to the region that
 most of its neighbours belong to, one level of logic at a time, counting nets
 of at most 16 pins. A macro pin counts for the region on that macro's pin
 face. The core settings have no region of their own: each shadow register
-follows the logic that it feeds, so the filter settings end up beside their
-capture unit. The reset synchronizers and the cells whose neighbours split
-evenly stay free, 116 cells in all. The synchronizers are placed in the
+follows the logic that it feeds; most end up beside their capture unit, and
+those of `mot` between the register block and its band, in the `dsp`
+channel (run route-3). Held in their port's band by name, they took 5,017
+repeaters at placement on the wires from the register block (run route-4b),
+and the global route of run route-4 was 23% longer than that of route-3 and
+needed 39 extra passes, so they stay where the vote puts them. The reset synchronizers and the cells whose neighbours split
+evenly stay free, 104 cells in all. The synchronizers are placed in the
 corner east of `prefetch_north`, which no region covers.
 
 A region has a single box. The global placer stops when one region has two
@@ -198,13 +204,19 @@ Routing layers
 Signals route on Metal2 to Metal5, and Metal1 is used inside cells only.
 Routing tracks on Metal1 to Metal5 lie at 0.48 um in x, the site width, and
 0.42 um in y, a ninth of the row height, so that they meet the cell pins.
-Metal5 is the only signal layer over the SRAMs, but the global router
-counts no track over them on any layer, so every signal that crosses the
-FIFO column or the frame buffers passes through a channel. The configuration
-and status buses between the register block in the south-east and the
-capture units in the west (about 650 wires) take the `cpu` channel and the
-`dsp` channel. Global routing therefore derates Metal2 by 0.2 and Metal3 by
-0.1 only, and Metal4 and Metal5 not at all (run cts-1 and route-1).
+Metal5 is the only signal layer over the SRAMs. The global router takes
+every track over an instance of a block master out of its grid, on every
+layer, whatever the abstract leaves free, so in run route-1 every signal that
+crossed the FIFO column or the frame buffers passed through a channel. For
+the length of each global route the flow therefore declares the SRAM master a
+core master (flow/route_over_macros.tcl): its obstructions still close
+Metal1 to Metal4, and Metal5 over the macros opens (run route-2: overflow 0
+where it had been 1,685, setup at global route -0.65 ns where it had been
+-3.28 ns). Metal2 and Metal4 stay closed over the macros, so every vertical
+wire of the east half passes the frame buffers in the prefetch strip or the
+frame-output strip. Global routing derates Metal2 by 0.2 and Metal3 by 0.1
+and Metal4 and Metal5 not at all: with 0.45, 0.35 and 0.1 the route was 9%
+longer, and 0.65, 0.5 and 0.15 left an overflow (run route-2).
 
 Clocks
 ------

@@ -484,7 +484,7 @@ The width is the square root of 1.3 times the core area (3,709,412 um2),
 rounded up to the 0.48 um site, and the height is the core area over the
 width, rounded up to the 3.78 um row. The six trace FIFOs form a
 column of three facing pairs 630 um from the west edge, flush with the north
-and south edges, with a channel of about 124 um for each AXI port's pin
+and south edges, with a channel of about 122 um for each AXI port's pin
 registers. Capture and compression of each port sit in the west strip at the
 height of their pair. The frame buffers form a facing pair in the east half
 around a 130 um channel that holds the packer, level with the `dsp` channel.

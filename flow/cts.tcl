@@ -7,7 +7,7 @@ read_sdc constraints/btu_func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use $repair_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 source flow/clock_taps.tcl
 set block [ord::get_db_block]
@@ -95,6 +95,61 @@ dict for {macro iterms} $by_macro {
 detailed_placement -max_displacement {500 400}
 estimate_parasitics -placement
 
+# A tap chosen by arrival and distance alone left leads of 0.27 ns slow and
+# 0.10 ns fast (frame-buffer port A), at the limits before any routing. A
+# macro whose lead is short of a limit plus its margin moves to an earlier
+# tree net, by the shortfall counted at the slow corner; the fast-corner
+# lead is about a third of the slow one.
+proc macro_lead {macro corner} {
+    set lead inf
+    foreach pin {A_CLK B_CLK} {
+        set iterm [[[ord::get_db_block] findInst $macro] findITerm $pin]
+        if {[[$iterm getNet] getName] ne "${macro}_clock"} continue
+        set lead [expr {min($lead, [mean_clock_arrival clk_core $corner] - [pin_latency [iterm_name $iterm] clk_core $corner])}]
+    }
+    return $lead
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set moved 0
+    dict for {macro iterms} $by_macro {
+        set slow [macro_lead $macro slow]
+        set fast [macro_lead $macro fast]
+        set short [expr {max($sram_lead_min_slow + $sram_lead_margin - $slow,
+                             3.0 * ($sram_lead_min_fast + $sram_lead_margin / 2 - $fast))}]
+        if {$short <= 0} continue
+        set buffer [$block findInst ${macro}_clock_buf]
+        set input [$buffer findITerm A]
+        set old [$input getNet]
+        set old_arrival [pin_latency [iterm_name $input] clk_core slow]
+        dict incr used [$old getName] -1
+        lassign [sink_centre [$block findNet ${macro}_clock]] x y
+        set earlier {}
+        foreach candidate $candidates {
+            if {[lindex $candidate 0] ne $old && [lindex $candidate 1] < $old_arrival - 0.05} {
+                lappend earlier $candidate
+            }
+        }
+        if {[llength $earlier] == 0} {
+            dict incr used [$old getName]
+            if {$slow < $sram_lead_min_slow || $fast < $sram_lead_min_fast} {
+                error "no earlier tree net for the clock of $macro"
+            }
+            puts [format "sram clock %s: lead %.3f slow, %.3f fast, inside its margin; no earlier tree net" \
+                $macro $slow $fast]
+            continue
+        }
+        set best [best_tap $earlier $used [expr {$old_arrival - $short - 0.05}] $x $y]
+        dict incr used [$best getName]
+        $input disconnect
+        $input connect $best
+        puts [format "sram clock %s: lead %.3f slow, %.3f fast; moved from %s to %s" \
+            $macro $slow $fast [$old getName] [$best getName]]
+        incr moved
+    }
+    if {$moved == 0} break
+    estimate_parasitics -placement
+}
+
 # sram clock lead
 set lead_report [open $reports/cts_sram_clock_lead.txt w]
 puts $lead_report [format "%-36s %-6s %-9s %10s %10s" macro pin clock slow_ns fast_ns]
@@ -149,7 +204,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 # repair with both corners loaded
-set_max_transition 1.5 [current_design]
+set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -7,7 +7,7 @@ read_sdc constraints/btu_func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use $repair_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # fences end with global placement
@@ -31,16 +31,18 @@ foreach region [$block getRegions] {
 # port buffers
 buffer_ports
 
-# electrical repair, with slews held inside the 2.5 ns of the library
-# so that long nets between regions are buffered
-set_max_transition 1.5 [current_design]
+# electrical repair, with slews held well inside the 2.5 ns of the
+# library so that long nets between regions are buffered: at 1.5 ns,
+# single-strength gates drove 300 to 400 um nets with 0.9 to 1.3 ns of
+# slew and up to 1.8 ns of delay at global route (run route-3)
+set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement {500 400}
 
 # setup repair at the slow corner, both corners loaded
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin $place_setup_margin
 
 # The rebuffer move strings long chains of small buffers onto side paths
 # that then become critical. Every rebuffer cell driven by another one is
@@ -59,7 +61,7 @@ puts "chained rebuffer cells: [llength $chained]"
 if {[llength $chained] > 0} {
     remove_buffers {*}$chained
     estimate_parasitics -placement
-    repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
+    repair_timing -setup -setup_margin $place_setup_margin -sequence "sizeup,swap"
 }
 detailed_placement -max_displacement {500 400}
 check_placement -verbose

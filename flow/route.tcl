@@ -1,6 +1,7 @@
 source flow/load.tcl
 read_db $build/4_cts.odb
 source $platform/setRC.tcl
+source flow/route_over_macros.tcl
 set ::clock_tree_built 1
 read_sdc constraints/btu_func.sdc
 
@@ -8,36 +9,44 @@ read_sdc constraints/btu_func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use $repair_dont_use
 
 # global route
-# The global router counts no track over the SRAMs on any layer, so every
-# crossing of the fifo column and the frame buffers takes a channel. Layer
-# adjustments are low for that reason, and a small overflow left at the
-# channel mouths goes on to detailed routing, which reports what remains.
+# Metal5 over the SRAMs is open to the router (flow/route_over_macros.tcl),
+# so the FIFO column is no longer a wall with three gates.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment Metal2 $metal2_adjustment
 set_global_routing_layer_adjustment Metal3 $metal3_adjustment
 set_global_routing_layer_adjustment Metal4-Metal5 $upper_adjustment
-global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 50 -allow_congestion -verbose
-estimate_parasitics -global_routing
+proc route_globally {report} {
+    global reports
+    route_over_macros global_route -congestion_report_file $reports/$report.rpt \
+        -congestion_iterations 50 -allow_congestion -verbose
+    estimate_parasitics -global_routing
+}
+route_globally route_congestion
 set stage global_route
 source flow/timing_summary.tcl
 
 # repair at global route
 # Repair reads the parasitics of the routes above, and the block is routed
 # again afterwards. Incremental routing during repair took over ten minutes
-# before its first pass ended.
-set_max_transition 1.5 [current_design]
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement -max_displacement {500 400}
-check_placement -verbose
-global_route -congestion_report_file $reports/route_congestion_repaired.rpt -congestion_iterations 50 \
-    -allow_congestion -verbose
-estimate_parasitics -global_routing
-set stage global_route_repaired
-source flow/timing_summary.tcl
+# before its first pass ended. A round that leaves a setup or hold miss is
+# followed by one more, on the new routes.
+set_max_transition $repair_max_transition [current_design]
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement -max_displacement {500 400}
+    check_placement -verbose
+    route_globally route_congestion_repaired_$round
+    set stage global_route_repaired_$round
+    source flow/timing_summary.tcl
+    set setup_wns [sta::worst_slack -max]
+    set hold_wns [sta::worst_slack -min]
+    puts [format "repair round %d: setup %.3f ns, hold %.3f ns" $round $setup_wns $hold_wns]
+    if {$setup_wns >= 0 && $hold_wns >= 0} break
+}
 
 write_db $build/5_1_global_route.odb

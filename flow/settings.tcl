@@ -4,7 +4,9 @@ set core_aspect_ratio 1.3
 set core_width 2196.00
 set core_height 1689.66
 set fifo_column_x 630.0
-set macro_gap 0.24
+# Back-to-back SRAMs keep their n-wells 1.8 um apart (the kit's NW.b1): at
+# 0.24 um the sign-off DRC of run route-1 marked both gaps.
+set macro_gap 2.0
 set channel_min_height 70.0
 set frame_buffer_channel 130.0
 set frame_output_width 70.0
@@ -53,7 +55,18 @@ set sram_clock_buffer sg13g2_buf_8
 set sram_clock_lead 0.9
 set sram_lead_min_slow 0.3
 set sram_lead_min_fast 0.1
+# lead kept above the limits at the tree, for the routed clock wires
+set sram_lead_margin 0.2
 set tap_buffer_delay 0.15
 set eco_free_slots 8
 set hold_margin 0.03
 set setup_margin 0.05
+# Setup read 0.6 to 2.4 ns worse at global route than after the tree (runs
+# cts-1, route-1), so placement repairs to a wider margin.
+set place_setup_margin 0.4
+set repair_rounds 2
+# slew limit that electrical repair works to, below the library's 2.5 ns
+set repair_max_transition 0.8
+# Fanout trees of the smallest buffer took 1.4 to 1.9 ns a stage on the long
+# nets between regions (runs cts-1, route-1).
+set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}

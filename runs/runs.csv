@@ -7,3 +7,6 @@ place-5,2026-12-25,0d1098a,2,placement,-0.531,-1.801,-0.171,9.932,-0.245,n/a,n/a
 place-6,2026-12-25,3019861+,2,placement,0.046,0.000,-0.188,0.556,-0.244,n/a,n/a,915898,36483,seven-word prefetch and lone-channel grant; timestamp in three counters; mot prefetch north of the frame buffers
 cts-1,2026-12-25,4d00cbf,2,clock tree,-0.024,-0.059,0.103,9.92,0.027,n/a,n/a,1033608,47290,stock tree at clusters of 8 and 150 um; SRAM clocks on early taps; clk_mac registers behind six delay buffers; 908 hold buffers
 route-1,2026-12-26,56ba84d,2,detailed route (4 passes),-2.599,-104.389,0.131,9.44,-0.107,1685,7015,1061300,48980,trial route: global router gives no track over the SRAMs; setup -3.60 ns and hold -0.081 ns in signoff
+route-2,2026-12-26,3de845d+,2,global route (repaired),-0.654,-8.768,0.275,9.384,-0.009,0,n/a,1038441,47597,database of run cts-1; SRAM master a core master during global routing so Metal5 over the SRAMs is open; overflow 0 before and after repair
+route-3,2026-12-26,3de845d+,2,global route (two repair rounds),-1.415,-16.391,0.479,10.004,0.012,0,n/a,1074804,48644,back-to-back SRAM gap 2 um; placement repaired to 0.4 ns margin without sg13g2_buf_1; setup -3.271 ns after the first round; 236 nets detoured over twice their span (mot settings through the dsp channel; vertical crossings of the prefetch strip)
+route-4,2026-12-26,3de845d+,2,first global route,-7.343,-374.682,0.571,10.187,-0.576,0,n/a,1107247,n/a,settings copies held in their port's band by name and repair to 0.8 ns slew: 6431 repeaters at placement; 39 extra global-route passes and 23% more wire than route-2; dropped
