@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -exit
 LOAD := flow/load.tcl flow/settings.tcl
 SDC := constraints/btu_func.sdc constraints/btu_shift.sdc constraints/btu_interfaces.sdc
 
-.PHONY: synth floorplan pdn global-place place cts global-route route final gds image power-estimate flow-ci check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn global-place place cts global-route route eco final gds image power-estimate flow-ci check-floorplan check-floorplan-bad
 .PHONY: FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -33,6 +33,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 image: $(BUILD)/place.png
@@ -96,7 +97,13 @@ $(BUILD)/route.digest: $(BUILD)/5_1_global_route.odb $(LOAD) $(SDC) flow/detail_
 $(BUILD)/5_route.odb: $(BUILD)/route.digest
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
 
-$(BUILD)/final.digest: $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/final.tcl flow/timing_summary.tcl FORCE
+$(BUILD)/eco.digest: $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/eco.tcl flow/route_over_macros.tcl flow/timing_summary.tcl FORCE
+	$(call digest,eco ROUTE_PASSES=$(ROUTE_PASSES))
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.digest
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
+$(BUILD)/final.digest: $(BUILD)/5_3_eco.odb $(LOAD) $(SDC) flow/final.tcl flow/timing_summary.tcl FORCE
 	$(call digest,final)
 
 $(BUILD)/6_final.odb: $(BUILD)/final.digest

@@ -140,10 +140,10 @@ of at most 16 pins. A macro pin counts for the region on that macro's pin
 face. The core settings have no region of their own: each shadow register
 follows the logic that it feeds; most end up beside their capture unit, and
 those of `mot` between the register block and its band, in the `dsp`
-channel (run route-3). Held in their port's band by name, they took 5,017
-repeaters at placement on the wires from the register block (run route-4b),
-and the global route of run route-4 was 23% longer than that of route-3 and
-needed 39 extra passes, so they stay where the vote puts them. The reset synchronizers and the cells whose neighbours split
+channel (run route-3). Holding them in their port's band by name was
+tried once, together with a tighter slew limit that by itself lengthened
+the global route (runs route-4 and route-5), and dropped with it; its own
+effect was not measured. The reset synchronizers and the cells whose neighbours split
 evenly stay free, 104 cells in all. The synchronizers are placed in the
 corner east of `prefetch_north`, which no region covers.
 

@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $build/5_route.odb
+read_db $build/5_3_eco.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/btu_func.sdc

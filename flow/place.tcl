@@ -31,10 +31,8 @@ foreach region [$block getRegions] {
 # port buffers
 buffer_ports
 
-# electrical repair, with slews held well inside the 2.5 ns of the
-# library so that long nets between regions are buffered: at 1.5 ns,
-# single-strength gates drove 300 to 400 um nets with 0.9 to 1.3 ns of
-# slew and up to 1.8 ns of delay at global route (run route-3)
+# electrical repair, with slews held inside the 2.5 ns of the library
+# so that long nets between regions are buffered
 set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -placement
 repair_design

@@ -13,8 +13,11 @@ set_dont_use $repair_dont_use
 
 # global route
 # Metal5 over the SRAMs is open to the router (flow/route_over_macros.tcl),
-# so the FIFO column is no longer a wall with three gates.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+# so the FIFO column is no longer a wall with three gates. Clock nets take
+# Metal4 and Metal5, which carry a tenth of their tracks: on Metal2 and
+# Metal3 a leaf detoured around the busy cpu channel and left 0.78 ns of skew
+# between neighbouring FIFO registers (run route-5b).
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
 set_global_routing_layer_adjustment Metal2 $metal2_adjustment
 set_global_routing_layer_adjustment Metal3 $metal3_adjustment
 set_global_routing_layer_adjustment Metal4-Metal5 $upper_adjustment

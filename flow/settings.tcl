@@ -65,8 +65,10 @@ set setup_margin 0.05
 # cts-1, route-1), so placement repairs to a wider margin.
 set place_setup_margin 0.4
 set repair_rounds 2
-# slew limit that electrical repair works to, below the library's 2.5 ns
-set repair_max_transition 0.8
+# slew limit that electrical repair works to, below the library's 2.5 ns;
+# at 0.8 ns it added 1,400 repeaters and the global route overflowed for 35
+# passes and more (runs route-4, route-5)
+set repair_max_transition 1.5
 # Fanout trees of the smallest buffer took 1.4 to 1.9 ns a stage on the long
 # nets between regions (runs cts-1, route-1).
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}

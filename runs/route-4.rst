@@ -18,8 +18,11 @@ their port's west band by name. At 8 threads, from the floorplan.
   detoured net, 3.02 ns.
 
 A second run of the same flow with the slew limit at 1.5 ns (route-4b, at 6
-threads, stopped in the tree stage) inserted 5,017 buffers in 1,242 nets
-at placement, so most of the repeaters, and the longer route, came from the
-held copies: each is fed from the register block in the south-east over
-1 to 1.5 mm. The region vote, which puts the `mot` copies in the `dsp`
-channel, was restored; the run was stopped during its first repair round.
+threads, stopped in the tree stage) inserted 5,017 buffers in 1,242 nets at
+placement. Without the held copies the flow inserts 4,946 in 1,189 at
+1.5 ns (most of them for the kit's fanout limit of 8, 587 nets; run
+route-5b) and 6,328 in 1,974 at 0.8 ns (run route-5), and run route-5,
+without the held copies but at 0.8 ns, needed more than 35 extra passes of
+its first global route as well. The longer route thus came with the slew
+limit. The held copies were dropped with it, so their effect alone was not
+measured.

@@ -10,3 +10,5 @@ route-1,2026-12-26,56ba84d,2,detailed route (4 passes),-2.599,-104.389,0.131,9.4
 route-2,2026-12-26,3de845d+,2,global route (repaired),-0.654,-8.768,0.275,9.384,-0.009,0,n/a,1038441,47597,database of run cts-1; SRAM master a core master during global routing so Metal5 over the SRAMs is open; overflow 0 before and after repair
 route-3,2026-12-26,3de845d+,2,global route (two repair rounds),-1.415,-16.391,0.479,10.004,0.012,0,n/a,1074804,48644,back-to-back SRAM gap 2 um; placement repaired to 0.4 ns margin without sg13g2_buf_1; setup -3.271 ns after the first round; 236 nets detoured over twice their span (mot settings through the dsp channel; vertical crossings of the prefetch strip)
 route-4,2026-12-26,3de845d+,2,first global route,-7.343,-374.682,0.571,10.187,-0.576,0,n/a,1107247,n/a,settings copies held in their port's band by name and repair to 0.8 ns slew: 6431 repeaters at placement; 39 extra global-route passes and 23% more wire than route-2; dropped
+route-5,2026-12-26,f0e4433,2,first global route (stopped),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,repair to 0.8 ns slew and re-tapped SRAM clocks without the held settings copies: 6328 repeaters at placement; setup -0.55 ns after the tree; the first global route still clearing overflow after 35 extra passes; stopped
+route-5b,2026-12-26,f0e4433+,2,global route (two repair rounds),-0.788,-12.348,0.553,10.036,-0.456,0,n/a,1065989,n/a,the flow of route-5 at 1.5 ns slew (6 threads): 4946 repeaters at placement; setup -0.139 ns after the tree; first global route -2.071 ns; hold -0.456 ns from a 0.78 ns clock skew between neighbouring cpu FIFO registers
