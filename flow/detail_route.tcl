@@ -7,22 +7,31 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # fill ahead of detailed routing
 # Decap cells break the kit's Metal1 rule M1.b, so only fill cells are placed.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
 global_connect
 
 # detailed route
 # The router's passes are capped, so that a run whose last faults do not
-# converge still ends, with those faults reported.
+# converge still ends, with those faults reported. The routed block is
+# saved before antenna repair.
 detailed_route -output_drc $reports/route_drc.rpt \
     -droute_end_iter $route_passes -verbose 1
+write_db $build/5_2_detail_route.odb
 
 # antennas after routing
 # Repair before detailed routing stalled for over twenty minutes in its
 # incremental global routing, so antennas are repaired on the routed block.
+# The diodes need room beside the gates: with the fill in place their
+# legalization failed (DPL-0036, run route-6), so the fill is taken out for
+# the repair and placed again before the router mends the nets.
 set antenna_round 0
 while {$antenna_rounds > 0 && [check_antennas -report_file $reports/route_antenna_$antenna_round.rpt] && $antenna_round < $antenna_rounds} {
     incr antenna_round
+    remove_fillers
     repair_antennas -ratio_margin $antenna_margin
+    filler_placement $fill_cells
+    global_connect
     detailed_route -output_drc $reports/route_drc_$antenna_round.rpt \
         -droute_end_iter $route_passes -verbose 1
 }

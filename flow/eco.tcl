@@ -13,14 +13,17 @@ set_dont_use $repair_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
 set block [ord::get_db_block]
 
-# rounds of the ECO, and the hold margin that they repair to
-set eco_rounds 1
-set eco_hold_margin 0.01
+# rounds of the ECO (none leaves the routed block as it is: make eco
+# ECO_ROUNDS=0), and the margins that they repair to
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
 
 # Timing ECO on the routed block
-# The last setup and hold misses are repaired on the extracted wires of the
-# routed block: the resizer works with those parasitics, the global router
-# routes only the nets that changed, and the detailed router mends them.
+# The last setup and hold misses that extraction shows on the routed block
+# are repaired with global-route parasitics, the nets that the repair
+# touched lose their wires, and the detailed router routes them again; the
+# other nets keep their wires.
 proc extract_routed {name} {
     global platform build
     define_process_corner -ext_model_index 0 typical
@@ -53,10 +56,14 @@ puts [format "routed block before the ECO: setup %.3f ns, hold %.3f ns" $setup_w
 for {set round 1} {$round <= $eco_rounds && ($setup_wns < 0 || $hold_wns < 0)} {incr round} {
     set before [net_shapes]
     remove_fillers
-    route_over_macros global_route -start_incremental
-    repair_timing -setup -setup_margin 0.0
+    # The resizer reads the global routes of the nets it edits, and those
+    # of the routed block may predate the antenna diodes (RSZ-0074 on an
+    # incremental start), so the block is routed globally afresh.
+    route_over_macros global_route -allow_congestion
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
-    detailed_placement -max_displacement {100 50}
+    detailed_placement -max_displacement {500 400}
     check_placement -verbose
 
     # nets whose pins changed or moved lose their detailed wires
@@ -72,12 +79,15 @@ for {set round 1} {$round <= $eco_rounds && ($setup_wns < 0 || $hold_wns < 0)} {
         incr touched
     }
     puts "eco round $round: $touched nets touched"
-    route_over_macros global_route -end_incremental
+    route_over_macros global_route -allow_congestion
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route -output_drc $reports/eco_drc_$round.rpt -droute_end_iter $route_passes -verbose 1
     if {[check_antennas -report_file $reports/eco_antenna_$round.rpt]} {
+        remove_fillers
         repair_antennas -ratio_margin $antenna_margin
+        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
         detailed_route -output_drc $reports/eco_drc_${round}_antenna.rpt -droute_end_iter $route_passes -verbose 1
     }
 

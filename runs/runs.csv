@@ -12,3 +12,6 @@ route-3,2026-12-26,3de845d+,2,global route (two repair rounds),-1.415,-16.391,0.
 route-4,2026-12-26,3de845d+,2,first global route,-7.343,-374.682,0.571,10.187,-0.576,0,n/a,1107247,n/a,settings copies held in their port's band by name and repair to 0.8 ns slew: 6431 repeaters at placement; 39 extra global-route passes and 23% more wire than route-2; dropped
 route-5,2026-12-26,f0e4433,2,first global route (stopped),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,repair to 0.8 ns slew and re-tapped SRAM clocks without the held settings copies: 6328 repeaters at placement; setup -0.55 ns after the tree; the first global route still clearing overflow after 35 extra passes; stopped
 route-5b,2026-12-26,f0e4433+,2,global route (two repair rounds),-0.788,-12.348,0.553,10.036,-0.456,0,n/a,1065989,n/a,the flow of route-5 at 1.5 ns slew (6 threads): 4946 repeaters at placement; setup -0.139 ns after the tree; first global route -2.071 ns; hold -0.456 ns from a 0.78 ns clock skew between neighbouring cpu FIFO registers
+route-6,2026-12-26,92976ce,2,global route (two repair rounds),-0.229,-2.156,0.581,10.048,-0.365,0,n/a,1064342,n/a,tree of route-5b; clock nets on Metal4 and Metal5 (6 threads); first global route -1.401 ns and hold -0.031 ns; hold -0.365 ns on 674 FIFO-to-prefetch paths after the last reroute moved the clock arrivals
+route-6d,2026-12-26,92976ce,2,detailed route (24 passes; stopped in antenna repair),n/a,n/a,n/a,n/a,n/a,0,3,n/a,n/a,global route of route-6 at 8 threads; 3 router violations after 24 passes (1 h 32 min); 335 antenna nets; diode legalization failed on the fill (DPL-0036) and no database was written
+route-7,2026-12-26,92976ce+,2,detailed route (8 passes; trial),-1.888,-56.002,0.755,9.995,-0.470,0,773,1064342,48033,global route of route-6; ROUTE_PASSES=8 ANTENNA_ROUNDS=0 ECO_ROUNDS=0 at 14 threads (41 min); extracted in the flow with the typical rules; the sign-off run of this layout is in runs/route-7.rst

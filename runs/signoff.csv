@@ -1,6 +1,16 @@
 name,figure,value
-btu,hold_slack_ns,-0.081459
+btu,bench_cycles,5613
+btu,bench_packer_words_per_cycle,0.9979
+btu,cell_area_um2,1.06434e+06
+btu,core_area_um2,3.71049e+06
+btu,die_area_um2,3.71049e+06
+btu,excepted_endpoints,6284
+btu,exceptions,18
+btu,hold_slack_ns,-0.434345
+btu,max_delays_ns,36.695
 btu,period_ns,8.695
-btu,power_mw,59.407
-btu,setup_slack_ns,-3.59975
+btu,power_mw,58.6235
+btu,setup_slack_ns,-2.72881
 btu,synth_cells,36448
+btu,timed_endpoints,44265
+btu,wire_length_um,4.42434e+06

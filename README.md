@@ -9,56 +9,67 @@ into Ethernet frames that leave as a 32-bit AXI4-Stream to the SoC's Gigabit
 MAC. It is one flat block, `btu`, in IHP SG13G2 with eight two-port 512x32
 SRAMs, at 115 MHz.
 
-<img src="runs/route-1.png" width="420" alt="routed btu, trial route">
+<img src="runs/route-7.png" width="420" alt="routed btu, trial route of run route-7">
 
-The picture is the trial route of run route-1, Metal2 to TopMetal2: the FIFO
+The picture is the trial route of run route-7, Metal2 to TopMetal2: the FIFO
 column of three facing SRAM pairs 630 um from the west edge, capture and
 compression of the three ports west of it, the frame-buffer pair in the east
 half with the packer between them, the prefetch strip between the two, the
 frame output on the east edge and the register block in the south-east.
-runs/place-6.png shows the placed units in colour.
+Metal5 now crosses the SRAMs. runs/place-6.png shows the placed units in
+colour.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (commit a8d725f,
 `HIST_DEPTH` 2) and the outline fixed at 2196.00 x 1689.66 um. The RTL, the
 testbench, the reference model, the constraints and the flow exist at full
-size, and every bench run passes. The flow runs from synthesis through clock
-trees, global routing and a detailed route, but the detailed route does not
-converge: the global router counts no routing track over the SRAMs, every
-crossing of the FIFO column takes one of three 124 um channels, and a trial
-route of four passes ends with 7,015 router violations. `signoff` ran on
-that trial layout: the functional, structural, crossing, power-grid, IR and
-constraint checks pass; slack, clocks, electrical, routing, antennas, DRC and
-LVS are open. Every open item is listed in `signoff/pending` with its figure, and runs/route-1.rst
-gives the causes and the next attempts. The functional ECO revision
-`btu_eco` has not been built.
+size, and every bench run passes.
 
-Figures come from run cts-1 (flow of commit 4d00cbf) and run route-1
-(global route at 41a8215, detailed route at 56ba84d), on the frozen RTL; the
-bench, mutant and coverage figures from the CI run of commit 0829d93, whose
-bench is the current one.
+Closed since the first trial route: the global router now routes Metal5 over
+the SRAMs (it had blocked every layer over a block instance; the flow
+declares the SRAM master a core master for each global route), so the global
+route has no overflow before or after repair (runs route-2 to route-6);
+clock nets route on Metal4 and Metal5; back-to-back SRAMs stand 2 um apart
+for the kit's NW.b1, whose 264 markers are gone. A full detailed route of 24
+passes reached 3 router violations (run route-6d), but the antenna repair
+after it could not place its diodes among the fill and the run ended without
+a database; the stage now saves the routed block first and takes the fill
+out for each repair round (not yet run).
+
+Open, from `signoff` on the trial route of run route-7 (8 detailed passes,
+no antenna repair, the ECO stage with no round): setup and hold, clock-pin
+slew and port skew, electrical limits, router faults, antennas, LVS shorts
+and DRC, each in `signoff/pending` with its figure; the own clock-tree check
+fails on the `cpu` read FIFO's clock lead. runs/route-7.rst gives the
+figures and causes. The timing ECO stage (flow/eco.tcl) exists but has not
+run a round on a routed block. The functional ECO revision `btu_eco` has
+not been built.
+
+Figures come from runs route-6 and route-7 (flow of commit 92976ce with the
+detailed-route stage of this commit, on the frozen RTL); the bench, mutant
+and coverage figures from the same sign-off run.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
 | packer throughput, workload run | at least 0.99 frame words per `clk_core` cycle | 0.9979 | bench `workload` |
-| size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 36,448 cells after synthesis at `HIST_DEPTH` 2, the nearest setting; 48,980 placed cells in the trial route, fill aside | run cts-1; runs/place-3.rst gives 2, 4 and 8 |
-| `clk_core` 115 MHz, slow corner, setup | WNS 0 after routing | -0.024 ns after the tree; -3.60 ns in `signoff` on the trial route (214 endpoints) | runs cts-1, route-1 |
-| `clk_mac` 125 MHz, setup | WNS 0 after routing | +0.103 ns after the tree; +0.131 ns extracted on the trial route | runs cts-1, route-1 |
-| `clk_reg` 50 MHz, setup | WNS 0 after routing | +9.92 ns after the tree; +9.44 ns extracted on the trial route | runs cts-1, route-1 |
-| hold, 50 ps, fast corner | no violation | +0.027 ns after the tree; -0.081 ns in `signoff` on the trial route (fast corner, 18 endpoints) | runs cts-1, route-1 |
+| size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 36,448 cells after synthesis at `HIST_DEPTH` 2, the nearest setting; 48,033 placed cells in the trial route, fill aside | run route-7; runs/place-3.rst gives 2, 4 and 8 |
+| `clk_core` 115 MHz, slow corner, setup | WNS 0 after routing | -0.229 ns at global route (28 endpoints); -2.73 ns in `signoff` on the trial route (97 endpoints) | runs route-6, route-7 |
+| `clk_mac` 125 MHz, setup | WNS 0 after routing | +0.581 ns at global route; +0.755 ns extracted on the trial route | runs route-6, route-7 |
+| `clk_reg` 50 MHz, setup | WNS 0 after routing | +10.05 ns at global route; +9.995 ns extracted on the trial route | runs route-6, route-7 |
+| hold, 50 ps, fast corner | no violation | -0.365 ns at global route; -0.411 ns in `signoff` on the trial route (fast corner, 884 endpoints; -0.434 ns typical) | runs route-6, route-7 |
 | utilization at the floorplan | 56%, 1.3 to 1 | 56.0%, 1.300 to 1 | floorplan check |
-| density per floorplan region | at most 55% | 51.2% worst (west `dsp` band) | floorplan check |
+| density per floorplan region | at most 55% | 51.1% worst (west `dsp` band) | floorplan check |
 | record latency, uncontended | at most 8 `clk_core` cycles | 5 to 7, 8 after a time record, on all six channels | `make check-latency` |
-| SRAM clock lead | at least 0.3 ns slow, 0.1 ns fast | 0.47 to 1.01 ns slow, 0.25 to 0.44 ns fast after the tree; on the trial route the `cpu` FIFOs lead by 0.004 ns fast (fails) | `make check-clock-tree`, runs cts-1, route-1 |
+| SRAM clock lead | at least 0.3 ns slow, 0.1 ns fast | on the trial route the `cpu` read FIFO leads by 0.281 ns slow and -0.055 ns fast (fails); the other macros by 0.45 to 1.05 ns slow, 0.23 to 0.45 ns fast | `make check-clock-tree`, run route-7 |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) in control | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 99.75% of lines, 99.73% of branches | `signoff run --only coverage` |
-| routing | no overflow, no DRC | global overflow 1,685; 7,015 violations after four detailed passes | run route-1 |
-| static IR drop | 3% per rail | 0.28% on VDD, 0.23% on VSS (59.4 mW on the workload run) | `signoff`, run route-1 |
-| DRC, LVS, antennas | clean | 489 antenna nets, 167 LVS shorts, 1,463 DRC markers (949 of them M2.b) | `signoff`, run route-1 |
+| routing | no overflow, no DRC | global overflow 0; 773 router violations after eight detailed passes (3 after 24 passes in run route-6d, whose antenna repair then failed) | runs route-6, route-6d, route-7 |
+| static IR drop | 3% per rail | 0.19% worst (58.6 mW on the workload run) | `signoff`, run route-7 |
+| DRC, LVS, antennas | clean | 334 antenna nets (no repair on the trial route), 49 LVS shorts, 49,322 DRC markers (49,217 of them minimum area M2.d, M3.d, M4.d; cause not yet read) | `signoff`, run route-7 |
 | control outputs after each reset, four-state | never unknown | never unknown in 5,662 checks | `make check-xprop` |
-| scan | eight chains, full scan | eight chains over 9,914 flops shift a pattern end to end | `make check-scan` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no TopMetal2 line wider than 5 um, so no pair to check | `make check-tm2`, run route-1 |
+| scan | eight chains, full scan | eight chains over 9,914 flops shift a pattern end to end in the final netlist | `make check-scan`, run route-7 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no TopMetal2 line wider than 5 um, so no pair to check | `make check-tm2`, run route-7 |
 
 ## Known gaps in verification
 
@@ -84,6 +95,13 @@ bench is the current one.
 - The bench cannot see when a settings transfer begins, so "two writes
   before a transfer take effect together" is checked only as per-port order.
 
+- The antenna round of the detailed-route stage, with the fill taken out
+  for the diodes, and a round of the timing ECO stage have not yet run on
+  a routed block.
+- Run route-6's global route ran at 6 threads and route-7's detailed route
+  at 14; a rebuild at another thread count (`make THREADS=N`) may differ in
+  detail.
+
 ## Layout of the repository
 
 | path | contents |
@@ -93,7 +111,7 @@ bench is the current one.
 | `model/`, `tests/model/` | Python reference model of record coding, decoding and framing, with its tests |
 | `tests/cases/`, `tests/xcheck/`, `tests/latency/` | directed cases written by the model's generator, bad inputs for the project's own checks, the four-state bench and the record-latency bench |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD Tcl, one script per stage, through routing |
+| `flow/` | Yosys and OpenROAD Tcl, one script per stage, through routing and the timing ECO |
 | `mk/` | make targets of the project's own checks |
 | `scripts/` | the project's own checks (floorplan targets, port B reset structure, four-state reset simulation, scan shift, clock tree, TopMetal2 spacing, record latency) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
@@ -117,8 +135,8 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
                      # the record-latency bench and the TopMetal2 check's bad
                      # case (about 7 minutes on 8 threads)
     make gds         # synthesis to the streamed layout (build/btu/);
-                     # ROUTE_PASSES=3 ANTENNA_ROUNDS=0 gives the trial route
-                     # of run route-1
+                     # ROUTE_PASSES=8 ANTENNA_ROUNDS=0 ECO_ROUNDS=0 gives the
+                     # trial route of run route-7
     make signoff     # the layout, the signoff command and every own check,
                      # each run whatever the others gave (hours)
     make image       # placement picture
