@@ -218,6 +218,33 @@ frame-output strip. Global routing derates Metal2 by 0.2 and Metal3 by 0.1
 and Metal4 and Metal5 not at all: with 0.45, 0.35 and 0.1 the route was 9%
 longer, and 0.65, 0.5 and 0.15 left an overflow (run route-2).
 
+Timing ECO
+~~~~~~~~~~
+
+The last misses are repaired on the routed block (flow/eco.tcl, `make eco`).
+Each round extracts the block, and the resizer works on the extracted
+parasitics of every net that it leaves alone and on a placement estimate of
+each net that it edits. A round first moves the clock buffer of an SRAM
+whose lead has fallen short of its limit plus half the tree's margin next
+to the driver of its tree net, so that the long wire hangs on the buffer's
+output; then it gives each sink group of a clock leaf whose clock pins see
+more than 0.12 ns of slew at the slow corner, and that lies over 60 um from
+the leaf's driver, a buffer of its own; then it repairs slew, capacitance,
+setup to 0.1 ns and hold to 0.05 ns. Unchanged cells are locked while the
+new and resized ones are legalized. The nets whose pins, places or cell
+masters changed lose their wires, and the detailed router routes them
+again; the other nets keep their wires as a start. Antennas that the check
+finds on the routed wires get their diodes at the start of the round. The
+router routes the whole block again on every call (pass 0 of an antenna
+round after the first detailed route left 20,076 faults, run route-8), so
+antenna rounds after a detailed route are off by default (`ANTENNA_ROUNDS`).
+
+Extraction runs in a session of its own (flow/extract.tcl): in the session
+that goes on to write the database, it drops the detailed router's
+minimum-area patches from every net that it extracts. Run route-7 wrote its
+database after extraction; none of its 89,148 patches was left, and the
+sign-off DRC marked 49,217 minimum-area faults (M2.d, M3.d, M4.d).
+
 Clocks
 ------
 

@@ -2,6 +2,7 @@ source flow/load.tcl
 read_db $build/5_route.odb
 source $platform/setRC.tcl
 source flow/route_over_macros.tcl
+source flow/clock_taps.tcl
 set ::clock_tree_built 1
 read_sdc constraints/btu_func.sdc
 
@@ -12,6 +13,7 @@ unset_case_analysis [get_ports test_mode]
 set_dont_use $repair_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
 set block [ord::get_db_block]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # rounds of the ECO (none leaves the routed block as it is: make eco
 # ECO_ROUNDS=0), and the margins that they repair to
@@ -20,26 +22,184 @@ set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 
 # Timing ECO on the routed block
-# The last setup and hold misses that extraction shows on the routed block
-# are repaired with global-route parasitics, the nets that the repair
-# touched lose their wires, and the detailed router routes them again; the
-# other nets keep their wires.
+# The last setup, hold, slew and capacitance misses that extraction shows on
+# the routed block are repaired on the extracted parasitics: the resizer reads
+# the SPEF of each net that it leaves alone and a placement estimate for each
+# net that it edits. The nets that the repair touched lose their wires and the
+# detailed router routes them again; the other nets keep their wires.
+# Extraction runs in a session of its own (flow/extract.tcl), since in this
+# one it would strip the router's minimum-area patches from the database.
 proc extract_routed {name} {
-    global platform build
-    define_process_corner -ext_model_index 0 typical
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/$name.spef
-    read_spef $build/$name.spef
+    global build
+    file mkdir $build/logs
+    file delete $build/$name.spef
+    write_db $build/$name.odb
+    set ::env(EXTRACT_DB) $build/$name.odb
+    set ::env(EXTRACT_SPEF) $build/$name.spef
+    set failed [catch {exec openroad -no_init -exit flow/extract.tcl >& $build/logs/$name.extract.log} message]
+    unset ::env(EXTRACT_DB) ::env(EXTRACT_SPEF)
+    file delete $build/$name.odb
+    if {$failed || ![file exists $build/$name.spef]} {
+        error "extraction of $name failed ($message), see $build/logs/$name.extract.log"
+    }
+    read_routed_parasitics $build/$name.spef
 }
 
-# pins and places of every signal net, to find the nets an edit touched
+# The resizer refuses parasitics that an edit has made stale (EST-0104, seen
+# after remove_fillers), so they are read again after each such edit.
+proc read_routed_parasitics {spef} {
+    set ::routed_spef $spef
+    estimate_parasitics -placement
+    read_spef $spef
+}
+
+# Clock leaves that reach far
+# A few leaves of the gated settings and status trees and of clk_reg span
+# several hundred micrometres (a leaf of the settings clock 267 x 759 um),
+# and their far clock pins saw up to 441 ps of slew at the typical corner in
+# run route-7, where the specification allows 150. Each sink group of such a
+# leaf that lies farther than a cluster radius from the leaf's driver gets a
+# buffer of its own at its centre, driven from the leaf.
+proc split_clock_leaves {} {
+    global clock_pin_slew_limit clock_split_radius cts_buffers
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin slew_max_rise] > $clock_pin_slew_limit} {
+            set net [get_nets -of_objects $pin]
+            if {[get_full_name $net] ni [lmap known $nets { get_full_name $known }]} {
+                lappend nets $net
+            }
+        }
+    }
+    set added 0
+    foreach sta_net $nets {
+        set driver ""
+        set sinks {}
+        foreach pin [get_pins -of_objects $sta_net] {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            if {[get_property $pin direction] eq "output"} {
+                set driver [list $x $y]
+            } else {
+                lappend sinks [list $pin $x $y]
+            }
+        }
+        if {$driver eq ""} {
+            error "clock leaf [get_full_name $sta_net] has no driver"
+        }
+        lassign $driver driver_x driver_y
+        set radius [expr {$clock_split_radius * $dbu}]
+        set left $sinks
+        set group_index 0
+        while {[llength $left]} {
+            # the sink farthest from the driver and those within the radius of it
+            set seed [lindex [lsort -real -decreasing -index 3 [lmap sink $left {
+                lassign $sink pin x y
+                list $pin $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            }]] 0]
+            lassign $seed seed_pin seed_x seed_y
+            set group {}
+            set rest {}
+            foreach sink $left {
+                lassign $sink pin x y
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
+                    lappend group $sink
+                } else {
+                    lappend rest $sink
+                }
+            }
+            set left $rest
+            set nearest inf
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach sink $group {
+                lassign $sink pin x y
+                set nearest [expr {min($nearest, abs($x - $driver_x) + abs($y - $driver_y))}]
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            if {$nearest <= $radius} continue
+            set x [expr {$sum_x / [llength $group] / $dbu}]
+            set y [expr {$sum_y / [llength $group] / $dbu}]
+            incr group_index
+            insert_buffer -buffer_cell [lindex $cts_buffers end] -net $sta_net \
+                -load_pins [lmap sink $group { lindex $sink 0 }] -location [list $x $y] \
+                -buffer_name clkleaf_split_buf -net_name clkleaf_split_net
+            incr added
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string match clkleaf_split_net* [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+    puts "clock leaves over [format %.3f $clock_pin_slew_limit] ns of clock-pin slew: [llength $nets], $added buffers added"
+    return $added
+}
+
+# SRAM clock taps on the routed block
+# Each SRAM's clock buffer stands at its macro's clock pins, on a tree net
+# chosen at the tree. Where that net runs far, its wire to the buffer costs
+# more than the tree's cells do at the fast corner: in run route-7 the cpu
+# read FIFO's buffer sat 660 um from its net's driver and led the registers
+# by 0.281 ns slow and -0.055 ns fast. A buffer whose lead falls short of a
+# limit plus half the tree's margin moves next to that driver, so that the
+# long wire hangs on the buffer's output, which drives two clock pins.
+proc sram_lead {macro corner} {
+    set lead inf
+    foreach pin {A_CLK B_CLK} {
+        set iterm [[[ord::get_db_block] findInst $macro] findITerm $pin]
+        if {[[$iterm getNet] getName] ne "${macro}_clock"} continue
+        set lead [expr {min($lead, [mean_clock_arrival clk_core $corner] - [pin_latency [iterm_name $iterm] clk_core $corner])}]
+    }
+    return $lead
+}
+proc move_short_sram_taps {} {
+    global sram_lead_min_slow sram_lead_min_fast sram_lead_margin
+    set block [ord::get_db_block]
+    set moved {}
+    foreach buffer [$block getInsts] {
+        set name [$buffer getName]
+        if {![string match *_clock_buf $name]} continue
+        set macro [string range $name 0 end-10]
+        if {[$block findInst $macro] eq "NULL" || ![[[$block findInst $macro] getMaster] isBlock]} continue
+        if {[[[$block findInst $macro] findITerm A_CLK] getNet] eq "NULL"} continue
+        if {[[[[$block findInst $macro] findITerm A_CLK] getNet] getName] ne "${macro}_clock"} continue
+        set slow [sram_lead $macro slow]
+        set fast [sram_lead $macro fast]
+        if {$slow >= $sram_lead_min_slow + $sram_lead_margin / 2 && $fast >= $sram_lead_min_fast + $sram_lead_margin / 2} continue
+        set input [[$buffer findITerm A] getNet]
+        set driver ""
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "the clock buffer of $macro has no driver on [$input getName]"
+        }
+        lassign [$driver getLocation] x y
+        $buffer setLocation $x $y
+        lappend moved $name
+        puts [format "sram clock %s: lead %.3f slow, %.3f fast; buffer moved next to %s" \
+            $macro $slow $fast [$driver getName]]
+    }
+    return $moved
+}
+
+# pins, places and masters of every signal net, to find the nets that an
+# edit touched (a resized cell's pins have other shapes: kept wires of such a
+# net stopped the router with DRT-0206, 'pin not visited')
 proc net_shapes {} {
     set shapes {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set pins {}
         foreach iterm [$net getITerms] {
-            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] \
+                [[$inst getMaster] getName] [$inst getOrient]]
         }
         dict set shapes [$net getName] [lsort $pins]
     }
@@ -53,17 +213,42 @@ set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
 puts [format "routed block before the ECO: setup %.3f ns, hold %.3f ns" $setup_wns $hold_wns]
 
-for {set round 1} {$round <= $eco_rounds && ($setup_wns < 0 || $hold_wns < 0)} {incr round} {
+for {set round 1} {$round <= $eco_rounds && ($round == 1 || $setup_wns < 0 || $hold_wns < 0)} {incr round} {
     set before [net_shapes]
+    set moved_taps [move_short_sram_taps]
     remove_fillers
-    # The resizer reads the global routes of the nets it edits, and those
-    # of the routed block may predate the antenna diodes (RSZ-0074 on an
-    # incremental start), so the block is routed globally afresh.
-    route_over_macros global_route -allow_congestion
-    estimate_parasitics -global_routing
+    # Antennas on the routed wires get their diodes before the round's
+    # detailed route, which routes the whole block again: an antenna round
+    # after a detailed route costs another (run route-8).
+    if {[check_antennas -report_file $reports/eco_antenna_${round}_before.rpt]} {
+        repair_antennas -ratio_margin $antenna_margin
+    }
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    read_routed_parasitics $routed_spef
+    split_clock_leaves
+    set_max_transition $repair_max_transition [current_design]
+    repair_design
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
+    # only new and resized cells move: the others are locked while the
+    # new ones are legalized (unlocked, every cell moved by 3 um on average)
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {$name in $moved_taps} continue
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement -max_displacement {500 400}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
 
     # nets whose pins changed or moved lose their detailed wires
@@ -79,16 +264,22 @@ for {set round 1} {$round <= $eco_rounds && ($setup_wns < 0 || $hold_wns < 0)} {
         incr touched
     }
     puts "eco round $round: $touched nets touched"
+    # fresh guides for every net; the routed ones keep their wires
     route_over_macros global_route -allow_congestion
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    filler_placement $fill_cells
     global_connect
     detailed_route -output_drc $reports/eco_drc_$round.rpt -droute_end_iter $route_passes -verbose 1
-    if {[check_antennas -report_file $reports/eco_antenna_$round.rpt]} {
+
+    # antennas of the rerouted nets, as after detailed routing
+    set antenna_round 0
+    while {$antenna_round < $antenna_rounds && [check_antennas -report_file $reports/eco_antenna_${round}_$antenna_round.rpt]} {
+        incr antenna_round
         remove_fillers
         repair_antennas -ratio_margin $antenna_margin
-        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+        filler_placement $fill_cells
         global_connect
-        detailed_route -output_drc $reports/eco_drc_${round}_antenna.rpt -droute_end_iter $route_passes -verbose 1
+        detailed_route -output_drc $reports/eco_drc_${round}_antenna_$antenna_round.rpt \
+            -droute_end_iter $route_passes -verbose 1
     }
 
     extract_routed 5_3_eco_$round

@@ -24,9 +24,14 @@ set metal2_adjustment 0.2
 set metal3_adjustment 0.1
 set upper_adjustment 0.0
 set antenna_margin 30
-# a short trial route may lower both: make route ROUTE_PASSES=3 ANTENNA_ROUNDS=0
+# a short trial route may lower the passes: make route ROUTE_PASSES=3
 set route_passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 24}]
-set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
+# Antenna rounds after a detailed route, in the route stage and in each ECO
+# round. The router routes the whole block again in each round (pass 0 of
+# the first antenna round of run route-8 left 20,076 faults, and about
+# 1.5 h at 12 threads to clear them), so by default the diodes go in before
+# the timing ECO's detailed route instead, on the wires of the first one.
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 0}]
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
@@ -59,6 +64,13 @@ set sram_lead_min_fast 0.1
 set sram_lead_margin 0.2
 set tap_buffer_delay 0.15
 set eco_free_slots 8
+# clock-pin slew that the timing ECO splits a clock leaf above, at the slow
+# corner; the specification's limit is 150 ps at the typical corner, and in
+# run route-7 the slow corner's clock-pin slews were about 1.15 times those
+# at the typical one. Sink groups farther than the radius from the leaf's
+# driver get a buffer of their own.
+set clock_pin_slew_limit 0.12
+set clock_split_radius 60.0
 set hold_margin 0.03
 set setup_margin 0.05
 # Setup read 0.6 to 2.4 ns worse at global route than after the tree (runs
