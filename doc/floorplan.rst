@@ -234,10 +234,10 @@ setup to 0.1 ns and hold to 0.05 ns. Unchanged cells are locked while the
 new and resized ones are legalized. The nets whose pins, places or cell
 masters changed lose their wires, and the detailed router routes them
 again; the other nets keep their wires as a start. Antennas that the check
-finds on the routed wires get their diodes at the start of the round. The
-router routes the whole block again on every call (pass 0 of an antenna
-round after the first detailed route left 20,076 faults, run route-8), so
-antenna rounds after a detailed route are off by default (`ANTENNA_ROUNDS`).
+finds on the routed wires get their diodes at the start of the round. An
+antenna round of its own after the first detailed route left 20,076 router
+faults after its first pass, where the route had ended at 3 (run route-8;
+cause not read), so such rounds are off by default (`ANTENNA_ROUNDS`).
 
 Extraction runs in a session of its own (flow/extract.tcl): in the session
 that goes on to write the database, it drops the detailed router's

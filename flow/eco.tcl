@@ -218,8 +218,8 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || $setup_wns < 0 || $h
     set moved_taps [move_short_sram_taps]
     remove_fillers
     # Antennas on the routed wires get their diodes before the round's
-    # detailed route, which routes the whole block again: an antenna round
-    # after a detailed route costs another (run route-8).
+    # detailed route, which takes them along (flow/settings.tcl: an antenna
+    # round of its own after a detailed route left 20,076 faults, run route-8).
     if {[check_antennas -report_file $reports/eco_antenna_${round}_before.rpt]} {
         repair_antennas -ratio_margin $antenna_margin
     }

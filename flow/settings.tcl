@@ -27,10 +27,11 @@ set antenna_margin 30
 # a short trial route may lower the passes: make route ROUTE_PASSES=3
 set route_passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 24}]
 # Antenna rounds after a detailed route, in the route stage and in each ECO
-# round. The router routes the whole block again in each round (pass 0 of
-# the first antenna round of run route-8 left 20,076 faults, and about
-# 1.5 h at 12 threads to clear them), so by default the diodes go in before
-# the timing ECO's detailed route instead, on the wires of the first one.
+# round. In run route-8 the route stage's first antenna round (491 diodes on
+# 335 nets) left 20,076 router faults after its pass 0, where the route had
+# ended at 3, and was stopped; the cause was not read. By default the diodes
+# go in at the start of the timing ECO round instead, on the wires of the
+# first route, and the ECO's own detailed route takes them along.
 set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 0}]
 set track_pitch_x 0.48
 set track_pitch_y 0.42
