@@ -15,3 +15,6 @@ route-5b,2026-12-26,f0e4433+,2,global route (two repair rounds),-0.788,-12.348,0
 route-6,2026-12-26,92976ce,2,global route (two repair rounds),-0.229,-2.156,0.581,10.048,-0.365,0,n/a,1064342,n/a,tree of route-5b; clock nets on Metal4 and Metal5 (6 threads); first global route -1.401 ns and hold -0.031 ns; hold -0.365 ns on 674 FIFO-to-prefetch paths after the last reroute moved the clock arrivals
 route-6d,2026-12-26,92976ce,2,detailed route (24 passes; stopped in antenna repair),n/a,n/a,n/a,n/a,n/a,0,3,n/a,n/a,global route of route-6 at 8 threads; 3 router violations after 24 passes (1 h 32 min); 335 antenna nets; diode legalization failed on the fill (DPL-0036) and no database was written
 route-7,2026-12-26,92976ce+,2,detailed route (8 passes; trial),-1.888,-56.002,0.755,9.995,-0.470,0,773,1064342,48033,global route of route-6; ROUTE_PASSES=8 ANTENNA_ROUNDS=0 ECO_ROUNDS=0 at 14 threads (41 min); extracted in the flow with the typical rules; the sign-off run of this layout is in runs/route-7.rst
+route-8,2026-12-26,129500b,2,detailed route (24 passes; antenna round stopped),-1.881,-55.561,0.755,9.995,-0.470,0,3,1064342,48033,global route of route-6 at 12 threads (1 h 34 min); extracted in a session of its own with the typical rules; 335 antenna nets; the stage's antenna round placed 491 diodes and its next pass left 20076 router faults; stopped
+route-8a,2026-12-26,a6a8680,2,final (no ECO round) and sign-off,-2.722,n/a,n/a,n/a,-0.411,0,3,1064300,48033,checkpoint of route-8 with ECO_ROUNDS=0; signoff whole: SIGNOFF OPEN with 22 passed; 3 DRC markers and 3 LVS shorts (route-7: 49322 and 49); figures of signoff at the slow and fast corners; runs/route-8.rst
+route-8e,2026-12-26,98287fb,2,timing ECO round (unfinished),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,one ECO round on the route-8 checkpoint at 12 threads: SRAM tap move; 491 diodes; 84 clock split buffers; 493 hold buffers; 3533 nets rewired; its detailed route was at pass 17 (158 faults) when this row was written

@@ -6,11 +6,11 @@ btu,core_area_um2,3.71049e+06
 btu,die_area_um2,3.71049e+06
 btu,excepted_endpoints,6284
 btu,exceptions,18
-btu,hold_slack_ns,-0.434345
+btu,hold_slack_ns,-0.434186
 btu,max_delays_ns,36.695
 btu,period_ns,8.695
-btu,power_mw,58.6235
-btu,setup_slack_ns,-2.72881
+btu,power_mw,58.6222
+btu,setup_slack_ns,-2.72146
 btu,synth_cells,36448
 btu,timed_endpoints,44265
-btu,wire_length_um,4.42434e+06
+btu,wire_length_um,4.42421e+06

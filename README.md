@@ -9,15 +9,15 @@ into Ethernet frames that leave as a 32-bit AXI4-Stream to the SoC's Gigabit
 MAC. It is one flat block, `btu`, in IHP SG13G2 with eight two-port 512x32
 SRAMs, at 115 MHz.
 
-<img src="runs/route-7.png" width="420" alt="routed btu, trial route of run route-7">
+<img src="runs/route-8a.png" width="420" alt="routed btu, full detailed route of run route-8a">
 
-The picture is the trial route of run route-7, Metal2 to TopMetal2: the FIFO
-column of three facing SRAM pairs 630 um from the west edge, capture and
-compression of the three ports west of it, the frame-buffer pair in the east
-half with the packer between them, the prefetch strip between the two, the
-frame output on the east edge and the register block in the south-east.
-Metal5 now crosses the SRAMs. runs/place-6.png shows the placed units in
-colour.
+The picture is the full detailed route of run route-8a, Metal2 to
+TopMetal2: the FIFO column of three facing SRAM pairs 630 um from the west
+edge, capture and compression of the three ports west of it, the
+frame-buffer pair in the east half with the packer between them, the
+prefetch strip between the two, the frame output on the east edge and the
+register block in the south-east. Metal5 crosses the SRAMs. runs/place-6.png
+shows the placed units in colour.
 
 ## Status
 
@@ -26,50 +26,54 @@ The design is **not signed off**. The RTL is frozen (commit a8d725f,
 testbench, the reference model, the constraints and the flow exist at full
 size, and every bench run passes.
 
-Closed since the first trial route: the global router now routes Metal5 over
-the SRAMs (it had blocked every layer over a block instance; the flow
-declares the SRAM master a core master for each global route), so the global
-route has no overflow before or after repair (runs route-2 to route-6);
-clock nets route on Metal4 and Metal5; back-to-back SRAMs stand 2 um apart
-for the kit's NW.b1, whose 264 markers are gone. A full detailed route of 24
-passes reached 3 router violations (run route-6d), but the antenna repair
-after it could not place its diodes among the fill and the run ended without
-a database; the stage now saves the routed block first and takes the fill
-out for each repair round (not yet run).
+Closed since the trial route of run route-7: the 49,217 minimum-area DRC
+markers (M2.d, M3.d, M4.d). Their cause was the flow's own extraction, which
+drops the detailed router's minimum-area patches from the database that it
+runs in; the ECO stage had written its database after extracting. The flow
+now extracts in a session of its own (flow/extract.tcl), and the final
+stage writes its views before extracting. A full detailed route of 24
+passes ends at 3 router faults (run route-8, 1 h 34 min at 12 threads), and
+on it `signoff` reads 3 DRC markers, 3 LVS shorts and 3 router faults where
+route-7 had 49,322, 49 and 10,184.
 
-Open, from `signoff` on the trial route of run route-7 (8 detailed passes,
-no antenna repair, the ECO stage with no round): setup and hold, clock-pin
-slew and port skew, electrical limits, router faults, antennas, LVS shorts
-and DRC, each in `signoff/pending` with its figure; the own clock-tree check
-fails on the `cpu` read FIFO's clock lead. runs/route-7.rst gives the
-figures and causes. The timing ECO stage (flow/eco.tcl) exists but has not
-run a round on a routed block. The functional ECO revision `btu_eco` has
-not been built.
+Open, from `signoff` on run route-8a (the full route with no ECO round):
+setup -2.72 ns and hold -0.41 ns, clock-pin slew and port skew, electrical
+limits, 335 antenna nets, and the few routing, LVS and DRC faults above,
+each in `signoff/pending` with its figure; the own clock-tree check fails on
+the `cpu` read FIFO's clock lead. runs/route-8.rst gives the figures and
+causes. The timing ECO stage now repairs on extracted parasitics, splits
+clock leaves whose pins see too much slew, moves a short-lead SRAM clock
+buffer and puts in the antenna diodes before its own detailed route; its
+first round on this route (run route-8e) had not finished its detailed
+route when these figures were written, so none of its results is claimed
+here. The functional ECO revision `btu_eco` has not been built.
 
-Figures come from runs route-6 and route-7 (flow of commit 92976ce with the
-detailed-route stage of this commit, on the frozen RTL); the bench, mutant
-and coverage figures from the same sign-off run.
+Figures come from runs route-6 and route-8a: the global route of route-6
+(flow of commit 92976ce) routed by the detailed-route stage of commit
+129500b and finished by the ECO stage with no round and the final stage of
+commit a6a8680, on the frozen RTL; the bench, mutant and coverage figures
+from the same sign-off run.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
 | packer throughput, workload run | at least 0.99 frame words per `clk_core` cycle | 0.9979 | bench `workload` |
-| size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 36,448 cells after synthesis at `HIST_DEPTH` 2, the nearest setting; 48,033 placed cells in the trial route, fill aside | run route-7; runs/place-3.rst gives 2, 4 and 8 |
-| `clk_core` 115 MHz, slow corner, setup | WNS 0 after routing | -0.229 ns at global route (28 endpoints); -2.73 ns in `signoff` on the trial route (97 endpoints) | runs route-6, route-7 |
-| `clk_mac` 125 MHz, setup | WNS 0 after routing | +0.581 ns at global route; +0.755 ns extracted on the trial route | runs route-6, route-7 |
-| `clk_reg` 50 MHz, setup | WNS 0 after routing | +10.05 ns at global route; +9.995 ns extracted on the trial route | runs route-6, route-7 |
-| hold, 50 ps, fast corner | no violation | -0.365 ns at global route; -0.411 ns in `signoff` on the trial route (fast corner, 884 endpoints; -0.434 ns typical) | runs route-6, route-7 |
+| size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 36,448 cells after synthesis at `HIST_DEPTH` 2, the nearest setting; 48,033 placed cells in the routed block, fill aside | runs route-7, route-8a; runs/place-3.rst gives 2, 4 and 8 |
+| `clk_core` 115 MHz, slow corner, setup | WNS 0 after routing | -0.229 ns at global route (28 endpoints); -2.72 ns in `signoff` on the full route with no ECO round (99 endpoints) | runs route-6, route-8a |
+| `clk_mac` 125 MHz, setup | WNS 0 after routing | +0.581 ns at global route; +0.755 ns extracted on the full route | runs route-6, route-8 |
+| `clk_reg` 50 MHz, setup | WNS 0 after routing | +10.05 ns at global route; +9.995 ns extracted on the full route | runs route-6, route-8 |
+| hold, 50 ps, fast corner | no violation | -0.365 ns at global route; -0.411 ns in `signoff` on the full route (fast corner, 878 endpoints; -0.434 ns typical) | runs route-6, route-8a |
 | utilization at the floorplan | 56%, 1.3 to 1 | 56.0%, 1.300 to 1 | floorplan check |
 | density per floorplan region | at most 55% | 51.1% worst (west `dsp` band) | floorplan check |
 | record latency, uncontended | at most 8 `clk_core` cycles | 5 to 7, 8 after a time record, on all six channels | `make check-latency` |
-| SRAM clock lead | at least 0.3 ns slow, 0.1 ns fast | on the trial route the `cpu` read FIFO leads by 0.281 ns slow and -0.055 ns fast (fails); the other macros by 0.45 to 1.05 ns slow, 0.23 to 0.45 ns fast | `make check-clock-tree`, run route-7 |
+| SRAM clock lead | at least 0.3 ns slow, 0.1 ns fast | on the full route the `cpu` read FIFO leads by 0.280 ns slow and -0.055 ns fast (fails); the other macros by 0.45 to 1.05 ns slow, 0.23 to 0.45 ns fast | `make check-clock-tree`, run route-8a |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) in control | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 99.75% of lines, 99.73% of branches | `signoff run --only coverage` |
-| routing | no overflow, no DRC | global overflow 0; 773 router violations after eight detailed passes (3 after 24 passes in run route-6d, whose antenna repair then failed) | runs route-6, route-6d, route-7 |
-| static IR drop | 3% per rail | 0.19% worst (58.6 mW on the workload run) | `signoff`, run route-7 |
-| DRC, LVS, antennas | clean | 334 antenna nets (no repair on the trial route), 49 LVS shorts, 49,322 DRC markers (49,217 of them minimum area M2.d, M3.d, M4.d; cause not yet read) | `signoff`, run route-7 |
+| routing | no overflow, no DRC | global overflow 0; 3 router faults after 24 detailed passes; `signoff` reads 3 router faults and 4 shorts | runs route-6, route-8, route-8a |
+| static IR drop | 3% per rail | 0.19% worst (58.6 mW on the workload run) | `signoff`, run route-8a |
+| DRC, LVS, antennas | clean | 335 antenna nets (no diodes in this layout), 3 LVS shorts, 3 DRC markers (M2.a 2, M2.b 1, at the south edge beside the `reg_wdata` pins) | `signoff`, run route-8a |
 | control outputs after each reset, four-state | never unknown | never unknown in 5,662 checks | `make check-xprop` |
-| scan | eight chains, full scan | eight chains over 9,914 flops shift a pattern end to end in the final netlist | `make check-scan`, run route-7 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no TopMetal2 line wider than 5 um, so no pair to check | `make check-tm2`, run route-7 |
+| scan | eight chains, full scan | eight chains over 9,914 flops shift a pattern end to end in the final netlist | `make check-scan`, run route-8a |
+| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no TopMetal2 line wider than 5 um, so no pair to check | `make check-tm2`, run route-8a |
 
 ## Known gaps in verification
 
@@ -95,12 +99,20 @@ and coverage figures from the same sign-off run.
 - The bench cannot see when a settings transfer begins, so "two writes
   before a transfer take effect together" is checked only as per-port order.
 
-- The antenna round of the detailed-route stage, with the fill taken out
-  for the diodes, and a round of the timing ECO stage have not yet run on
-  a routed block.
-- Run route-6's global route ran at 6 threads and route-7's detailed route
-  at 14; a rebuild at another thread count (`make THREADS=N`) may differ in
-  detail.
+- The timing ECO round has run on the route-7 database with three router
+  passes only (a test of its steps); its first round on the full route
+  (run route-8e) had not finished its detailed route when these figures
+  were written. An antenna round after an ECO round's detailed route
+  stopped with DRT-0352 (input route guides congested) in that test; such
+  rounds are off by default.
+- The route stage's own antenna round inserted its 491 diodes, but its
+  next router pass left 20,076 faults where the route had ended at 3 (run
+  route-8); the cause was not read.
+- The ECO stage's global route before its detailed route finishes with
+  congestion (GRT-0115); its figures were not read.
+- Run route-6's global route ran at 6 threads and route-8's detailed route
+  at 12; a rebuild at another thread count (`make THREADS=N`) may differ in
+  detail. `make signoff` has not yet run from a clean checkout to the end.
 
 ## Layout of the repository
 
@@ -135,8 +147,8 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
                      # the record-latency bench and the TopMetal2 check's bad
                      # case (about 7 minutes on 8 threads)
     make gds         # synthesis to the streamed layout (build/btu/);
-                     # ROUTE_PASSES=8 ANTENNA_ROUNDS=0 ECO_ROUNDS=0 gives the
-                     # trial route of run route-7
+                     # ECO_ROUNDS=0 stops after the detailed route, as
+                     # run route-8a did on the global route of run route-6
     make signoff     # the layout, the signoff command and every own check,
                      # each run whatever the others gave (hours)
     make image       # placement picture
