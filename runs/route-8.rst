@@ -121,8 +121,11 @@ the cause of its setup misses. The round then:
 - repaired 247 slew, 25 fanout and 12 capacitance misses (105 cells resized,
   96 buffers), setup on 54 endpoints (13 resized, 3 buffers; +0.107 ns
   estimated after it) and hold on 1,217 endpoints (493 hold buffers);
-- legalized the 1,569 new and resized cells with the others locked, and took
-  the wires off 3,533 touched nets.
+- legalized the 1,569 new and resized cells with the others locked, which
+  moved them by 72 um on average and up to 381 um and added 4% (168 mm) to
+  the placed wire length, and took the wires off 3,533 touched nets;
+- routed the block globally again, which ended with congestion (GRT-0115;
+  the stage sets none of the route stage's layer adjustments).
 
 Router faults after each pass of the ECO's detailed route, which started
 at 11:28 and reached pass 17 at 13:28:
@@ -131,5 +134,7 @@ at 11:28 and reached pass 17 at 13:28:
     235  194  163  159  114  158
 
 From pass 11 on, most of each pass ran on one or two threads for a few
-hard places. The round had not finished when this record was committed;
-none of its results is claimed.
+hard places; pass 18 had run for over 15 minutes on one thread at 13:44.
+The round had not finished when this record was committed; none of its
+results is claimed. The long legalization moves and the congested global
+route are the first leads for the next round; neither was read further.

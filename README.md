@@ -109,7 +109,9 @@ from the same sign-off run.
   next router pass left 20,076 faults where the route had ended at 3 (run
   route-8); the cause was not read.
 - The ECO stage's global route before its detailed route finishes with
-  congestion (GRT-0115); its figures were not read.
+  congestion (GRT-0115), and its legalization moved the new cells of run
+  route-8e by 72 um on average; that round's detailed route ran for over
+  two hours without finishing. Neither cause was read further.
 - Run route-6's global route ran at 6 threads and route-8's detailed route
   at 12; a rebuild at another thread count (`make THREADS=N`) may differ in
   detail. `make signoff` has not yet run from a clean checkout to the end.
