@@ -185,7 +185,12 @@ Pins
 ----
 
 Signal pins are on Metal3 on the west and east edges and on Metal2 on the
-south edge, at least two tracks apart.
+south edge, at least two tracks apart. No south pin lies within 3 um of the
+centre of a TopMetal1 strap: the grid's via stack from the Metal1 rail at
+the die edge up to the strap covers Metal2 there, and in run route-8a it
+shorted `reg_wdata[0]` and `reg_wdata[7]` to VSS and set one M2.b and two
+M2.a markers beside the pins. A floorplan with the exclusion has none of
+its 95 south pins within 3 um of a strap centre, where route-8a had six.
 
 ========================================= ====== ==========================================
 ports                                     edge   place

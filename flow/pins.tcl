@@ -39,4 +39,16 @@ set east [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 set_io_pin_constraint -pin_names [port_names {reg_* test_mode scan_en scan_in* scan_out* clk_reg rst_reg_n}] \
     -region bottom:$west-$east
 
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+# No south pin under a TopMetal1 strap: the grid's via stack from the Metal1
+# rail at the die edge up to each strap covers Metal2 there, and in run
+# route-8a it shorted reg_wdata[0] and reg_wdata[7] to VSS and set M2.a and
+# M2.b markers beside two pins. The straps' centres lie a quarter pitch from
+# the west edge and half a pitch apart (37.5 um + k * 75 um in route-8a);
+# each keeps its width plus 1 um on either side free of pins.
+set excluded {}
+set half_width [expr {$topmetal1_strap_width / 2.0 + 1.0}]
+for {set centre [expr {$topmetal1_strap_pitch / 4.0}]} {$centre < $east} {set centre [expr {$centre + $topmetal1_strap_pitch / 2.0}]} {
+    if {$centre + $half_width < $west} continue
+    lappend excluded -exclude bottom:[expr {$centre - $half_width}]-[expr {$centre + $half_width}]
+}
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks {*}$excluded
