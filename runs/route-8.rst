@@ -87,7 +87,11 @@ extracts in a session of its own.
 Two of the shorts, and all three DRC markers, lie at the south edge beside
 the `reg_wdata` pins: VSS with `reg_wdata[0]` and `reg_wdata[7]` at
 (1835.6, 0.05) and (1836.5, 0.05) um, M2.a at (1835.59, 0.07) and M2.b at
-(1689.47, 0.10). Their cause was not read.
+(1689.47, 0.10). Each lies where a south pin meets the grid's via stack
+from the Metal1 rail at the die edge up to a TopMetal1 strap (centres at
+1837.5 and 1687.5 um, 4 um wide), whose Metal2 covers y -0.145 to 0.145 um
+under the pin. The pin placement now keeps clear of the straps (commit
+d70a859); that floorplan has not yet been routed.
 
 The setup misses are the route-7 paths: `u_prefetch_cpu_rd.head_select`
 through a `sg13g2_nor2_1` that drives a single load over 353 fF (4.49 ns of

@@ -38,7 +38,10 @@ route-7 had 49,322, 49 and 10,184.
 
 Open, from `signoff` on run route-8a (the full route with no ECO round):
 setup -2.72 ns and hold -0.41 ns, clock-pin slew and port skew, electrical
-limits, 335 antenna nets, and the few routing, LVS and DRC faults above,
+limits, 335 antenna nets, and the few routing, LVS and DRC faults above
+(two shorts and the three DRC markers come from south pins placed over the
+grid's via stacks; the pin placement of commit d70a859 keeps clear of them
+but has not been routed),
 each in `signoff/pending` with its figure; the own clock-tree check fails on
 the `cpu` read FIFO's clock lead. runs/route-8.rst gives the figures and
 causes. The timing ECO stage now repairs on extracted parasitics, splits
@@ -70,7 +73,7 @@ from the same sign-off run.
 | coverage | 90% of lines and branches | 99.75% of lines, 99.73% of branches | `signoff run --only coverage` |
 | routing | no overflow, no DRC | global overflow 0; 3 router faults after 24 detailed passes; `signoff` reads 3 router faults and 4 shorts | runs route-6, route-8, route-8a |
 | static IR drop | 3% per rail | 0.19% worst (58.6 mW on the workload run) | `signoff`, run route-8a |
-| DRC, LVS, antennas | clean | 335 antenna nets (no diodes in this layout), 3 LVS shorts, 3 DRC markers (M2.a 2, M2.b 1, at the south edge beside the `reg_wdata` pins) | `signoff`, run route-8a |
+| DRC, LVS, antennas | clean | 335 antenna nets (no diodes in this layout), 3 LVS shorts, 3 DRC markers (M2.a 2, M2.b 1, where south pins meet the grid's via stacks; the pins now keep clear of them, not yet routed) | `signoff`, run route-8a |
 | control outputs after each reset, four-state | never unknown | never unknown in 5,662 checks | `make check-xprop` |
 | scan | eight chains, full scan | eight chains over 9,914 flops shift a pattern end to end in the final netlist | `make check-scan`, run route-8a |
 | TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no TopMetal2 line wider than 5 um, so no pair to check | `make check-tm2`, run route-8a |
