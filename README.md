@@ -38,12 +38,11 @@ route-7 had 49,322, 49 and 10,184.
 
 Open, from `signoff` on run route-8a (the full route with no ECO round):
 setup -2.72 ns and hold -0.41 ns, clock-pin slew and port skew, electrical
-limits, 335 antenna nets, and the few routing, LVS and DRC faults above
-(two shorts and the three DRC markers come from south pins placed over the
-grid's via stacks; the pin placement of commit d70a859 keeps clear of them
-but has not been routed),
+limits, 335 antenna nets, and the few routing, LVS and DRC faults above,
 each in `signoff/pending` with its figure; the own clock-tree check fails on
-the `cpu` read FIFO's clock lead. runs/route-8.rst gives the figures and
+the `cpu` read FIFO's clock lead. Two of the shorts and all three DRC
+markers come from south pins placed over the grid's via stacks; the pin
+placement of commit d70a859 keeps clear of them but has not been routed. runs/route-8.rst gives the figures and
 causes. The timing ECO stage now repairs on extracted parasitics, splits
 clock leaves whose pins see too much slew, moves a short-lead SRAM clock
 buffer and puts in the antenna diodes before its own detailed route; its
