@@ -18,3 +18,4 @@ route-7,2026-12-26,92976ce+,2,detailed route (8 passes; trial),-1.888,-56.002,0.
 route-8,2026-12-26,129500b,2,detailed route (24 passes; antenna round stopped),-1.881,-55.561,0.755,9.995,-0.470,0,3,1064342,48033,global route of route-6 at 12 threads (1 h 34 min); extracted in a session of its own with the typical rules; 335 antenna nets; the stage's antenna round placed 491 diodes and its next pass left 20076 router faults; stopped
 route-8a,2026-12-26,a6a8680,2,final (no ECO round) and sign-off,-2.722,n/a,n/a,n/a,-0.411,0,3,1064300,48033,checkpoint of route-8 with ECO_ROUNDS=0; signoff whole: SIGNOFF OPEN with 22 passed; 3 DRC markers and 3 LVS shorts (route-7: 49322 and 49); figures of signoff at the slow and fast corners; runs/route-8.rst
 route-8e,2026-12-26,98287fb,2,timing ECO round (unfinished),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,one ECO round on the route-8 checkpoint at 12 threads: SRAM tap move; 491 diodes; 84 clock split buffers; 493 hold buffers; 3533 nets rewired; its detailed route was at pass 17 (158 faults) when this row was written
+route-9,2026-12-26,6c570d0,2,global route (two repair rounds),-0.971,-6.251,0.551,9.685,-0.115,0,n/a,n/a,n/a,release build from a clean clone with make route THREADS=8 (synthesis to global route in 21 min); pins clear of the grid's via stacks; round 1 had setup -0.671 and hold +0.006 ns; detailed route running at landing

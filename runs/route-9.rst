@@ -1,0 +1,29 @@
+route-9: release build of commit 6c570d0 from a clean clone, through global route
+==================================================================================
+
+`make route THREADS=8` in a fresh clone of commit 6c570d0 (the pin placement
+that keeps the south pins clear of the grid's via stacks), with an empty
+build folder. Synthesis to the repaired global route took 21 minutes
+(14:03 to 14:24).
+
+At the tree the SRAM clock leads were 0.52 to 1.45 ns slow and 0.28 to
+0.65 ns fast; the frame buffers' clock buffers moved to earlier tree nets
+(frame buffer 0 twice, from 0.429 ns slow and 0.096 ns fast).
+
+Global route, overflow 0 on every layer, 5.47 m of wire, 61% utilization:
+
+=================== =========== =========== ===========
+stage               setup (ns)  hold (ns)   endpoints
+=================== =========== =========== ===========
+first global route  -2.106      -0.097      215 / 36
+repair round 1      -0.671      +0.006
+repair round 2      -0.971      -0.115      29 / 93
+=================== =========== =========== ===========
+
+The second round, on the reroute of the first, ended worse than the first
+in both setup and hold, as in run route-6: each reroute moves the wires of
+nets that repair did not touch, clock nets among them.
+
+The detailed route (24 passes at 8 threads) was running when this record
+was committed; the ECO round, the final stage and sign-off have not run on
+this build.
