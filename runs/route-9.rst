@@ -21,8 +21,8 @@ repair round 2      -0.971      -0.115      29 / 93
 =================== =========== =========== ===========
 
 The second round, on the reroute of the first, ended worse than the first
-in both setup and hold, as in run route-6: each reroute moves the wires of
-nets that repair did not touch, clock nets among them.
+in both setup and hold. In run route-6 the same happened because the
+reroute moved the clock arrivals; that was not checked here.
 
 The detailed route (24 passes at 8 threads) was running when this record
 was committed; the ECO round, the final stage and sign-off have not run on
