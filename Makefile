@@ -19,7 +19,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 OPENROAD := openroad -no_init -exit
-LOAD := flow/load.tcl flow/settings.tcl
+LOAD := flow/load.tcl flow/settings.tcl flow/layer_rc.tcl
 SDC := constraints/btu_func.sdc constraints/btu_shift.sdc constraints/btu_interfaces.sdc
 
 .PHONY: synth floorplan pdn global-place place cts global-route route eco final gds image power-estimate flow-ci check-floorplan check-floorplan-bad
@@ -217,7 +217,7 @@ OWN_CHECKS := check-floorplan check-clock-tree check-clock-tree-bad check-scan c
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
-	signoff run signoff/btu.toml || status=1; \
+	signoff run signoff/btu.toml --record -j $(THREADS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check > $(LOGS)/$$check.log 2>&1 \
 			&& echo "PASS  $$check" || { echo "FAIL  $$check (see $(LOGS)/$$check.log)"; status=1; }; \

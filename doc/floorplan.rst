@@ -223,6 +223,27 @@ frame-output strip. Global routing derates Metal2 by 0.2 and Metal3 by 0.1
 and Metal4 and Metal5 not at all: with 0.45, 0.35 and 0.1 the route was 9%
 longer, and 0.65, 0.5 and 0.15 left an overflow (run route-2).
 
+Parasitic estimates
+~~~~~~~~~~~~~~~~~~~
+
+Until the block is extracted, the flow estimates its wires from placement
+and from the global routes with a resistance and a capacitance per layer of
+its own, flow/layer_rc.tcl. scripts/fit_layer_rc.py fits them to the
+routed layout of run route-8a and its OpenRCX extraction, over the 15,781
+signal nets with 20 um of wire or more, and writes that file. The values
+that the kit's flow platform gives were fitted to other designs: Metal5
+0.086 fF/um, where this block's extraction has 0.199 fF/um, and this block
+routes a sixth of its signal wire on Metal5, over the SRAMs (Metal2 to
+Metal4: 0.169, 0.183 and 0.166 fF/um there, against 0.155, 0.190 and
+0.189 fitted). In run route-8a the worst setup path ran through a
+`sg13g2_nor2_1` whose single load lay beyond the lower frame buffer; its
+route went 1.5 mm round the macro, most of it on Metal5. The kit's values
+put that net at 182 fF; extracted, it had 313 fF and 4.49 ns of slew at the
+slow corner. Resistance per layer is fitted after the vias, at the
+technology LEF's 20 ohm a cut; a wire estimated from placement has no vias,
+so its resistance per um is fitted with them. For 80% of the nets the
+extracted capacitance lies within 0.87 to 1.25 times the fit.
+
 Timing ECO
 ~~~~~~~~~~
 
@@ -238,11 +259,14 @@ the leaf's driver, a buffer of its own; then it repairs slew, capacitance,
 setup to 0.1 ns and hold to 0.05 ns. Unchanged cells are locked while the
 new and resized ones are legalized. The nets whose pins, places or cell
 masters changed lose their wires, and the detailed router routes them
-again; the other nets keep their wires as a start. Antennas that the check
-finds on the routed wires get their diodes at the start of the round. An
-antenna round of its own after the first detailed route left 20,076 router
-faults after its first pass, where the route had ended at 3 (run route-8;
-cause not read), so such rounds are off by default (`ANTENNA_ROUNDS`).
+again; the other nets keep their wires as a start. Antenna diodes go in
+at global route (flow/route.tcl), before any detailed wire exists; antennas
+that the check still finds on the routed wires get their diodes at the
+start of the round. An antenna round of its own after the first detailed
+route left 20,076 router faults after its first pass, where the route had
+ended at 3 (run route-8; cause not read), so such rounds are off by default
+(`ANTENNA_ROUNDS`). The tree stage splits far clock leaves on placement
+estimates already, so the round splits only those that extraction shows.
 
 Extraction runs in a session of its own (flow/extract.tcl): in the session
 that goes on to write the database, it drops the detailed router's

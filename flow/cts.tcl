@@ -1,6 +1,6 @@
 source flow/load.tcl
 read_db $build/3_place.odb
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 read_sdc constraints/btu_func.sdc
 
 # scan_en and test_mode stay free in the flow, so that shift paths get hold repair
@@ -149,6 +149,12 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if {$moved == 0} break
     estimate_parasitics -placement
 }
+
+# far clock leaves (flow/clock_taps.tcl), before the leads are reported and
+# the free slots counted
+split_clock_leaves
+detailed_placement -max_displacement {500 400}
+estimate_parasitics -placement
 
 # sram clock lead
 set lead_report [open $reports/cts_sram_clock_lead.txt w]

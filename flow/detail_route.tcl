@@ -1,6 +1,6 @@
 source flow/load.tcl
 read_db $build/5_1_global_route.odb
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/btu_func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -20,11 +20,11 @@ detailed_route -output_drc $reports/route_drc.rpt \
 write_db $build/5_2_detail_route.odb
 
 # antennas after routing
-# Repair before detailed routing stalled for over twenty minutes in its
-# incremental global routing, so antennas are repaired on the routed block.
-# The diodes need room beside the gates: with the fill in place their
-# legalization failed (DPL-0036, run route-6), so the fill is taken out for
-# the repair and placed again before the router mends the nets.
+# The diodes go in at global route (flow/route.tcl); these rounds, off by
+# default, repair what the detailed route left. The diodes need room beside
+# the gates: with the fill in place their legalization failed (DPL-0036,
+# run route-6), so the fill is taken out for the repair and placed again
+# before the router mends the nets.
 set antenna_round 0
 while {$antenna_rounds > 0 && [check_antennas -report_file $reports/route_antenna_$antenna_round.rpt] && $antenna_round < $antenna_rounds} {
     incr antenna_round

@@ -1,6 +1,6 @@
 source flow/load.tcl
 read_db $build/5_route.odb
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 source flow/route_over_macros.tcl
 source flow/clock_taps.tcl
 set ::clock_tree_built 1
@@ -12,6 +12,13 @@ unset_case_analysis [get_ports test_mode]
 
 set_dont_use $repair_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
+# the route stage's layer adjustments, so that the guides of the ECO's
+# global route leave the detailed router the same room as the route stage's
+# (the round of run route-8e had none; its global route ended congested,
+# GRT-0115, and its detailed route did not finish)
+set_global_routing_layer_adjustment Metal2 $metal2_adjustment
+set_global_routing_layer_adjustment Metal3 $metal3_adjustment
+set_global_routing_layer_adjustment Metal4-Metal5 $upper_adjustment
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -51,91 +58,6 @@ proc read_routed_parasitics {spef} {
     set ::routed_spef $spef
     estimate_parasitics -placement
     read_spef $spef
-}
-
-# Clock leaves that reach far
-# A few leaves of the gated settings and status trees and of clk_reg span
-# several hundred micrometres (a leaf of the settings clock 267 x 759 um),
-# and their far clock pins saw up to 441 ps of slew at the typical corner in
-# run route-7, where the specification allows 150. Each sink group of such a
-# leaf that lies farther than a cluster radius from the leaf's driver gets a
-# buffer of its own at its centre, driven from the leaf.
-proc split_clock_leaves {} {
-    global clock_pin_slew_limit clock_split_radius cts_buffers
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set nets {}
-    foreach pin [get_pins -hierarchical */CLK] {
-        if {[get_property $pin slew_max_rise] > $clock_pin_slew_limit} {
-            set net [get_nets -of_objects $pin]
-            if {[get_full_name $net] ni [lmap known $nets { get_full_name $known }]} {
-                lappend nets $net
-            }
-        }
-    }
-    set added 0
-    foreach sta_net $nets {
-        set driver ""
-        set sinks {}
-        foreach pin [get_pins -of_objects $sta_net] {
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-            if {[get_property $pin direction] eq "output"} {
-                set driver [list $x $y]
-            } else {
-                lappend sinks [list $pin $x $y]
-            }
-        }
-        if {$driver eq ""} {
-            error "clock leaf [get_full_name $sta_net] has no driver"
-        }
-        lassign $driver driver_x driver_y
-        set radius [expr {$clock_split_radius * $dbu}]
-        set left $sinks
-        set group_index 0
-        while {[llength $left]} {
-            # the sink farthest from the driver and those within the radius of it
-            set seed [lindex [lsort -real -decreasing -index 3 [lmap sink $left {
-                lassign $sink pin x y
-                list $pin $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-            }]] 0]
-            lassign $seed seed_pin seed_x seed_y
-            set group {}
-            set rest {}
-            foreach sink $left {
-                lassign $sink pin x y
-                if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
-                    lappend group $sink
-                } else {
-                    lappend rest $sink
-                }
-            }
-            set left $rest
-            set nearest inf
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach sink $group {
-                lassign $sink pin x y
-                set nearest [expr {min($nearest, abs($x - $driver_x) + abs($y - $driver_y))}]
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-            }
-            if {$nearest <= $radius} continue
-            set x [expr {$sum_x / [llength $group] / $dbu}]
-            set y [expr {$sum_y / [llength $group] / $dbu}]
-            incr group_index
-            insert_buffer -buffer_cell [lindex $cts_buffers end] -net $sta_net \
-                -load_pins [lmap sink $group { lindex $sink 0 }] -location [list $x $y] \
-                -buffer_name clkleaf_split_buf -net_name clkleaf_split_net
-            incr added
-        }
-    }
-    foreach net [$block getNets] {
-        if {[string match clkleaf_split_net* [$net getName]]} {
-            $net setSigType CLOCK
-        }
-    }
-    puts "clock leaves over [format %.3f $clock_pin_slew_limit] ns of clock-pin slew: [llength $nets], $added buffers added"
-    return $added
 }
 
 # SRAM clock taps on the routed block

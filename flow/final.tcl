@@ -1,6 +1,6 @@
 source flow/load.tcl
 read_db $build/5_3_eco.odb
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/btu_func.sdc
 

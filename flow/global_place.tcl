@@ -1,6 +1,6 @@
 source flow/load.tcl
 read_db $build/2_2_pdn.odb
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 read_sdc constraints/btu_func.sdc
 
 # scan_en and test_mode stay free in the flow, so that shift paths get hold repair

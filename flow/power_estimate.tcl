@@ -5,7 +5,7 @@ set build $::env(BUILD_DIR)
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
 read_db $build/3_1_global_place.odb
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 read_sdc constraints/btu_func.sdc
 estimate_parasitics -placement
 

@@ -1,6 +1,6 @@
 source flow/load.tcl
 read_db $build/4_cts.odb
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 source flow/route_over_macros.tcl
 set ::clock_tree_built 1
 read_sdc constraints/btu_func.sdc
@@ -51,5 +51,22 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     puts [format "repair round %d: setup %.3f ns, hold %.3f ns" $round $setup_wns $hold_wns]
     if {$setup_wns >= 0 && $hold_wns >= 0} break
 }
+
+# antennas at global route
+# The diodes go in on the global routes, before any detailed wire exists.
+# The repair routes the nets that it changes again, in a global route that
+# runs inside route_over_macros like every other. In run route-1, before a
+# global route could cross the SRAMs on Metal5, that incremental route
+# stalled for over twenty minutes; on the global route of run route-9 the
+# repair inserted 278 diodes in 26 s at 4 threads and left 36 of 403 nets
+# (one iteration). The timing ECO repairs what the detailed route leaves.
+if {[check_antennas -report_file $reports/global_route_antenna.rpt]} {
+    route_over_macros repair_antennas -ratio_margin $antenna_margin -iterations 3
+    check_placement -verbose
+    check_antennas -report_file $reports/global_route_antenna_repaired.rpt
+}
+estimate_parasitics -global_routing
+set stage global_route_antennas
+source flow/timing_summary.tcl
 
 write_db $build/5_1_global_route.odb

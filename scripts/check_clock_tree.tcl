@@ -8,7 +8,7 @@ if {![file exists $build/$stage.odb]} {
     exit 2
 }
 read_db $build/$stage.odb
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/btu_func.sdc
 if {[file exists $build/$stage.spef]} {
