@@ -34,6 +34,29 @@ proc clock_port {flop} {
     error "no clock port found for [$flop getName]"
 }
 
+# whether a clock gate stands between the flop and its clock port
+proc behind_gate {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        lassign [driver_of $net] kind driver
+        if {$kind ne "inst"} {
+            return 0
+        }
+        if {[string match *lgcp* [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
@@ -160,14 +183,34 @@ foreach chain $chains {
     if {abs($head_x - $out_x) + abs($head_y - $out_y) < abs($tail_x - $out_x) + abs($tail_y - $out_y)} {
         set chain [lreverse $chain]
     }
+    # The head and the tail time against scan_in and scan_out, and the port
+    # budgets count from the mean clock arrival: in run route-8a the head
+    # of a chain sat behind the prefetch slots' clock gate and took its
+    # clock 0.955 ns after the mean at the slow corner (limit 0.5 ns). Both
+    # ends are therefore flops with no clock gate in front, the nearest to
+    # each end, where the chain has one.
     set end [expr {[llength $chain] - 1}]
-    while {$end >= 0 && ![may_end_chain [lindex $chain $end]]} {
+    while {$end >= 0 && !([may_end_chain [lindex $chain $end]] && ![behind_gate [lindex $chain $end]])} {
         incr end -1
+    }
+    if {$end < 0} {
+        set end [expr {[llength $chain] - 1}]
+        while {$end >= 0 && ![may_end_chain [lindex $chain $end]]} {
+            incr end -1
+        }
     }
     if {$end < 0} {
         error "chain $index has no flop that may end it"
     }
     set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
+    set head 0
+    while {$head < [llength $chain] - 1 && [behind_gate [lindex $chain $head]]} {
+        incr head
+    }
+    if {$head == [llength $chain] - 1} {
+        set head 0
+    }
+    set chain [concat [list [lindex $chain $head]] [lreplace $chain $head $head]]
     set chain [first_stages_ahead $chain]
 
     # scan_in to the head, Q to SCD along the chain, the tail to scan_out
@@ -189,6 +232,9 @@ foreach chain $chains {
             odb::dbNet_destroy $tied
         }
     }
-    puts [format "scan chain %d: %d flops on %s" $index [llength $chain] $domain([lindex $chain 0])]
+    puts [format "scan chain %d: %d flops on %s, head %s%s, tail %s%s" $index [llength $chain] \
+        $domain([lindex $chain 0]) [[lindex $chain 0] getName] \
+        [expr {[behind_gate [lindex $chain 0]] ? " (behind a clock gate)" : ""}] \
+        [[lindex $chain end] getName] [expr {[behind_gate [lindex $chain end]] ? " (behind a clock gate)" : ""}]]
     incr index
 }
