@@ -247,7 +247,10 @@ extracted capacitance lies within 0.87 to 1.25 times the fit.
 Timing ECO
 ~~~~~~~~~~
 
-The last misses are repaired on the routed block (flow/eco.tcl, `make eco`).
+The last misses are repaired on the routed block (flow/eco.tcl, `make eco
+ECO_ROUNDS=1`). By default the stage runs no round and only extracts the
+routed block, because no round's detailed route has yet finished on the
+full block (run route-8e).
 Each round extracts the block, and the resizer works on the extracted
 parasitics of every net that it leaves alone and on a placement estimate of
 each net that it edits. A round first moves the clock buffer of an SRAM

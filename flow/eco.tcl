@@ -22,9 +22,12 @@ set_global_routing_layer_adjustment Metal4-Metal5 $upper_adjustment
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# rounds of the ECO (none leaves the routed block as it is: make eco
-# ECO_ROUNDS=0), and the margins that they repair to
-set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+# rounds of the ECO, and the margins that they repair to. By default there
+# is none, and the stage only extracts the routed block: no round's
+# detailed route has yet finished on the full block (run route-8e was in
+# its pass 20 after 3 h 13 min at 12 threads, most passes on one thread),
+# so `make signoff` would not end. make eco ECO_ROUNDS=1 runs one.
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 

@@ -151,8 +151,9 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
                      # the record-latency bench and the TopMetal2 check's bad
                      # case (about 7 minutes on 8 threads)
     make gds         # synthesis to the streamed layout (build/btu/);
-                     # ECO_ROUNDS=0 stops after the detailed route, as
-                     # run route-8a did on the global route of run route-6
+                     # ECO_ROUNDS=1 adds a timing ECO round after the
+                     # detailed route (none by default: no round's detailed
+                     # route has yet finished on the full block)
     make signoff     # the layout, the signoff command and every own check,
                      # each run whatever the others gave (hours)
     make image       # placement picture
