@@ -1,0 +1,96 @@
+route-10: release build of commits d66433b and 3208d99 from a clean clone, with probes of its global route
+==========================================================================================================
+
+`make signoff THREADS=12` in a fresh clone of commit d66433b, with an empty
+build folder, started at 15:14. Commit 3208d99 (no timing ECO round by
+default) was pulled into the clone while the detailed route ran; it changes
+only the ECO stage's default and documents, so every stage before the ECO
+stage has the same inputs at both commits, and the content digests rebuild
+none of them.
+
+New in this build against run route-9 (commit 6c570d0):
+
+- every stage estimates wires with the resistance and capacitance per layer
+  fitted to the extraction of run route-8a (flow/layer_rc.tcl): Metal5
+  0.199 fF/um where the kit platform's values have 0.086;
+- antenna diodes at global route, before the detailed route;
+- far clock leaves split at the tree stage;
+- scan chain ends on flops with no clock gate in front.
+
+Synthesis to global placement gave the same placement as route-9 (global
+placement does not read the wire model). Placement repair ended at setup
++0.287 ns and hold -0.246 ns (route-9: +0.219 and -0.247).
+
+Clock tree
+----------
+
+The tree split 32 clock leaves with 78 buffers. The SRAM clock leads were
+0.53 to 1.39 ns slow and 0.17 to 0.61 ns fast; the `cpu` FIFOs' buffers
+moved to an earlier tree net (from 0.481 and 0.463 ns slow). After the
+tree's repair: setup -0.251 ns (4 endpoints), hold +0.027 ns.
+
+Global route
+------------
+
+=========================== =========== =========== ==============
+stage                       setup (ns)  hold (ns)   endpoints
+=========================== =========== =========== ==============
+first global route          -5.034      -0.548      510 / 396
+repair round 1              -4.453      -0.301      113 / 149
+repair round 2              -10.887     -0.369      114 / 208
+after antenna repair        -5.632      -0.341      102 / 201
+=========================== =========== =========== ==============
+
+Overflow 0 on every layer after each route; 5.91 m of wire at the end.
+Round 1 repaired 266 slew and 19 capacitance misses (284 buffers, 149
+resized) and setup to -1.632 ns estimated before the block was routed
+again. Antenna repair found 404 nets and left none after three iterations
+(304 diodes).
+
+The worst paths after each route are those of run route-8a: from the
+`cpu` prefetch buffers' head select through the prefetch strip into the
+packer, and from the prefetch buffers into the packer's frame-buffer write
+data, each through one to three small cells that drive a net routed far
+beyond its pin span (a `sg13g2_nand4_1` with 5.37 ns of delay, a
+`sg13g2_o21ai_1` with 4.95 ns). Every full route of the block moves these
+detours to other nets, so that a repair round can end worse than the round
+before.
+
+Global route probes (route-10g)
+-------------------------------
+
+scripts/global_route_probe.tcl routed the tree database of this build once
+more at 3 threads, with the route stage's layers, adjustments and case
+analysis, and no repair:
+
+=========================== ============= ============= ================
+congestion iterations       0             50 (the flow)
+=========================== ============= ============= ================
+vertical overflow           10,412        0
+signal wire                 3.62 m        4.03 m
+nets over twice their span  0             308 (excess 335 mm)
+and 300 um
+setup, slow corner          -0.909 ns     -5.034 ns
+setup TNS                   -43.6 ns      -213.7 ns
+=========================== ============= ============= ================
+
+With 50 iterations the probe read the figures of the build's own first
+route at 12 threads. Without the congestion iterations the route overflows
+only in the vertical layers, Metal2 and Metal4: 9,753 of the 10,403
+overflows in the report are on gcells over an SRAM, where Metal2 and Metal4
+are blocked and Metal5 runs horizontally, so no vertical track exists; of
+the other 650, 64% lie in x 1,300 to 1,500 um, y 500 to 600 um, the
+prefetch strip beside the south-west corner of the lower frame buffer. The
+iterations clear the overflow by taking such nets round the ends of the
+685 um wide macros. Among the 308 nets so detoured, 90 are logic nets and
+the rest mostly settings between the register block south of the frame
+buffers and their copies in the capture regions or the packer
+(`hold_filter_limit` 44, `hold_filter_base` 37, `status_frame_count` 32,
+`mac_source` 18, `hold_time_interval` 16).
+
+The setup misses at global route therefore come from the floorplan, not
+from the wire model or the repair: every net whose pins lie on both sides
+of an SRAM row must pass the macros' ends, and the prefetch strip, the
+only vertical passage west of the frame buffers, is where the packer's
+paths from the prefetch buffers run. The requirements keep signals on
+Metal1 to Metal5, so no layer crosses the macros vertically.
