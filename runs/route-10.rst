@@ -88,6 +88,14 @@ buffers and their copies in the capture regions or the packer
 (`hold_filter_limit` 44, `hold_filter_base` 37, `status_frame_count` 32,
 `mac_source` 18, `hold_time_interval` 16).
 
+The router can favour the nets of worst slack in its congestion
+iterations (`-critical_nets_percentage`, with slacks estimated from
+placement). Two probes with 50 iterations: 30% of the nets gave setup
+-3.450 ns (TNS -208.5 ns) and 100% gave -6.211 ns (TNS -615.1 ns), with
+the same 308 to 309 detoured nets; at 30% the worst path still ran through
+a `sg13g2_nand4_1` driving 419 fF. The setting was not adopted: its effect
+changes sign with its value, and it does not reduce the detours.
+
 The setup misses at global route therefore come from the floorplan, not
 from the wire model or the repair: every net whose pins lie on both sides
 of an SRAM row must pass the macros' ends, and the prefetch strip, the

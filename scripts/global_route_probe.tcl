@@ -9,6 +9,8 @@
 # check, and writes no database.
 #   PROBE_DB          database after the clock tree (4_cts.odb)
 #   PROBE_ITERATIONS  congestion iterations (the route stage uses 50)
+#   PROBE_CRITICAL    percentage of nets, worst slack first, that the router
+#                     favours in its congestion iterations (default 0)
 source flow/load.tcl
 read_db $::env(PROBE_DB)
 source flow/layer_rc.tcl
@@ -22,11 +24,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$
 set_global_routing_layer_adjustment Metal2 $metal2_adjustment
 set_global_routing_layer_adjustment Metal3 $metal3_adjustment
 set_global_routing_layer_adjustment Metal4-Metal5 $upper_adjustment
+set critical [expr {[info exists ::env(PROBE_CRITICAL)] ? $::env(PROBE_CRITICAL) : 0}]
+if {$critical > 0} {
+    # slacks from placement for the router to rank the nets by
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
 route_over_macros global_route -congestion_report_file $reports/probe_congestion.rpt \
-    -congestion_iterations $::env(PROBE_ITERATIONS) -allow_congestion -verbose
+    -congestion_iterations $::env(PROBE_ITERATIONS) -allow_congestion \
+    -critical_nets_percentage $critical -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -digits 1
+if {[info exists ::env(PROBE_PATHS)]} {
+    report_checks -path_delay max -fields {cap slew fanout} -digits 3 -group_path_count $::env(PROBE_PATHS)
+}
 
 set block [ord::get_db_block]
 set out [open $reports/probe_detours.txt w]
