@@ -223,6 +223,18 @@ frame-output strip. Global routing derates Metal2 by 0.2 and Metal3 by 0.1
 and Metal4 and Metal5 not at all: with 0.45, 0.35 and 0.1 the route was 9%
 longer, and 0.65, 0.5 and 0.15 left an overflow (run route-2).
 
+Because no signal layer runs vertically over the SRAMs, a net whose pins
+lie on both sides of an SRAM row passes the row at a macro's end. The global
+router's first pass puts 9,753 vertical overflows on gcells over the
+macros; its congestion iterations then clear them, and the 650 elsewhere,
+by detours (run route-10g: 308 nets over twice their pin span and over
+300 um, 335 mm of extra wire, most of them register-block settings). The
+prefetch strip is the only vertical passage west of the frame buffers, and
+the packer's paths from the prefetch buffers run through it; where they
+detour, setup at global route falls from -0.91 ns without the iterations
+to -5.03 ns with them. This is what limits `clk_core` setup in this
+floorplan (runs/route-10.rst).
+
 Parasitic estimates
 ~~~~~~~~~~~~~~~~~~~
 
