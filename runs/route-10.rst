@@ -102,3 +102,17 @@ of an SRAM row must pass the macros' ends, and the prefetch strip, the
 only vertical passage west of the frame buffers, is where the packer's
 paths from the prefetch buffers run. The requirements keep signals on
 Metal1 to Metal5, so no layer crosses the macros vertically.
+
+Detailed route
+--------------
+
+Router faults after each pass, at 12 threads, from 15:55:
+
+    45,598  27,133  26,048  7,237  5,264  4,338  3,820  3,252  3,106
+    2,146  1,288  1,153  950
+
+Passes 0 to 8 took 6 to 9 minutes each, with all threads busy; from pass 9
+on, each pass spent most of its time on a few hard places on two or three
+threads (pass 10: 20 minutes). Run route-8, on the global route of run
+route-6, had 373 faults after its pass 9. The stages after the detailed
+route had not run when this record was written.

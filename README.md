@@ -26,41 +26,55 @@ The design is **not signed off**. The RTL is frozen (commit a8d725f,
 testbench, the reference model, the constraints and the flow exist at full
 size, and every bench run passes.
 
-Closed since the trial route of run route-7: the 49,217 minimum-area DRC
-markers (M2.d, M3.d, M4.d). Their cause was the flow's own extraction, which
-drops the detailed router's minimum-area patches from the database that it
-runs in; the ECO stage had written its database after extracting. The flow
-now extracts in a session of its own (flow/extract.tcl), and the final
-stage writes its views before extracting. A full detailed route of 24
-passes ends at 3 router faults (run route-8, 1 h 34 min at 12 threads), and
-on it `signoff` reads 3 DRC markers, 3 LVS shorts and 3 router faults where
-route-7 had 49,322, 49 and 10,184.
+Changed in the flow since run route-8a (commits c707db7 to 3208d99), and
+not yet measured by `signoff` on a finished layout:
 
-Open, from `signoff` on run route-8a (the full route with no ECO round):
-setup -2.72 ns and hold -0.41 ns, clock-pin slew and port skew, electrical
-limits, 335 antenna nets, and the few routing, LVS and DRC faults above,
-each in `signoff/pending` with its figure; the own clock-tree check fails on
-the `cpu` read FIFO's clock lead. Two of the shorts and all three DRC
-markers come from south pins placed over the grid's via stacks; the pin
-placement of commit d70a859 keeps clear of them but has not been routed. runs/route-8.rst gives the figures and
-causes. The timing ECO stage now repairs on extracted parasitics, splits
-clock leaves whose pins see too much slew, moves a short-lead SRAM clock
-buffer and puts in the antenna diodes before its own detailed route; its
-first round on this route (run route-8e) had not finished its detailed
-route when these figures were written, so none of its results is claimed
-here. The functional ECO revision `btu_eco` has not been built.
+- The flow's wire model. Every stage now estimates wires with a resistance
+  and capacitance per layer fitted to route-8a's extraction
+  (flow/layer_rc.tcl, written by scripts/fit_layer_rc.py). The kit
+  platform's values put Metal5 at 0.086 fF/um where this block's extraction
+  has 0.199 fF/um, and route-8a's worst setup net, 313 fF extracted, at
+  182 fF.
+- Antenna diodes at global route, before the detailed route: in run
+  route-10 the repair found 404 nets and left none (304 diodes).
+- Far clock leaves split at the tree stage (32 leaves, 78 buffers in
+  route-10), where the clock-pin slew misses of route-8a came from.
+- Scan chain ends on flops with no clock gate in front: route-8a's port
+  skew miss (0.955 ns, limit 0.5 ns) was a chain head behind the prefetch
+  slots' clock gate.
+
+Open: `clk_core` setup, and with it hold, electrical limits and the
+routing faults that a late repair brings. What limits setup is the
+floorplan: no signal layer crosses the SRAM rows vertically, so the global
+router clears 9,753 vertical overflows over the macros by detours round
+their ends, and the packer's paths from the prefetch buffers, which run up
+the prefetch strip beside the frame buffers, take some of them (run
+route-10g: setup at global route -0.91 ns without the router's congestion
+iterations, -5.03 ns with them; runs/route-10.rst). Three attempts have
+missed the target: repair at global route on the kit's wire model (route-6
+and route-8a, -2.72 ns in `signoff`), a timing ECO round after the
+detailed route (route-8e, whose detailed route did not finish), and repair
+on the fitted wire model (route-10, -5.63 ns at global route). The release
+build of the current flow from a clean checkout (run route-10) was in the
+passes of its detailed route at hard places when these figures were
+written, so `make signoff` has not yet run to the end from a clean
+checkout, and the signed-off figures below are still route-8a's. The
+timing ECO round is off by default (`ECO_ROUNDS=1` runs one): its only
+full-size run did not finish its detailed route. The functional ECO
+revision `btu_eco` has not been built.
 
 Figures come from runs route-6 and route-8a: the global route of route-6
 (flow of commit 92976ce) routed by the detailed-route stage of commit
 129500b and finished by the ECO stage with no round and the final stage of
 commit a6a8680, on the frozen RTL; the bench, mutant and coverage figures
-from the same sign-off run.
+from the same sign-off run. Global-route figures of the current flow come
+from run route-10 (commit d66433b).
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
 | packer throughput, workload run | at least 0.99 frame words per `clk_core` cycle | 0.9979 | bench `workload` |
 | size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 36,448 cells after synthesis at `HIST_DEPTH` 2, the nearest setting; 48,033 placed cells in the routed block, fill aside | runs route-7, route-8a; runs/place-3.rst gives 2, 4 and 8 |
-| `clk_core` 115 MHz, slow corner, setup | WNS 0 after routing | -0.229 ns at global route (28 endpoints); -2.72 ns in `signoff` on the full route with no ECO round (99 endpoints) | runs route-6, route-8a |
+| `clk_core` 115 MHz, slow corner, setup | WNS 0 after routing | -2.72 ns in `signoff` on the full route with no ECO round (99 endpoints); -5.63 ns at global route with the fitted wire model (102 endpoints) | runs route-8a, route-10 |
 | `clk_mac` 125 MHz, setup | WNS 0 after routing | +0.581 ns at global route; +0.755 ns extracted on the full route | runs route-6, route-8 |
 | `clk_reg` 50 MHz, setup | WNS 0 after routing | +10.05 ns at global route; +9.995 ns extracted on the full route | runs route-6, route-8 |
 | hold, 50 ps, fast corner | no violation | -0.365 ns at global route; -0.411 ns in `signoff` on the full route (fast corner, 878 endpoints; -0.434 ns typical) | runs route-6, route-8a |
@@ -110,13 +124,19 @@ from the same sign-off run.
 - The route stage's own antenna round inserted its 491 diodes, but its
   next router pass left 20,076 faults where the route had ended at 3 (run
   route-8); the cause was not read.
-- The ECO stage's global route before its detailed route finishes with
-  congestion (GRT-0115), and its legalization moved the new cells of run
-  route-8e by 72 um on average; that round's detailed route ran for over
-  two hours without finishing. Neither cause was read further.
+- The ECO stage's global route before its detailed route finished with
+  congestion (GRT-0115) in run route-8e, and its legalization moved the new
+  cells by 72 um on average; that round's detailed route ran for over three
+  hours without finishing. The stage now takes the route stage's layer
+  adjustments; no round has run since.
 - Run route-6's global route ran at 6 threads and route-8's detailed route
   at 12; a rebuild at another thread count (`make THREADS=N`) may differ in
-  detail. `make signoff` has not yet run from a clean checkout to the end.
+  detail (the global route of route-10's tree gave the same slack at 3
+  threads as at 12). `make signoff` has not yet run from a clean checkout
+  to the end: in run route-10 the detailed route was still in its passes
+  at hard places, over 12 minutes each, when these figures were written.
+- The wire model is fitted to one layout (route-8a); for 80% of its nets the
+  extracted capacitance lies within 0.87 to 1.25 times the fit.
 
 ## Layout of the repository
 
