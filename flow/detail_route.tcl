@@ -14,8 +14,11 @@ global_connect
 # detailed route
 # The router's passes are capped, so that a run whose last faults do not
 # converge still ends, with those faults reported. The routed block is
-# saved before antenna repair.
-detailed_route -output_drc $reports/route_drc.rpt \
+# saved before antenna repair. The faults are also written after every
+# pass, so that the hard places of a long route can be read while it runs:
+# in runs route-9d and route-10 the passes from the tenth on took 15 to 30
+# minutes each on two or three threads, and the report came only at the end.
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter $route_passes -verbose 1
 write_db $build/5_2_detail_route.odb
 

@@ -193,7 +193,8 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || $setup_wns < 0 || $h
     route_over_macros global_route -allow_congestion
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $reports/eco_drc_$round.rpt -droute_end_iter $route_passes -verbose 1
+    detailed_route -output_drc $reports/eco_drc_$round.rpt -drc_report_iter_step 1 \
+        -droute_end_iter $route_passes -verbose 1
 
     # antennas of the rerouted nets, as after detailed routing
     set antenna_round 0

@@ -27,3 +27,19 @@ reroute moved the clock arrivals; that was not checked here.
 The detailed route (24 passes at 8 threads) was running when this record
 was committed; the ECO round, the final stage and sign-off have not run on
 this build.
+
+route-9d: detailed route of the route-9 global route by the current flow
+------------------------------------------------------------------------
+
+To have a layout with the pin placement of commit d70a859 routed while
+run route-10 routed, the repaired global route of route-9 was routed again
+by the detailed-route stage of commit 9af0ec5 at 10 threads, from 17:56
+(the route-9 folder had lost its detailed route at the session stop). Its
+global route is that of commit 6c570d0: the kit's wire model, no antenna
+diodes. Router faults after each pass:
+
+    39,005  20,595  19,935  4,171  2,490  2,124  1,973  1,714  1,419
+    849  543  531
+
+Passes took 6 to 16 minutes; at 19:37 it was in its pass 12 of 24, and the
+ECO stage (extraction only), the final views and `signoff` had not run.
