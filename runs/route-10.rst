@@ -96,6 +96,15 @@ the same 308 to 309 detoured nets; at 30% the worst path still ran through
 a `sg13g2_nand4_1` driving 419 fF. The setting was not adopted: its effect
 changes sign with its value, and it does not reduce the detours.
 
+Incremental routing during repair was tried once on the same tree (a
+copy of route.tcl at 3 threads, with 10% critical-net preference, which
+left the first route unchanged at -5.034 ns): repair between
+`global_route -start_incremental` and `-end_incremental`, so that only the
+nets that the repair changed are routed again. The incremental route took
+23 s, and round 1 ended at setup -6.968 ns and hold -0.282 ns (138 and 164
+endpoints), where the flow's full reroute gave -4.453 ns: the new buffers'
+nets were routed last, round the detours already taken. Not adopted.
+
 The setup misses at global route therefore come from the floorplan, not
 from the wire model or the repair: every net whose pins lie on both sides
 of an SRAM row must pass the macros' ends, and the prefetch strip, the
