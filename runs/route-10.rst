@@ -118,13 +118,14 @@ Detailed route
 Router faults after each pass, at 12 threads, from 15:55:
 
     45,598  27,133  26,048  7,237  5,264  4,338  3,820  3,252  3,106
-    2,146  1,288  1,153  950  738  582  553
+    2,146  1,288  1,153  950  738  582  553  508  1,371
 
 Passes 0 to 8 took 6 to 9 minutes each, with all threads busy; from pass 9
 on, each pass spent most of its time on a few hard places on two or three
 threads (pass 10: 20 minutes, pass 15: about 25). Run route-8, on the global
 route of run route-6, had 373 faults after its pass 9 and ended at 3 after
-24 passes in 1 h 34 min. At 19:37 the route was in its pass 16 of 24, so
+24 passes in 1 h 34 min. Pass 17 raised the count to 1,371. At 20:33 the
+route was in its pass 18 of 24, so
 `make signoff` did not reach the ECO stage, the final views or `signoff` in
 this session, and none of those results exists for this build. The router
 wrote no report of its hard places before its end; the detailed-route stage

@@ -39,7 +39,7 @@ global route is that of commit 6c570d0: the kit's wire model, no antenna
 diodes. Router faults after each pass:
 
     39,005  20,595  19,935  4,171  2,490  2,124  1,973  1,714  1,419
-    849  543  531
+    849  543  531  392  268  187  165
 
-Passes took 6 to 16 minutes; at 19:37 it was in its pass 12 of 24, and the
+Passes took 6 to 20 minutes; at 20:33 it was in its pass 16 of 24, and the
 ECO stage (extraction only), the final views and `signoff` had not run.

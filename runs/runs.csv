@@ -19,6 +19,6 @@ route-8,2026-12-26,129500b,2,detailed route (24 passes; antenna round stopped),-
 route-8a,2026-12-26,a6a8680,2,final (no ECO round) and sign-off,-2.722,n/a,n/a,n/a,-0.411,0,3,1064300,48033,checkpoint of route-8 with ECO_ROUNDS=0; signoff whole: SIGNOFF OPEN with 22 passed; 3 DRC markers and 3 LVS shorts (route-7: 49322 and 49); figures of signoff at the slow and fast corners; runs/route-8.rst
 route-8e,2026-12-26,98287fb,2,timing ECO round (unfinished),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,one ECO round on the route-8 checkpoint at 12 threads: SRAM tap move; 491 diodes; 84 clock split buffers; 493 hold buffers; 3533 nets rewired; its detailed route was at pass 17 (158 faults) when this row was written
 route-9,2026-12-26,6c570d0,2,global route (two repair rounds),-0.971,-6.251,0.551,9.685,-0.115,0,n/a,n/a,n/a,release build from a clean clone with make route THREADS=8 (synthesis to global route in 21 min); pins clear of the grid's via stacks; round 1 had setup -0.671 and hold +0.006 ns; detailed route running at landing
-route-10,2026-12-26,d66433b,2,global route (two repair rounds and antenna repair); detailed route unfinished,-5.632,-254.289,0.579,9.849,-0.341,0,n/a,n/a,n/a,release build from a clean clone with make signoff THREADS=12; wire model fitted to route-8a's extraction; 304 antenna diodes at global route and none left; 78 clock split buffers at the tree; round 1 -4.453 and round 2 -10.887 ns setup; detailed route at 553 faults after pass 15 at 19:37 (passes of 15 to 30 minutes on a few hard places); runs/route-10.rst
+route-10,2026-12-26,d66433b,2,global route (two repair rounds and antenna repair); detailed route unfinished,-5.632,-254.289,0.579,9.849,-0.341,0,n/a,n/a,n/a,release build from a clean clone with make signoff THREADS=12; wire model fitted to route-8a's extraction; 304 antenna diodes at global route and none left; 78 clock split buffers at the tree; round 1 -4.453 and round 2 -10.887 ns setup; detailed route at 553 faults after pass 15 and 1371 after pass 17 at 20:33 (passes of 15 to 30 minutes on a few hard places); runs/route-10.rst
 route-10g,2026-12-26,44637aa,2,global route probes (no repair),-5.034,-213.7,n/a,n/a,n/a,0,n/a,n/a,n/a,scripts/global_route_probe.tcl on route-10's tree at 3 threads: without congestion iterations setup -0.909 ns with vertical overflow 10412 (9753 over the SRAMs); with 50 iterations 308 nets detoured over twice their span (+335 mm); critical-net preference 30%: -3.450 ns and 100%: -6.211 ns
-route-9d,2026-12-26,9af0ec5,2,detailed route (unfinished),n/a,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,the route-9 global route (commit 6c570d0) routed by the current detailed-route stage at 10 threads; 531 router faults after pass 11 at 19:37 with passes of 6 to 16 minutes; no final views
+route-9d,2026-12-26,9af0ec5,2,detailed route (unfinished),n/a,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,the route-9 global route (commit 6c570d0) routed by the current detailed-route stage at 10 threads; 165 router faults after pass 15 at 20:33 with passes of 6 to 20 minutes; no final views

@@ -133,8 +133,8 @@ from run route-10 (commit d66433b).
   at 12; a rebuild at another thread count (`make THREADS=N`) may differ in
   detail (the global route of route-10's tree gave the same slack at 3
   threads as at 12). `make signoff` has not yet run from a clean checkout
-  to the end: in run route-10 the detailed route was in its pass 16 of 24
-  after 3 h 40 min, its passes from the tenth on taking 15 to 30 minutes at
+  to the end: in run route-10 the detailed route was in its pass 18 of 24
+  after 4 h 38 min, its passes from the tenth on taking 15 to 30 minutes at
   a few hard places that the router did not report before its end (the
   stage now writes its faults after every pass). A second route of the
   route-9 global route (run route-9d) slowed the same way.
