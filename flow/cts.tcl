@@ -109,7 +109,8 @@ proc macro_lead {macro corner} {
     }
     return $lead
 }
-for {set pass 1} {$pass <= 4} {incr pass} {
+set tried {}
+for {set pass 1} {$pass <= 8} {incr pass} {
     set moved 0
     dict for {macro iterms} $by_macro {
         set slow [macro_lead $macro slow]
@@ -120,12 +121,25 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         set buffer [$block findInst ${macro}_clock_buf]
         set input [$buffer findITerm A]
         set old [$input getNet]
-        set old_arrival [pin_latency [iterm_name $input] clk_core slow]
+        dict lappend tried $macro $old
         dict incr used [$old getName] -1
         lassign [sink_centre [$block findNet ${macro}_clock]] x y
+
+        # Arrivals are compared at the tree nets' drivers. The buffer's own
+        # input also carries the wire from its net, and measured there a net
+        # of the same level looked earlier: in runs route-11 and route-11w
+        # the cpu read FIFO's buffer went round leaf-level nets and ended
+        # with leads of 0.177 and 0.004 ns. A net tried once for a macro is
+        # not taken again.
+        set old_arrival [pin_latency [iterm_name $input] clk_core slow]
+        foreach candidate $candidates {
+            if {[lindex $candidate 0] eq $old} {
+                set old_arrival [lindex $candidate 1]
+            }
+        }
         set earlier {}
         foreach candidate $candidates {
-            if {[lindex $candidate 0] ne $old && [lindex $candidate 1] < $old_arrival - 0.05} {
+            if {[lindex $candidate 0] ni [dict get $tried $macro] && [lindex $candidate 1] < $old_arrival - 0.05} {
                 lappend earlier $candidate
             }
         }
