@@ -4,12 +4,14 @@ Floorplan, clocks and power grid
 The block is a rectangle of 2196.00 x 1689.66 um. The six trace FIFO SRAMs
 form a column of three facing pairs 630 um from the west edge, flush with the
 north and south edges. The two frame-buffer SRAMs form a facing pair in the
-east half, level with the `dsp` channel. Capture and compression fill the west
-strip, each AXI port beside its own pair of FIFOs. The packer, frame output,
-register block and prefetch buffers share the east half, with the prefetch
-buffers of the `mot` port north of frame buffer 1. The figures in this
-chapter come from run place-6, on the netlist synthesised with `HIST_DEPTH` 2,
-and are derived again whenever the netlist changes size.
+north-east corner, flush with the north edge and level with the `mot` pair.
+Capture and compression fill the west strip, each AXI port beside its own
+pair of FIFOs. The prefetch buffers lie east of the column, south of the
+frame buffers, the packer between the frame buffers, the frame output east
+of them and the register block along the south edge. The figures in this
+chapter come from run place-6, on the netlist synthesised with `HIST_DEPTH`
+2, and are derived again whenever the netlist changes size, except where a
+later run is named.
 
 Outline
 -------
@@ -91,10 +93,15 @@ points along both gaps. The channel height is what the core height leaves:
 The channel holds the FIFO pin registers of both macros along their 685 um
 of pins.
 
-The frame buffers stand 70 um from the east edge. Frame buffer 0 (MX) lies
-below and frame buffer 1 (R0) above, with a channel of 130 um between them
-whose centre is level with the centre of the `dsp` channel, 844.83 um from
-the south edge.
+The frame buffers stand 70 um from the east edge. Frame buffer 1 (R0) lies
+flush with the north edge and frame buffer 0 (MX) below it, with a channel of
+130 um between them whose centre, 1404.9 um from the south edge, is within
+4 um of the centre of the `mot` channel. No signal layer crosses an SRAM
+vertically (see Routing layers), so against the north edge the pair stands
+in the way of no net. In the middle of the east half, level with the `dsp`
+channel as first planned, it closed the east half's north-south routes over
+570 um of its height, and the global router took them round its ends (run
+route-10g).
 
 ================== ========== ========== ======== ============
 macro              x (um)     y (um)     orient   pins face
@@ -105,27 +112,30 @@ u_fifo_dsp_rd      630.24     563.885    MX       north
 u_fifo_dsp_wr      630.24     906.005    R0       south
 u_fifo_mot_rd      630.24     1127.775   MX       north
 u_fifo_mot_wr      630.24     1469.89    R0       south
-u_frame_buffer_0   1440.48    560.06     MX       north
-u_frame_buffer_1   1440.48    909.83     R0       south
+u_frame_buffer_0   1440.48    1120.12    MX       north
+u_frame_buffer_1   1440.48    1469.89    R0       south
 ================== ========== ========== ======== ============
 
 The column is set at 630 um and snapped to the site grid, which gives
 630.24 um. Its position divides the width between the west strip and the
-prefetch strip, which lies between the column (east edge at 1315.73 um) and
-the frame buffers and is 124.75 um wide. The three west regions hold
-533,300 um2 of cells, three fifths of the standard-cell area, because the
-filter settings and their comparators sit with the capture units. The densest
-band, `west_dsp` with 182,700 um2 over a height of 563 um, stays within 55%
-only if the column is at least about 595 um from the west edge. The prefetch
-strip holds 81,200 um2 and stays within 55% only if it is at least about 91 um
-wide, which puts the column no further east than about 665 um. Both limits
-are estimates that scale the measured row area with the width. At 630 um the
-bands stand at 49.5% to 51.8% and the strip at 40.0%.
+east half, which begins at the column's east edge, 1315.73 um. The three
+west regions hold 533,300 um2 of cells, three fifths of the standard-cell
+area, because the filter settings and their comparators sit with the
+capture units. The densest band, `west_dsp` with 182,700 um2 over a height
+of 563 um, stays within 55% only if the column is at least about 595 um
+from the west edge. At 630 um the bands stand at 49.5% to 51.1%.
 
-The strip holds the prefetch buffers of `cpu` and `dsp` only. All six
-seven-word buffers would put about 121,600 um2 into it, 60% of its rows, so
-those of `mot` are placed north of frame buffer 1, level with the `mot`
-channel. The frame output takes the 70 um east of the frame buffers.
+The six seven-word prefetch buffers, about 121,800 um2, share one region
+of 474 x 536 um against the column's east edge, below frame buffer 0, which
+gives 49.0% at the floorplan. The strip between the column and the frame
+buffers, 124.75 um wide, stays free of units: the packer's inputs from the
+prefetch buffers enter the channel through it. A flatter region of
+810 x 308 um under the whole width of frame buffer 0 gave -0.640 ns at
+global route where this one gave -0.313 ns (runs route-11w and route-11).
+The frame output takes the 70 um east of the frame buffers. The register
+block, about 102,700 um2 with the settings copies that follow it, has a
+region 302 um high along the south edge from the frame buffers' west edge
+to the east edge (45.0%), above its ports.
 
 Every macro has rows removed for 4 um beyond its ends and 8 um beyond its long
 edges, so no cell sits against a pin face or the macro's outline.
@@ -144,13 +154,11 @@ channel (run route-3). Holding them in their port's band by name was
 tried once, together with a tighter slew limit that by itself lengthened
 the global route (runs route-4 and route-5), and dropped with it; its own
 effect was not measured. The reset synchronizers and the cells whose neighbours split
-evenly stay free, 104 cells in all. The synchronizers are placed in the
-corner east of `prefetch_north`, which no region covers.
+evenly stay free, 101 cells in all. They are placed in the part of the east
+half that no region covers.
 
 A region has a single box. The global placer stops when one region has two
-boxes (GPL-0301, with the whole core counted as fixed area), so the prefetch
-buffers of `mot` have a region of their own. `prefetch_north` is no wider
-than frame buffer 1, which leaves the 70 um corner east of it free.
+boxes (GPL-0301, with the whole core counted as fixed area).
 
 Cells that repair adds later join the region in which they are placed, or the
 nearest region when they land over a macro. Global placement is not timing
@@ -161,19 +169,19 @@ the fast corner loaded and data slews held to 1.5 ns.
 ============== ====================================== =========== ========= ======
 region         units                                  rows (um2)  floorplan placed
 ============== ====================================== =========== ========= ======
-west_cpu       capture and compressors of `cpu`       352,947     49.5%     51.3%
-west_dsp       the same for `dsp`, and the timestamp  353,022     51.8%     53.7%
-west_mot       the same for `mot`                     352,947     49.8%     52.0%
-channel_cpu    trace FIFOs of `cpu` (pin registers)   69,961      31.2%     33.3%
-channel_dsp    trace FIFOs of `dsp`                   69,961      31.5%     33.6%
-channel_mot    trace FIFOs of `mot`                   69,961      31.0%     33.0%
-prefetch       prefetch buffers of `cpu` and `dsp`    202,820     40.0%     41.8%
-prefetch_north prefetch buffers of `mot`              378,308     10.7%     11.2%
-packer         packer, frame-buffer ties              75,143      39.4%     42.4%
-frame_output   frame output                           37,921      48.3%     52.4%
-registers      register block                         417,494     24.5%     26.9%
+west_cpu       capture and compressors of `cpu`       352,762     49.5%     52.3%
+west_dsp       the same for `dsp`, and the timestamp  353,391     51.1%     54.2%
+west_mot       the same for `mot`                     352,762     50.2%     53.0%
+channel_cpu    trace FIFOs of `cpu` (pin registers)   69,961      31.3%     35.0%
+channel_dsp    trace FIFOs of `dsp`                   69,961      31.4%     41.7%
+channel_mot    trace FIFOs of `mot`                   69,961      31.1%     34.4%
+prefetch       prefetch buffers of all three ports    249,100     49.0%     52.9%
+packer         packer, frame-buffer ties              75,143      38.9%     44.7%
+frame_output   frame output                           37,921      48.5%     51.8%
+registers      register block                         228,167     45.0%     49.0%
 ============== ====================================== =========== ========= ======
 
+The figures are those of run route-11.
 Density is the cell area over the row area inside the region, measured by
 `make check-floorplan` at the floorplan and again on the placed design after
 repair. It must not exceed 55% in any region at the floorplan, and the placed
@@ -217,23 +225,27 @@ the length of each global route the flow therefore declares the SRAM master a
 core master (flow/route_over_macros.tcl): its obstructions still close
 Metal1 to Metal4, and Metal5 over the macros opens (run route-2: overflow 0
 where it had been 1,685, setup at global route -0.65 ns where it had been
--3.28 ns). Metal2 and Metal4 stay closed over the macros, so every vertical
-wire of the east half passes the frame buffers in the prefetch strip or the
-frame-output strip. Global routing derates Metal2 by 0.2 and Metal3 by 0.1
-and Metal4 and Metal5 not at all: with 0.45, 0.35 and 0.1 the route was 9%
-longer, and 0.65, 0.5 and 0.15 left an overflow (run route-2).
+-3.28 ns). Metal2 and Metal4 stay closed over the macros. Global routing
+derates Metal2 by 0.2 and Metal3 by 0.1 and Metal4 and Metal5 not at all:
+with 0.45, 0.35 and 0.1 the route was 9% longer, and 0.65, 0.5 and 0.15 left
+an overflow (run route-2). On the floorplan of run route-11, 0.45, 0.35 and
+0.1 gave no overflow but 6.7% more wire and setup -5.57 ns at the first
+global route, against -2.47 ns (run route-11a).
 
 Because no signal layer runs vertically over the SRAMs, a net whose pins
-lie on both sides of an SRAM row passes the row at a macro's end. The global
-router's first pass puts 9,753 vertical overflows on gcells over the
-macros; its congestion iterations then clear them, and the 650 elsewhere,
-by detours (run route-10g: 308 nets over twice their pin span and over
-300 um, 335 mm of extra wire, most of them register-block settings). The
-prefetch strip is the only vertical passage west of the frame buffers, and
-the packer's paths from the prefetch buffers run through it; where they
-detour, setup at global route falls from -0.91 ns without the iterations
-to -5.03 ns with them. This is what limits `clk_core` setup in this
-floorplan (runs/route-10.rst).
+lie on both sides of an SRAM row passes the row at a macro's end. With the
+frame buffers level with the `dsp` channel, the global router's first pass
+put 9,753 vertical overflows on gcells over the macros, and its congestion
+iterations cleared them by detours (run route-10g: 308 nets over twice their
+pin span and over 300 um, 335 mm of extra wire, most of them register-block
+settings). The strip between the column and the frame buffers was then the
+only vertical passage west of the frame buffers, and the packer's paths from
+the prefetch buffers ran through it; where they detoured, setup at global
+route fell from -0.91 ns without the iterations to -5.03 ns with them, and
+the repair rounds ended at -5.63 ns (run route-10). With the frame buffers
+against the north edge the east half has no wall below them. The same
+netlist then routed in 5.42 m instead of 5.91 m, and the repair rounds ended
+at -0.313 ns and +0.008 ns hold (run route-11).
 
 Parasitic estimates
 ~~~~~~~~~~~~~~~~~~~

@@ -486,8 +486,11 @@ width, rounded up to the 3.78 um row. The six trace FIFOs form a
 column of three facing pairs 630 um from the west edge, flush with the north
 and south edges, with a channel of about 122 um for each AXI port's pin
 registers. Capture and compression of each port sit in the west strip at the
-height of their pair. The frame buffers form a facing pair in the east half
-around a 130 um channel that holds the packer, level with the `dsp` channel.
+height of their pair. The frame buffers form a facing pair around a 130 um
+channel that holds the packer, in the north-east corner, level with the `mot`
+pair. They stood level with the `dsp` channel until run route-10g showed that
+the pair closed the east half's north-south routes there; the outline did
+not change.
 The derivation of every size, the regions and their densities, the pins and
 the power grid are in the chapter "Floorplan, clocks and power grid".
 

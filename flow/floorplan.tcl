@@ -153,11 +153,15 @@ foreach port {cpu dsp mot} {
 # the mot write fifo must lie flush with the north edge
 place_at [macro_of u_fifo_mot_wr] $column_x [expr {$core_height - $macro_height}] $pins_down
 
-# frame buffers centred on the dsp channel
-set dsp_channel [expr {[[[macro_of u_fifo_dsp_rd] getBBox] yMax] / double($dbu) + $channel_height / 2}]
+# frame buffers flush with the north edge, level with the mot pair
+# Placed in the middle of the east half, the pair closed both layers that
+# run vertically over 570 um of its height, and the global router took the
+# east half's north-south nets round its ends (run route-10g). Against the
+# north edge no net has to cross it.
 set frame_x [expr {floor(($core_width - $frame_output_width - $macro_width) / $site_width) * $site_width}]
-place_at [macro_of u_frame_buffer_0] $frame_x [expr {$dsp_channel - $frame_buffer_channel / 2 - $macro_height}] $pins_up
-place_at [macro_of u_frame_buffer_1] $frame_x [expr {$dsp_channel + $frame_buffer_channel / 2}] $pins_down
+set frame_y [expr {$core_height - 2 * $macro_height - $frame_buffer_channel}]
+place_at [macro_of u_frame_buffer_0] $frame_x $frame_y $pins_up
+place_at [macro_of u_frame_buffer_1] $frame_x [expr {$core_height - $macro_height}] $pins_down
 
 # keep-outs: no rows within the halos, wider along the pin faces
 cut_rows -halo_width_x $macro_halo_sides -halo_width_y $macro_halo_pins

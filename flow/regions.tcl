@@ -54,25 +54,22 @@ foreach port {cpu dsp mot} {
         [list u_fifo_${port}_rd u_fifo_${port}_wr]
 }
 
-# prefetch buffers between the fifo column and the frame buffers
-add_region prefetch $column_east [$core yMin] $frame_west [$core yMax] \
-    {u_prefetch_cpu_rd u_prefetch_cpu_wr u_prefetch_dsp_rd u_prefetch_dsp_wr}
-
-# Six seven-word prefetch buffers would fill the strip to about 60%, so those
-# of the mot port take the corner north of the frame buffers, beside the east
-# end of the mot channel. A second box on one region stops the global placer,
-# and the corner east of it stays free for the cells of no unit.
-add_region prefetch_north $frame_west [[box_of u_frame_buffer_1] yMax] $frame_east [$core yMax] \
-    {u_prefetch_mot_rd u_prefetch_mot_wr}
+# prefetch buffers south of the frame buffers, against the fifo column
+# The strip beside the pair stays free of units: it is the way into the
+# packer's channel from the south.
+set prefetch_top [[box_of u_frame_buffer_0] yMin]
+add_region prefetch $column_east [expr {$prefetch_top - round($prefetch_height * $dbu)}] \
+    [expr {$column_east + round($prefetch_width * $dbu)}] $prefetch_top \
+    {u_prefetch_cpu_rd u_prefetch_cpu_wr u_prefetch_dsp_rd u_prefetch_dsp_wr u_prefetch_mot_rd u_prefetch_mot_wr}
 
 # packer between the frame buffers
 add_region packer $frame_west [[box_of u_frame_buffer_0] yMax] $frame_east [[box_of u_frame_buffer_1] yMin] \
     {u_packer u_frame_buffer_0 u_frame_buffer_1}
 
-# frame output east of the pair, register block south of it
+# frame output east of the pair, register block along the south edge
 add_region frame_output $frame_east [[box_of u_frame_buffer_0] yMin] \
     [$core xMax] [[box_of u_frame_buffer_1] yMax] {u_frame_out}
-add_region registers $frame_west [$core yMin] [$core xMax] [[box_of u_frame_buffer_0] yMin] \
+add_region registers $frame_west [$core yMin] [$core xMax] [expr {round($registers_height * $dbu)}] \
     {u_regs}
 
 # cells that keep their unit's name

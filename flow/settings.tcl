@@ -13,6 +13,10 @@ set frame_output_width 70.0
 set macro_halo_pins 8.0
 set macro_halo_sides 4.0
 set region_density_max 0.55
+# regions of the east half, sized for about 48% at the floorplan
+set prefetch_width 474.0
+set prefetch_height 536.0
+set registers_height 302.0
 
 set tie_fanout 8
 set tie_span 40.0

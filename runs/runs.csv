@@ -22,3 +22,6 @@ route-9,2026-12-26,6c570d0,2,global route (two repair rounds),-0.971,-6.251,0.55
 route-10,2026-12-26,d66433b,2,global route (two repair rounds and antenna repair); detailed route unfinished,-5.632,-254.289,0.579,9.849,-0.341,0,n/a,n/a,n/a,release build from a clean clone with make signoff THREADS=12; wire model fitted to route-8a's extraction; 304 antenna diodes at global route and none left; 78 clock split buffers at the tree; round 1 -4.453 and round 2 -10.887 ns setup; detailed route at 553 faults after pass 15 and 1371 after pass 17 at 20:33 (passes of 15 to 30 minutes on a few hard places); runs/route-10.rst
 route-10g,2026-12-26,44637aa,2,global route probes (no repair),-5.034,-213.7,n/a,n/a,n/a,0,n/a,n/a,n/a,scripts/global_route_probe.tcl on route-10's tree at 3 threads: without congestion iterations setup -0.909 ns with vertical overflow 10412 (9753 over the SRAMs); with 50 iterations 308 nets detoured over twice their span (+335 mm); critical-net preference 30%: -3.450 ns and 100%: -6.211 ns
 route-9d,2026-12-26,9af0ec5,2,detailed route (unfinished),n/a,n/a,n/a,n/a,n/a,0,n/a,n/a,n/a,the route-9 global route (commit 6c570d0) routed by the current detailed-route stage at 10 threads; 165 router faults after pass 15 at 20:33 with passes of 6 to 20 minutes; no final views
+route-11,2026-12-26,cabc3c8+,2,global route (two repair rounds and antenna repair),-0.313,-2.093,0.685,10.123,0.008,0,n/a,n/a,n/a,frame buffers flush with the north edge; prefetch region 474 x 536 um below them; netlist of route-10; 8 threads; first global route -2.474 ns; 5.42 m of wire; 0 antenna nets left; cpu read FIFO's SRAM clock lead 0.177 ns slow; runs/route-11.rst
+route-11w,2026-12-26,cabc3c8+,2,global route (two repair rounds and antenna repair),-0.640,-13.730,0.564,10.128,-0.077,0,n/a,n/a,n/a,as route-11 with the prefetch region 810 x 308 um; 7 threads; first global route -6.384 ns; 5.56 m of wire; 7 antenna nets left; cpu read FIFO's SRAM clock lead 0.004 ns slow; detailed route started as a measure of routing time
+route-11a,2026-12-26,cabc3c8+,2,global route probe (no repair),-5.574,-914.8,n/a,n/a,n/a,0,n/a,n/a,n/a,tree of route-11 with layer adjustments 0.45 0.35 0.1 in place of 0.2 0.1 0 (4 threads): 5.76 m of wire against 5.40 m; not adopted

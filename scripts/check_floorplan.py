@@ -293,13 +293,10 @@ def check_macros(report, design, macros, settings, found):
 
     low, high = boxes["frame_0"], boxes["frame_1"]
     channel = (high[1] - low[3]) / dbu
-    frame_centre = (high[1] + low[3]) / 2
-    dsp_centre = (boxes["dsp_rd"][3] + boxes["dsp_wr"][1]) / 2
+    north = high[3] == die[3]
     east = low[0] >= column[0][2] and high[0] == low[0]
-    report.line("frame buffers", east and abs(channel - settings["frame_buffer_channel"]) < 1.0
-                and abs(frame_centre - dsp_centre) / dbu < 4.0,
-                f"channel {channel:.1f} um, centre {frame_centre / dbu:.1f} um against the dsp channel at "
-                f"{dsp_centre / dbu:.1f} um, east of the fifo column {east}")
+    report.line("frame buffers", east and north and abs(channel - settings["frame_buffer_channel"]) < 1.0,
+                f"channel {channel:.1f} um, flush with the north edge {north}, east of the fifo column {east}")
     return True
 
 
@@ -415,8 +412,7 @@ def check_regions(report, design, floorplan, macros, settings, found):
         places.append((f"u_compressor_{port}_(rd|wr)", west))
         places.append((f"u_fifo_{port}_(rd|wr)", (column_west, boxes[f"{port}_rd"][3], column_east, boxes[f"{port}_wr"][1])))
     frame_west, frame_east = boxes["frame_0"][0], boxes["frame_0"][2]
-    north_east = (column_east, boxes["frame_1"][3], x1, y1)
-    places.append(("u_prefetch_[a-z]+_(rd|wr)", [(column_east, y0, frame_west, y1), north_east]))
+    places.append(("u_prefetch_[a-z]+_(rd|wr)", (column_east, y0, x1, boxes["frame_0"][1])))
     places.append(("u_packer", (frame_west, boxes["frame_0"][3], frame_east, boxes["frame_1"][1])))
     places.append(("u_frame_out", (frame_east, boxes["frame_0"][1], x1, boxes["frame_1"][3])))
     places.append(("u_regs", (frame_west, y0, x1, boxes["frame_0"][1])))
@@ -429,7 +425,7 @@ def check_regions(report, design, floorplan, macros, settings, found):
             misplaced.append(f"{pattern}: {away} of {len(members)}")
     report.line("unit places", not misplaced,
                 "captures and compressors west of their channel, fifo registers in the channels, prefetch "
-                "between the column and the frame buffers or north-east of them, packer between them, output east, registers south"
+                "east of the column and south of the frame buffers, packer between them, output east, registers south"
                 + (f"; away: {misplaced}" if misplaced else ""))
 
 
