@@ -184,3 +184,44 @@ Second review
        buffer's port B controls has its asynchronous reset tied off; seen
        failing on a hand-written bad netlist); not covered by static timing
        or by RTL simulation.
+
+Floorplan revision
+------------------
+
+The move of the frame-buffer pair to the north edge (run route-11) changed
+the plan's floorplan, and was reviewed in the same way, from the
+requirements, the plan and the revised floorplan chapter and scripts, with
+a floorplan and global placement of the revised scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FR-1
+     - The prefetch heads feed the packer's arbiter combinationally, inside
+       the one-cycle grant loop. Below frame buffer 0 the longest
+       prefetch-to-packer connection is 976 um and the longest `pop`
+       connection 1,115 um, where the old floorplan had 547 to 628 um:
+       about 0.14 ns more inside the loop, to which the ECO adds its
+       close term on a frozen placement.
+     - minor
+     - The specification states the wire (up to about 1.1 mm); no change
+       to the floorplan.
+     - the worst slack from `u_prefetch_*` to `u_packer`: +0.026 ns at
+       global route in run route-12 (`head_select` of the `dsp` write
+       channel to `reserved`, through two repeaters round frame buffer 0);
+       not yet read on the routed block.
+   * - FR-2
+     - The floorplan chapter and the route-11 record said that no net had
+       to pass the pair; 306 signal nets and 3 clock nets go round frame
+       buffer 0 to reach the packer's channel, 264 of them through the
+       strip west of it.
+     - minor
+     - Both texts corrected, with the strip's share of vertical tracks
+       (about 59%).
+     - global route overflow 0 (runs route-11, route-12).

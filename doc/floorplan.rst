@@ -98,7 +98,11 @@ flush with the north edge and frame buffer 0 (MX) below it, with a channel of
 130 um between them whose centre, 1404.9 um from the south edge, is within
 4 um of the centre of the `mot` channel. No signal layer crosses an SRAM
 vertically (see Routing layers), so against the north edge the pair stands
-in the way of no net. In the middle of the east half, level with the `dsp`
+in the way of no north-south route of the east half. The nets from the
+south that reach the packer's channel still pass round frame buffer 0: in
+the global placement of run route-11, 264 of them by the strip west of the
+pair, where they take about 59% of its vertical tracks, and 42 by the
+70 um gap east of it. In the middle of the east half, level with the `dsp`
 channel as first planned, it closed the east half's north-south routes over
 570 um of its height, and the global router took them round its ends (run
 route-10g).

@@ -192,7 +192,8 @@ a record, so the read side sees whole records only and never reads the word
 that is being written in the same cycle. The read side issues a read when its
 prefetch buffer has a free place counting reads in flight. Read data is
 registered at the macro pins and then moved into the prefetch buffer of seven
-words next to the packer. A read reaches the buffer four cycles after it is
+words, which lies below the frame buffers, so that its head reaches the
+packer's arbiter over up to about 1.1 mm of wire round frame buffer 0. A read reaches the buffer four cycles after it is
 issued, and a record must be whole in the buffer before it is granted, so one
 channel needs four places for the round trip plus three for a record: with
 seven words a lone channel delivers one word per cycle to the packer for

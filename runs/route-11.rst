@@ -11,7 +11,10 @@ the iterations, -5.03 ns after, -5.63 ns after repair in run route-10).
 
 The pair now lies flush with the north edge, level with the `mot` FIFO pair,
 with its 130 um channel and the packer unchanged. North of it there is
-nothing to reach, so no net has to cross it. The prefetch buffers of all
+nothing to reach, so no north-south route of the east half has to pass it;
+the nets that reach the packer's channel from the south still go round frame
+buffer 0 (306 in route-11's global placement, 264 of them by the strip west
+of the pair). The prefetch buffers of all
 three ports share one region below frame buffer 0, against the column, and
 the strip beside the pair is left free of units as the way into the packer's
 channel. The register block keeps the south edge in a region 302 um high.
