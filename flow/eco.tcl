@@ -24,9 +24,11 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # rounds of the ECO, and the margins that they repair to. By default there
 # is none, and the stage only extracts the routed block: no round's
-# detailed route has yet finished on the full block (run route-8e was in
-# its pass 20 after 3 h 13 min at 12 threads, most passes on one thread),
-# so `make signoff` would not end. make eco ECO_ROUNDS=1 runs one.
+# detailed route has yet ended clean on the full block. Run route-8e was in
+# its pass 20 after 3 h 13 min at 12 threads, and in run route-12e the
+# router stalled at 223 to 280 faults from its pass 13 on, shorts of a few
+# rerouted nets with the supply straps over the FIFO column. make eco
+# ECO_ROUNDS=1 runs one.
 set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
@@ -60,7 +62,7 @@ proc extract_routed {name} {
 proc read_routed_parasitics {spef} {
     set ::routed_spef $spef
     estimate_parasitics -placement
-    read_spef $spef
+    read_corner_spef $spef
 }
 
 # SRAM clock taps on the routed block

@@ -13,6 +13,6 @@ write_verilog $build/6_final.v
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+read_corner_spef $build/6_final.spef
 set stage final
 source flow/timing_summary.tcl

@@ -6,18 +6,30 @@
 # Per net, extracted over fitted capacitance: median 1.080, 10th percentile 0.865, 90th 1.252.
 # Units: kilohm and picofarad per micrometre, kilohm per cut. Metal1 carries no routing
 # (the routing layers start at Metal2) and takes Metal2's values.
-set_layer_rc -layer Metal1 -resistance 4.47052E-04 -capacitance 1.54584E-04
-set_layer_rc -layer Metal2 -resistance 4.47052E-04 -capacitance 1.54584E-04
-set_layer_rc -layer Metal3 -resistance 4.45502E-04 -capacitance 1.89564E-04
-set_layer_rc -layer Metal4 -resistance 4.40072E-04 -capacitance 1.88995E-04
-set_layer_rc -layer Metal5 -resistance 4.41026E-04 -capacitance 1.98698E-04
-# signal and clock wires without a route: the layers' values weighted by the routed length,
-# with resistance fitted with the vias included
-# of signal nets (664986 845290 354799 397200 um on Metal2 to Metal5) and of clock nets
+# Per analysis corner, capacitance times 1.12 at slow, 0.88 at fast.
+set_layer_rc -corner slow -layer Metal1 -resistance 4.47052E-04 -capacitance 1.73134E-04
+set_layer_rc -corner slow -layer Metal2 -resistance 4.47052E-04 -capacitance 1.73134E-04
+set_layer_rc -corner slow -layer Metal3 -resistance 4.45502E-04 -capacitance 2.12312E-04
+set_layer_rc -corner slow -layer Metal4 -resistance 4.40072E-04 -capacitance 2.11674E-04
+set_layer_rc -corner slow -layer Metal5 -resistance 4.41026E-04 -capacitance 2.22542E-04
+set_wire_rc -corner slow -signal -resistance 1.46991E-03 -capacitance 2.02492E-04
+set_wire_rc -corner slow -clock -resistance 1.39341E-03 -capacitance 2.03390E-04
+set_layer_rc -corner slow -via Via1 -resistance 2.00000E-02
+set_layer_rc -corner slow -via Via2 -resistance 2.00000E-02
+set_layer_rc -corner slow -via Via3 -resistance 2.00000E-02
+set_layer_rc -corner slow -via Via4 -resistance 2.00000E-02
+set_layer_rc -corner fast -layer Metal1 -resistance 4.47052E-04 -capacitance 1.36034E-04
+set_layer_rc -corner fast -layer Metal2 -resistance 4.47052E-04 -capacitance 1.36034E-04
+set_layer_rc -corner fast -layer Metal3 -resistance 4.45502E-04 -capacitance 1.66816E-04
+set_layer_rc -corner fast -layer Metal4 -resistance 4.40072E-04 -capacitance 1.66315E-04
+set_layer_rc -corner fast -layer Metal5 -resistance 4.41026E-04 -capacitance 1.74854E-04
+set_wire_rc -corner fast -signal -resistance 1.46991E-03 -capacitance 1.59101E-04
+set_wire_rc -corner fast -clock -resistance 1.39341E-03 -capacitance 1.59807E-04
+set_layer_rc -corner fast -via Via1 -resistance 2.00000E-02
+set_layer_rc -corner fast -via Via2 -resistance 2.00000E-02
+set_layer_rc -corner fast -via Via3 -resistance 2.00000E-02
+set_layer_rc -corner fast -via Via4 -resistance 2.00000E-02
+# signal and clock wires without a route take the layers' values weighted by the routed
+# length, with resistance fitted with the vias included, of signal nets
+# (664986 845290 354799 397200 um on Metal2 to Metal5) and of clock nets
 # (102092 101641 78403 80029 um)
-set_wire_rc -signal -resistance 1.46991E-03 -capacitance 1.80796E-04
-set_wire_rc -clock -resistance 1.39341E-03 -capacitance 1.81598E-04
-set_layer_rc -via Via1 -resistance 2.00000E-02
-set_layer_rc -via Via2 -resistance 2.00000E-02
-set_layer_rc -via Via3 -resistance 2.00000E-02
-set_layer_rc -via Via4 -resistance 2.00000E-02

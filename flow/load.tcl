@@ -25,3 +25,26 @@ proc macro_of {prefix} {
     }
     return [lindex $found 0]
 }
+
+# Sign-off times the slow corner at the kit's maximum RC and the fast corner
+# at its minimum, with the extracted capacitance times 1.12 and 0.88 (the
+# capacitance unit of its SPEF for each corner). Extracted parasitics are
+# read the same way, through a copy per corner: read at nominal, the routed
+# block of run route-12 showed -0.693 ns of setup where sign-off read
+# -1.300 ns on the same wires. The wire estimates follow the same factors
+# (flow/layer_rc.tcl).
+set rc_corner_factors {slow 1.12 fast 0.88}
+proc read_corner_spef {spef} {
+    foreach {corner factor} $::rc_corner_factors {
+        set in [open $spef]
+        set text [read $in]
+        close $in
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $factor PF" text]} {
+            error "$spef does not give its capacitance in units of 1 PF"
+        }
+        set out [open $spef.$corner w]
+        puts -nonewline $out $text
+        close $out
+        read_spef -corner $corner $spef.$corner
+    }
+}

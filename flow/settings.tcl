@@ -76,8 +76,12 @@ set eco_free_slots 8
 # driver get a buffer of their own.
 set clock_pin_slew_limit 0.12
 set clock_split_radius 60.0
-set hold_margin 0.03
-set setup_margin 0.05
+# Margins of the repairs after the tree and at global route. In run route-12
+# setup fell by 0.44 ns from the last global route to the extracted routed
+# block, and sign-off read hold 0.05 to 0.12 ns short on 17 to 24 endpoints,
+# where the flow had repaired to 0.03 ns.
+set hold_margin 0.1
+set setup_margin 0.4
 # Setup read 0.6 to 2.4 ns worse at global route than after the tree (runs
 # cts-1, route-1), so placement repairs to a wider margin.
 set place_setup_margin 0.4

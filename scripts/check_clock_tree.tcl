@@ -12,8 +12,8 @@ source flow/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/btu_func.sdc
 if {[file exists $build/$stage.spef]} {
-    read_spef $build/$stage.spef
-    set parasitics "extracted ($stage.spef)"
+    read_corner_spef $build/$stage.spef
+    set parasitics "extracted ($stage.spef, capacitance per corner as in flow/load.tcl)"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"

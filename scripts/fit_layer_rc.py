@@ -10,12 +10,15 @@ fits, over every net with at least --min-length um of wire:
                      + sum over cuts of r_cut * vias_cut
 
 with r_cut fixed to the RESISTANCE of each cut layer in the technology LEF.
-It writes a Tcl file of set_layer_rc and set_wire_rc commands that the flow
+Each --corner NAME=FACTOR gives the capacitance of one analysis corner as
+the fit times FACTOR, for flows that time corners at a minimum and maximum
+RC. It writes a Tcl file of set_layer_rc and set_wire_rc commands that the flow
 sources wherever it estimates parasitics. Any part of the input that it
 cannot read, or a fit that comes out negative, ends it with an error.
 
 usage: fit_layer_rc.py --def ROUTED.def --spef ROUTED.spef --lef TECH.lef
                        --run NAME --out flow/layer_rc.tcl
+                       [--corner slow=1.12 --corner fast=0.88]
 """
 import argparse
 import re
@@ -145,7 +148,16 @@ def main():
     parser.add_argument("--run", required=True, help="run name written into the header")
     parser.add_argument("--out", required=True)
     parser.add_argument("--min-length", type=float, default=20.0)
+    parser.add_argument("--corner", action="append", default=[], metavar="NAME=FACTOR",
+                        help="an analysis corner and the factor on its capacitance")
     args = parser.parse_args()
+    corners = []
+    for entry in args.corner:
+        name, _, factor = entry.partition("=")
+        try:
+            corners.append((name, float(factor)))
+        except ValueError:
+            fail(f"corner {entry!r} is not NAME=FACTOR")
 
     nets = read_def(args.def_file)
     total, resistance = read_spef(args.spef)
@@ -190,20 +202,26 @@ def main():
                f"90th {np.percentile(residual, 90):.3f}.")
     out.append("# Units: kilohm and picofarad per micrometre, kilohm per cut. Metal1 carries no routing")
     out.append("# (the routing layers start at Metal2) and takes Metal2's values.")
-    out.append(f"set_layer_rc -layer Metal1 -resistance {res_fit[0] / 1000:.5E} -capacitance {cap_fit[0] / 1000:.5E}")
-    for index, layer in enumerate(LAYERS):
-        out.append(f"set_layer_rc -layer {layer} -resistance {res_fit[index] / 1000:.5E} "
-                   f"-capacitance {cap_fit[index] / 1000:.5E}")
-    out.append("# signal and clock wires without a route: the layers' values weighted by the routed length,")
-    out.append("# with resistance fitted with the vias included")
-    out.append(f"# of signal nets ({' '.join(f'{u:.0f}' for u in usage)} um on Metal2 to Metal5) and of clock nets")
+    if corners:
+        out.append("# Per analysis corner, capacitance times "
+                   + ", ".join(f"{factor:g} at {name}" for name, factor in corners) + ".")
+    for name, factor in corners or [(None, 1.0)]:
+        corner = f" -corner {name}" if name else ""
+        out.append(f"set_layer_rc{corner} -layer Metal1 -resistance {res_fit[0] / 1000:.5E} "
+                   f"-capacitance {factor * cap_fit[0] / 1000:.5E}")
+        for index, layer in enumerate(LAYERS):
+            out.append(f"set_layer_rc{corner} -layer {layer} -resistance {res_fit[index] / 1000:.5E} "
+                       f"-capacitance {factor * cap_fit[index] / 1000:.5E}")
+        out.append(f"set_wire_rc{corner} -signal -resistance {mean(res_with_vias, usage) / 1000:.5E} "
+                   f"-capacitance {factor * mean(cap_fit, usage) / 1000:.5E}")
+        out.append(f"set_wire_rc{corner} -clock -resistance {mean(res_with_vias, clock_usage) / 1000:.5E} "
+                   f"-capacitance {factor * mean(cap_fit, clock_usage) / 1000:.5E}")
+        for index, cut in enumerate(CUTS):
+            out.append(f"set_layer_rc{corner} -via {cut} -resistance {cut_ohms[index] / 1000:.5E}")
+    out.append("# signal and clock wires without a route take the layers' values weighted by the routed")
+    out.append("# length, with resistance fitted with the vias included, of signal nets")
+    out.append(f"# ({' '.join(f'{u:.0f}' for u in usage)} um on Metal2 to Metal5) and of clock nets")
     out.append(f"# ({' '.join(f'{u:.0f}' for u in clock_usage)} um)")
-    out.append(f"set_wire_rc -signal -resistance {mean(res_with_vias, usage) / 1000:.5E} "
-               f"-capacitance {mean(cap_fit, usage) / 1000:.5E}")
-    out.append(f"set_wire_rc -clock -resistance {mean(res_with_vias, clock_usage) / 1000:.5E} "
-               f"-capacitance {mean(cap_fit, clock_usage) / 1000:.5E}")
-    for index, cut in enumerate(CUTS):
-        out.append(f"set_layer_rc -via {cut} -resistance {cut_ohms[index] / 1000:.5E}")
     with open(args.out, "w") as handle:
         handle.write("\n".join(out) + "\n")
     print("\n".join(out))
