@@ -25,3 +25,5 @@ route-9d,2026-12-26,9af0ec5,2,detailed route (unfinished),n/a,n/a,n/a,n/a,n/a,0,
 route-11,2026-12-26,cabc3c8+,2,global route (two repair rounds and antenna repair),-0.313,-2.093,0.685,10.123,0.008,0,n/a,n/a,n/a,frame buffers flush with the north edge; prefetch region 474 x 536 um below them; netlist of route-10; 8 threads; first global route -2.474 ns; 5.42 m of wire; 0 antenna nets left; cpu read FIFO's SRAM clock lead 0.177 ns slow; runs/route-11.rst
 route-11w,2026-12-26,cabc3c8+,2,global route (two repair rounds and antenna repair),-0.640,-13.730,0.564,10.128,-0.077,0,n/a,n/a,n/a,as route-11 with the prefetch region 810 x 308 um; 7 threads; first global route -6.384 ns; 5.56 m of wire; 7 antenna nets left; cpu read FIFO's SRAM clock lead 0.004 ns slow; detailed route started as a measure of routing time
 route-11a,2026-12-26,cabc3c8+,2,global route probe (no repair),-5.574,-914.8,n/a,n/a,n/a,0,n/a,n/a,n/a,tree of route-11 with layer adjustments 0.45 0.35 0.1 in place of 0.2 0.1 0 (4 threads): 5.76 m of wire against 5.40 m; not adopted
+route-12,2026-12-26,610fd7e,2,final and sign-off,-1.300,-10.31,0.689,10.132,-0.116,0,0,1071269,48222,release build from a clean clone with make signoff THREADS=7 (synthesis to GDS 1 h 18 min; detailed route clean after 17 passes in 51 min); SIGNOFF FAIL only on three pending rows with nothing left under them; routing DRC and LVS clean; open: setup (slow-corner max RC) hold clock-pin slew electrical antenna (88 nets); runs/route-12.rst
+route-12e,2026-12-26,610fd7e,2,timing ECO round (stopped),n/a,n/a,n/a,n/a,n/a,n/a,279,n/a,n/a,make eco ECO_ROUNDS=1 on route-12's routed block (5 threads): 176 diodes and 167 repair cells; 584 nets rerouted; detailed route stalled at 223 to 280 faults (shorts with supply straps over the FIFO column); stopped in pass 21

@@ -1,16 +1,16 @@
 name,figure,value
 btu,bench_cycles,5613
 btu,bench_packer_words_per_cycle,0.9979
-btu,cell_area_um2,1.06434e+06
+btu,cell_area_um2,1.07127e+06
 btu,core_area_um2,3.71049e+06
 btu,die_area_um2,3.71049e+06
-btu,excepted_endpoints,6284
+btu,excepted_endpoints,6302
 btu,exceptions,18
-btu,hold_slack_ns,-0.434186
+btu,hold_slack_ns,-0.115779
 btu,max_delays_ns,36.695
 btu,period_ns,8.695
-btu,power_mw,58.6222
-btu,setup_slack_ns,-2.72146
+btu,power_mw,59.0492
+btu,setup_slack_ns,-1.30035
 btu,synth_cells,36448
-btu,timed_endpoints,44265
-btu,wire_length_um,4.42421e+06
+btu,timed_endpoints,44274
+btu,wire_length_um,4.41108e+06

@@ -9,15 +9,15 @@ into Ethernet frames that leave as a 32-bit AXI4-Stream to the SoC's Gigabit
 MAC. It is one flat block, `btu`, in IHP SG13G2 with eight two-port 512x32
 SRAMs, at 115 MHz.
 
-<img src="runs/route-8a.png" width="420" alt="routed btu, full detailed route of run route-8a">
+<img src="runs/route-12.png" width="420" alt="routed btu, run route-12">
 
-The picture is the full detailed route of run route-8a, Metal2 to
-TopMetal2: the FIFO column of three facing SRAM pairs 630 um from the west
-edge, capture and compression of the three ports west of it, the
-frame-buffer pair in the east half with the packer between them, the
-prefetch strip between the two, the frame output on the east edge and the
-register block in the south-east. Metal5 crosses the SRAMs. runs/place-6.png
-shows the placed units in colour.
+The picture is the routed layout of run route-12, Metal2 to TopMetal2: the
+FIFO column of three facing SRAM pairs 630 um from the west edge, capture
+and compression of the three ports west of it, the frame-buffer pair in the
+north-east corner with the packer between them, the prefetch buffers below
+it, the frame output on the east edge and the register block along the
+south edge. Metal5 crosses the SRAMs. runs/place-6.png shows the placed
+units of an earlier floorplan in colour.
 
 ## Status
 
@@ -26,70 +26,67 @@ The design is **not signed off**. The RTL is frozen (commit a8d725f,
 testbench, the reference model, the constraints and the flow exist at full
 size, and every bench run passes.
 
-Changed in the flow since run route-8a (commits c707db7 to 3208d99), and
-not yet measured by `signoff` on a finished layout:
+`make signoff` has run from a clean checkout to the end (run route-12,
+commit 610fd7e, 7 threads): synthesis to GDS in 1 h 18 min, then `signoff`
+whole and every own check. The detailed route ends clean, and routing, DRC
+(862 rules) and LVS pass. `signoff` gives SIGNOFF FAIL only because the
+pending rows of routing, DRC and LVS had nothing left under them; those
+rows are removed.
 
-- The flow's wire model. Every stage now estimates wires with a resistance
-  and capacitance per layer fitted to route-8a's extraction
-  (flow/layer_rc.tcl, written by scripts/fit_layer_rc.py). The kit
-  platform's values put Metal5 at 0.086 fF/um where this block's extraction
-  has 0.199 fF/um, and route-8a's worst setup net, 313 fF extracted, at
-  182 fF.
-- Antenna diodes at global route, before the detailed route: in run
-  route-10 the repair found 404 nets and left none (304 diodes).
-- Far clock leaves split at the tree stage (32 leaves, 78 buffers in
-  route-10), where the clock-pin slew misses of route-8a came from.
-- Scan chain ends on flops with no clock gate in front: route-8a's port
-  skew miss (0.955 ns, limit 0.5 ns) was a chain head behind the prefetch
-  slots' clock gate.
+Closed in route-12: routing, DRC, LVS, IR drop, power, port skew, the SRAM
+clock lead, crossings, equivalence, gate simulation, scan, and every own
+check. Open, each in signoff/pending with its figure:
 
-Open: `clk_core` setup, and with it hold, electrical limits and the
-routing faults that a late repair brings. What limits setup is the
-floorplan: no signal layer crosses the SRAM rows vertically, so the global
-router clears 9,753 vertical overflows over the macros by detours round
-their ends, and the packer's paths from the prefetch buffers, which run up
-the prefetch strip beside the frame buffers, take some of them (run
-route-10g: setup at global route -0.91 ns without the router's congestion
-iterations, -5.03 ns with them; runs/route-10.rst). Three attempts have
-missed the target: repair at global route on the kit's wire model (route-6
-and route-8a, -2.72 ns in `signoff`), a timing ECO round after the
-detailed route (route-8e, whose detailed route did not finish), and repair
-on the fitted wire model (route-10, -5.63 ns at global route). The release
-build of the current flow from a clean checkout (run route-10) was in the
-passes of its detailed route at hard places when these figures were
-written, so `make signoff` has not yet run to the end from a clean
-checkout, and the signed-off figures below are still route-8a's. The
-timing ECO round is off by default (`ECO_ROUNDS=1` runs one): its only
-full-size run did not finish its detailed route. The functional ECO
-revision `btu_eco` has not been built.
+- `clk_core` setup, -1.300 ns at the slow corner (58 endpoints), and hold,
+  -0.116 ns at the slow corner and -0.048 ns at the fast one (17 to 24 scan
+  inputs). `signoff` times the slow corner at the kit's maximum RC
+  (capacitance times 1.12) and the fast one at its minimum (times 0.88);
+  the flow had repaired at nominal capacitance and read -0.693 ns on the
+  same block. The flow now estimates and reads parasitics per corner in the
+  same way and repairs to wider margins (commit d61b215); its first build
+  (run route-13) had not finished when these figures were written.
+- clock-pin slew, 221.6 ps at the typical corner on 8 pins (limit 150 ps);
+- slew and capacitance on 11 and 21 pins, most of them SRAM pins;
+- 88 antenna nets after the detailed route (diodes go in at global route,
+  where 1 net was left).
 
-Figures come from runs route-6 and route-8a: the global route of route-6
-(flow of commit 92976ce) routed by the detailed-route stage of commit
-129500b and finished by the ECO stage with no round and the final stage of
-commit a6a8680, on the frozen RTL; the bench, mutant and coverage figures
-from the same sign-off run. Global-route figures of the current flow come
-from run route-10 (commit d66433b).
+The timing ECO round is off by default: on route-12 its detailed route
+stalled at 223 to 280 faults (run route-12e). The functional ECO revision
+`btu_eco` has not been built.
+
+What changed the routing is the floorplan. The frame-buffer pair stood in
+the middle of the east half and closed both vertical layers over 570 um of
+its height, and the global router detoured the east half's north-south
+nets round it (run route-10: -5.63 ns at global route; its detailed route
+had not ended after 4 h 38 min). Against the north edge, level with the
+`mot` FIFO pair, the same netlist routed globally at -0.254 ns and in 17
+detailed passes (runs/route-11.rst, runs/route-12.rst).
+
+Figures come from run route-12 (commit 610fd7e), from its `signoff` run
+unless another source is named; the bench, mutant and coverage figures from
+the same run.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
 | packer throughput, workload run | at least 0.99 frame words per `clk_core` cycle | 0.9979 | bench `workload` |
-| size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 36,448 cells after synthesis at `HIST_DEPTH` 2, the nearest setting; 48,033 placed cells in the routed block, fill aside | runs route-7, route-8a; runs/place-3.rst gives 2, 4 and 8 |
-| `clk_core` 115 MHz, slow corner, setup | WNS 0 after routing | -2.72 ns in `signoff` on the full route with no ECO round (99 endpoints); -5.63 ns at global route with the fitted wire model (102 endpoints) | runs route-8a, route-10 |
-| `clk_mac` 125 MHz, setup | WNS 0 after routing | +0.581 ns at global route; +0.755 ns extracted on the full route | runs route-6, route-8 |
-| `clk_reg` 50 MHz, setup | WNS 0 after routing | +10.05 ns at global route; +9.995 ns extracted on the full route | runs route-6, route-8 |
-| hold, 50 ps, fast corner | no violation | -0.365 ns at global route; -0.411 ns in `signoff` on the full route (fast corner, 878 endpoints; -0.434 ns typical) | runs route-6, route-8a |
+| size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 36,448 cells after synthesis at `HIST_DEPTH` 2, the nearest setting; 48,222 placed cells in the routed block, fill aside | `signoff`; runs/place-3.rst gives 2, 4 and 8 |
+| `clk_core` 115 MHz, setup | WNS 0 after routing | -1.300 ns at the slow corner (58 endpoints); +2.13 ns typical, +3.03 ns fast | `signoff` |
+| `clk_mac` 125 MHz and `clk_reg` 50 MHz, setup | WNS 0 after routing | +0.689 ns and +10.13 ns, extracted in the flow at nominal capacitance | final stage |
+| hold, 50 ps | no violation | -0.116 ns slow, -0.057 ns typical, -0.048 ns fast (17 to 24 endpoints) | `signoff` |
 | utilization at the floorplan | 56%, 1.3 to 1 | 56.0%, 1.300 to 1 | floorplan check |
 | density per floorplan region | at most 55% | 51.1% worst (west `dsp` band) | floorplan check |
 | record latency, uncontended | at most 8 `clk_core` cycles | 5 to 7, 8 after a time record, on all six channels | `make check-latency` |
-| SRAM clock lead | at least 0.3 ns slow, 0.1 ns fast | on the full route the `cpu` read FIFO leads by 0.280 ns slow and -0.055 ns fast (fails); the other macros by 0.45 to 1.05 ns slow, 0.23 to 0.45 ns fast | `make check-clock-tree`, run route-8a |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) in control | `signoff run --only mutants` |
-| coverage | 90% of lines and branches | 99.75% of lines, 99.73% of branches | `signoff run --only coverage` |
-| routing | no overflow, no DRC | global overflow 0; 3 router faults after 24 detailed passes; `signoff` reads 3 router faults and 4 shorts | runs route-6, route-8, route-8a |
-| static IR drop | 3% per rail | 0.19% worst (58.6 mW on the workload run) | `signoff`, run route-8a |
-| DRC, LVS, antennas | clean | 335 antenna nets (no diodes in this layout), 3 LVS shorts, 3 DRC markers (M2.a 2, M2.b 1, where south pins meet the grid's via stacks; the pins now keep clear of them, not yet routed) | `signoff`, run route-8a |
+| SRAM clock lead | at least 0.3 ns slow, 0.1 ns fast | 0.49 to 1.14 ns slow, 0.20 to 0.49 ns fast on the routed block | `make check-clock-tree` |
+| clock-pin slew, port skew | 150 ps typical; 0.5 ns | 221.6 ps on 8 of 9,914 pins; 0.299 ns | `signoff` |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) in control | `signoff` |
+| coverage | 90% of lines and branches | 99.75% of lines, 99.73% of branches | `signoff` |
+| routing | no overflow, no DRC | global overflow 0; detailed route clean after 17 passes; 0 router faults, opens and shorts | `signoff` |
+| static IR drop | 3% per rail | 0.24% worst (59.0 mW on the workload run) | `signoff` |
+| DRC, LVS | clean | 0 markers of 862 rules; LVS matches | `signoff` |
+| antennas | clean | 88 nets over the ratio (worst 294.8, limit 200) | `signoff` |
 | control outputs after each reset, four-state | never unknown | never unknown in 5,662 checks | `make check-xprop` |
-| scan | eight chains, full scan | eight chains over 9,914 flops shift a pattern end to end in the final netlist | `make check-scan`, run route-8a |
-| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no TopMetal2 line wider than 5 um, so no pair to check | `make check-tm2`, run route-8a |
+| scan | eight chains, full scan | eight chains over 9,914 flops shift a pattern end to end in the final netlist | `make check-scan` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no place under 5 um beside a wide line | `make check-tm2` |
 
 ## Known gaps in verification
 
@@ -115,31 +112,21 @@ from run route-10 (commit d66433b).
 - The bench cannot see when a settings transfer begins, so "two writes
   before a transfer take effect together" is checked only as per-port order.
 
-- The timing ECO round has run on the route-7 database with three router
-  passes only (a test of its steps); its first round on the full route
-  (run route-8e) had not finished its detailed route when these figures
-  were written. An antenna round after an ECO round's detailed route
-  stopped with DRT-0352 (input route guides congested) in that test; such
-  rounds are off by default.
-- The route stage's own antenna round inserted its 491 diodes, but its
-  next router pass left 20,076 faults where the route had ended at 3 (run
-  route-8); the cause was not read.
-- The ECO stage's global route before its detailed route finished with
-  congestion (GRT-0115) in run route-8e, and its legalization moved the new
-  cells by 72 um on average; that round's detailed route ran for over three
-  hours without finishing. The stage now takes the route stage's layer
-  adjustments; no round has run since.
-- Run route-6's global route ran at 6 threads and route-8's detailed route
-  at 12; a rebuild at another thread count (`make THREADS=N`) may differ in
-  detail (the global route of route-10's tree gave the same slack at 3
-  threads as at 12). `make signoff` has not yet run from a clean checkout
-  to the end: in run route-10 the detailed route was in its pass 18 of 24
-  after 4 h 38 min, its passes from the tenth on taking 15 to 30 minutes at
-  a few hard places that the router did not report before its end (the
-  stage now writes its faults after every pass). A second route of the
-  route-9 global route (run route-9d) slowed the same way.
+- The timing ECO round has not ended clean on the full block. On route-12
+  (run route-12e) it placed 176 diodes and 167 repair cells and rerouted
+  584 nets, and its detailed route stalled at 223 to 280 faults, shorts of
+  a few rerouted nets with the supply straps over the FIFO column; in run
+  route-8e, on the old floorplan, its detailed route ran for over three
+  hours without finishing. Such rounds are off by default.
+- The route stage's own antenna round after the detailed route (off by
+  default) inserted 491 diodes in run route-8, and its next router pass
+  left 20,076 faults where the route had ended at 3; the cause was not read.
+- The development build of route-12 at 8 threads and the clean build at 7
+  gave a byte-identical final DEF; other thread counts were not compared.
 - The wire model is fitted to one layout (route-8a); for 80% of its nets the
-  extracted capacitance lies within 0.87 to 1.25 times the fit.
+  extracted capacitance lies within 0.87 to 1.25 times the fit. Its factors
+  per corner (1.12 slow, 0.88 fast) are those of `signoff`'s SPEF, read off
+  route-12's sign-off run.
 
 ## Layout of the repository
 
@@ -176,9 +163,11 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
     make gds         # synthesis to the streamed layout (build/btu/);
                      # ECO_ROUNDS=1 adds a timing ECO round after the
                      # detailed route (none by default: no round's detailed
-                     # route has yet finished on the full block)
+                     # route has yet ended clean on the full block)
     make signoff     # the layout, the signoff command and every own check,
-                     # each run whatever the others gave (hours)
+                     # each run whatever the others gave (about two hours
+                     # at 7 threads)
+    make layout-image  # picture of the routed layout (build/btu/route.png)
     make image       # placement picture
 
 `build/` is scratch space; every result is rebuilt from committed files. A
