@@ -215,7 +215,8 @@ a floorplan and global placement of the revised scripts.
      - the worst slack from `u_prefetch_*` to `u_packer`: +0.026 ns at
        global route in run route-12 (`head_select` of the `dsp` write
        channel to `reserved`, through two repeaters round frame buffer 0);
-       not yet read on the routed block.
+       -0.247 ns on the routed block at the slow corner's maximum RC
+       (`reserved[8]`, among route-12's 58 setup misses).
    * - FR-2
      - The floorplan chapter and the route-11 record said that no net had
        to pass the pair; 306 signal nets and 3 clock nets go round frame
