@@ -272,13 +272,25 @@ technology LEF's 20 ohm a cut; a wire estimated from placement has no vias,
 so its resistance per um is fitted with them. For 80% of the nets the
 extracted capacitance lies within 0.87 to 1.25 times the fit.
 
+Sign-off times the slow corner at the kit's maximum RC and the fast corner
+at its minimum: its SPEF for the slow corner gives capacitance in units of
+1.12 pF and for the fast corner 0.88 pF, on the same extracted values. The
+routed block of run route-12 read -0.693 ns of setup in the flow, at
+nominal capacitance, and -1.300 ns in sign-off; the flow's own timing
+session reading sign-off's slow SPEF gave -1.300 ns too. The fitted
+capacitances are therefore written per corner with the same factors, and
+every stage that reads an extracted SPEF reads a copy per corner with that
+unit (`read_corner_spef` in flow/load.tcl).
+
 Timing ECO
 ~~~~~~~~~~
 
 The last misses are repaired on the routed block (flow/eco.tcl, `make eco
 ECO_ROUNDS=1`). By default the stage runs no round and only extracts the
-routed block, because no round's detailed route has yet finished on the
-full block (run route-8e).
+routed block, because no round's detailed route has yet ended clean on the
+full block: run route-8e had not finished after three hours, and in run
+route-12e the router stalled at 223 to 280 faults, shorts of a few rerouted
+nets with the supply straps over the FIFO column.
 Each round extracts the block, and the resizer works on the extracted
 parasitics of every net that it leaves alone and on a placement estimate of
 each net that it edits. A round first moves the clock buffer of an SRAM
@@ -287,7 +299,9 @@ to the driver of its tree net, so that the long wire hangs on the buffer's
 output; then it gives each sink group of a clock leaf whose clock pins see
 more than 0.12 ns of slew at the slow corner, and that lies over 60 um from
 the leaf's driver, a buffer of its own; then it repairs slew, capacitance,
-setup to 0.1 ns and hold to 0.05 ns. Unchanged cells are locked while the
+setup to 0.1 ns and hold to 0.05 ns, on parasitics read per corner as
+sign-off reads them (capacitance times 1.12 at the slow corner and 0.88 at
+the fast one, flow/load.tcl). Unchanged cells are locked while the
 new and resized ones are legalized. The nets whose pins, places or cell
 masters changed lose their wires, and the detailed router routes them
 again; the other nets keep their wires as a start. Antenna diodes go in
