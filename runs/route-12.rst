@@ -109,3 +109,26 @@ and the round stays off by default.
 
 runs/route-12.png is this layout as flow/layout_image.py draws it (`make
 layout-image`).
+
+ECO round on parasitics per corner (route-12x)
+----------------------------------------------
+
+flow/eco.tcl of commit d61b215, which reads the extracted SPEF per corner,
+run with `ECO_ROUNDS=1` on the same routed block (6 threads, outside make).
+It read the block as sign-off does, -1.300 ns setup and -0.116 ns hold, and
+repaired to estimates of +0.107 ns and +0.050 ns (90 repair buffers, 49
+resized cells, 34 setup buffers, 76 hold buffers, 176 diodes, 737 nets
+rerouted). Its detailed route went further than route-12e but did not end
+clean:
+
+    5,724  892  850  144  66  38  36  36  31  26  26  16  16  16  16  16
+    23  23  17  17  17  17  17  17
+
+The 17 faults after pass 24 belong to one new repeater net, from a buffer
+that legalization had put in the `mot` channel to a prefetch register below
+frame buffer 0: its route crossed the FIFO column near the back-to-back gap
+of the `dsp` write and `mot` read FIFOs (x 1,010 to 1,073 um, y 1,073 to
+1,144 um) and shorted with the SRAM supply pins on Metal4 and with other
+nets on Metal5. Extracted after the round, setup was -2.012 ns and hold
+-0.334 ns, on rerouted nets with 2.9 to 3.3 ns of delay. Not adopted; the
+round stays off.
