@@ -1,0 +1,51 @@
+route-13: release build with sign-off's RC corners and wider margins
+=====================================================================
+
+`make signoff THREADS=8` in a fresh clone of commit d61b215 with an empty
+build folder and an empty HOME, started at 23:00: route-12's flow with the
+wire estimates and the extracted SPEF per corner (capacitance times 1.12 at
+the slow corner and 0.88 at the fast one) and repair margins of 0.4 ns
+setup and 0.1 ns hold after the tree and at global route. Every figure
+below is at the scaled capacitance, so it compares with sign-off, not with
+route-12's flow figures.
+
+========================== =========== =========== ==========
+stage                      setup (ns)  hold (ns)   endpoints
+========================== =========== =========== ==========
+placement repair           +0.272      -0.254      0 / 377
+after the tree             -0.357      +0.076      2 / 0
+first global route         -2.683      +0.005      260 / 0
+repair round 1             -0.723      -0.091      37 / 5
+repair round 2             -0.891      +0.007      30 / 0
+after antenna repair       -0.892      +0.007      30 / 0
+========================== =========== =========== ==========
+
+The tree split 40 clock leaves with 97 buffers; every SRAM clock leads by
+0.58 ns or more at the slow corner and 0.21 ns or more at the fast one.
+Global route: overflow 0, 5.54 m of wire; the antenna repair found 471
+nets and left none (326 diodes).
+
+All 30 setup misses after the global route lie in the capture units: from
+`timestamp_q` or `written_timestamp` into the queue entries' `short_delta`
+and `far_apart` fields, through the 32-bit distance to the last written
+event. The synthesized netlist maps that subtraction and its comparisons to
+a borrow chain of about 30 cells (5.8 ns with no wire at the slow corner);
+repair can size it but not shorten it. A lower delay target for abc (40%
+of the period in place of 60%) and a Kogge-Stone carry map before the fine
+synthesis step were each tried on the netlist alone and gave the same
+chain (5.78 and 5.82 ns), so neither was adopted. The config-load tree into
+`u_packer.marked`, route-12's worst path in sign-off, no longer misses at
+global route.
+
+The detailed route converged more slowly than route-12's:
+
+    37,529  20,220  19,103  1,976  1,189  963  925  844  809  761
+
+After pass 8, 406 of the 809 faults lay at the south-west corner of frame
+buffer 0, as in route-12, and about 260 were shorts of two nets with the
+SRAM supply pins on Metal4 and Metal5 over the `cpu` write and `dsp` read
+FIFOs (x 900 to 1,100 um, y 400 to 800 um), where those nets cross the
+column.
+
+The route was in its pass 12 at 01:01, with 418 faults after pass 11; its
+final views and sign-off had not been reached when this record was written.
