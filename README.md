@@ -43,8 +43,12 @@ check. Open, each in signoff/pending with its figure:
   (capacitance times 1.12) and the fast one at its minimum (times 0.88);
   the flow had repaired at nominal capacitance and read -0.693 ns on the
   same block. The flow now estimates and reads parasitics per corner in the
-  same way and repairs to wider margins (commit d61b215); its first build
-  (run route-13) had not finished when these figures were written.
+  same way and repairs to wider margins (commit d61b215). Its first build
+  (run route-13) had not finished its detailed route when these figures
+  were written; at its global route every remaining setup miss (-0.892 ns,
+  30 endpoints) lies in the capture units' 32-bit distance to the last
+  written event, a borrow chain of about 30 cells that repair cannot
+  shorten (runs/route-13.rst).
 - clock-pin slew, 221.6 ps at the typical corner on 8 pins (limit 150 ps);
 - slew and capacitance on 11 and 21 pins, most of them SRAM pins;
 - 88 antenna nets after the detailed route (diodes go in at global route,
