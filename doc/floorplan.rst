@@ -229,7 +229,12 @@ the length of each global route the flow therefore declares the SRAM master a
 core master (flow/route_over_macros.tcl): its obstructions still close
 Metal1 to Metal4, and Metal5 over the macros opens (run route-2: overflow 0
 where it had been 1,685, setup at global route -0.65 ns where it had been
--3.28 ns). Metal2 and Metal4 stay closed over the macros. Global routing
+-3.28 ns). Metal2 to Metal4 stay closed over the macros: the obstructions
+leave the global router 1,232 of its 3.12 million track resources there,
+on which it gave repair nets in the channels guides straight across the
+column on Metal4, and the detailed router then met the macros' supply pins
+(run route-13), so those layers are also closed over each macro by a region
+adjustment (`close_layers_over_macros`). Global routing
 derates Metal2 by 0.2 and Metal3 by 0.1 and Metal4 and Metal5 not at all:
 with 0.45, 0.35 and 0.1 the route was 9% longer, and 0.65, 0.5 and 0.15 left
 an overflow (run route-2). On the floorplan of run route-11, 0.45, 0.35 and

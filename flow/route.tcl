@@ -21,6 +21,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$
 set_global_routing_layer_adjustment Metal2 $metal2_adjustment
 set_global_routing_layer_adjustment Metal3 $metal3_adjustment
 set_global_routing_layer_adjustment Metal4-Metal5 $upper_adjustment
+close_layers_over_macros
 proc route_globally {report} {
     global reports
     route_over_macros global_route -congestion_report_file $reports/$report.rpt \

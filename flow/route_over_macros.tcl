@@ -17,3 +17,25 @@ proc route_over_macros {args} {
     }
     return -options $options $result
 }
+
+# Metal2 to Metal4 closed over the SRAMs for the global router
+# The SRAM's obstructions leave part of Metal4 open to the global router, so
+# it gave guides that ran vertically over the FIFO column on Metal4, which
+# the detailed router could only follow through the macros' supply pins: in
+# run route-13, two repair nets from the dsp channel to the register block
+# held 250 of the 418 faults left after pass 14. Every track of those layers
+# over a macro is taken out, so that such nets pass the column at its ends
+# or in its channels.
+proc close_layers_over_macros {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set area [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        foreach layer {Metal2 Metal3 Metal4} {
+            set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+        }
+    }
+}

@@ -49,3 +49,22 @@ column.
 
 The route was in its pass 12 at 01:01, with 418 faults after pass 11; its
 final views and sign-off had not been reached when this record was written.
+
+Guides across the FIFO column (route-13g)
+-----------------------------------------
+
+The two nets behind most of the remaining faults, `net3008` and `net2991`,
+run from repeaters that repair placed in the `dsp` channel (x 986 to
+1,004 um, y 811 to 826 um) to drop-count registers of the register block at
+about (1,600, 280) um. Their global-route guides went straight down over the
+`dsp` read and `cpu` write FIFOs on Metal4 (x 1,001 to 1,008 um, y 274 to
+814 um), and the detailed router could only follow them through the macros'
+supply pins. The SRAM's obstructions leave the global router some Metal4
+tracks over the macros: a probe of route-13's tree with Metal2 to Metal4
+closed over every macro by a region adjustment gave 3,115,787 track
+resources against 3,117,019, overflow 0 in both, 5.480 m of wire against
+5.484 m, and setup at the first global route -2.871 ns against -2.557 ns
+(TNS -172.7 ns against -167.8 ns). The route stage, the ECO stage and the
+probe now close those layers over the macros. This was measured at global
+route only; no detailed route has run with it yet. The ECO net of run
+route-12x that shorted across the column ran the same way.

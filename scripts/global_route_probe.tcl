@@ -24,6 +24,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$
 set_global_routing_layer_adjustment Metal2 $metal2_adjustment
 set_global_routing_layer_adjustment Metal3 $metal3_adjustment
 set_global_routing_layer_adjustment Metal4-Metal5 $upper_adjustment
+close_layers_over_macros
 set critical [expr {[info exists ::env(PROBE_CRITICAL)] ? $::env(PROBE_CRITICAL) : 0}]
 if {$critical > 0} {
     # slacks from placement for the router to rank the nets by
