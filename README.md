@@ -55,8 +55,14 @@ check. Open, each in signoff/pending with its figure:
   where 1 net was left).
 
 The timing ECO round is off by default: on route-12 its detailed route
-stalled at 223 to 280 faults (run route-12e). The functional ECO revision
-`btu_eco` has not been built.
+stalled at 223 to 280 faults (run route-12e), and with parasitics per
+corner it ended with 17 faults on one net routed across the FIFO column
+and -2.012 ns (run route-12x). The global router now has Metal2 to Metal4
+closed over every SRAM (commit df1a008), because the SRAM obstructions left
+it a few Metal4 tracks across the column that such nets took (route-13's
+remaining faults were mostly of this kind); that change is measured at
+global route only. The functional ECO revision `btu_eco` has not been
+built.
 
 What changed the routing is the floorplan. The frame-buffer pair stood in
 the middle of the east half and closed both vertical layers over 570 um of
