@@ -47,8 +47,17 @@ SRAM supply pins on Metal4 and Metal5 over the `cpu` write and `dsp` read
 FIFOs (x 900 to 1,100 um, y 400 to 800 um), where those nets cross the
 column.
 
-The route was in its pass 12 at 01:01, with 418 faults after pass 11; its
-final views and sign-off had not been reached when this record was written.
+The route ended its 24 passes with 418 faults after 2 h 4 min:
+
+    37,529  20,220  19,103  1,976  1,189  963  925  844  809  761  633
+    418  418  418  418  414  385  678  473  448  434  434  434  432  418
+
+Extracted by the final stage, with capacitance per corner as sign-off reads
+it, the block has setup -0.873 ns on 15 endpoints (TNS -3.44 ns), all but
+one in the capture units' distance logic, and hold -0.023 ns on one
+endpoint at the fast corner; route-12 read -1.300 ns on 58 endpoints and
+-0.116 ns in sign-off on the same basis. `clk_mac` has +0.574 ns and
+`clk_reg` +10.18 ns.
 
 Guides across the FIFO column (route-13g)
 -----------------------------------------

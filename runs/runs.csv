@@ -28,4 +28,4 @@ route-11a,2026-12-26,cabc3c8+,2,global route probe (no repair),-5.574,-914.8,n/a
 route-12,2026-12-26,610fd7e,2,final and sign-off,-1.300,-10.31,0.689,10.132,-0.116,0,0,1071269,48222,release build from a clean clone with make signoff THREADS=7 (synthesis to GDS 1 h 18 min; detailed route clean after 17 passes in 51 min); SIGNOFF FAIL only on three pending rows with nothing left under them; routing DRC and LVS clean; open: setup (slow-corner max RC) hold clock-pin slew electrical antenna (88 nets); runs/route-12.rst
 route-12e,2026-12-26,610fd7e,2,timing ECO round (stopped),n/a,n/a,n/a,n/a,n/a,n/a,279,n/a,n/a,make eco ECO_ROUNDS=1 on route-12's routed block (5 threads): 176 diodes and 167 repair cells; 584 nets rerouted; detailed route stalled at 223 to 280 faults (shorts with supply straps over the FIFO column); stopped in pass 21
 route-12x,2026-12-27,d61b215,2,timing ECO round (ended with faults),-2.012,-18.700,0.528,9.912,-0.334,n/a,17,n/a,n/a,flow/eco.tcl with parasitics per corner and ECO_ROUNDS=1 on route-12's routed block (6 threads): read -1.300 ns and -0.116 ns as signoff does; repaired to +0.107 and +0.050 ns estimated; 737 nets rerouted; detailed route ended with 17 faults on one repeater net routed across the FIFO column; -2.012 ns after the round; not adopted
-route-13,2026-12-27,d61b215,2,detailed route (in progress),-0.892,-8.311,0.410,10.167,0.007,0,418,n/a,n/a,release build from a clean clone with make signoff THREADS=8; parasitics per corner as signoff reads them and margins 0.4 ns setup 0.1 ns hold; figures at global route after antenna repair (scaled capacitance); all 30 setup misses in the capture units' 32-bit distance logic; detailed route at 418 faults after pass 11 at 01:01; runs/route-13.rst
+route-13,2026-12-27,d61b215,2,final (detailed route with 418 faults),-0.873,-3.437,0.574,10.183,-0.023,0,418,n/a,n/a,release build from a clean clone with make signoff THREADS=8; parasitics per corner as signoff reads them and margins 0.4 ns setup 0.1 ns hold; global route -0.892 ns with all 30 misses in the capture units distance logic; detailed route 418 faults after 24 passes (2 h 4 min) mostly two repair nets guided across the FIFO column on Metal4; final-stage figures at scaled capacitance; runs/route-13.rst
