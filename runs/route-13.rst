@@ -53,9 +53,9 @@ The route ended its 24 passes with 418 faults after 2 h 4 min:
     418  418  418  418  414  385  678  473  448  434  434  434  432  418
 
 Extracted by the final stage, with capacitance per corner as sign-off reads
-it, the block has setup -0.873 ns on 15 endpoints (TNS -3.44 ns), all but
-one in the capture units' distance logic, and hold -0.023 ns on one
-endpoint at the fast corner; route-12 read -1.300 ns on 58 endpoints and
+it, the block has setup -0.873 ns on 15 endpoints (TNS -3.44 ns), the
+three worst that the stage reports in the capture units' distance logic,
+and hold -0.023 ns on one endpoint at the fast corner; route-12 read -1.300 ns on 58 endpoints and
 -0.116 ns in sign-off on the same basis. `clk_mac` has +0.574 ns and
 `clk_reg` +10.18 ns.
 
