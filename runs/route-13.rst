@@ -77,3 +77,30 @@ resources against 3,117,019, overflow 0 in both, 5.480 m of wire against
 probe now close those layers over the macros. This was measured at global
 route only; no detailed route has run with it yet. The ECO net of run
 route-12x that shorted across the column ran the same way.
+
+Sign-off of this layout (the build's own clone, whose pending list was
+still route-8a's), read at 02:10 while its DRC was still running:
+
+=============================== ==============================================
+item                            figure
+=============================== ==============================================
+setup, func, slow               -0.873 ns, 15 of 20,369 endpoints;
+                                `u_capture_dsp.timestamp_q[1]` to a queue
+                                entry's `short_delta` bit
+hold, fast                      -0.023 ns on one endpoint
+clock-pin slew, typical         199.2 ps on 8 of 9,914 pins
+slew / capacitance, slow        2 SRAM address pins up to 0.628 ns; 7 SRAM
+                                read-data pins up to 75.4 fF
+antenna                         93 nets, ratio up to 285.8
+routing                         410 router faults in the layout, nearly all
+                                of `net2991` and `net3008` with the SRAM
+                                supply pins over the column
+LVS                             181 shorts, the same two nets with VDD and
+                                VSS
+=============================== ==============================================
+
+Against route-12 the parasitics per corner and the wider margins took setup
+from -1.300 to -0.873 ns and from 58 to 15 endpoints, hold from -0.116 to
+-0.023 ns, and the electrical misses from 32 pins to 9, but this layout does
+not route clean; the next build takes the closure of Metal2 to Metal4 over
+the SRAMs (commit df1a008).
