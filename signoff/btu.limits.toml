@@ -67,3 +67,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_packer_words_per_cycle"
 min = 0.99
+
+# outline fixed at RTL freeze, 2196.00 x 1689.66 um (56% utilization, 1.3 to 1)
+[[goal]]
+figure = "die_area_um2"
+max = 3710500
