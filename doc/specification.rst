@@ -122,10 +122,15 @@ and the next record coded from a later event of that channel carries the lost
 flag. An entry holds the event kind, ID, address, length, `rresp`/`bresp`,
 `rlast`, the quiet flag and the full 48-bit timestamp. Keeping all 48 bits
 means that an event may wait in a stalled queue for any time and still be
-stamped correctly. At the queue write, capture also compares the event's
-timestamp with that of the previous event written into the channel's queue
-and stores the result in the entry: a far bit (2^31 cycles or more) and two
-bits that say whether the delta fits the short field of its record kind. The
+stamped correctly. At the queue write, capture also stores in the entry the
+distance to the previous event written into the channel's queue: a far bit
+(2^31 cycles or more) and two bits that say whether the delta fits the short
+field of its record kind. Every event is written at its edge 2, so the
+distance is the number of cycles between the two writes. It is counted per
+channel, from 1 in the cycle after a write, saturates at 2^31 and starts
+saturated after the core reset. It equals the difference of the two
+timestamps, except that after 2^48 cycles or more without a written event the
+far bit stays set although that difference modulo 2^48 may be small. The
 compressor then decides the time record and the record length from stored
 bits, with no subtraction between the queue head and the queue's pop.
 Entries move one place towards the head at each pop, so the compressor reads
@@ -501,3 +506,16 @@ RTL freeze
 The RTL is frozen at commit a8d725f, with `HIST_DEPTH` 2, and the outline
 above is fixed from then on. A later RTL change needs a reason from a report,
 a review or a failing test, and is listed here.
+
+============ =================================================================
+unit         change and reason
+============ =================================================================
+btu_capture  The distance to the previous written event is counted per
+             channel (two 16-bit halves with a registered carry, saturating
+             at 2^31) instead of subtracting the 32 low timestamp bits of the
+             two events. The subtraction was a borrow chain of about 30
+             cells, 5.8 ns with no wire, and held every remaining setup
+             miss of run route-13 (-0.892 ns at global route, 30 endpoints).
+             Beyond 2^48 idle cycles the far bit is now set where the
+             modulo difference would have cleared it.
+============ =================================================================

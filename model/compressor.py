@@ -73,23 +73,28 @@ class ChannelCoder:
 
     def disable(self):
         self.previous = None
+        self.previous_cycle = None
         self.since_time = 0
 
     def drop(self):
         self.lost = True
 
-    def time_due(self, timestamp):
+    def time_due(self, cycle):
+        # Capture counts the cycles from the previous event and saturates at 2^31, so an event
+        # 2^48 cycles or more after the previous one is far although the difference of the two
+        # timestamps modulo 2^48 may be small. Event timestamps are cycle numbers here, and only
+        # the records carry them modulo 2^48.
         if self.previous is None:
             return True
         if self.since_time >= effective_interval(self.time_interval):
             return True
-        return (timestamp - self.previous) & TIMESTAMP_MASK >= DELTA_LIMIT
+        return cycle - self.previous_cycle >= DELTA_LIMIT
 
     def code(self, event):
         timestamp = event.timestamp & TIMESTAMP_MASK
         records = []
 
-        if self.time_due(timestamp):
+        if self.time_due(event.timestamp):
             records.append(Record(self.channel, Kind.TIME, timestamp=timestamp))
             self.history.clear()
             self.previous = timestamp
@@ -97,6 +102,7 @@ class ChannelCoder:
 
         delta = (timestamp - self.previous) & TIMESTAMP_MASK
         self.previous = timestamp
+        self.previous_cycle = event.timestamp
         self.since_time += 1
         lost = self.lost
         self.lost = False

@@ -69,9 +69,9 @@ module btu_capture #(
 );
 
   // A response keeps its code in length bits 1:0, and flag is quiet for an address, last for a
-  // response. far_apart and short_delta compare the timestamp with that of the event written
-  // before it: far_apart is set at 2^31 or more, short_delta bit 0 below 63 for an address or
-  // 32,767 for a response, bit 1 below 511.
+  // response. far_apart and short_delta give the distance in cycles from the event written before
+  // it: far_apart is set at 2^31 or more, short_delta bit 0 below 63 for an address or 32,767 for
+  // a response, bit 1 below 511.
   typedef struct packed {
     logic        kind;
     logic [5:0]  id;
@@ -83,15 +83,6 @@ module btu_capture #(
     logic [1:0]  short_delta;
     logic [47:0] timestamp;
   } queue_entry_t;
-
-  // upper == lower + 1 modulo 2^17, from the carry that each bit would need, with no carry chain
-  function automatic logic follows(input logic [16:0] upper, input logic [16:0] lower);
-    logic [16:0] carry_in;
-    logic [15:0] carry_out;
-    carry_in  = upper ^ lower ^ 17'd1;
-    carry_out = (lower[15:0] & 16'd1) | ((lower[15:0] | 16'd1) & carry_in[15:0]);
-    return carry_in == {carry_out, 1'b0};
-  endfunction
 
   localparam int QUEUE_DEPTH = 4;
 
@@ -192,10 +183,10 @@ module btu_capture #(
     logic [2:0]  count;
     logic        lost_pending;
     logic [15:0] dropped;
-    logic        written_clk;
-    logic [47:0] written_timestamp;
-    logic [31:0] elapsed;
-    logic        borrow;
+    logic        write_any;
+    logic [15:0] since_low;
+    logic [15:0] since_high;
+    logic        since_carry;
     logic        far_apart;
     logic [1:0]  short_address;
     logic        short_response;
@@ -336,24 +327,36 @@ module btu_capture #(
     assign drop_response  = response_traced_q & ~write_response;
 
     // distance to the last event written, a response behind an address of the same cycle is near
-    // The upper 17 bits are compared for equality or a difference of one, so that the 48-bit
-    // borrow chain stays out of the cycle.
-    assign elapsed        = timestamp_q[31:0] - written_timestamp[31:0];
-    assign borrow         = elapsed[31] ^ timestamp_q[31] ^ written_timestamp[31];
-    assign far_apart      = borrow ? ~follows(timestamp_q[47:31], written_timestamp[47:31])
-                                   : timestamp_q[47:31] != written_timestamp[47:31];
-    assign short_address  = {elapsed < 32'd511, elapsed < 32'd63};
-    assign short_response = elapsed < 32'd32767;
+    // Every written event is written at its edge 2, so the distance between the timestamps of two
+    // written events equals the number of clk_core cycles between their writes. The distance is
+    // therefore counted, from 1 in the cycle after a write, and saturates at 2^31: far_apart and
+    // short_delta are compares of registers, where a 32-bit subtraction of the timestamps had been
+    // a borrow chain of about 30 cells (run route-13). The count runs on the free-running clock,
+    // since a gated clock would miss cycles in which the channel is idle, and starts saturated
+    // after a core reset. The 16-bit halves step together through a registered carry, as in
+    // btu_timestamp.
+    assign write_any      = write_address | write_response;
+    assign far_apart      = since_high[15];
+    assign short_address  = {since_high == 16'd0 && since_low < 16'd511,
+                             since_high == 16'd0 && since_low < 16'd63};
+    assign short_response = since_high == 16'd0 && since_low < 16'd32767;
 
-    btu_clock_gate u_clock_gate_written (
-      .clk         (clk),
-      .enable      (write_address | write_response),
-      .test_enable (scan_en),
-      .gated_clk   (written_clk)
-    );
-
-    always_ff @(posedge written_clk) begin
-      written_timestamp <= timestamp_q;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        since_low   <= 16'd0;
+        since_high  <= 16'h8000;
+        since_carry <= 1'b0;
+      end else if (write_any) begin
+        since_low   <= 16'd1;
+        since_high  <= 16'd0;
+        since_carry <= 1'b0;
+      end else if (!since_high[15]) begin
+        since_low   <= since_low + 16'd1;
+        since_carry <= since_low == 16'hfffe;
+        if (since_carry) begin
+          since_high <= since_high + 16'd1;
+        end
+      end
     end
 
     assign address_entry = '{

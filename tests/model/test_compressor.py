@@ -225,6 +225,16 @@ def test_timestamp_wraps_at_48_bits():
     assert [event.timestamp for event in decode_events(records)] == [top, 3]
 
 
+def test_distance_counts_cycles_not_timestamps_modulo_2_48():
+    # 2^48 + 5 cycles apart: the timestamps differ by 5 modulo 2^48, but capture's distance
+    # count saturated at 2^31, so a time record goes first
+    events = [ResponseEvent(7, 1), ResponseEvent(7 + (1 << 48) + 5, 1)]
+    records = code_all(ChannelCoder(0, 4), events)
+    assert [record.kind for record in records] == [Kind.TIME, Kind.RESPONSE, Kind.TIME, Kind.RESPONSE]
+    assert records[2].timestamp == 12
+    assert records[3].delta == 0
+
+
 # lost flag
 
 def test_lost_flag_goes_on_next_event_record():
