@@ -78,6 +78,15 @@ set open {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set name [$inst getName]
+
+    # The status snapshot and its clock gate join the register block that
+    # reads them. Left free, the frame count's copy settled beside the
+    # packer, 240 um from the tree buffers that the frame buffer pushed
+    # aside, with 199 to 222 ps of clock-pin slew (runs route-12, route-13).
+    if {[string match {u_config.status_*} $name] || [string match {u_config.u_gate_status.*} $name]} {
+        dict set label $inst registers
+        continue
+    }
     foreach {prefix region} $unit_prefixes {
         if {[string match "$prefix\[./\]*" $name]} {
             dict set label $inst $region
