@@ -168,7 +168,7 @@ check-floorplan-bad:
 .PHONY: test test-model test-bench
 
 test: test-model test-bench flow-ci check-floorplan-bad check-port-b check-port-b-bad check-xprop check-xprop-bad \
-	check-scan-placed check-tm2-bad check-latency check-latency-bad
+	check-scan-placed check-tm2-bad check-latency check-latency-bad check-distance check-distance-bad
 
 # scan chains of the placed netlist, and the cut chain that must fail
 .PHONY: check-scan-placed
@@ -212,7 +212,8 @@ check-xprop-bad:
 # sign-off from a clean checkout: the layout, the signoff command and the
 # project's own checks, each run whatever the others gave
 OWN_CHECKS := check-floorplan check-clock-tree check-clock-tree-bad check-scan check-scan-bad \
-	check-tm2 check-tm2-bad check-latency check-latency-bad check-xprop check-xprop-bad \
+	check-tm2 check-tm2-bad check-latency check-latency-bad check-distance check-distance-bad \
+	check-xprop check-xprop-bad \
 	check-port-b check-port-b-bad check-floorplan-bad
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds

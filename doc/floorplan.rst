@@ -91,7 +91,14 @@ points along both gaps. The channel height is what the core height leaves:
     (1689.66 - 6 x 219.77 - 2 x 2.0) / 3 = 122.35 um
 
 The channel holds the FIFO pin registers of both macros along their 685 um
-of pins.
+of pins. After global placement every flop that takes a macro output on its
+D pin or drives a macro input from its Q pin is moved to its pin, in the
+first row outside the halo, together with a multiplexer that feeds the flop
+its own output, and the scan chains are stitched afterwards. The fenced
+placement had pulled these flops along the channel towards their far loads,
+up to 295 um from the pin, and the read-data pins then carried 64 to 92 fF
+against their limit of 64 fF (runs route-12 and route-13). The frame
+buffers' pin registers in the packer's channel are placed in the same way.
 
 The frame buffers stand 70 um from the east edge. Frame buffer 1 (R0) lies
 flush with the north edge and frame buffer 0 (MX) below it, with a channel of
@@ -160,6 +167,16 @@ the global route (runs route-4 and route-5), and dropped with it; its own
 effect was not measured. The reset synchronizers and the cells whose neighbours split
 evenly stay free, 101 cells in all. They are placed in the part of the east
 half that no region covers.
+
+The status snapshot (`u_config.status_frame_count`, `status_drop_count`) and
+its clock gate are held in the register block's region, beside the
+registers that read them. Following their data, the frame count's copy sat
+in the packer's channel and the drop counts' copies in the three west bands,
+so the one gated clock spread over the whole block. Its tree buffers for the
+packer's channel were pushed below frame buffer 0, 240 um from their sinks,
+and those sinks had 199 to 222 ps of clock-pin slew at the typical corner
+(runs route-12 and route-13). The data now crosses the block instead, on
+paths of one `clk_core` cycle.
 
 A region has a single box. The global placer stops when one region has two
 boxes (GPL-0301, with the whole core counted as fixed area).

@@ -1,7 +1,8 @@
 CHECKS := build/checks
 GDS ?= build/btu/6_final.gds
 
-.PHONY: check-tm2 check-tm2-bad check-latency check-latency-bad check-clock-tree check-clock-tree-bad
+.PHONY: check-tm2 check-tm2-bad check-latency check-latency-bad check-distance check-distance-bad check-clock-tree \
+	check-clock-tree-bad
 
 # TopMetal2 spacing beside wide lines (TM2.bR) on the final layout
 check-tm2:
@@ -37,6 +38,31 @@ check-latency-bad:
 		cat $(LATENCY_BAD).txt; echo "FAIL the extra write stage did not fail on latency alone"; exit 1; \
 	fi
 	@echo "PASS the extra write stage fails the latency measurement, with no assertion of the design firing"
+
+# time records at a channel distance of 2^31 cycles, and timestamps across 2^32 and 2^48
+check-distance:
+	scripts/distance_boundary.sh $(CHECKS)/distance
+
+# Each patch moves the distance count by one cycle at the boundary, one early and one late. Each
+# must fail with errors at its own distance only, and with no assertion of the design firing.
+DISTANCE_BAD := $(CHECKS)/distance_bad
+DISTANCE_BAD_CASES := saturates_early:2147483647:"time record .*, none expected" \
+	counts_from_zero:2147483648:"no time record ahead of it"
+check-distance-bad:
+	@for entry in $(DISTANCE_BAD_CASES); do \
+		name=$${entry%%:*}; rest=$${entry#*:}; distance=$${rest%%:*}; message=$${rest#*:}; \
+		work=$(DISTANCE_BAD)/$$name; \
+		rm -rf $$work/source; mkdir -p $$work/source; cp -r rtl $$work/source/; \
+		patch -s -p1 -d $$work/source < tests/cases/distance_$$name.patch || exit 1; \
+		scripts/distance_boundary.sh $$work $$work/source > $$work.txt; status=$$?; \
+		if [ $$status -ne 1 ] || ! grep -q "^ERROR .* at distance $$distance: $$message" $$work.txt \
+			|| grep "^ERROR" $$work.txt | grep -qv " at distance $$distance: " \
+			|| grep -q "Assertion failed in [^ ]*\.dut\." $$work.txt; then \
+			cat $$work.txt; echo "FAIL the bench did not fail on $$name at distance $$distance alone"; exit 1; \
+		fi; \
+		echo "PASS $$name fails at distance $$distance alone"; \
+	done
+	@echo "PASS the distance count one cycle early and one cycle late both fail the bench"
 
 # SRAM clock lead and the ECO's free sink slots on the final layout
 CLOCK_TREE_DB ?= 6_final

@@ -1,0 +1,84 @@
+Verification plan
+=================
+
+The behaviour of `btu` is checked at its ports by one self-checking
+testbench, written from the interface description, and by a few smaller
+benches that measure what the testbench cannot see from the ports in a
+short run. A Python model of record coding, decoding and framing comes
+first and has its own tests. `signoff` runs the testbench on the RTL and on
+both netlists, and draws mutants and measures coverage with it.
+
+Top-level testbench
+-------------------
+
+The testbench drives the three snoop ports, the register port and
+`fs_tready`, decodes every frame on the stream as an analyzer would, and
+compares the records with the handshakes that it drove, cycle numbers
+included. Each run is named by its plusargs and ends with `BENCH PASS` only
+when every check ran.
+
+================ ==============================================================
+run              main subject
+================ ==============================================================
+workload         sustained traffic on all channels, the packer's words per
+                 cycle (`FIGURE packer_words_per_cycle`) and the activity for
+                 power
+stream           random MAC addresses and payload limits, random and
+                 one-in-four `fs_tready`
+regs             reset values, stored bits, unmapped numbers, the four-phase
+                 register handshake
+overflow         bursts that overrun the event queue, with each drop predicted
+records          every record format and delta field boundary, time records
+                 at an interval of 1, the latency bound
+filters          address filters, and no response record while a filter is on
+flush            flush with nothing to send, while both buffers are full, and
+                 at the payload limits 0, 2, 3, 371 and 372
+stall            a stalled stream that fills both frame buffers and a FIFO
+resets           each reset alone in mid-traffic, at its minimum length
+reset_settings   a core reset in each cycle of a settings transfer
+reset_buffers    core and MAC resets in each cycle of a buffer hand-over
+resets seed 3    the resets run with another random draw
+================ ==============================================================
+
+Own benches and checks
+----------------------
+
+==================== =================================================== ==========================
+check                what it shows                                       bad input that must fail
+==================== =================================================== ==========================
+check-latency        every record of an idle channel is in its FIFO      one more register stage in
+                     within 8 cycles of its handshake                    the FIFO write path
+check-distance       the time record at a distance of 2^31 cycles, and   the distance count one
+                     timestamps across 2^32 and 2^48                     cycle early, and one late
+check-xprop          no control output unknown after each reset          a `reg_req` left unknown
+                     (four-state simulation)
+check-scan           every chain of the final netlist shifts a pattern   a cut chain
+                     end to end
+check-port-b         the frame buffers' port B controls reset            an asynchronous port B
+                     synchronously                                       control
+==================== =================================================== ==========================
+
+The layout checks (floorplan targets, SRAM clock lead, TopMetal2 spacing)
+are described with the floorplan.
+
+Distance boundary bench
+-----------------------
+
+A time record goes ahead of an event whose distance to the previous record
+of its channel is 2^31 cycles or more. Such a gap is 18.7 s of simulated
+time, so the distance bench skips idle time instead of waiting for it. At a
+falling edge of `clk_core`, while every channel is idle, it adds the same
+number of cycles to the timestamp counters (`u_timestamp`) and to every
+channel's distance count (`since_low`, `since_high`), saturating the count
+at 2^31 and setting each registered carry as its counter implies. The design
+then holds the state that it would have reached after that many idle
+cycles. Each channel gets one event at a distance of 2^31 - 1, 2^31 and
+2^31 + 1, and two of these rounds make the timestamp cross 2^32 and 2^48 by
+counting through its own carries. At 2^31 - 1 the event carries a delta
+word of exactly 2^31 - 1 and no time record; at 2^31 and above a time record
+with the event's full timestamp goes first and the event follows with a
+delta of 0. Every decoded timestamp must equal the cycle at which the bench
+sampled the handshake plus the skipped cycles.
+
+The bench presets state by hierarchical names, so it runs on the RTL only.
+Its limits are listed with the other known gaps in the README.
