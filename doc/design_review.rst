@@ -226,3 +226,59 @@ a floorplan and global placement of the revised scripts.
      - Both texts corrected, with the strip's share of vertical tracks
        (about 59%).
      - global route overflow 0 (runs route-11, route-12).
+
+Closure revision
+----------------
+
+The distance count in the capture units (commit b0c77d6), the status
+snapshot in the register block's region and the move of the SRAM pin
+registers to their pins (commit 897ae03) were reviewed in the same way, from
+the requirements, the plan, the specification and the floorplan chapter,
+with read-only analyses of route-13's layout and of route-14 through its
+global route. No fault was found in the first two. The review worked
+through the equality of the count and the timestamp difference (every
+written event is written at its edge 2), an address and a response written
+in one cycle, drops and a full queue, the first event after a core reset,
+a channel disabled and enabled again, clock gating, scan, the 2^48 wrap and
+the model's rule. For the status snapshot it checked the data paths into
+it (+5.92 ns after the tree), the clock-pin slew at its sinks (0.061 ns at
+the slow corner, estimated), the crossing to `clk_reg`, the nets across the
+FIFO column (the same 128 as before), the region's density (48.8% at the
+floorplan), the chains and the free sink slots kept for the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - Most hold paths of the FIFO pin registers are two gates, not one
+       multiplexer. Q of `u_fifo_cpu_wr.write_data_pin[20]` drives a
+       `nor2_1` that reaches D through an `a21oi_1`; the script moved
+       neither, and they stayed 236 and 245 um from the register, as did
+       gates of 188 of the 300 registers with a hold path. At placement 50
+       SRAM inputs had over 0.45 ns of slew, and `A_DIN[20]` of
+       `u_fifo_cpu_wr` 0.604 ns against its limit of 0.60 ns.
+     - minor
+     - Each register takes along the gates of single fanout in its data
+       cone, up to three levels back from D. Repair margins on every net
+       were not adopted: a tighter slew target had made the global route
+       overflow (runs route-4, route-5).
+     - the count of cone cells in the global placement log; sign-off's
+       slew check of the release run.
+   * - CR-2
+     - `fb_write_address`, `fb_write_data` and `fb_read_address` drive the
+       same pin of both frame buffers. The script moved each of these 50
+       registers twice and left it at frame buffer 1's face, 104 to 119 um
+       from frame buffer 0's pin; port B address pins had up to 0.555 ns of
+       slew at placement, against 0.124 ns in route-13. The log's count of
+       672 registers was 622.
+     - minor
+     - A register on both macros of the pair goes midway between its two
+       pins and is counted once.
+     - the count in the global placement log (622); sign-off's slew check
+       of the release run.

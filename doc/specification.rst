@@ -507,15 +507,21 @@ The RTL is frozen at commit a8d725f, with `HIST_DEPTH` 2, and the outline
 above is fixed from then on. A later RTL change needs a reason from a report,
 a review or a failing test, and is listed here.
 
-============ =================================================================
-unit         change and reason
-============ =================================================================
-btu_capture  The distance to the previous written event is counted per
-             channel (two 16-bit halves with a registered carry, saturating
-             at 2^31) instead of subtracting the 32 low timestamp bits of the
-             two events. The subtraction was a borrow chain of about 30
-             cells, 5.8 ns with no wire, and held every remaining setup
-             miss of run route-13 (-0.892 ns at global route, 30 endpoints).
-             Beyond 2^48 idle cycles the far bit is now set where the
-             modulo difference would have cleared it.
-============ =================================================================
+============== =================================================================
+unit           change and reason
+============== =================================================================
+btu_capture    The distance to the previous written event is counted per
+               channel (two 16-bit halves with a registered carry, saturating
+               at 2^31) instead of subtracting the 32 low timestamp bits of the
+               two events. The subtraction was a borrow chain of about 30
+               cells, 5.8 ns with no wire, and held every remaining setup
+               miss of run route-13 (-0.892 ns at global route, 30 endpoints).
+               Beyond 2^48 idle cycles the far bit is now set where the
+               modulo difference would have cleared it.
+btu_compressor The delta of a record is subtracted in two 16-bit halves, the
+               upper one with and without the lower half's borrow, which only
+               selects. As one 32-bit subtraction the borrow rippled through
+               37 cells after the queue head, the worst path at the global
+               route of run route-14 (-0.287 ns, 9 endpoints). The delta is
+               unchanged.
+============== =================================================================
