@@ -264,12 +264,17 @@ floorplan), the chains and the free sink slots kept for the ECO.
        SRAM inputs had over 0.45 ns of slew, and `A_DIN[20]` of
        `u_fifo_cpu_wr` 0.604 ns against its limit of 0.60 ns.
      - minor
-     - Each register takes along the gates of single fanout in its data
-       cone, up to three levels back from D. Repair margins on every net
-       were not adopted: a tighter slew target had made the global route
-       overflow (runs route-4, route-5).
-     - the count of cone cells in the global placement log; sign-off's
-       slew check of the release run.
+     - Each register took along the gates of single fanout in its data
+       cone, up to three levels back from D, in run route-15; that run's
+       global route read -6.01 ns before repair and -2.01 ns after its first
+       round (route-14: -1.35 and -0.41 ns), with logic of the prefetch
+       counters split between the `mot` channel and the prefetch region, and
+       it was stopped. The change was withdrawn with the others of that run,
+       and the fault stays open. Repair margins on every net were not
+       adopted: a tighter slew target had made the global route overflow
+       (runs route-4, route-5).
+     - open: sign-off's slew check reads 0.635 and 0.621 ns on two write-data
+       pins of the `dsp` FIFOs in run route-14.
    * - CR-2
      - `fb_write_address`, `fb_write_data` and `fb_read_address` drive the
        same pin of both frame buffers. The script moved each of these 50
@@ -278,7 +283,7 @@ floorplan), the chains and the free sink slots kept for the ECO.
        slew at placement, against 0.124 ns in route-13. The log's count of
        672 registers was 622.
      - minor
-     - A register on both macros of the pair goes midway between its two
-       pins and is counted once.
-     - the count in the global placement log (622); sign-off's slew check
-       of the release run.
+     - A register on both macros of the pair went midway between its two
+       pins in run route-15, and was withdrawn with it. Open; sign-off
+       reads no frame-buffer pin over its limits in run route-14.
+     - the placement log and sign-off's slew check.

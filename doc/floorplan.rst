@@ -93,13 +93,14 @@ points along both gaps. The channel height is what the core height leaves:
 The channel holds the FIFO pin registers of both macros along their 685 um
 of pins. After global placement every flop that takes a macro output on its
 D pin or drives a macro input from its Q pin is moved to its pin, just
-outside the halo, with the gates of single fanout in its data cone (up to
-three levels, which holds its hold path), and the scan chains are stitched
-afterwards. A flop on the same pin of both frame buffers goes midway
-between them. The fenced
-placement had pulled these flops along the channel towards their far loads,
-up to 295 um from the pin, and the read-data pins then carried 64 to 92 fF
-against their limit of 64 fF (runs route-12 and route-13).
+outside the halo, together with a multiplexer that feeds the flop its own
+output where its hold path is one, and the scan chains are stitched
+afterwards. The fenced placement had pulled these flops along the channel
+towards their far loads, up to 295 um from the pin, and the read-data pins
+then carried 64 to 92 fF against their limit of 64 fF (runs route-12 and
+route-13). Most hold paths are two gates, which stay behind, and a flop on
+the same pin of both frame buffers ends at frame buffer 1's face (design
+review, CR-1 and CR-2).
 
 The frame buffers stand 70 um from the east edge. Frame buffer 1 (R0) lies
 flush with the north edge and frame buffer 0 (MX) below it, with a channel of

@@ -518,10 +518,11 @@ btu_capture    The distance to the previous written event is counted per
                miss of run route-13 (-0.892 ns at global route, 30 endpoints).
                Beyond 2^48 idle cycles the far bit is now set where the
                modulo difference would have cleared it.
-btu_compressor The delta of a record is subtracted in two 16-bit halves, the
-               upper one with and without the lower half's borrow, which only
-               selects. As one 32-bit subtraction the borrow rippled through
-               37 cells after the queue head, the worst path at the global
-               route of run route-14 (-0.287 ns, 9 endpoints). The delta is
-               unchanged.
+btu_config     The flush start leaves through a register, so that it reaches
+               the packer one cycle later and fans out to the 60 flush marks
+               from among them. Combinational, it crossed the block on
+               repeater chains and was the worst path of run route-12
+               (-1.300 ns) and, after the timing ECO round, of run route-14e
+               (-1.850 ns). A flush marks the records published up to one
+               cycle later than before.
 ============== =================================================================

@@ -132,10 +132,6 @@ module btu_compressor #(
   // the timestamps give its delta. Capture has compared the delta with the escape values against
   // the event before it, and after a time record the delta is 0.
   logic [31:0]      delta;
-  logic [15:0]      delta_low;
-  logic             delta_borrow;
-  logic [15:0]      delta_high;
-  logic [15:0]      delta_high_borrowed;
   logic [2:0][31:0] record_word;
   logic [1:0]       record_words;
   logic             delta_short_hit;
@@ -145,14 +141,7 @@ module btu_compressor #(
   logic [1:0]       miss_words;
   logic [1:0]       response_words;
 
-  // The upper half is subtracted with and without the borrow of the lower half, and the borrow
-  // only selects. Mapped as one 32-bit subtraction, the borrow rippled through about 30 cells
-  // after the queue head, the worst path at global route in run route-14.
-  assign {delta_borrow, delta_low} = {1'b0, event_timestamp[15:0]} - {1'b0, previous_timestamp[15:0]};
-  assign delta_high               = event_timestamp[31:16] - previous_timestamp[31:16];
-  assign delta_high_borrowed      = event_timestamp[31:16] - previous_timestamp[31:16] - 16'd1;
-  assign delta                    = {delta_borrow ? delta_high_borrowed : delta_high, delta_low};
-
+  assign delta                = event_timestamp[31:0] - previous_timestamp;
   assign delta_short_hit      = event_short[0] | ~records_coded;
   assign delta_short_miss     = event_short[1] | ~records_coded;
   assign delta_short_response = event_short[0] | ~records_coded;

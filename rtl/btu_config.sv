@@ -137,24 +137,33 @@ module btu_config (
   // a request that falls while its flush runs was cut by a register reset,
   // and its completion is not acknowledged, because a request raised again
   // in the meantime belongs to a newer flush that the packer has not marked
+  // The start reaches the packer one cycle later through a register that
+  // is placed among its loads. Combinational, it fanned out from here to the
+  // 60 flush marks on long repeater chains, the worst path of runs route-12
+  // and route-14e. The packer cannot report a flush done before it sees the
+  // start, because its flush is not active until then.
   logic flush_busy;
   logic flush_cut;
+  logic flush_begin;
 
-  assign flush_start = flush_request_seen & ~flush_busy & ~flush_ack;
+  assign flush_begin = flush_request_seen & ~flush_busy & ~flush_ack;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flush_busy <= 1'b0;
-      flush_cut  <= 1'b0;
-      flush_ack  <= 1'b0;
+      flush_start <= 1'b0;
+      flush_busy  <= 1'b0;
+      flush_cut   <= 1'b0;
+      flush_ack   <= 1'b0;
     end else begin
-      if (flush_start) begin
+      flush_start <= flush_begin;
+
+      if (flush_begin) begin
         flush_busy <= 1'b1;
       end else if (flush_done) begin
         flush_busy <= 1'b0;
       end
 
-      if (flush_start | flush_done) begin
+      if (flush_begin | flush_done) begin
         flush_cut <= 1'b0;
       end else if (flush_busy & ~flush_request_seen) begin
         flush_cut <= 1'b1;
