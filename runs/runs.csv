@@ -29,3 +29,6 @@ route-12,2026-12-26,610fd7e,2,final and sign-off,-1.300,-10.31,0.689,10.132,-0.1
 route-12e,2026-12-26,610fd7e,2,timing ECO round (stopped),n/a,n/a,n/a,n/a,n/a,n/a,279,n/a,n/a,make eco ECO_ROUNDS=1 on route-12's routed block (5 threads): 176 diodes and 167 repair cells; 584 nets rerouted; detailed route stalled at 223 to 280 faults (shorts with supply straps over the FIFO column); stopped in pass 21
 route-12x,2026-12-27,d61b215,2,timing ECO round (ended with faults),-2.012,-18.700,0.528,9.912,-0.334,n/a,17,n/a,n/a,flow/eco.tcl with parasitics per corner and ECO_ROUNDS=1 on route-12's routed block (6 threads): read -1.300 ns and -0.116 ns as signoff does; repaired to +0.107 and +0.050 ns estimated; 737 nets rerouted; detailed route ended with 17 faults on one repeater net routed across the FIFO column; -2.012 ns after the round; not adopted
 route-13,2026-12-27,d61b215,2,final (detailed route with 418 faults),-0.873,-3.437,0.574,10.183,-0.023,0,418,n/a,n/a,release build from a clean clone with make signoff THREADS=8; parasitics per corner as signoff reads them and margins 0.4 ns setup 0.1 ns hold; global route -0.892 ns with all 30 misses in the capture units distance logic; detailed route 418 faults after 24 passes (2 h 4 min) mostly two repair nets guided across the FIFO column on Metal4; final-stage figures at scaled capacitance; runs/route-13.rst
+route-14,2026-12-27,897ae03,2,final and sign-off (detailed route with 4 faults),-0.400,-0.883,0.934,10.163,-0.008,0,4,1086920,48696,make signoff THREADS=8 from a clean clone: distance counted in capture; SRAM pin registers at their pins; status snapshot in the register block; Metal2-Metal4 closed over the SRAMs; global route -0.287 ns after antennas; detailed route 4 Metal5 shorts over the dsp read FIFO after 24 passes (47 min); sign-off setup -0.400 ns (4 endpoints; flush marks) hold -0.008 ns; clocks pass; 2 slew and 1 capacitance pins; 87 antenna nets; DRC clean; runs/route-14.rst
+route-14e,2026-12-27,897ae03,2,timing ECO round,-1.850,-19.318,0.940,10.164,0.002,n/a,3,n/a,n/a,make eco ECO_ROUNDS=1 on route-14's routed block (4 threads): 154 diodes; 57 buffers and 17 resized cells; 258 nets rerouted in 17 passes; 3 faults left; flush start to marks -1.850 ns; not adopted; runs/route-14e.rst
+route-15,2026-12-27,2c4570b,2,global route repair round 1 (stopped),-2.013,-18.517,0.850,9.483,0.051,0,n/a,n/a,n/a,compressor delta in halves; abc target 35%; pin-register cones; frame-buffer midpoints; first global route -6.014 ns against route-14's -1.354 ns; stopped and withdrawn; runs/route-15.rst
