@@ -213,7 +213,7 @@ check-xprop-bad:
 # project's own checks, each run whatever the others gave
 OWN_CHECKS := check-floorplan check-clock-tree check-clock-tree-bad check-scan check-scan-bad \
 	check-tm2 check-tm2-bad check-latency check-latency-bad check-distance check-distance-bad \
-	check-xprop check-xprop-bad \
+	check-xprop check-xprop-bad check-eco-lockstep check-eco-lockstep-bad \
 	check-port-b check-port-b-bad check-floorplan-bad
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds
