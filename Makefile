@@ -167,7 +167,7 @@ check-floorplan-bad:
 # global placement with the early sign-off and the floorplan check
 .PHONY: test test-model test-bench
 
-test: test-model test-bench flow-ci check-floorplan-bad check-port-b check-port-b-bad check-xprop check-xprop-bad \
+test: test-model test-bench test-eco flow-ci check-floorplan-bad check-port-b check-port-b-bad check-xprop check-xprop-bad \
 	check-scan-placed check-tm2-bad check-latency check-latency-bad check-distance check-distance-bad
 
 # scan chains of the placed netlist, and the cut chain that must fail

@@ -287,3 +287,69 @@ floorplan), the chains and the free sink slots kept for the ECO.
        pins in run route-15, and was withdrawn with it. Open; sign-off
        reads no frame-buffer pin over its limits in run route-14.
      - the placement log and sign-off's slew check.
+
+Functional ECO
+--------------
+
+The idle close of the revision `btu_eco` (eco/: RTL, specification and
+interface, model and bench patches) was reviewed in the same way, from the
+requirements, the plan and the patched copy of the sources, with the
+bench, the model's tests and a monitor on the close term run on that copy.
+The review worked through a grant and an idle close in one cycle, the
+payload compared (the words reserved equal the words written in the open
+state), the close timing at the ports, a flush pending at an idle close and
+a flush that starts in the close cycle, payload limits of 64 and below, the
+bit's holding flop and core copy, each reset in mid-count, the packer's
+clock gate, scan and test mode, the crossing entries and the free sink
+slots on the gates that take the nine new flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EC-1
+     - The specification counted an edge as idle when no FIFO or prefetch
+       buffer holds a word, but the count reads the packer's registered
+       `pending_words`, which sees a record one edge after its publication
+       and drops it one edge after its last pop. With a one-word record
+       published at the edge at which the count reaches 31, the
+       specification keeps the frame open and the RTL closes it (6 of the
+       15 idle closes in the bench runs had such timing).
+     - minor
+     - The specification states the rule as the packer sees it: a record of
+       n words waits from the second edge after its publication (edge
+       6 + n after its handshake) until the second edge after its last
+       word is moved. The RTL is unchanged.
+     - bench `records` (records after 31 and 32 idle cycles, one and two
+       words) and the model's tests.
+   * - EC-2
+     - `grant_next` gained `~close_idle`, although an idle close can never
+       meet a candidate (a whole record at a prefetch head clears the
+       count). The term changed the next state of 24 more registers inside
+       the one-cycle grant loop, 52 in all, each of which the layout ECO
+       would have to rewire on a frozen placement.
+     - minor
+     - The term is dropped, and an assertion in the packer holds that an
+       idle close never meets a candidate.
+     - the assertion in every bench run of the revision.
+   * - EC-3
+     - The bench widened its window for the bit by four cycles on the
+       ground that `CONTROL.IDLE_CLOSE` had no holding flop; the RTL holds
+       it in `u_regs.hold_idle_close`.
+     - minor
+     - The comment and the extra cycles are removed.
+     - bench runs `regs`, `records`, `flush`, `reset_settings`.
+   * - EC-4
+     - Nothing ran the revision: `make test` used the base tree only, so a
+       base change that stopped a patch from applying would leave CI green,
+       and signoff/btu_eco.toml had no layout files or `[frozen]` table.
+     - minor
+     - `make test` builds the patched copy, runs its model tests and the
+       revision's bench through `signoff` (test-eco). The layout ECO stage,
+       its `[frozen]` table and its 200-cell check are open.
+     - the CI log; open for the layout.

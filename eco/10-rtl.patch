@@ -1,6 +1,6 @@
 diff -ruN a/rtl/btu.sv b/rtl/btu.sv
---- a/rtl/btu.sv	2026-12-27 03:10:55.102031222 +0000
-+++ b/rtl/btu.sv	2026-12-27 03:11:00.087371375 +0000
+--- a/rtl/btu.sv	2026-12-27 06:09:34.533146502 +0000
++++ b/rtl/btu.sv	2026-12-27 06:09:34.544006479 +0000
 @@ -132,6 +132,7 @@
    logic [47:0]       mac_destination;
    logic [47:0]       mac_source;
@@ -50,8 +50,8 @@ diff -ruN a/rtl/btu.sv b/rtl/btu.sv
      .settings_load        (settings_load),
      .flush_request        (flush_request),
 diff -ruN a/rtl/btu_config.sv b/rtl/btu_config.sv
---- a/rtl/btu_config.sv	2026-12-27 03:10:55.102207332 +0000
-+++ b/rtl/btu_config.sv	2026-12-27 03:11:00.086802539 +0000
+--- a/rtl/btu_config.sv	2026-12-27 06:09:34.534062818 +0000
++++ b/rtl/btu_config.sv	2026-12-27 06:09:34.546003018 +0000
 @@ -17,6 +17,7 @@
    input  logic [47:0]      hold_mac_destination,
    input  logic [47:0]      hold_mac_source,
@@ -84,8 +84,8 @@ diff -ruN a/rtl/btu_config.sv b/rtl/btu_config.sv
      filter_base     <= hold_filter_base;
      filter_limit    <= hold_filter_limit;
 diff -ruN a/rtl/btu_packer.sv b/rtl/btu_packer.sv
---- a/rtl/btu_packer.sv	2026-12-27 03:10:55.102355049 +0000
-+++ b/rtl/btu_packer.sv	2026-12-27 03:10:55.109303020 +0000
+--- a/rtl/btu_packer.sv	2026-12-27 06:09:34.533524760 +0000
++++ b/rtl/btu_packer.sv	2026-12-27 06:09:42.557308742 +0000
 @@ -6,6 +6,7 @@
  
    input  logic             trace_enable,
@@ -134,20 +134,28 @@ diff -ruN a/rtl/btu_packer.sv b/rtl/btu_packer.sv
    logic grant_next;
    logic close_no_fit;
    logic close_frame;
-@@ -179,9 +202,10 @@
+@@ -179,9 +202,19 @@
    assign decide_next  = last_word | (state == STATE_OPEN);
    assign close_limit  = decide_next & limit_reached;
    assign close_flush  = decide_next & ~limit_reached & flush_active & marked_done_after;
--  assign grant_next   = decide_next & ~limit_reached & ~close_flush & any_candidate;
 +  assign close_idle   = decide_next & ~limit_reached & idle_ready;
-+  assign grant_next   = decide_next & ~limit_reached & ~close_flush & ~close_idle & any_candidate;
+   assign grant_next   = decide_next & ~limit_reached & ~close_flush & any_candidate;
    assign close_no_fit = grant_next & ~candidate_fits;
 -  assign close_frame  = close_limit | close_flush | close_no_fit;
 +  assign close_frame  = close_limit | close_flush | close_idle | close_no_fit;
++
++  // A whole record at a prefetch head clears the idle count before it can be granted, so an idle
++  // close never meets a candidate and the grant needs no term for it.
++  always_ff @(posedge packer_clk or negedge rst_n) begin
++    if (!rst_n) begin
++    end else if (close_idle) begin
++      assert (!any_candidate);
++    end
++  end
  
    // frame open
    logic       decide_open;
-@@ -313,7 +337,13 @@
+@@ -313,7 +346,13 @@
      end
  
      if (close_frame) begin
@@ -163,8 +171,8 @@ diff -ruN a/rtl/btu_packer.sv b/rtl/btu_packer.sv
  
      if (open_frame) begin
 diff -ruN a/rtl/btu_regs.sv b/rtl/btu_regs.sv
---- a/rtl/btu_regs.sv	2026-12-27 03:10:55.102462530 +0000
-+++ b/rtl/btu_regs.sv	2026-12-27 03:11:00.086194671 +0000
+--- a/rtl/btu_regs.sv	2026-12-27 06:09:34.533638814 +0000
++++ b/rtl/btu_regs.sv	2026-12-27 06:09:34.546529584 +0000
 @@ -26,6 +26,7 @@
    output logic [47:0]      hold_mac_destination,
    output logic [47:0]      hold_mac_source,

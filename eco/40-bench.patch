@@ -1,6 +1,6 @@
 diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
---- a/tb/btu_tb.sv	2026-12-27 02:51:16.582810887 +0000
-+++ b/tb/btu_tb.sv	2026-12-27 05:44:24.863997508 +0000
+--- a/tb/btu_tb.sv	2026-12-27 06:09:34.535081375 +0000
++++ b/tb/btu_tb.sv	2026-12-27 06:09:34.553916217 +0000
 @@ -229,10 +229,12 @@
    bit predict_drops;
    int handshakes;
@@ -519,8 +519,8 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
    initial begin
      errors = 0;
 diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
---- a/tb/btu_tb_pkg.sv	2026-12-27 02:51:16.582926293 +0000
-+++ b/tb/btu_tb_pkg.sv	2026-12-27 04:42:16.754691479 +0000
+--- a/tb/btu_tb_pkg.sv	2026-12-27 06:09:34.535360228 +0000
++++ b/tb/btu_tb_pkg.sv	2026-12-27 06:09:42.556662010 +0000
 @@ -19,6 +19,11 @@
    // close reasons
    localparam int CLOSE_FULL = 1;
@@ -543,18 +543,16 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
    localparam logic [31:0] CONTROL_RESET = 32'h0007_3F00;
    localparam logic [31:0] CONTROL_TRACE_ALL = 32'h0007_3F01;
  
-@@ -557,6 +563,19 @@
+@@ -557,6 +563,17 @@
        end
      endfunction
  
-+    // CONTROL.IDLE_CLOSE has no holding flop, so a transfer that is already under way can load a
-+    // new value from a write up to one clk_reg cycle before its acknowledge
 +    function bit idle_close_between(longint from_cycle, longint to_cycle);
 +      int low;
 +      int high;
 +      int unused;
 +      window(from_cycle, low, unused);
-+      window(to_cycle + 4, unused, high);
++      window(to_cycle, unused, high);
 +      for (int i = low; i <= high; i++)
 +        if (state[i].loaded && state[i].control[2]) return 1;
 +      return 0;
@@ -563,7 +561,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
      function bit header_allowed(longint cycle, logic [31:0] w0, logic [31:0] w1, logic [31:0] w2, logic [31:0] w3);
        int low;
        int high;
-@@ -623,6 +642,21 @@
+@@ -623,6 +640,21 @@
      endfunction
    endclass
  
@@ -585,7 +583,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
    class epoch_check;
      channel_check channel[CHANNELS];
      longint release_cycle;
-@@ -673,8 +707,11 @@
+@@ -673,8 +705,11 @@
      int records[4];
      int flush_frames;
      int full_frames;
@@ -597,7 +595,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
  
      function new();
        settings = new();
-@@ -691,8 +728,10 @@
+@@ -691,8 +726,10 @@
        for (int k = 0; k < 4; k++) records[k] = 0;
        flush_frames = 0;
        full_frames = 0;
@@ -608,7 +606,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
      endfunction
  
      function void start_epoch();
-@@ -720,6 +759,7 @@
+@@ -720,6 +757,7 @@
      function void clear_phase_counts();
        flush_frames = 0;
        full_frames = 0;
@@ -616,7 +614,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
        exact_frames = 0;
        largest_full = 0;
      endfunction
-@@ -1077,8 +1117,9 @@
+@@ -1077,8 +1115,9 @@
        return 0;
      endfunction
  
@@ -627,7 +625,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
        int e;
        int seq;
        int count;
-@@ -1133,7 +1174,17 @@
+@@ -1133,7 +1172,17 @@
        if (count != size - 7) fail($sformatf("frame %0d states %0d payload words but carries %0d", seq, count, size - 7));
        if (reason == CLOSE_FLUSH) flush_frames++;
        else if (reason == CLOSE_FULL) full_frames++;
@@ -645,7 +643,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
  
        ordered = ep.offset_known && open_ts + ep.offset >= order_from && open_ts + ep.offset <= order_to;
        if (!ordered) order_last = -1;
-@@ -1160,6 +1211,10 @@
+@@ -1160,6 +1209,10 @@
          take_record(ep, words[position], (n > 1) ? words[position + 1] : 32'h0,
                      (n > 2) ? words[position + 2] : 32'h0, arrival_cycle, ts);
          if (first_ts < 0) first_ts = ts;
@@ -656,7 +654,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
          position += n;
        end
        if (lost_flag != lost_seen) fail($sformatf("frame %0d lost flag %0d, records say %0d", seq, lost_flag, lost_seen));
-@@ -1169,6 +1224,13 @@
+@@ -1169,6 +1222,13 @@
                         ep.fit_room, first_words));
        ep.fit_pending = 0;
  

@@ -44,3 +44,10 @@ eco-lint: eco-source
 		-v $(ECO_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 		-v $(ECO_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 	@echo "PASS lint of the patched RTL"
+
+# the ECO revision's model tests and bench on the patched copy, so that a
+# base change that stops a patch from applying fails the test command
+.PHONY: test-eco
+test-eco: eco-source
+	cd $(ECO_SOURCE) && $(PYTHON) -m pytest -q tests/model
+	signoff run signoff/btu_eco.toml --only lock,design,bench
