@@ -414,7 +414,9 @@ def check_regions(report, design, floorplan, macros, settings, found):
     frame_west, frame_east = boxes["frame_0"][0], boxes["frame_0"][2]
     places.append(("u_prefetch_[a-z]+_(rd|wr)", (column_east, y0, x1, boxes["frame_0"][1])))
     places.append(("u_packer", (frame_west, boxes["frame_0"][3], frame_east, boxes["frame_1"][1])))
-    places.append(("u_frame_out", (frame_east, boxes["frame_0"][1], x1, boxes["frame_1"][3])))
+    # the output's read-data pin registers sit at the frame buffers' pins, in the packer's channel
+    channel = (frame_west, boxes["frame_0"][3], frame_east, boxes["frame_1"][1])
+    places.append(("u_frame_out", [(frame_east, boxes["frame_0"][1], x1, boxes["frame_1"][3]), channel]))
     places.append(("u_regs", (frame_west, y0, x1, boxes["frame_0"][1])))
     misplaced = []
     for pattern, area in places:
@@ -425,7 +427,8 @@ def check_regions(report, design, floorplan, macros, settings, found):
             misplaced.append(f"{pattern}: {away} of {len(members)}")
     report.line("unit places", not misplaced,
                 "captures and compressors west of their channel, fifo registers in the channels, prefetch "
-                "east of the column and south of the frame buffers, packer between them, output east, registers south"
+                "east of the column and south of the frame buffers, packer between them, output east (its pin registers "
+                "at the frame buffers' pins), registers south"
                 + (f"; away: {misplaced}" if misplaced else ""))
 
 
