@@ -420,6 +420,7 @@ module btu_tb;
         frame_open = 1;
         frame_start = $realtime;
         frame_start_cycle = core_cycle;
+        sb.stream_cycle = core_cycle;
         frames_started++;
       end
       if (fs_tvalid === 1'b1 && fs_tready) begin
@@ -455,6 +456,11 @@ module btu_tb;
     #0.05;
     if (reg_ack !== 1'b0) fail("reg_ack still high after rst_reg_n fell");
   end
+
+  // flush windows across resets
+  always @(negedge rst_reg_n) if (sb != null) sb.flushes.register_reset();
+
+  always @(negedge rst_core_n) if (sb != null) sb.flushes.core_reset();
 
   // register port protocol
   int reg_release_edges;
@@ -602,8 +608,14 @@ module btu_tb;
           last_write_state = sb.settings.add(reg_image, last_ack_cycle + 1, last_ack_cycle + 1 + sure_cycles);
           last_setting_time = last_ack_time;
         end
-        if (request.address == REG_CONTROL && request.data[1]) flush_requests++;
+        if (request.address == REG_CONTROL && request.data[1]) begin
+          flush_requests++;
+          sb.flushes.written(last_ack_cycle);
+        end
       end
+      if (!request.write && ((request.address == REG_CONTROL && !read_data[1]) ||
+                             (request.address == REG_STATUS && !read_data[0])))
+        sb.flushes.cleared(last_ack_cycle);
 
       if (reg_mode == 1) @(posedge clk_reg);
       if (reg_mode == 2) @(negedge clk_reg);
@@ -1955,6 +1967,8 @@ module btu_tb;
       reg_read(REG_STATUS, value);
       if (value[11:8] < 2 || value[11:8] > 8) fail($sformatf("STATUS.HIST_DEPTH reads %0d", value[11:8]));
       else history_depth = value[11:8];
+      // two clk_reg cycles of the acknowledge crossing, and the core's own synchronizer
+      sb.flushes.slack = int'(40.0 / core_period) + 3;
       sb.history_depth = (history_depth == 0) ? 4 : history_depth;
       if (value[31:24] != 8'd1) fail($sformatf("STATUS.VERSION reads %0d", value[31:24]));
     end

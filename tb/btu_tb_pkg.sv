@@ -654,8 +654,79 @@ package btu_tb_pkg;
     endfunction
   endclass
 
+  // CONTROL.FLUSH as the register port shows it. A window runs from the acknowledge of a flush
+  // write made while none was pending to the first read that finds the bit at 0, and can close
+  // one frame for flush per flush write made in it.
+  class flush_log;
+    longint begin_cycle[$];
+    longint end_cycle[$];
+    int writes[$];
+    int closed[$];
+    bit cut;
+    longint slack;
+
+    function new();
+      cut = 0;
+      slack = 0;
+    endfunction
+
+    function bit pending();
+      return end_cycle.size() > 0 && end_cycle[end_cycle.size() - 1] == NEVER;
+    endfunction
+
+    function void written(longint cycle);
+      if (pending()) begin
+        writes[writes.size() - 1]++;
+      end else begin
+        begin_cycle.push_back(cycle);
+        end_cycle.push_back(NEVER);
+        writes.push_back(1);
+        closed.push_back(0);
+      end
+      cut = 0;
+    endfunction
+
+    // After a register reset the bit reads 0 while a flush that the core had already taken runs
+    // on, so the window stays open until a later flush write has been seen to complete.
+    function void cleared(longint cycle);
+      if (pending() && !cut) end_cycle[end_cycle.size() - 1] = cycle;
+    endfunction
+
+    function void register_reset();
+      if (pending()) cut = 1;
+    endfunction
+
+    // the request is still raised when the core leaves its reset, so the flush may start again
+    function void core_reset();
+      if (pending()) writes[writes.size() - 1]++;
+    endfunction
+
+    // Frames arrive in the order they closed, so each goes to the earliest window that its close
+    // can fall in and that has a flush write left.
+    function bit take(longint close_low, longint close_high);
+      for (int i = 0; i < begin_cycle.size(); i++) begin
+        if (begin_cycle[i] - slack > close_high) break;
+        if (closed[i] >= writes[i]) continue;
+        if (end_cycle[i] != NEVER && end_cycle[i] + slack < close_low) continue;
+        closed[i]++;
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    function int writes_around(longint close_low, longint close_high);
+      int count;
+      count = 0;
+      for (int i = 0; i < begin_cycle.size(); i++)
+        if (begin_cycle[i] - slack <= close_high && (end_cycle[i] == NEVER || end_cycle[i] + slack >= close_low))
+          count += writes[i];
+      return count;
+    endfunction
+  endclass
+
   class scoreboard;
     settings_log settings;
+    flush_log flushes;
     epoch_check epochs[$];
     int decode_epoch;
     int history_depth;
@@ -666,6 +737,9 @@ package btu_tb_pkg;
     longint order_to;
     int order_last;
     int ordered_records;
+
+    // bench cycle at which the frame being taken began on the stream
+    longint stream_cycle;
 
     int trace_channel;
     int frames;
@@ -679,6 +753,8 @@ package btu_tb_pkg;
     function new();
       settings = new();
       decode_epoch = 0;
+      flushes = new();
+      stream_cycle = 0;
       trace_channel = -1;
       history_depth = 4;
       last_mac_reset = -1.0;
@@ -1094,6 +1170,7 @@ package btu_tb_pkg;
       longint open_ts;
       longint open_cycle;
       longint first_ts;
+      int pending_writes;
       longint ts;
 
       e = epoch_of(start);
@@ -1179,6 +1256,18 @@ package btu_tb_pkg;
       ep.have_open = 1;
       ep.last_open_ts = open_ts;
       open_cycle = open_ts + ep.offset;
+
+      // the close rewrites header word 5 after the seven header words and the payload
+      if (reason == CLOSE_FLUSH && !flushes.take(open_cycle + 6 + count, stream_cycle)) begin
+        pending_writes = flushes.writes_around(open_cycle + 6 + count, stream_cycle);
+        if (pending_writes == 0)
+          fail($sformatf("frame %0d closed for flush between cycles %0d and %0d, while no flush was pending", seq,
+                         open_cycle + 6 + count, stream_cycle));
+        else
+          fail($sformatf("frame %0d closed for flush between cycles %0d and %0d, beyond one frame for each of the %0d flush writes pending then",
+                         seq, open_cycle + 6 + count, stream_cycle, pending_writes));
+      end
+
       if (!settings.header_allowed(open_cycle, words[0], words[1], words[2], words[3]))
         fail($sformatf("frame %0d header %08h %08h %08h %08h matches no programmed addresses and EtherType", seq,
                        words[0], words[1], words[2], words[3]));
