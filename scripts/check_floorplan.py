@@ -392,8 +392,12 @@ def check_regions(report, design, floorplan, macros, settings, found):
         report.line(f"density {name}", density <= limit,
                     f"{100 * density:.1f}% of {area / dbu / dbu:.0f} um2 at the floorplan, at most {100 * limit:.0f}%; "
                     f"{100 * placed / area if area else 0:.1f}% as placed")
+        allowed = list(design["regions"].get(name, boxes))
+        if name == "frame_output":
+            # read-data pin registers, moved to the frame buffers' pins after global placement
+            allowed += design["regions"].get("packer", floorplan["regions"].get("packer", []))
         strays += sum(1 for _, component, b in cells if component["region"] == name
-                      and not inside_any(centre(b), design["regions"].get(name, boxes)))
+                      and not inside_any(centre(b), allowed))
     report.line("region members", strays == 0, f"{strays} cells outside their own region")
 
     # the plan's places for the units, tested on their named cells
