@@ -32,3 +32,4 @@ route-13,2026-12-27,d61b215,2,final (detailed route with 418 faults),-0.873,-3.4
 route-14,2026-12-27,897ae03,2,final and sign-off (detailed route with 4 faults),-0.400,-0.883,0.934,10.163,-0.008,0,4,1086920,48696,make signoff THREADS=8 from a clean clone: distance counted in capture; SRAM pin registers at their pins; status snapshot in the register block; Metal2-Metal4 closed over the SRAMs; global route -0.287 ns after antennas; detailed route 4 Metal5 shorts over the dsp read FIFO after 24 passes (47 min); sign-off setup -0.400 ns (4 endpoints; flush marks) hold -0.008 ns; clocks pass; 2 slew and 1 capacitance pins; 87 antenna nets; DRC clean; runs/route-14.rst
 route-14e,2026-12-27,897ae03,2,timing ECO round,-1.850,-19.318,0.940,10.164,0.002,n/a,3,n/a,n/a,make eco ECO_ROUNDS=1 on route-14's routed block (4 threads): 154 diodes; 57 buffers and 17 resized cells; 258 nets rerouted in 17 passes; 3 faults left; flush start to marks -1.850 ns; not adopted; runs/route-14e.rst
 route-15,2026-12-27,2c4570b,2,global route repair round 1 (stopped),-2.013,-18.517,0.850,9.483,0.051,0,n/a,n/a,n/a,compressor delta in halves; abc target 35%; pin-register cones; frame-buffer midpoints; first global route -6.014 ns against route-14's -1.354 ns; stopped and withdrawn; runs/route-15.rst
+route-16,2026-12-27,cb98bae,2,final and sign-off (detailed route with 5 faults),0.331,0.000,0.827,10.038,0.051,0,5,1081710,48521,make signoff THREADS=8 from a clean clone: flush start through a register; global route -0.045 ns after antennas; detailed route 5 Metal5 shorts just inside macro pin edges after 24 passes (58 min); sign-off setup +0.331 ns hold +0.051 ns at every corner and mode; clocks pass (77 ps; port skew 0.488 ns); 5 SRAM input slew pins; 118 antenna nets; DRC clean; LVS 2 shorts; runs/route-16.rst

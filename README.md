@@ -9,9 +9,9 @@ into Ethernet frames that leave as a 32-bit AXI4-Stream to the SoC's Gigabit
 MAC. It is one flat block, `btu`, in IHP SG13G2 with eight two-port 512x32
 SRAMs, at 115 MHz.
 
-<img src="runs/route-14.png" width="420" alt="routed btu, run route-14">
+<img src="runs/route-16.png" width="420" alt="routed btu, run route-16">
 
-The picture is the routed layout of run route-14, Metal2 to TopMetal2: the
+The picture is the routed layout of run route-16, Metal2 to TopMetal2: the
 FIFO column of three facing SRAM pairs 630 um from the west edge, capture
 and compression of the three ports west of it, the frame-buffer pair in the
 north-east corner with the packer between them, the prefetch buffers below
@@ -27,62 +27,63 @@ The design is **not signed off**. The RTL is frozen (commit a8d725f,
 fixed at 2196.00 x 1689.66 um. The RTL, the testbench, the reference model,
 the constraints and the flow exist at full size, and every bench run passes.
 
-The figures below come from run route-14 (commit 897ae03): `make signoff`
-from a clean clone at 8 threads, synthesis to GDS in 1 h 27 min, then
-`signoff` whole. Every `signoff` figure reads the slow corner at the kit's
-maximum RC (capacitance times 1.12) and the fast corner at its minimum
-(times 0.88); the flow estimates and extracts parasitics the same way.
-The commits after 897ae03 change the flush start (a register stage) and
-add the ECO revision's patches; a build of them was running when these
-figures were written.
+The figures below come from run route-16 (commit cb98bae): `make signoff`
+from a clean clone at 8 threads, synthesis to GDS in 1 h 37 min, then
+`signoff` whole and every own check. Every `signoff` figure reads the slow
+corner at the kit's maximum RC (capacitance times 1.12) and the fast corner
+at its minimum (times 0.88); the flow estimates and extracts parasitics the
+same way. The commits after cb98bae change no input of the layout: they add
+the ECO revision's patches, a bench check, the floorplan check's place for
+the frame output's pin registers, documents and run records.
 
-Closed in route-14: clock-pin slew and port skew (the status snapshot now
-sits with its clock gate in the register block), SRAM read-data
-capacitance (the pin registers sit at their pins), DRC, IR drop, power,
-the SRAM clock lead, crossings, equivalence, gate simulation, mutants,
-coverage and scan. Open, each in signoff/pending with its figure:
+Closed in route-16: setup and hold at every corner and in both modes (the
+capture units' distance is counted instead of subtracted, and the flush
+start leaves btu_config through a register), clock-pin slew and port skew
+(the status snapshot sits with its clock gate in the register block), SRAM
+read-data capacitance (the pin registers sit at their pins), DRC, IR drop,
+power, the SRAM clock lead, crossings, equivalence, gate simulation,
+mutants, coverage and scan. Open, each in signoff/pending with its figure:
 
-- `clk_core` setup, -0.400 ns at the slow corner on 4 of 20,184 endpoints,
-  the packer's flush marks (route-12: -1.300 ns on 58; route-13: -0.873 ns
-  on 15). The capture units' distance, route-13's worst paths, is now
-  counted instead of subtracted. Hold, -0.008 ns on one scan input at the
-  fast corner.
-- routing and LVS: the detailed route ended after 24 passes with 4 shorts on
-  Metal5 over the `dsp` read FIFO, where nets that cross the column meet
-  the via stacks down to the SRAM's pins; two reroutes of the routed block
-  did not clear them.
-- 2 SRAM write-data pins over their slew limit (0.635 ns against 0.595 ns)
-  and one holding flop's output at 303 fF (limit 300 fF).
-- 87 antenna nets after the detailed route (the diodes go in at global
-  route, where 5 nets were left).
-- The timing ECO round stays off by default: its third attempt (run
-  route-14e) read -1.850 ns afterwards, on rerouted nets of the flush start,
-  and kept 3 router faults.
+- routing and LVS: the detailed route ended after 24 passes with 5 shorts
+  on Metal5, each just inside a macro's pin edge, where the nets that cross
+  the FIFO column meet the via stacks down to the pins (four over the `dsp`
+  read FIFO, one over frame buffer 0). Route-14 had four at the same place,
+  and two reroutes of its routed block did not clear them.
+- 5 SRAM input pins over their slew limit (up to 0.663 ns against
+  0.595 ns), whose hold gates and address logic stay behind when the pin
+  registers move (design review, CR-1).
+- 118 antenna nets after the detailed route (the diodes go in at global
+  route, where 3 nets were left). The timing ECO round, which would repair
+  them on the routed wires, stays off: its three attempts (runs route-12e,
+  route-12x, route-14e) each ended with router faults or worse setup.
+- The ECO lockstep check's seed 3 trips the base compressor's latency
+  assertion (below).
 
 The functional ECO revision `btu_eco` exists as patches to a copy of the
-sources (eco/): the RTL, the specification and interface description, the
-model and the bench, which passes on the patched copy (0.9979 words per
-cycle with the idle close enabled). Its layout stage, its sign-off and the
-hand-off views are not built yet.
+sources (eco/): the RTL (nine new flops on existing clock gates), the
+specification and interface description, the model and the bench, which
+passes on the patched copy with the idle close checked in six of its runs.
+Its layout stage on the routed base, its sign-off, the hand-off views and
+release 1.0 are not done.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
 | packer throughput, workload run | at least 0.99 frame words per `clk_core` cycle | 0.9979 | bench `workload` |
-| size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 35,635 cells after synthesis at `HIST_DEPTH` 2, the smallest setting; 48,696 placed cells, fill aside (by class in the specification) | `signoff`; scripts/cell_classes.py |
-| `clk_core` 115 MHz, setup | WNS 0 after routing | -0.400 ns at the slow corner (4 endpoints) | `signoff` |
-| `clk_mac` 125 MHz and `clk_reg` 50 MHz, setup | WNS 0 after routing | met | `signoff` |
-| hold, 50 ps | no violation | -0.008 ns at the fast corner (1 endpoint) | `signoff` |
+| size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 35,646 cells after synthesis at `HIST_DEPTH` 2, the smallest setting; 48,521 placed cells, fill aside (by class in the specification) | `signoff`; scripts/cell_classes.py |
+| `clk_core` 115 MHz, `clk_mac` 125 MHz, `clk_reg` 50 MHz | WNS 0 after routing | +0.331 ns `clk_core` setup at the slow corner (+2.33 typical, +3.14 fast); every clock met in both modes | `signoff` |
+| hold, 50 ps | no violation | +0.051 ns at the fast corner, +0.100 typical, +0.114 slow | `signoff` |
 | utilization at the floorplan | 56%, 1.3 to 1 | 56.0%, 1.300 to 1 | floorplan check |
-| density per floorplan region | at most 55% | 49.1% worst (west `mot` band) | floorplan check |
+| density per floorplan region | at most 55% | 49.3% worst (west `mot` band) | floorplan |
 | record latency, uncontended | at most 8 `clk_core` cycles | 5 to 7, 8 after a time record, on all six channels | `make check-latency` |
 | time record at a distance of 2^31 | as specified | exact on all six channels, and timestamps across 2^32 and 2^48 | `make check-distance` |
-| SRAM clock lead | at least 0.3 ns slow, 0.1 ns fast | 0.566 to 1.611 ns slow, 0.203 to 0.715 ns fast after the tree | tree stage |
-| clock-pin slew, port skew | 150 ps typical; 0.5 ns | within both limits | `signoff` |
-| routing | no overflow, no DRC | global overflow 0; 4 shorts after the detailed route | `signoff` |
-| static IR drop | 3% per rail | within the limit (61.4 mW on the workload run) | `signoff` |
-| DRC, LVS | clean | DRC clean; LVS fails on the 4 shorts | `signoff` |
-| antennas | clean | 87 nets over the ratio | `signoff` |
-| mutants, coverage | 85% of 30, 70% of 20 in control; 90% | pass | `signoff` |
+| SRAM clock lead | at least 0.3 ns slow, 0.1 ns fast | 0.422 to 0.969 ns slow, 0.174 to 0.417 ns fast on the routed block | `make check-clock-tree` |
+| clock-pin slew, port skew | 150 ps typical; 0.5 ns | 77.0 ps worst clock-pin slew; port skew 0.488 ns (`clk_core`, slow corner) | `signoff` |
+| routing | no overflow, no DRC | global overflow 0; 5 shorts after the detailed route | `signoff` |
+| static IR drop | 3% per rail | 0.23% worst (VDD; 61.4 mW on the workload run) | `signoff` |
+| DRC, LVS | clean | 0 markers of 862 rules; LVS fails on the shorts | `signoff` |
+| antennas | clean | 118 nets over the ratio | `signoff` |
+| electrical | no pin over its slew or capacitance limit | 5 SRAM input pins over their slew limit | `signoff` |
+| mutants, coverage | 85% of 30, 70% of 20 in control; 90% | 86.7% (26 of 30), 95% (19 of 20) in control; 99.75% of lines, 99.73% of branches | `signoff` |
 
 ## Known gaps in verification
 
