@@ -29,12 +29,15 @@ the constraints and the flow exist at full size, and every bench run passes.
 
 The figures below come from run route-16 (commit cb98bae): `make signoff`
 from a clean clone at 8 threads, synthesis to GDS in 1 h 37 min, then
-`signoff` whole and every own check. Every `signoff` figure reads the slow
-corner at the kit's maximum RC (capacitance times 1.12) and the fast corner
-at its minimum (times 0.88); the flow estimates and extracts parasitics the
-same way. The commits after cb98bae change no input of the layout: they add
-the ECO revision's patches, a bench check, the floorplan check's place for
-the frame output's pin registers, documents and run records.
+`signoff` whole and every own check; the floorplan check failed there on the
+frame output's pin registers at the frame buffers' pins and passes with the
+checker of commit c1f61f5 on the same placement. Every `signoff` figure
+reads the slow corner at the kit's maximum RC (capacitance times 1.12) and
+the fast corner at its minimum (times 0.88); the flow estimates and extracts
+parasitics the same way. The commits after cb98bae change no input of the
+layout: they add the ECO revision's patches, a bench check, the floorplan
+check's place for the frame output's pin registers, documents and run
+records.
 
 Closed in route-16: setup and hold at every corner and in both modes (the
 capture units' distance is counted instead of subtracted, and the flush
