@@ -32,7 +32,9 @@ records          every record format and delta field boundary, time records
                  at an interval of 1, the latency bound
 filters          address filters, and no response record while a filter is on
 flush            flush with nothing to send, while both buffers are full, and
-                 at the payload limits 0, 2, 3, 371 and 372
+                 at the payload limits 0, 2, 3, 371 and 372; in every run a
+                 frame closes for flush only while a flush is pending, at most
+                 one for each write
 stall            a stalled stream that fills both frame buffers and a FIFO
 resets           each reset alone in mid-traffic, at its minimum length
 reset_settings   a core reset in each cycle of a settings transfer

@@ -125,6 +125,9 @@ release 1.0 are not done.
   after a channel enable falls while a record is in flight; the cause is
   not analysed, and the check is listed in signoff/pending. It is not part
   of `make test`.
+- The bench's flush windows end at the first read that finds FLUSH at 0, so
+  in runs that do not poll (random flush writes in `regs`) a second frame
+  closed for flush is caught by the count per write only.
 - The bench cannot make the idle close meet a full or a flush close in one
   cycle through the ports; that precedence is checked by the model's tests
   only.
