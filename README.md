@@ -98,9 +98,8 @@ release 1.0 are not done.
   and timestamp from its first time record.
 - Mutant survivors that no short test reaches: a packer clock-gate enable term
   (power only), a timestamp bit that changes after 2^28 cycles, a record bit
-  that is 0 anyway, a lost reset on a FIFO read flag that the reset
-  synchronizer's release makes redundant, and a queue-slot load that is
-  always followed by a fresh load.
+  that is 0 anyway, and a lost reset on a FIFO read flag that the reset
+  synchronizer's release makes redundant.
 - The scan shift simulation is two-state with zero delay: it proves that
   every chain connects and shifts, not shift timing, which static timing in
   `shift` covers.
@@ -132,8 +131,11 @@ release 1.0 are not done.
   cycle through the ports; that precedence is checked by the model's tests
   only.
 - The route stage's own antenna round after the detailed route (off by
-  default) inserted 491 diodes in run route-8, and its next router pass
-  left 20,076 faults where the route had ended at 3; the cause was not read.
+  default) inserted 491 diodes in run route-8; its log shows that the repair
+  moved 116 cells and placed the fill again, and that the router then began
+  again from its pass 0 over the whole block (20,076 faults, against 37,939
+  at the first route's pass 0). The run was stopped there, so whether such a
+  round converges is not known.
 - The development build of route-12 at 8 threads and the clean build at 7
   gave a byte-identical final DEF; other thread counts were not compared.
 - The wire model is fitted to one layout (route-8a); for 80% of its nets the
