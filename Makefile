@@ -98,7 +98,7 @@ $(BUILD)/5_route.odb: $(BUILD)/route.digest
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
 
 $(BUILD)/eco.digest: $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/eco.tcl flow/extract.tcl flow/clock_taps.tcl flow/route_over_macros.tcl flow/timing_summary.tcl FORCE
-	$(call digest,eco ROUTE_PASSES=$(ROUTE_PASSES) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ECO_ROUNDS=$(ECO_ROUNDS))
+	$(call digest,eco ROUTE_PASSES=$(ROUTE_PASSES) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ANTENNA_DIODE_ROUNDS=$(ANTENNA_DIODE_ROUNDS) ECO_ROUNDS=$(ECO_ROUNDS))
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.digest
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log

@@ -134,6 +134,104 @@ proc net_shapes {} {
     return $shapes
 }
 
+# Antennas of the routed block
+# The diodes that go in at global route leave nets that the detailed route
+# wires differently: run route-16 ended with 118 nets over the ratio (30 of
+# them on the scan flops of the packer's frame-buffer write data), where
+# the global route had left 3. A repair of the whole block after the route
+# moved cells and left 20,076 router faults (run route-8). Here each gate
+# that check_antennas names gets one diode beside it, every other cell is
+# locked while the diodes are legalized, only the nets of those gates lose
+# their wires, and the detailed router routes them again. A net still over
+# the ratio gets another diode in the next round.
+set antenna_diode_rounds [expr {[info exists ::env(ANTENNA_DIODE_ROUNDS)] ? $::env(ANTENNA_DIODE_ROUNDS) : 3}]
+
+# {net {inst ...}} of the gates with a violated rule in a check_antennas report
+proc antenna_faults {report} {
+    set found {}
+    set net ""
+    set pin ""
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
+            set inst [string range $pin 0 [expr {[string last / $pin] - 1}]]
+            if {!([dict exists $found $net] && $inst in [dict get $found $net])} {
+                dict lappend found $net $inst
+            }
+        }
+    }
+    close $in
+    return $found
+}
+
+proc repair_routed_antennas {rounds} {
+    global reports fill_cells route_passes
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set count 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set report $reports/routed_antenna_$round.rpt
+        check_antennas -report_file $report
+        set faults [antenna_faults $report]
+        set gates 0
+        dict for {name insts} $faults {
+            incr gates [llength $insts]
+        }
+        puts "antenna round $round: [dict size $faults] nets, $gates gates over the ratio"
+        if {[dict size $faults] == 0} {
+            return $count
+        }
+        remove_fillers
+        route_over_macros global_route -start_incremental
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        dict for {name insts} $faults {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "antenna report names net $name, which the block does not have"
+            }
+            foreach inst_name $insts {
+                set inst [$block findInst $inst_name]
+                if {$inst eq "NULL"} {
+                    error "antenna report names cell $inst_name, which the block does not have"
+                }
+                set cell [odb::dbInst_create $block $diode routed_antenna_diode_[incr count]]
+                $cell setLocation {*}[$inst getLocation]
+                $cell setPlacementStatus PLACED
+                [$cell findITerm A] connect $net
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_placement -max_displacement {40 20}
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+        route_over_macros global_route -end_incremental -allow_congestion
+        detailed_route -output_drc $reports/routed_antenna_drc_$round.rpt \
+            -droute_end_iter $route_passes -verbose 1
+        filler_placement $fill_cells
+        global_connect
+    }
+    set report $reports/routed_antenna_[expr {$rounds + 1}].rpt
+    check_antennas -report_file $report
+    puts "antenna rounds done: [dict size [antenna_faults $report]] nets still over the ratio"
+    return $count
+}
+if {$antenna_diode_rounds > 0} {
+    puts "routed antenna diodes: [repair_routed_antennas $antenna_diode_rounds]"
+}
+
 extract_routed 5_3_eco_before
 set stage eco_before
 source flow/timing_summary.tcl

@@ -30,6 +30,52 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round(($macro_halo_pins + 1.0) * $dbu)}]
 set moved_registers 0
+set moved_loop_gates 0
+set upsized_registers 0
+set stronger_register [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+
+# combinational gates on a path from the register's Q back to its D, at
+# most two gates deep
+proc hold_loop {register} {
+    set data [[$register findITerm D] getNet]
+    set loop {}
+    foreach first [net_gates [[$register findITerm Q] getNet] $register] {
+        foreach output [gate_outputs $first] {
+            if {$output eq $data} {
+                lappend loop $first
+                continue
+            }
+            foreach second [net_gates $output $register] {
+                if {$data in [gate_outputs $second]} {
+                    lappend loop $first $second
+                }
+            }
+        }
+    }
+    return [lsort -unique $loop]
+}
+proc net_gates {net register} {
+    set gates {}
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        return $gates
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $register || ![$iterm isInputSignal]} continue
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+        lappend gates $inst
+    }
+    return $gates
+}
+proc gate_outputs {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     set box [$macro getBBox]
@@ -56,20 +102,29 @@ foreach macro [$block getInsts] {
         $register setLocation $x $y
         incr moved_registers
 
-        # a hold multiplexer that feeds the register its own output goes along
-        set data [[$register findITerm D] getNet]
-        foreach other [[[$register findITerm Q] getNet] getITerms] {
-            set inst [$other getInst]
-            if {$inst eq $register || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] eq $data} {
-                    $inst setLocation $x $y
-                }
-            }
+        # The hold loop goes along: the gates on a path from the register's
+        # output back to its input, one or two deep. With the one-deep
+        # multiplexer only, the nor2 and a21oi pairs that synthesis makes of
+        # most hold loops stayed up to 225 um from the pin, and five macro
+        # inputs on such nets broke their 0.595 ns slew limit at sign-off
+        # (run route-16, design review CR-1).
+        foreach inst [hold_loop $register] {
+            $inst setLocation $x $y
+            incr moved_loop_gates
+        }
+
+        # A register that drives a macro input also drives its hold loop,
+        # the next flop of its scan chain and, on an address pin, the
+        # incrementer; the one-drive flop went over the slew limit on such a
+        # net (A_ADDR[8] of the dsp read FIFO, 0.656 ns in run route-16), so
+        # it takes the two-drive flop of the same function.
+        if {[$iterm isInputSignal] && [[$register getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+            $register swapMaster $stronger_register
+            incr upsized_registers
         }
     }
 }
-puts "sram pin registers moved to their pins: $moved_registers"
+puts "sram pin registers moved to their pins: $moved_registers, with $moved_loop_gates hold-loop gates; $upsized_registers upsized"
 
 source flow/scan_stitch.tcl
 

@@ -22,6 +22,7 @@ set_global_routing_layer_adjustment Metal2 $metal2_adjustment
 set_global_routing_layer_adjustment Metal3 $metal3_adjustment
 set_global_routing_layer_adjustment Metal4-Metal5 $upper_adjustment
 close_layers_over_macros
+keep_metal5_off_pin_edges
 proc route_globally {report} {
     global reports
     route_over_macros global_route -congestion_report_file $reports/$report.rpt \

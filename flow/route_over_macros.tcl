@@ -39,3 +39,38 @@ proc close_layers_over_macros {} {
         }
     }
 }
+
+# Metal5 kept out of a band at each macro's pin edge
+# The SRAM grid's last Metal5 strap lies 8.8 to 10.8 um inside the pin edge,
+# and the abstract leaves Metal2 to Metal4 partly open between the strap and
+# the pins, where the pins' nets climb to reach them. Nets that crossed the
+# FIFO column on Metal5 in that band met those stacks: runs route-14 and
+# route-16 ended with 4 and 5 shorts there (four on
+# u_compressor_dsp_rd.serial_word[25] over the dsp read FIFO), and no
+# reroute of the routed block cleared them. A routing obstruction on Metal5
+# over the band, 12 um deep so that it holds the strap, keeps every signal
+# wire out of it for the global and the detailed router alike. The
+# obstructions are stored in the database, so that later stages keep them.
+proc keep_metal5_off_pin_edges {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set layer [[$block getTech] findLayer Metal5]
+    set band [expr {round(12.0 * $dbu)}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set pin_y [lindex [[$inst findITerm {A_ADDR[0]}] getAvgXY] 2]
+        if {abs($pin_y - [$box yMax]) < abs($pin_y - [$box yMin])} {
+            set y0 [expr {[$box yMax] - $band}]
+            set y1 [$box yMax]
+        } else {
+            set y0 [$box yMin]
+            set y1 [expr {[$box yMin] + $band}]
+        }
+        odb::dbObstruction_create $block $layer [$box xMin] $y0 [$box xMax] $y1
+        incr count
+    }
+    puts "Metal5 obstructions at macro pin edges: $count"
+    return $count
+}
