@@ -168,7 +168,8 @@ check-floorplan-bad:
 .PHONY: test test-model test-bench
 
 test: test-model test-bench test-eco flow-ci check-floorplan-bad check-port-b check-port-b-bad check-xprop check-xprop-bad \
-	check-scan-placed check-tm2-bad check-latency check-latency-bad check-distance check-distance-bad
+	check-scan-placed check-tm2-bad check-latency check-latency-bad check-distance check-distance-bad \
+	check-enable-fall check-enable-fall-bad
 
 # scan chains of the placed netlist, and the cut chain that must fail
 .PHONY: check-scan-placed
@@ -214,7 +215,7 @@ check-xprop-bad:
 OWN_CHECKS := check-floorplan check-clock-tree check-clock-tree-bad check-scan check-scan-bad \
 	check-tm2 check-tm2-bad check-latency check-latency-bad check-distance check-distance-bad \
 	check-xprop check-xprop-bad check-eco-lockstep check-eco-lockstep-bad \
-	check-port-b check-port-b-bad check-floorplan-bad
+	check-port-b check-port-b-bad check-floorplan-bad check-enable-fall check-enable-fall-bad
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds
 	@status=0; \

@@ -272,9 +272,15 @@ floorplan), the chains and the free sink slots kept for the ECO.
        it was stopped. The change was withdrawn with the others of that run,
        and the fault stays open. Repair margins on every net were not
        adopted: a tighter slew target had made the global route overflow
-       (runs route-4, route-5).
-     - open: sign-off's slew check reads 0.635 and 0.621 ns on two write-data
-       pins of the `dsp` FIFOs in run route-14.
+       (runs route-4, route-5). Run route-16 still had five SRAM inputs over
+       the limit at sign-off (0.601 to 0.663 ns), each on a one-drive pin
+       register whose net also reached its two-gate hold loop up to 225 um
+       away or, on `A_ADDR[8]`, the address incrementer. From commit 4656ab0
+       the gates on a path from Q back to D, at most two deep, go to the pin
+       with their register (480 gates), and every register that drives a
+       macro input takes `sg13g2_sdfrbpq_2` (366 registers). Gates of
+       single fanout further back in the cone stay where placement put them.
+     - sign-off's slew check on the layout of run route-17.
    * - CR-2
      - `fb_write_address`, `fb_write_data` and `fb_read_address` drive the
        same pin of both frame buffers. The script moved each of these 50
@@ -287,6 +293,22 @@ floorplan), the chains and the free sink slots kept for the ECO.
        pins in run route-15, and was withdrawn with it. Open; sign-off
        reads no frame-buffer pin over its limits in run route-14.
      - the placement log and sign-off's slew check.
+   * - CR-3
+     - A settings load that changes a channel's enable reaches the
+       compressor as `channel_active` one edge later, and the compressor
+       cleared `time_sent` one edge after that. A time record taken at
+       either of those edges, for an event traced before the load, was
+       followed by a second one for the same event, which reached the SRAM
+       at edge 10 (seeds 3, 4, 7 and 8 of the ECO lockstep run, in both
+       revisions).
+     - major
+     - A registered copy of the take of a time record keeps `time_sent` set
+       when the change is seen in the next cycle, and a take in the cycle of
+       the change wins over the clear. One flop per channel, listed under
+       "RTL freeze" in the specification.
+     - the enable-fall run of the latency testbench (64 loads at every
+       distance of 0 to 7 cycles from the last handshake), which fails on
+       the frozen RTL, and the ECO lockstep run.
 
 Functional ECO
 --------------

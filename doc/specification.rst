@@ -547,4 +547,12 @@ btu_config     The flush start leaves through a register, so that it reaches
                (-1.300 ns) and, after the timing ECO round, of run route-14e
                (-1.850 ns). A flush marks the records published up to one
                cycle later than before.
+btu_compressor A time record taken in the two cycles between a settings load
+               that changes the channel's enable and the compressor's sight of
+               that change now keeps its time-record state. The state was
+               cleared after the record had been taken, so the same event got
+               a second time record and reached the SRAM at edge 10 instead of
+               8 (the latency assertion in the ECO lockstep run, seeds 3, 4, 7
+               and 8, and the enable-fall run of the latency testbench). One
+               flop per channel is added.
 ============== =================================================================

@@ -50,6 +50,9 @@ check                what it shows                                       bad inp
 ==================== =================================================== ==========================
 check-latency        every record of an idle channel is in its FIFO      one more register stage in
                      within 8 cycles of its handshake                    the FIFO write path
+check-enable-fall    one time record per event, and the 8-cycle bound,   the compressor of the
+                     when a settings load clears the enables 0 to 7      freeze, which sends a
+                     cycles after the last handshake                     second time record
 check-distance       the time record at a distance of 2^31 cycles, and   the distance count one
                      timestamps across 2^32 and 2^48                     cycle early, and one late
 check-xprop          no control output unknown after each reset          a `reg_req` left unknown
@@ -84,3 +87,19 @@ sampled the handshake plus the skipped cycles.
 
 The bench presets state by hierarchical names, so it runs on the RTL only.
 Its limits are listed with the other known gaps in the README.
+
+Enable-fall run
+---------------
+
+The record-latency bench has a second run (`+enable_fall`) for the case in
+which tracing or a channel enable falls while an event is being coded. It
+sets `TIME_INTERVAL` to 1, so that every event carries a time record, and
+drives one handshake on every channel each 8 cycles until a settings load
+clears the enables. The train stops at the load, so every handshake is
+traced. The 64 loads clear `CHANNEL_ENABLE` and `ENABLE` in turn, and each
+distance from 0 to 7 cycles between the last handshake and the load must
+occur. Every event must be coded with exactly one time record and reach
+its FIFO within the bound, with the compressor's own assertions enabled.
+The RTL of the freeze failed this run at distances 0 and 1 with a second
+time record (design review CR-3), and check-enable-fall-bad runs it on that
+compressor, which must fail.

@@ -2,7 +2,7 @@ CHECKS := build/checks
 GDS ?= build/btu/6_final.gds
 
 .PHONY: check-tm2 check-tm2-bad check-latency check-latency-bad check-distance check-distance-bad check-clock-tree \
-	check-clock-tree-bad
+	check-clock-tree-bad check-enable-fall check-enable-fall-bad
 
 # TopMetal2 spacing beside wide lines (TM2.bR) on the final layout
 check-tm2:
@@ -38,6 +38,25 @@ check-latency-bad:
 		cat $(LATENCY_BAD).txt; echo "FAIL the extra write stage did not fail on latency alone"; exit 1; \
 	fi
 	@echo "PASS the extra write stage fails the latency measurement, with no assertion of the design firing"
+
+# channel enables falling while the compressor codes a time record, with every record's latency
+# checked and the compressor's assertions left running
+check-enable-fall:
+	scripts/record_latency.sh $(CHECKS)/enable_fall . +enable_fall +verilator+error+limit+100
+
+# the compressor that cleared its time-record state after taking the record must fail
+ENABLE_FALL_BAD := $(CHECKS)/enable_fall_bad
+check-enable-fall-bad:
+	@rm -rf $(ENABLE_FALL_BAD)/source
+	@mkdir -p $(ENABLE_FALL_BAD)/source
+	@cp -r rtl $(ENABLE_FALL_BAD)/source/
+	@patch -s -p1 -d $(ENABLE_FALL_BAD)/source < tests/cases/enable_fall_revert.patch
+	@scripts/record_latency.sh $(ENABLE_FALL_BAD) $(ENABLE_FALL_BAD)/source +enable_fall +verilator+error+limit+100 \
+		> $(ENABLE_FALL_BAD).txt; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "two time records in a row" $(ENABLE_FALL_BAD).txt; then \
+		tail -30 $(ENABLE_FALL_BAD).txt; echo "FAIL the compressor of the frozen RTL passed the enable-fall run"; exit 1; \
+	fi
+	@echo "PASS the compressor of the frozen RTL fails the enable-fall run with two time records in a row"
 
 # time records at a channel distance of 2^31 cycles, and timestamps across 2^32 and 2^48
 check-distance:

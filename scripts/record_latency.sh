@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# usage: scripts/record_latency.sh [work folder] [source root holding rtl/]
+# usage: scripts/record_latency.sh [work folder] [source root holding rtl/] [plusargs...]
 set -u
 
 cd "$(dirname "$0")/.."
 
 work=${1:-build/checks/latency}
 source=${2:-.}
+shift $(( $# < 2 ? $# : 2 ))
 mkdir -p "$work"
 
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -24,7 +25,7 @@ if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -
   exit 2
 fi
 
-"$work/obj/latency" > "$work/run.log" 2>&1
+"$work/obj/latency" "$@" > "$work/run.log" 2>&1
 status=$?
 cat "$work/run.log"
 

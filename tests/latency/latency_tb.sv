@@ -11,6 +11,11 @@ module latency_tb;
   localparam logic [31:0] CONTROL_TRACE = 32'h0007_3F01;
   localparam logic [31:0] TIME_INTERVAL = 32'd4;
 
+  localparam logic [31:0] CONTROL_ENABLE   = 32'h0000_0001;
+  localparam logic [31:0] CONTROL_CHANNELS = 32'h0000_3F00;
+  localparam int          TRAIN_PERIOD     = 8;
+  localparam int          FALL_TRIALS      = 64;
+
   localparam int KIND_HIT      = 0;
   localparam int KIND_MISS     = 1;
   localparam int KIND_RESPONSE = 2;
@@ -166,6 +171,10 @@ module latency_tb;
   localparam int PENDING = 16;
 
   int unsigned core_edge = 0;
+  int unsigned last_handshake_edge = 0;
+  bit          enable_fall = 1'b0;
+  bit          load_seen = 1'b0;
+  int unsigned load_edge = 0;
   int unsigned pending_edge [6][PENDING];
   bit          pending_response [6][PENDING];
   int          pending_head [6]  = '{default: 0};
@@ -200,6 +209,7 @@ module latency_tb;
     pending_edge[channel][slot] = core_edge;
     pending_response[channel][slot] = response;
     pending_count[channel]++;
+    last_handshake_edge = core_edge;
   endfunction
 
   function automatic void record_written(input int channel);
@@ -209,6 +219,9 @@ module latency_tb;
     int          category;
 
     if (record_kind[channel] == KIND_TIME) begin
+      if (after_time[channel]) begin
+        error($sformatf("%s: two time records in a row", channel_name[channel]));
+      end
       after_time[channel] = 1'b1;
       return;
     end
@@ -278,6 +291,11 @@ module latency_tb;
           record_written(channel);
         end
       end
+    end
+
+    if (dut.settings_load) begin
+      load_seen = 1'b1;
+      load_edge = core_edge;
     end
 
     core_edge++;
@@ -392,6 +410,70 @@ module latency_tb;
     end
   endtask
 
+  // enable falls at each distance from the last handshake of a train
+  // The train stops at the settings load, so that every handshake is traced. With an interval of 1
+  // every event carries a time record, which the compressor may still be coding when the enable falls.
+  int fall_count [TRAIN_PERIOD] = '{default: 0};
+
+  task automatic train(input int delay);
+    repeat (delay) @(negedge clk_core);
+    forever begin
+      @(negedge clk_core);
+      if (load_seen || dut.settings_load) break;
+      for (int channel = 0; channel < 6; channel++) begin
+        start_handshake(channel);
+      end
+      @(negedge clk_core);
+      end_handshakes();
+      for (int pause = 0; pause < TRAIN_PERIOD - 2 && !(load_seen || dut.settings_load); pause++) begin
+        @(negedge clk_core);
+      end
+    end
+  endtask
+
+  task automatic falls();
+    logic [31:0] read_data;
+    logic [31:0] control;
+    int unsigned first_edge;
+    int unsigned distance;
+
+    register_access(1'b1, REG_INTERVAL, 32'd1, read_data);
+    for (int trial = 0; trial < FALL_TRIALS; trial++) begin
+      register_access(1'b1, REG_CONTROL, CONTROL_TRACE, read_data);
+      do begin
+        register_access(1'b0, REG_STATUS, '0, read_data);
+      end while (read_data[1]);
+      repeat (20) @(negedge clk_core);
+
+      if ((trial / TRAIN_PERIOD) % 2 == 0) begin
+        control = CONTROL_TRACE & ~CONTROL_CHANNELS;
+      end else begin
+        control = CONTROL_TRACE & ~CONTROL_ENABLE;
+      end
+      load_seen = 1'b0;
+      first_edge = core_edge;
+      fork
+        register_access(1'b1, REG_CONTROL, control, read_data);
+        train(trial % TRAIN_PERIOD);
+      join
+      wait (load_seen);
+      if (last_handshake_edge >= first_edge && load_edge > last_handshake_edge) begin
+        distance = load_edge - last_handshake_edge - 1;
+        if (distance < TRAIN_PERIOD) begin
+          fall_count[distance]++;
+        end
+      end
+      repeat (40) @(negedge clk_core);
+    end
+
+    for (int distance = 0; distance < TRAIN_PERIOD; distance++) begin
+      $display("enable falls %0d cycles after the last handshake: %0d", distance, fall_count[distance]);
+      if (fall_count[distance] == 0) begin
+        error($sformatf("no enable fall %0d cycles after the last handshake", distance));
+      end
+    end
+  endtask
+
   // watchdog
   initial begin
     #5ms;
@@ -405,6 +487,7 @@ module latency_tb;
     bit          channel_missing;
 
     void'($value$plusargs("seed=%d", seed));
+    enable_fall = $test$plusargs("enable_fall");
     void'($urandom(seed));
 
     // resets
@@ -422,7 +505,11 @@ module latency_tb;
     end while (read_data[1]);
     repeat (10) @(posedge clk_core);
 
-    traffic();
+    if (enable_fall) begin
+      falls();
+    end else begin
+      traffic();
+    end
     repeat (100) @(posedge clk_core);
 
     // every handshake must have its record and nothing may have been dropped
@@ -443,8 +530,9 @@ module latency_tb;
       channel_missing = 1'b1;
       for (int category = 0; category < 6; category++) begin
         if (record_count[channel][category] == 0) begin
-          // a time record clears the history, so the address after it is always a miss
-          if (category != KIND_HIT + 3) begin
+          // a time record clears the history, so the address after it is always a miss, and in
+          // the enable-fall run every record follows one
+          if (category != KIND_HIT + 3 && !(enable_fall && category < 3)) begin
             error($sformatf("%s: no %s record", channel_name[channel], kind_name[category]));
           end
           continue;
