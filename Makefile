@@ -169,7 +169,7 @@ check-floorplan-bad:
 
 test: test-model test-bench test-eco flow-ci check-floorplan-bad check-port-b check-port-b-bad check-xprop check-xprop-bad \
 	check-scan-placed check-tm2-bad check-latency check-latency-bad check-distance check-distance-bad \
-	check-enable-fall check-enable-fall-bad
+	check-enable-fall check-enable-fall-bad check-views-bad
 
 # scan chains of the placed netlist, and the cut chain that must fail
 .PHONY: check-scan-placed
