@@ -141,9 +141,12 @@ proc net_shapes {} {
 # the global route had left 3. A repair of the whole block after the route
 # moved cells and left 20,076 router faults (run route-8). Here each gate
 # that check_antennas names gets one diode beside it, every other cell is
-# locked while the diodes are legalized, only the nets of those gates lose
-# their wires, and the detailed router routes them again. A net still over
-# the ratio gets another diode in the next round.
+# locked while the diodes are legalized, and the detailed router joins each
+# diode to its net, which keeps its wires. On route-16's block one round left
+# 5 of the 118 nets and the second none, with setup at +0.313 ns against
+# +0.331. Rerouting those nets from scratch instead needed three rounds
+# (6 and 2 nets left after the first two) and took setup to -0.091 ns, on
+# detours of rerouted fanout nets.
 set antenna_diode_rounds [expr {[info exists ::env(ANTENNA_DIODE_ROUNDS)] ? $::env(ANTENNA_DIODE_ROUNDS) : 3}]
 
 # {net {inst ...}} of the gates with a violated rule in a check_antennas report
@@ -207,9 +210,6 @@ proc repair_routed_antennas {rounds} {
                 $cell setLocation {*}[$inst getLocation]
                 $cell setPlacementStatus PLACED
                 [$cell findITerm A] connect $net
-            }
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
             }
         }
         detailed_placement -max_displacement {40 20}

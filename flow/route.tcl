@@ -71,4 +71,25 @@ estimate_parasitics -global_routing
 set stage global_route_antennas
 source flow/timing_summary.tcl
 
+# repair after the antenna diodes
+# In run route-17 the antenna repair (349 jumpers, 46 diodes) took setup
+# from +0.098 to -0.402 ns, on the packer's path from state to marked[59],
+# and doubled the pins over the slew target. A miss that the diodes leave
+# is repaired once more, inside an incremental global route that keeps the
+# jumpers of the nets that it does not touch. Antenna faults of the touched
+# nets are left to the diodes after detailed routing (flow/eco.tcl).
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+    route_over_macros global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement -max_displacement {500 400}
+    check_placement -verbose
+    route_over_macros global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    check_antennas -report_file $reports/global_route_antenna_after_repair.rpt
+    set stage global_route_after_antennas
+    source flow/timing_summary.tcl
+}
+
 write_db $build/5_1_global_route.odb
