@@ -212,7 +212,8 @@ proc repair_routed_antennas {rounds} {
                 [$cell findITerm A] connect $net
             }
         }
-        detailed_placement -max_displacement {40 20}
+        # In run route-17 one diode of 107 found no site within 40 um (DPL-0036)
+        detailed_placement -max_displacement {500 400}
         foreach inst $locked {
             $inst setPlacementStatus PLACED
         }
