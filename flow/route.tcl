@@ -33,25 +33,6 @@ route_globally route_congestion
 set stage global_route
 source flow/timing_summary.tcl
 
-# antennas at global route
-# The diodes go in on the first global route, ahead of the repair rounds,
-# which then repair what the diodes cost and keep them through their own
-# global routes. After the repair rounds, as in run route-17, the repair's
-# jumpers and diodes (349 and 46) took setup from +0.098 to -0.402 ns on the
-# packer's path from state to marked[59] and doubled the pins over the slew
-# target, with nothing left to repair them. Only diodes are used, because
-# jumpers live in the global routes that each round replaces. What the
-# rounds' routes and the detailed route leave gets diodes on the routed
-# wires (flow/eco.tcl).
-if {[check_antennas -report_file $reports/global_route_antenna.rpt]} {
-    route_over_macros repair_antennas -ratio_margin $antenna_margin -iterations 3 -diode_only
-    check_placement -verbose
-    check_antennas -report_file $reports/global_route_antenna_repaired.rpt
-}
-estimate_parasitics -global_routing
-set stage global_route_antennas
-source flow/timing_summary.tcl
-
 # repair at global route
 # Repair reads the parasitics of the routes above, and the block is routed
 # again afterwards. Incremental routing during repair took over ten minutes
@@ -73,6 +54,21 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     if {$setup_wns >= 0 && $hold_wns >= 0} break
 }
 
-check_antennas -report_file $reports/global_route_antenna_final.rpt
+# antennas at global route
+# The diodes go in on the global routes, before any detailed wire exists.
+# The repair routes the nets that it changes again, in a global route that
+# runs inside route_over_macros like every other. In run route-1, before a
+# global route could cross the SRAMs on Metal5, that incremental route
+# stalled for over twenty minutes; on the global route of run route-9 the
+# repair inserted 278 diodes in 26 s at 4 threads and left 36 of 403 nets
+# (one iteration). The timing ECO repairs what the detailed route leaves.
+if {[check_antennas -report_file $reports/global_route_antenna.rpt]} {
+    route_over_macros repair_antennas -ratio_margin $antenna_margin -iterations 3
+    check_placement -verbose
+    check_antennas -report_file $reports/global_route_antenna_repaired.rpt
+}
+estimate_parasitics -global_routing
+set stage global_route_antennas
+source flow/timing_summary.tcl
 
 write_db $build/5_1_global_route.odb
