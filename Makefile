@@ -97,7 +97,7 @@ $(BUILD)/route.digest: $(BUILD)/5_1_global_route.odb $(LOAD) $(SDC) flow/detail_
 $(BUILD)/5_route.odb: $(BUILD)/route.digest
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
 
-$(BUILD)/eco.digest: $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/eco.tcl flow/extract.tcl flow/clock_taps.tcl flow/route_over_macros.tcl flow/timing_summary.tcl FORCE
+$(BUILD)/eco.digest: $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/eco.tcl flow/extract.tcl flow/route_over_macros.tcl flow/timing_summary.tcl FORCE
 	$(call digest,eco ROUTE_PASSES=$(ROUTE_PASSES) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ANTENNA_DIODE_ROUNDS=$(ANTENNA_DIODE_ROUNDS) ECO_ROUNDS=$(ECO_ROUNDS))
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.digest

@@ -2,7 +2,6 @@ source flow/load.tcl
 read_db $build/5_route.odb
 source flow/layer_rc.tcl
 source flow/route_over_macros.tcl
-source flow/clock_taps.tcl
 set ::clock_tree_built 1
 read_sdc constraints/btu_func.sdc
 
@@ -23,14 +22,15 @@ close_layers_over_macros
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# rounds of the ECO, and the margins that they repair to. By default there
-# is none, and the stage only extracts the routed block: no round's
-# detailed route has yet ended clean on the full block. Run route-8e was in
-# its pass 20 after 3 h 13 min at 12 threads, and in run route-12e the
-# router stalled at 223 to 280 faults from its pass 13 on, shorts of a few
-# rerouted nets with the supply straps over the FIFO column. make eco
-# ECO_ROUNDS=1 runs one.
-set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
+# Timing rounds on the routed block
+# A round runs only on a setup or hold miss of the extracted block. Setup is
+# repaired by resizing and pin swaps alone: the rounds of runs route-12e,
+# route-12x and route-14e also buffered and repaired slew across the block,
+# rerouted 250 nets or more and ended with router faults or worse setup.
+# In run route-17 three endpoints behind the packer's grant-to-mark chain
+# (u_packer.marked[59] and two more) read -0.850 ns after the antenna diodes,
+# on one-drive gates (nor3_1, and2_1) of 0.85 to 0.92 ns.
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 
@@ -66,56 +66,6 @@ proc read_routed_parasitics {spef} {
     read_corner_spef $spef
 }
 
-# SRAM clock taps on the routed block
-# Each SRAM's clock buffer stands at its macro's clock pins, on a tree net
-# chosen at the tree. Where that net runs far, its wire to the buffer costs
-# more than the tree's cells do at the fast corner: in run route-7 the cpu
-# read FIFO's buffer sat 660 um from its net's driver and led the registers
-# by 0.281 ns slow and -0.055 ns fast. A buffer whose lead falls short of a
-# limit plus half the tree's margin moves next to that driver, so that the
-# long wire hangs on the buffer's output, which drives two clock pins.
-proc sram_lead {macro corner} {
-    set lead inf
-    foreach pin {A_CLK B_CLK} {
-        set iterm [[[ord::get_db_block] findInst $macro] findITerm $pin]
-        if {[[$iterm getNet] getName] ne "${macro}_clock"} continue
-        set lead [expr {min($lead, [mean_clock_arrival clk_core $corner] - [pin_latency [iterm_name $iterm] clk_core $corner])}]
-    }
-    return $lead
-}
-proc move_short_sram_taps {} {
-    global sram_lead_min_slow sram_lead_min_fast sram_lead_margin
-    set block [ord::get_db_block]
-    set moved {}
-    foreach buffer [$block getInsts] {
-        set name [$buffer getName]
-        if {![string match *_clock_buf $name]} continue
-        set macro [string range $name 0 end-10]
-        if {[$block findInst $macro] eq "NULL" || ![[[$block findInst $macro] getMaster] isBlock]} continue
-        if {[[[$block findInst $macro] findITerm A_CLK] getNet] eq "NULL"} continue
-        if {[[[[$block findInst $macro] findITerm A_CLK] getNet] getName] ne "${macro}_clock"} continue
-        set slow [sram_lead $macro slow]
-        set fast [sram_lead $macro fast]
-        if {$slow >= $sram_lead_min_slow + $sram_lead_margin / 2 && $fast >= $sram_lead_min_fast + $sram_lead_margin / 2} continue
-        set input [[$buffer findITerm A] getNet]
-        set driver ""
-        foreach iterm [$input getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            error "the clock buffer of $macro has no driver on [$input getName]"
-        }
-        lassign [$driver getLocation] x y
-        $buffer setLocation $x $y
-        lappend moved $name
-        puts [format "sram clock %s: lead %.3f slow, %.3f fast; buffer moved next to %s" \
-            $macro $slow $fast [$driver getName]]
-    }
-    return $moved
-}
-
 # pins, places and masters of every signal net, to find the nets that an
 # edit touched (a resized cell's pins have other shapes: kept wires of such a
 # net stopped the router with DRT-0206, 'pin not visited')
@@ -146,7 +96,10 @@ proc net_shapes {} {
 # 5 of the 118 nets and the second none, with setup at +0.313 ns against
 # +0.331. Rerouting those nets from scratch instead needed three rounds
 # (6 and 2 nets left after the first two) and took setup to -0.091 ns, on
-# detours of rerouted fanout nets.
+# detours of rerouted fanout nets. A net that is still over the ratio after
+# the first round is rerouted, with its diodes: in run route-17 the second
+# diode of a hold buffer's input joined the net away from the Metal2 island
+# that broke the rule, and the ratio rose from 294.5 to 312.5.
 set antenna_diode_rounds [expr {[info exists ::env(ANTENNA_DIODE_ROUNDS)] ? $::env(ANTENNA_DIODE_ROUNDS) : 3}]
 
 # {net {inst ...}} of the gates with a violated rule in a check_antennas report
@@ -170,13 +123,14 @@ proc antenna_faults {report} {
     return $found
 }
 
-proc repair_routed_antennas {rounds} {
-    global reports fill_cells route_passes
+set antenna_diode_count 0
+proc repair_routed_antennas {rounds name} {
+    global reports fill_cells route_passes antenna_diode_count
     set block [ord::get_db_block]
     set diode [[ord::get_db] findMaster sg13g2_antennanp]
     set count 0
     for {set round 1} {$round <= $rounds} {incr round} {
-        set report $reports/routed_antenna_$round.rpt
+        set report $reports/${name}_$round.rpt
         check_antennas -report_file $report
         set faults [antenna_faults $report]
         set gates 0
@@ -206,10 +160,14 @@ proc repair_routed_antennas {rounds} {
                 if {$inst eq "NULL"} {
                     error "antenna report names cell $inst_name, which the block does not have"
                 }
-                set cell [odb::dbInst_create $block $diode routed_antenna_diode_[incr count]]
+                incr count
+                set cell [odb::dbInst_create $block $diode routed_antenna_diode_[incr antenna_diode_count]]
                 $cell setLocation {*}[$inst getLocation]
                 $cell setPlacementStatus PLACED
                 [$cell findITerm A] connect $net
+            }
+            if {$round > 1 && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
             }
         }
         # In run route-17 one diode of 107 found no site within 40 um (DPL-0036)
@@ -219,18 +177,18 @@ proc repair_routed_antennas {rounds} {
         }
         check_placement -verbose
         route_over_macros global_route -end_incremental -allow_congestion
-        detailed_route -output_drc $reports/routed_antenna_drc_$round.rpt \
+        detailed_route -output_drc $reports/${name}_drc_$round.rpt \
             -droute_end_iter $route_passes -verbose 1
         filler_placement $fill_cells
         global_connect
     }
-    set report $reports/routed_antenna_[expr {$rounds + 1}].rpt
+    set report $reports/${name}_[expr {$rounds + 1}].rpt
     check_antennas -report_file $report
     puts "antenna rounds done: [dict size [antenna_faults $report]] nets still over the ratio"
     return $count
 }
 if {$antenna_diode_rounds > 0} {
-    puts "routed antenna diodes: [repair_routed_antennas $antenna_diode_rounds]"
+    puts "routed antenna diodes: [repair_routed_antennas $antenna_diode_rounds routed_antenna]"
 }
 
 extract_routed 5_3_eco_before
@@ -240,33 +198,27 @@ set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
 puts [format "routed block before the ECO: setup %.3f ns, hold %.3f ns" $setup_wns $hold_wns]
 
-for {set round 1} {$round <= $eco_rounds && ($round == 1 || $setup_wns < 0 || $hold_wns < 0)} {incr round} {
+for {set round 1} {$round <= $eco_rounds && ($setup_wns < 0 || $hold_wns < 0)} {incr round} {
     set before [net_shapes]
-    set moved_taps [move_short_sram_taps]
     remove_fillers
-    # Antennas on the routed wires get their diodes before the round's
-    # detailed route, which takes them along (flow/settings.tcl: an antenna
-    # round of its own after a detailed route left 20,076 faults, run route-8).
-    if {[check_antennas -report_file $reports/eco_antenna_${round}_before.rpt]} {
-        repair_antennas -ratio_margin $antenna_margin
-    }
     set masters {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     read_routed_parasitics $routed_spef
-    split_clock_leaves
-    set_max_transition $repair_max_transition [current_design]
-    repair_design
-    repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
+    if {$setup_wns < 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap"
+    }
+    if {$hold_wns < 0} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+
     # only new and resized cells move: the others are locked while the
     # new ones are legalized (unlocked, every cell moved by 3 um on average)
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         set name [$inst getName]
-        if {$name in $moved_taps} continue
         if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -297,17 +249,8 @@ for {set round 1} {$round <= $eco_rounds && ($round == 1 || $setup_wns < 0 || $h
     global_connect
     detailed_route -output_drc $reports/eco_drc_$round.rpt -drc_report_iter_step 1 \
         -droute_end_iter $route_passes -verbose 1
-
-    # antennas of the rerouted nets, as after detailed routing
-    set antenna_round 0
-    while {$antenna_round < $antenna_rounds && [check_antennas -report_file $reports/eco_antenna_${round}_$antenna_round.rpt]} {
-        incr antenna_round
-        remove_fillers
-        repair_antennas -ratio_margin $antenna_margin
-        filler_placement $fill_cells
-        global_connect
-        detailed_route -output_drc $reports/eco_drc_${round}_antenna_$antenna_round.rpt \
-            -droute_end_iter $route_passes -verbose 1
+    if {$antenna_diode_rounds > 0} {
+        puts "routed antenna diodes after round $round: [repair_routed_antennas $antenna_diode_rounds eco_${round}_antenna]"
     }
 
     extract_routed 5_3_eco_$round
