@@ -194,11 +194,62 @@ if {$antenna_diode_rounds > 0} {
 extract_routed 5_3_eco_before
 set stage eco_before
 source flow/timing_summary.tcl
+# nets of the macro inputs over their slew limit
+# In run route-17 the read enable of frame buffer 1 (B_MEN, 0.647 ns against
+# 0.595 ns) also reached an or2 of the frame output 400 um away. Only such
+# nets are repaired, everything else is held, and repair_design keeps a
+# margin of 10% so that the rerouted net stays under the limit.
+proc macro_slew_nets {report} {
+    report_check_types -max_slew -violators > $report
+    set block [ord::get_db_block]
+    set nets {}
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin]} continue
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL" && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    close $in
+    return $nets
+}
+proc repair_slew_of {nets} {
+    set block [ord::get_db_block]
+    set free {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            dict set free [[$iterm getInst] getName] 1
+        }
+    }
+    set held {}
+    foreach net [$block getNets] {
+        if {$net ni $nets && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $free [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    repair_design -slew_margin 10
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+}
+
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
-puts [format "routed block before the ECO: setup %.3f ns, hold %.3f ns" $setup_wns $hold_wns]
+set slew_nets [macro_slew_nets $reports/eco_before_macro_slew.txt]
+puts [format "routed block before the ECO: setup %.3f ns, hold %.3f ns, %d macro inputs over their slew limit" \
+    $setup_wns $hold_wns [llength $slew_nets]]
 
-for {set round 1} {$round <= $eco_rounds && ($setup_wns < 0 || $hold_wns < 0)} {incr round} {
+for {set round 1} {$round <= $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || [llength $slew_nets])} {incr round} {
     set before [net_shapes]
     remove_fillers
     set masters {}
@@ -206,6 +257,9 @@ for {set round 1} {$round <= $eco_rounds && ($setup_wns < 0 || $hold_wns < 0)} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     read_routed_parasitics $routed_spef
+    if {[llength $slew_nets]} {
+        repair_slew_of $slew_nets
+    }
     if {$setup_wns < 0} {
         repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap"
     }
@@ -258,7 +312,9 @@ for {set round 1} {$round <= $eco_rounds && ($setup_wns < 0 || $hold_wns < 0)} {
     source flow/timing_summary.tcl
     set setup_wns [sta::worst_slack -max]
     set hold_wns [sta::worst_slack -min]
-    puts [format "eco round %d: setup %.3f ns, hold %.3f ns" $round $setup_wns $hold_wns]
+    set slew_nets [macro_slew_nets $reports/eco_${round}_macro_slew.txt]
+    puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d macro inputs over their slew limit" \
+        $round $setup_wns $hold_wns [llength $slew_nets]]
 }
 
 write_db $build/5_3_eco.odb
