@@ -224,4 +224,9 @@ signoff: $(BUILD)/6_final.gds
 		$(MAKE) --no-print-directory $$check > $(LOGS)/$$check.log 2>&1 \
 			&& echo "PASS  $$check" || { echo "FAIL  $$check (see $(LOGS)/$$check.log)"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory views > $(LOGS)/views.log 2>&1 \
+		&& echo "PASS  views" || { echo "FAIL  views (see $(LOGS)/views.log)"; status=1; }; \
+	$(MAKE) --no-print-directory check-views > $(LOGS)/check-views.log 2>&1 \
+		&& echo "PASS  check-views" || { echo "FAIL  check-views (see $(LOGS)/check-views.log)"; status=1; }; \
 	exit $$status

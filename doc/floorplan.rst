@@ -463,6 +463,101 @@ chain clock    flops
 7     clk_reg  1,294
 ===== ======== ===================
 
+Functional ECO
+--------------
+
+The revision `btu_eco` adds the idle close to the packer (eco/). Its layout
+is made by a script on the routed base layout (flow/eco_functional.tcl,
+`make eco-layout`), which keeps the macros, the clock tree and every base
+cell where they are. scripts/eco_patch.py reads the synthesized netlists of
+both revisions and simulates them and the base layout with random patterns.
+It finds the flop, clock-gate and macro inputs and the output ports whose
+function the revision changes, and the revision's new flops, and writes a
+patch of new cells and rewired pins. The new logic is copied from the
+revision's netlist. Where a net of the base layout already carries a
+signal that the new logic needs and has a free slot below the fanout limit
+of 8, the nearest such net is reused. ABC's `cec` proves every reused net
+and every point that the revision leaves unchanged, and each counterexample
+joins the patterns for the next attempt. The patched layout is proved
+against the revision before routing and again after the last route, and
+sign-off's equivalence check proves the final netlist against the
+synthesized revision.
+
+The cells of the replaced logic stay in place with their outputs
+disconnected. Every base cell, antenna diodes included, therefore keeps its
+name and place, and the frozen check needs exceptions only for the new
+flops, whose names come from the RTL. Each new flop is placed at the sinks
+of a leaf of its own clock gate that has a free slot, the leaf nearest the
+registers that read it, and is connected to that leaf. The idle count takes
+the packer's gate, the core copy of `CONTROL.IDLE_CLOSE` the settings gate,
+and the register bit and its holding flop the control register's and the
+holding gates. Placed at the registers that read it, the core copy hung
+1,100 um of clock wire on its leaf and saw 668 ps of clock slew (run
+eco-1). A new flop joins the scan chain of its clock between the two flops
+where the detour is shortest, never behind the first stage of a
+synchronizer. The new cells are legalized with every other cell locked.
+
+The resizer then repairs slew, capacitance, setup and hold. It may buffer
+and resize only on the nets that the ECO touched and on those whose wires
+the detailed router has changed. Every other net, the clock nets and the
+base cells without a pin on such a net are held. A base cell that it sizes
+up goes back to its old size where the new one would overlap a neighbour.
+The repair runs on three kinds of parasitics:
+
+================================= ============ ============
+parasitics                        setup margin hold margin
+================================= ============ ============
+placement estimate                0.4 ns       0.05 ns
+global routes                     0.2 ns       not repaired
+extracted, until nothing changes  0.1 ns       0.02 ns
+================================= ============ ============
+
+The global routes show the detours round the frame buffers that the
+placement estimate misses. Repaired on the estimate alone, the ECO on the
+layout of run route-14 lost 4.02 ns of setup on the idle count once routed.
+Hold is not repaired on the global routes, because their estimate of the
+clock nets showed 1,234 false hold misses across the base layout (run
+eco-1).
+
+Only the nets whose pins, places or cell sizes changed lose their wires. The
+detailed router routes them and keeps every other wire as a start, although
+it still moves some wires of neighbouring nets. A net that breaks an
+antenna rule after the route and is either rerouted or free of faults in the
+base layout gets a diode beside each gate that the check names, and is
+routed again, for at most three rounds. The base layout's own antenna
+faults stay as they are. Each route is extracted in a session of its own
+(flow/extract.tcl) and followed by a repair round on the extracted
+parasitics, up to two rounds (`ECO_LAYOUT_ROUNDS`). In run eco-1 a net that
+the router had moved came out at 358 fF against its limit of 300 fF,
+although setup and hold were met.
+
+The script fails when the cells that it adds, moves or resizes exceed 200
+(`ECO_CELL_LIMIT`), when a base cell would move or be removed, and when the
+revision removes a point, changes an output port or changes a point on a
+cloned cell. It writes the added and resized cells to eco/cells.txt.
+`make eco-layout-bad` runs it with a limit of 20 cells and passes only if it
+stops before routing, and `make eco-verify-bad` passes only if the unpatched
+base layout fails the comparison with the revision. `make signoff-eco`
+builds the layout and runs sign-off of `btu_eco` and these checks, with the
+scan shift through every chain of the ECO layout (`make check-scan-eco`).
+
+Run eco-2, on the routed block of run route-16, gave the following figures.
+Timing, antennas and routing are sign-off's.
+
+=========================================== ==================
+item                                        run eco-2
+=========================================== ==================
+cells of the patch                          84
+repair buffers                              26
+antenna diodes                              1
+cells resized, moved, removed               1, 0, 0
+nets rerouted                               196
+setup, slow corner (route-16: +0.331 ns)    +0.140 ns
+hold, fast corner (route-16: +0.051 ns)     +0.051 ns
+antenna faults that route-16 lacks          0
+routing faults (route-16: 5)                1, route-16's own
+=========================================== ==================
+
 Power grid
 ----------
 

@@ -33,3 +33,5 @@ route-14,2026-12-27,897ae03,2,final and sign-off (detailed route with 4 faults),
 route-14e,2026-12-27,897ae03,2,timing ECO round,-1.850,-19.318,0.940,10.164,0.002,n/a,3,n/a,n/a,make eco ECO_ROUNDS=1 on route-14's routed block (4 threads): 154 diodes; 57 buffers and 17 resized cells; 258 nets rerouted in 17 passes; 3 faults left; flush start to marks -1.850 ns; not adopted; runs/route-14e.rst
 route-15,2026-12-27,2c4570b,2,global route repair round 1 (stopped),-2.013,-18.517,0.850,9.483,0.051,0,n/a,n/a,n/a,compressor delta in halves; abc target 35%; pin-register cones; frame-buffer midpoints; first global route -6.014 ns against route-14's -1.354 ns; stopped and withdrawn; runs/route-15.rst
 route-16,2026-12-27,cb98bae,2,final and sign-off (detailed route with 5 faults),0.331,0.000,0.827,10.038,0.051,0,5,1081710,48521,make signoff THREADS=8 from a clean clone: flush start through a register; global route -0.045 ns after antennas; detailed route 5 Metal5 shorts just inside macro pin edges after 24 passes (58 min); sign-off setup +0.331 ns hold +0.051 ns at every corner and mode; clocks pass (77 ps; port skew 0.488 ns); 5 SRAM input slew pins; 118 antenna nets; DRC clean; LVS 2 shorts; runs/route-16.rst
+eco-1,2026-12-27,cb98bae+,2,functional ECO and sign-off,0.141,0.000,0.812,10.036,0.050,n/a,0,1083400,48639,make eco-layout THREADS=4 on route-16's routed block: 84-cell patch with the replaced logic left in place; 110 cells added (13 diodes) and none moved; 183 nets rerouted; sign-off setup +0.141 ns hold +0.050 ns; frozen equiv routing LVS DRC pass; 668 ps clock slew on u_config.idle_close_reg; one capacitance pin and 6 new antenna nets on base nets that the router moved; gatesim fails on the synthesized netlist as well; runs/eco-1.rst
+eco-2,2026-12-27,cb98bae+,2,functional ECO and partial sign-off,0.140,0.000,0.822,10.039,0.050,n/a,1,n/a,48640,make eco-layout THREADS=4 on route-16's routed block: new flops at their clock leaves; antenna faults that the base lacks repaired; repair round on extracted parasitics after every route (first extraction -0.178 ns; one buffer); 111 cells added and one resized; 196 nets rerouted; sign-off --only frozen equiv slack clocks electrical antenna routing structure: setup +0.140 ns hold +0.050 ns; route-16's 118 antenna nets and 5 SRAM slew pins only; 1 short (route-16's own); runs/eco-2.rst

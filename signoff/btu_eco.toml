@@ -6,6 +6,8 @@ patience = 4
 # from the ECO script on the base database
 [files]
 synth = "build/btu_eco/1_synth.v"
+odb = "build/btu_eco/6_final.odb"
+gds = "build/btu_eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -110,3 +112,12 @@ scheme = "qualified"
 from = ["u_regs.hold_trace_enable_reg", "u_regs.hold_time_interval[*]_reg", "u_regs.hold_response_enable[*]_reg", "u_regs.hold_payload_limit[*]_reg", "u_regs.hold_mac_source[*]_reg", "u_regs.hold_mac_destination[*]_reg", "u_regs.hold_filter_limit[*]_reg", "u_regs.hold_filter_enable[*]_reg", "u_regs.hold_filter_base[*]_reg", "u_regs.hold_ethertype[*]_reg", "u_regs.hold_channel_enable[*]_reg", "u_regs.hold_idle_close_reg"]
 reason = "settings held in the register side's holding flops during a configuration transfer; the core loads every copy on the synchronized request"
 
+# Cells of the replaced logic stay in place with no load instead of being
+# removed, because the base's repair buffers and gates are renamed by every
+# placement and an exception naming them would not carry over to the next
+# base layout. The only exceptions are the new flops, named by the RTL.
+[frozen]
+start = "build/btu/6_final.odb"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+except = ["u_packer.idle_count*_reg", "u_config.idle_close_reg", "u_regs.idle_close_reg", "u_regs.hold_idle_close_reg"]
+reason = "the idle count, CONTROL.IDLE_CLOSE, its holding flop and its core copy are new sinks on existing clock-gate leaves"
