@@ -1,6 +1,6 @@
 diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
---- a/tb/btu_tb.sv	2026-12-27 06:09:34.535081375 +0000
-+++ b/tb/btu_tb.sv	2026-12-27 06:09:34.553916217 +0000
+--- a/tb/btu_tb.sv	2026-12-27 14:26:04.852039467 +0000
++++ b/tb/btu_tb.sv	2026-12-27 14:52:05.360345880 +0000
 @@ -229,10 +229,12 @@
    bit predict_drops;
    int handshakes;
@@ -30,7 +30,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
        end
      end
    endfunction
-@@ -433,7 +437,7 @@
+@@ -434,7 +438,7 @@
              measure_start.push_back(frame_start_cycle);
              measure_length.push_back(frame_words.size());
            end
@@ -39,7 +39,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
            frame_words.delete();
            frame_open = 0;
          end
-@@ -988,7 +992,10 @@
+@@ -1000,7 +1004,10 @@
    task automatic test_workload();
      real figure;
      int frames;
@@ -51,7 +51,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      plan.profile = make_profile(1, 1, 10, 60, 3, 3);
      measuring = 1;
      sb.order_from = core_cycle + 1000;
-@@ -1004,6 +1011,7 @@
+@@ -1016,6 +1023,7 @@
        $display("FIGURE cycles %0d", core_cycle);
        if (figure < 0.99) fail($sformatf("packer moved %0.4f frame words per clk_core cycle, below 0.99", figure));
      end
@@ -59,7 +59,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      if (sb.ordered_records < 1000) fail($sformatf("round-robin order checked on %0d records only", sb.ordered_records));
      final_check();
    endtask
-@@ -1105,6 +1113,8 @@
+@@ -1117,6 +1125,8 @@
      end
      reg_mode = 2;
      wait_settings();
@@ -68,7 +68,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      final_check();
    endtask
  
-@@ -1318,6 +1328,7 @@
+@@ -1330,6 +1340,7 @@
      wait_lanes();
      wait_core(50);
      predict_drops = 0;
@@ -76,7 +76,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      final_check();
    endtask
  
-@@ -1661,6 +1672,7 @@
+@@ -1673,6 +1684,7 @@
      write_control(reg_image.control | CONTROL_ENABLE);
      wait_settings();
      boundary_sequence(0);
@@ -84,16 +84,24 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      final_check();
    endtask
  
-@@ -1699,7 +1711,7 @@
+@@ -1708,10 +1720,15 @@
+   endtask
+ 
+   task automatic random_settings(output settings_t s);
++    logic [31:0] response_draw;
      s = standard_settings();
      s.payload_limit = 9'($urandom_range(371, 200));
      s.time_interval = 16'($urandom_range(300, 1));
 -    s.control = {13'h0, 3'($urandom), 2'b0, 6'($urandom | 6'h01), 7'h0, 1'b1};
-+    s.control = {13'h0, 3'($urandom), 2'b0, 6'($urandom | 6'h01), 5'h0, 1'($urandom), 1'b0, 1'b1};
++
++    // IDLE_CLOSE takes a spare bit of the response draw. A draw of its own would shift every later
++    // draw, so the reset cases would no longer run the traffic that they run on the base revision.
++    response_draw = $urandom;
++    s.control = {13'h0, response_draw[2:0], 2'b0, 6'($urandom | 6'h01), 5'h0, response_draw[3], 1'b0, 1'b1};
      for (int k = 0; k < 6; k++) begin
        s.filter_base[k] = $urandom & 32'hF000_0000;
        s.filter_limit[k] = s.filter_base[k] + ($urandom & 32'h3FFF_FFFF);
-@@ -1853,6 +1865,7 @@
+@@ -1865,6 +1882,7 @@
        directed_events();
        flush_check();
      end
@@ -101,7 +109,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      final_check();
    endtask
  
-@@ -1920,6 +1933,416 @@
+@@ -1932,6 +1950,419 @@
      wait_settings();
    endtask
  
@@ -153,6 +161,9 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
 +  // One record on cpu_rd and one on cpu_wr take the time records that follow an enable or a core
 +  // reset and fill one history entry each, so that every later burst and probe is coded alike.
 +  task automatic idle_setup(bit enabled);
++    // Flush out what earlier traffic left first, because a backlog of several hundred FIFO words
++    // outlasts the 3 us flush limit of these cases.
++    flush_check();
 +    reg_write(REG_PAYLOAD_LIMIT, 32'd371);
 +    reg_write(REG_TIME_INTERVAL, 32'hFFFF);
 +    reg_write(REG_FILTER_ENABLE, 32'h0);
@@ -519,8 +530,8 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
    initial begin
      errors = 0;
 diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
---- a/tb/btu_tb_pkg.sv	2026-12-27 06:09:34.535360228 +0000
-+++ b/tb/btu_tb_pkg.sv	2026-12-27 06:09:42.556662010 +0000
+--- a/tb/btu_tb_pkg.sv	2026-12-27 14:26:04.852171805 +0000
++++ b/tb/btu_tb_pkg.sv	2026-12-27 14:26:04.860327458 +0000
 @@ -19,6 +19,11 @@
    // close reasons
    localparam int CLOSE_FULL = 1;
@@ -583,7 +594,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
    class epoch_check;
      channel_check channel[CHANNELS];
      longint release_cycle;
-@@ -673,8 +705,11 @@
+@@ -747,8 +779,11 @@
      int records[4];
      int flush_frames;
      int full_frames;
@@ -595,7 +606,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
  
      function new();
        settings = new();
-@@ -691,8 +726,10 @@
+@@ -767,8 +802,10 @@
        for (int k = 0; k < 4; k++) records[k] = 0;
        flush_frames = 0;
        full_frames = 0;
@@ -606,7 +617,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
      endfunction
  
      function void start_epoch();
-@@ -720,6 +757,7 @@
+@@ -796,6 +833,7 @@
      function void clear_phase_counts();
        flush_frames = 0;
        full_frames = 0;
@@ -614,7 +625,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
        exact_frames = 0;
        largest_full = 0;
      endfunction
-@@ -1077,8 +1115,9 @@
+@@ -1153,8 +1191,9 @@
        return 0;
      endfunction
  
@@ -625,7 +636,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
        int e;
        int seq;
        int count;
-@@ -1133,7 +1172,17 @@
+@@ -1210,7 +1249,17 @@
        if (count != size - 7) fail($sformatf("frame %0d states %0d payload words but carries %0d", seq, count, size - 7));
        if (reason == CLOSE_FLUSH) flush_frames++;
        else if (reason == CLOSE_FULL) full_frames++;
@@ -643,7 +654,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
  
        ordered = ep.offset_known && open_ts + ep.offset >= order_from && open_ts + ep.offset <= order_to;
        if (!ordered) order_last = -1;
-@@ -1160,6 +1209,10 @@
+@@ -1237,6 +1286,10 @@
          take_record(ep, words[position], (n > 1) ? words[position + 1] : 32'h0,
                      (n > 2) ? words[position + 2] : 32'h0, arrival_cycle, ts);
          if (first_ts < 0) first_ts = ts;
@@ -654,7 +665,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
          position += n;
        end
        if (lost_flag != lost_seen) fail($sformatf("frame %0d lost flag %0d, records say %0d", seq, lost_flag, lost_seen));
-@@ -1169,6 +1222,13 @@
+@@ -1246,6 +1299,13 @@
                         ep.fit_room, first_words));
        ep.fit_pending = 0;
  

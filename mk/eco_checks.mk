@@ -6,6 +6,7 @@ ECO_LOCKSTEP_SEEDS ?= 1 2 3
 # the patched revision with CONTROL.IDLE_CLOSE at 0 against the base, cycle for cycle, on random
 # tracing, flushes, register writes and resets
 check-eco-lockstep: eco-source
+	@mkdir -p $(ECO_CHECKS)
 	@status=0; \
 	for seed in $(ECO_LOCKSTEP_SEEDS); do \
 		scripts/eco_lockstep.sh $(ECO_CHECKS)/eco-lockstep $(ECO_SOURCE) seed_$$seed +seed=$$seed +run_us=600 \
