@@ -280,7 +280,11 @@ floorplan), the chains and the free sink slots kept for the ECO.
        with their register (480 gates), and every register that drives a
        macro input takes `sg13g2_sdfrbpq_2` (366 registers). Gates of
        single fanout further back in the cone stay where placement put them.
-     - sign-off's slew check on the layout of run route-17.
+     - sign-off's slew check: in run route-17 every FIFO input passes, and
+       the one pin over its limit, `B_MEN` of frame buffer 1, is on a
+       read-enable register at the pin whose net also reaches the frame
+       output 400 um away; the eco stage's repair of that net alone cleared
+       it in run route-17e.
    * - CR-2
      - `fb_write_address`, `fb_write_data` and `fb_read_address` drive the
        same pin of both frame buffers. The script moved each of these 50

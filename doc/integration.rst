@@ -8,6 +8,7 @@ outline, the pins and the ports. This chapter gives what the top level needs
 to place the block, connect it and time it. Every figure comes from run
 route-16 (commit cb98bae), the routed block described in the run record
 "route-16: flush start through a register", unless another run is named.
+The section "Open items" says what has changed since.
 
 Outline
 -------
@@ -291,26 +292,26 @@ target was run once on a copy of the base build placed as the ECO build.
 Open items
 ----------
 
-The block is not signed off. The items below stand open in the sign-off
-pending list and apply to the views of run route-16.
+The block is not signed off. The figures of the sections above come from
+run route-16, and the layout of run route-17e (commit c3db155) differs from
+it in its pins' neighbourhood and its tree, so pin positions, insertion
+delays and chain lengths must be read again from route-17e's views before
+they are used. The items below stand open in the sign-off pending list for
+route-17e.
 
-- The detailed route ended with 5 shorts on Metal5 just inside SRAM pin
-  edges, four over the `dsp` read FIFO and one over frame buffer 0, and LVS
-  fails on them.
-- Five SRAM input pins are over their slew limit at the slow corner, the
-  worst at 0.663 ns against 0.595 ns.
-- 118 nets are over the antenna ratio after the detailed route.
-- When a settings load clears a channel's enable while the compressor is
-  coding that channel's time record, the compressor codes a second time
-  record for the same event, which then reaches its FIFO 9 or 10 cycles
-  after its handshake instead of at most 8. The fault lies in the frozen RTL
-  and so in both revisions. `make check-enable-fall` shows it on all six
-  channels, and it trips the latency assertion on four of eight seeds of the
-  ECO lockstep check.
+- `clk_core` setup misses by 1.076 ns at the slow corner on 5 endpoints
+  inside the packer, so the timing models of that run are not valid at
+  115 MHz.
+- The port skew of `clk_core` is 0.628 ns at the slow corner (0.5 ns
+  allowed), on 54 port registers of the cpu snoop port's channel 1, which
+  take the clock early. The port budgets of the interfaces assume the
+  registers' mean arrival.
+- One pin register of the `mot` read FIFO sits 4.5 um outside the FIFO
+  column, which the project's floorplan check rejects.
 
-The ECO revision's layout, its sign-off and its views do not exist yet, so
-`make views` fails for `btu_eco` until the ECO layout has been built. No
-release has been made.
+The ECO revision's layout has been built and signed off on route-16's block
+only (run eco-2), so `make views` for `btu_eco` needs `make eco-layout` on
+the current base first. No release has been made.
 
 The timing models hold the `func` mode only. Scan shift timing at the top is
 read from the netlist, the parasitics and btu_shift.sdc.

@@ -63,23 +63,24 @@ It is 2, the smallest setting and the one nearest the planned 30,000 cells.
 The plan's figure was an estimate, and the block is larger at every setting.
 Synthesis of an earlier revision gave 34,682 cells at 2, 38,228 at 4 and
 45,894 at 8 (run place-3), the frozen RTL 36,483 at 2, and the RTL with the
-changes listed under "RTL freeze" 35,646 at 2. The routed block of run
-route-16 holds 48,521 placed cells besides the macros and the fill.
+changes listed under "RTL freeze" 35,779 at 2. The routed block of run
+route-17e holds 48,662 placed cells besides the macros and the fill.
 
 ============== ======== ========================================================
 class          cells    origin
 ============== ======== ========================================================
-synthesis      35,571   the synthesized netlist, ties aside
+synthesis      35,704   the synthesized netlist, ties aside
 ties            1,302   tied inputs, at most eight within 40 um on one tie
                         cell: the reset pins of flops without a reset and the
                         SRAMs' test and bit-mask pins
-repair          5,726   repeaters and cloned gates of electrical and setup
+repair          5,638   repeaters and cloned gates of electrical and setup
                         repair, on long and high-fanout nets
-hold buffers    2,015   hold repair after the tree and at global route
-clock tree      3,094   the trees of three clocks and 125 clock gates at the
+hold buffers    1,903   hold repair after the tree and at global route
+clock tree      3,175   the trees of three clocks and 125 clock gates at the
                         library's fanout limit of 8
 port buffers      482   one buffer at each input and output port
-diodes            331   antenna repair at global route
+diodes            458   antenna repair at global route and on the routed
+                        wires
 ============== ======== ========================================================
 
 The classes come from the instance names of the final layout

@@ -35,3 +35,6 @@ route-15,2026-12-27,2c4570b,2,global route repair round 1 (stopped),-2.013,-18.5
 route-16,2026-12-27,cb98bae,2,final and sign-off (detailed route with 5 faults),0.331,0.000,0.827,10.038,0.051,0,5,1081710,48521,make signoff THREADS=8 from a clean clone: flush start through a register; global route -0.045 ns after antennas; detailed route 5 Metal5 shorts just inside macro pin edges after 24 passes (58 min); sign-off setup +0.331 ns hold +0.051 ns at every corner and mode; clocks pass (77 ps; port skew 0.488 ns); 5 SRAM input slew pins; 118 antenna nets; DRC clean; LVS 2 shorts; runs/route-16.rst
 eco-1,2026-12-27,cb98bae+,2,functional ECO and sign-off,0.141,0.000,0.812,10.036,0.050,n/a,0,1083400,48639,make eco-layout THREADS=4 on route-16's routed block: 84-cell patch with the replaced logic left in place; 110 cells added (13 diodes) and none moved; 183 nets rerouted; sign-off setup +0.141 ns hold +0.050 ns; frozen equiv routing LVS DRC pass; 668 ps clock slew on u_config.idle_close_reg; one capacitance pin and 6 new antenna nets on base nets that the router moved; gatesim fails on the synthesized netlist as well; runs/eco-1.rst
 eco-2,2026-12-27,cb98bae+,2,functional ECO and partial sign-off,0.140,0.000,0.822,10.039,0.050,n/a,1,n/a,48640,make eco-layout THREADS=4 on route-16's routed block: new flops at their clock leaves; antenna faults that the base lacks repaired; repair round on extracted parasitics after every route (first extraction -0.178 ns; one buffer); 111 cells added and one resized; 196 nets rerouted; sign-off --only frozen equiv slack clocks electrical antenna routing structure: setup +0.140 ns hold +0.050 ns; route-16's 118 antenna nets and 5 SRAM slew pins only; 1 short (route-16's own); runs/eco-2.rst
+route-17,2026-12-27,0b16556,2,final and sign-off (eco stage at 787e341),-0.850,-1.677,0.611,9.939,0.020,0,0,1083200,48658,make signoff THREADS=8 from a clean clone: Metal5 obstruction at macro pin edges; two-deep hold loops and two-drive registers at SRAM inputs; compressor fix CR-3; routed-antenna diodes (119; 1 net left); detailed route clean after 14 passes (56 min); setup -0.850 ns on the packer's grant-to-mark chain after the antenna repair at global route; port skew 0.628 ns; 1 slew pin (frame buffer 1 B_MEN); DRC clean; floorplan check 1 register outside the mot channel; runs/route-17.rst
+route-18,2026-12-27,18717be,2,global route (stopped twice),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,repair after the antenna repair at global route on route-17's tree: incremental repair stopped with EST-0104 (5efbde7); diode-only antenna repair ahead of the repair rounds stopped with DPL-0036 on an SRAM (18717be); withdrawn in 7f441c3; runs/route-18.rst
+route-17e,2026-12-27,c3db155,2,eco stage and sign-off,-1.076,-1.980,0.606,9.939,0.020,0,0,n/a,48662,make signoff THREADS=8 in a clean clone on route-17's routed stages: diode rounds 101/10/1/0 nets (118 diodes); timing round with slew repair of one net (1 buffer) and sizeup/swap (4 cells); 19 nets rerouted; setup -0.852 to -1.076 ns; antennas and electrical clean; runs/route-17e.rst

@@ -9,9 +9,9 @@ into Ethernet frames that leave as a 32-bit AXI4-Stream to the SoC's Gigabit
 MAC. It is one flat block, `btu`, in IHP SG13G2 with eight two-port 512x32
 SRAMs, at 115 MHz.
 
-<img src="runs/route-16.png" width="420" alt="routed btu, run route-16">
+<img src="runs/route-17e.png" width="420" alt="routed btu, run route-17e">
 
-The picture is the routed layout of run route-16, Metal2 to TopMetal2: the
+The picture is the routed layout of run route-17e, Metal2 to TopMetal2: the
 FIFO column of three facing SRAM pairs 630 um from the west edge, capture
 and compression of the three ports west of it, the frame-buffer pair in the
 north-east corner with the packer between them, the prefetch buffers below
@@ -21,72 +21,71 @@ units of an earlier floorplan in colour.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (commit a8d725f,
-`HIST_DEPTH` 2) apart from the changes that the specification lists under
-"RTL freeze", each with the report that gave its reason, and the outline is
-fixed at 2196.00 x 1689.66 um. The RTL, the testbench, the reference model,
-the constraints and the flow exist at full size, and every bench run passes.
+The design is **not signed off**, and release 1.0 has not been made. The
+RTL is frozen (commit a8d725f, `HIST_DEPTH` 2) apart from the changes that
+the specification lists under "RTL freeze", each with the report or test
+that gave its reason, and the outline is fixed at 2196.00 x 1689.66 um.
 
-The figures below come from run route-16 (commit cb98bae): `make signoff`
-from a clean clone at 8 threads, synthesis to GDS in 1 h 37 min, then
-`signoff` whole and every own check; the floorplan check failed there on the
-frame output's pin registers at the frame buffers' pins and passes with the
-checker of commit c1f61f5 on the same placement. Every `signoff` figure
+The figures below come from run route-17e at commit c3db155: `make signoff`
+at 8 threads in a fresh clone, whose build folder held the stages of run
+route-17 through the detailed route (their inputs are the same at both
+commits), then `signoff` whole and every own check. Every `signoff` figure
 reads the slow corner at the kit's maximum RC (capacitance times 1.12) and
-the fast corner at its minimum (times 0.88); the flow estimates and extracts
-parasitics the same way. The commits after cb98bae change no input of the
-layout: they add the ECO revision's patches, a bench check, the floorplan
-check's place for the frame output's pin registers, documents and run
-records.
+the fast corner at its minimum (times 0.88). The commits after c3db155
+change no input of the base layout: they add the ECO layout stage, the ECO
+bench fix, the views and documents.
 
-Closed in route-16: setup and hold at every corner and in both modes (the
-capture units' distance is counted instead of subtracted, and the flush
-start leaves btu_config through a register), clock-pin slew and port skew
-(the status snapshot sits with its clock gate in the register block), SRAM
-read-data capacitance (the pin registers sit at their pins), DRC, IR drop,
-power, the SRAM clock lead, crossings, equivalence, gate simulation,
-mutants, coverage and scan. Open, each in signoff/pending with its figure:
+Closed in route-17e: routing (the detailed route ends clean, with Metal5
+kept out of a 12 um band at each macro's pin edge), LVS, DRC, antennas (one
+diode per faulty gate on the routed wires), electrical (every SRAM input
+within its slew limit), hold, IR drop, power, crossings, equivalence, gate
+simulation, mutants, coverage and scan. Open, each in signoff/pending with
+its figure:
 
-- routing and LVS: the detailed route ended after 24 passes with 5 shorts
-  on Metal5, each just inside a macro's pin edge, where the nets that cross
-  the FIFO column meet the via stacks down to the pins (four over the `dsp`
-  read FIFO, one over frame buffer 0). Route-14 had four at the same place,
-  and two reroutes of its routed block did not clear them.
-- 5 SRAM input pins over their slew limit (up to 0.663 ns against
-  0.595 ns), whose hold gates and address logic stay behind when the pin
-  registers move (design review, CR-1).
-- 118 antenna nets after the detailed route (the diodes go in at global
-  route, where 3 nets were left). The timing ECO round, which would repair
-  them on the routed wires, stays off: its three attempts (runs route-12e,
-  route-12x, route-14e) each ended with router faults or worse setup.
-- The ECO lockstep check's seed 3 trips the base compressor's latency
-  assertion (below).
+- Setup: -1.076 ns at the slow corner on 5 endpoints of the packer's chain
+  from `grant` to `marked[59]`. Route-16 met setup (+0.331 ns); here the
+  chain read +0.098 ns after the repair rounds at global route, -0.402 ns
+  after the antenna repair that follows them, -0.852 ns once extracted,
+  and -1.076 ns after the timing round, which sized up four of its gates
+  and rerouted their nets longer than its estimates. Four timing rounds on
+  the routed block (route-12e, route-12x, route-14e, route-17e) have now
+  failed, and two ways of repairing after the antenna repair stopped (run
+  route-18).
+- Port skew: 0.628 ns for `clk_core` at the slow corner (limit 0.5 ns), 54
+  of 363 port registers, all in the cpu capture unit's channel 1, whose
+  branch got one balancing buffer above its clock gate where route-16's
+  tree had eleven.
+- The floorplan check: one pin register of the `mot` read FIFO
+  (`read_data[0]`) sits 4.5 um west of the FIFO column, pushed out by the
+  hold-loop gates that now go to the pins.
 
-The functional ECO revision `btu_eco` exists as patches to a copy of the
-sources (eco/): the RTL (nine new flops on existing clock gates), the
-specification and interface description, the model and the bench, which
-passes on the patched copy with the idle close checked in six of its runs.
-Its layout stage on the routed base, its sign-off, the hand-off views and
-release 1.0 are not done.
+The functional ECO revision `btu_eco` is built by a script on the routed
+base (flow/eco_functional.tcl, `make eco-layout`), and `make signoff` runs
+it and its sign-off after the base. On route-16's block (run eco-2) the
+ECO added 111 cells and rerouted 196 nets; sign-off passed frozen,
+equivalence, slack (+0.140 ns setup, +0.0505 ns hold), clocks and the ECO's
+own checks, and failed only on route-16's own antenna nets, slew pins and
+one short. It has not been run on route-17e's block. `make views` writes
+the hand-off views of both revisions (below).
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
 | packer throughput, workload run | at least 0.99 frame words per `clk_core` cycle | 0.9979 | bench `workload` |
-| size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 35,646 cells after synthesis at `HIST_DEPTH` 2, the smallest setting; 48,521 placed cells, fill aside (by class in the specification) | `signoff`; scripts/cell_classes.py |
-| `clk_core` 115 MHz, `clk_mac` 125 MHz, `clk_reg` 50 MHz | WNS 0 after routing | +0.331 ns `clk_core` setup at the slow corner (+2.33 typical, +3.14 fast); every clock met in both modes | `signoff` |
-| hold, 50 ps | no violation | +0.051 ns at the fast corner, +0.100 typical, +0.114 slow | `signoff` |
+| size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 35,779 cells after synthesis at `HIST_DEPTH` 2, the smallest setting; 48,662 placed cells, fill aside (by class in the specification) | `signoff`; scripts/cell_classes.py |
+| `clk_core` 115 MHz, `clk_mac` 125 MHz, `clk_reg` 50 MHz | WNS 0 after routing | -1.076 ns `clk_core` setup at the slow corner (5 endpoints); `clk_mac` and `clk_reg` met | `signoff` |
+| hold, 50 ps | no violation | +0.020 ns at the fast corner | `signoff` |
 | utilization at the floorplan | 56%, 1.3 to 1 | 56.0%, 1.300 to 1 | floorplan check |
-| density per floorplan region | at most 55% | 49.3% worst (west `mot` band) | floorplan |
-| record latency, uncontended | at most 8 `clk_core` cycles | 5 to 7, 8 after a time record, on all six channels | `make check-latency` |
+| density per floorplan region | at most 55% | 48.5% worst (west `mot` band) | floorplan check |
+| record latency, uncontended | at most 8 `clk_core` cycles | 5 to 7, 8 after a time record, on all six channels, also when an enable falls during a time record | `make check-latency`, `make check-enable-fall` |
 | time record at a distance of 2^31 | as specified | exact on all six channels, and timestamps across 2^32 and 2^48 | `make check-distance` |
-| SRAM clock lead | at least 0.3 ns slow, 0.1 ns fast | 0.422 to 0.969 ns slow, 0.174 to 0.417 ns fast on the routed block | `make check-clock-tree` |
-| clock-pin slew, port skew | 150 ps typical; 0.5 ns | 77.0 ps worst clock-pin slew; port skew 0.488 ns (`clk_core`, slow corner) | `signoff` |
-| routing | no overflow, no DRC | global overflow 0; 5 shorts after the detailed route | `signoff` |
-| static IR drop | 3% per rail | 0.23% worst (VDD; 61.4 mW on the workload run) | `signoff` |
-| DRC, LVS | clean | 0 markers of 862 rules; LVS fails on the shorts | `signoff` |
-| antennas | clean | 118 nets over the ratio | `signoff` |
-| electrical | no pin over its slew or capacitance limit | 5 SRAM input pins over their slew limit | `signoff` |
-| mutants, coverage | 85% of 30, 70% of 20 in control; 90% | 86.7% (26 of 30), 95% (19 of 20) in control; 99.75% of lines, 99.73% of branches | `signoff` |
+| SRAM clock lead | at least 0.3 ns slow, 0.1 ns fast | see runs/route-17e.rst | `make check-clock-tree` |
+| clock-pin slew, port skew | 150 ps typical; 0.5 ns | clock-pin slew passes; port skew 0.628 ns (`clk_core`, slow corner) | `signoff` |
+| routing | no overflow, no DRC | global overflow 0; detailed route clean | `signoff` |
+| static IR drop | 3% per rail | see runs/route-17e.rst | `signoff` |
+| DRC, LVS | clean | see runs/route-17e.rst | `signoff` |
+| antennas | clean | no net over the ratio | `signoff` |
+| electrical | no pin over its slew or capacitance limit | none over | `signoff` |
+| mutants, coverage | 85% of 30, 70% of 20 in control; 90% | see runs/route-17e.rst | `signoff` |
 
 ## Known gaps in verification
 
@@ -112,18 +111,28 @@ release 1.0 are not done.
 - The bench cannot see when a settings transfer begins, so "two writes
   before a transfer take effect together" is checked only as per-port order.
 
-- The timing ECO round has not improved the full block in three attempts:
-  route-12e stalled at 223 to 280 router faults, route-12x ended with 17
-  faults and -2.012 ns, and route-14e with 3 faults and -1.850 ns, each on
-  nets that it rerouted longer than its estimates. Rounds are off by
-  default.
+- The timing round on the routed block has not improved setup in four
+  attempts: route-12e stalled at 223 to 280 router faults, route-12x ended
+  with 17 faults and -2.012 ns, route-14e with 3 faults and -1.850 ns, and
+  route-17e (resizing and pin swaps only) took -0.852 ns to -1.076 ns, each
+  on nets that it rerouted longer than its estimates.
 - The lockstep check of the ECO revision against the base (make
   check-eco-lockstep, bit off, random traffic, flushes, register writes and
-  resets) matches both revisions cycle for cycle on three seeds, but on
-  seed 3 the base compressor's latency assertion fires, in both revisions,
-  after a channel enable falls while a record is in flight; the cause is
-  not analysed, and the check is listed in signoff/pending. It is not part
-  of `make test`.
+  resets) matches both revisions cycle for cycle on seeds 1 to 8 (1 to 3 by
+  default). Seeds 3, 4, 7 and 8 used to trip the compressor's latency
+  assertion, a fault of the frozen RTL that the compressor fix (design
+  review CR-3) removed.
+- The bench's scoreboard demands a time record before an event whenever
+  the channel was certainly closed between the previous event's handshake
+  and this one. When the time record that the closure causes is spent on an
+  older event still queued across the closure, the next event rightly has
+  none, and the scoreboard reports "no time record before response". The
+  reset run shows it when its random draws are shifted by one (a draw was
+  added per settings write in a first version of the ECO bench patch), at
+  seed 2 and from a zero start, with the compressor before and after its
+  fix CR-3 alike. No committed run reaches the case. A scoreboard that opens
+  the window at the later of the previous handshake and the last time
+  record passed the shifted run at seeds 1 to 5; it is not applied.
 - The bench's flush windows end at the first read that finds FLUSH at 0, so
   in runs that do not poll (random flush writes in `regs`) a second frame
   closed for flush is caught by the count per write only.
@@ -131,11 +140,13 @@ release 1.0 are not done.
   cycle through the ports; that precedence is checked by the model's tests
   only.
 - The route stage's own antenna round after the detailed route (off by
-  default) inserted 491 diodes in run route-8; its log shows that the repair
-  moved 116 cells and placed the fill again, and that the router then began
-  again from its pass 0 over the whole block (20,076 faults, against 37,939
-  at the first route's pass 0). The run was stopped there, so whether such a
-  round converges is not known.
+  default) inserted 491 diodes in run route-8 and moved 116 cells, and the
+  router then began again from its pass 0 over the whole block. The diodes
+  on the routed wires now go in at the eco stage with every other cell
+  locked (runs route-17, route-17e).
+- Along the north and south edges the outermost Metal1 rails and their via
+  stacks reach up to 0.63 um past the outline (TopMetal1), so the abstract
+  blocks that band (doc/integration.rst).
 - The development build of route-12 at 8 threads and the clean build at 7
   gave a byte-identical final DEF; other thread counts were not compared.
 - The wire model is fitted to one layout (route-8a); for 80% of its nets the
@@ -152,13 +163,28 @@ release 1.0 are not done.
 | `model/`, `tests/model/` | Python reference model of record coding, decoding and framing, with its tests |
 | `tests/cases/`, `tests/xcheck/`, `tests/latency/`, `tests/distance/`, `tests/eco/` | directed cases written by the model's generator, bad inputs for the project's own checks, the four-state bench, the record-latency bench, the distance bench and the ECO lockstep bench |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD Tcl, one script per stage, through routing and the timing ECO |
+| `flow/` | Yosys and OpenROAD Tcl, one script per stage, through routing, the eco stage, the functional ECO layout and the hand-off views |
 | `eco/` | the functional ECO revision `btu_eco` as patches to a copy of the sources |
-| `mk/` | make targets of the project's own checks |
+| `mk/` | make targets of the project's own checks, the ECO revision and the hand-off views |
 | `scripts/` | the project's own checks (floorplan targets, port B reset structure, four-state reset simulation, scan shift, clock tree, TopMetal2 spacing, record latency) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface description, floorplan, verification plan, design review |
+| `doc/` | specification, interface description, floorplan, verification plan, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
+
+## Hand-off views
+
+`make views` writes them for each revision from its routed build; they are
+not committed. doc/integration.rst describes how to place, connect and time
+the block.
+
+| view | file in build/views/REVISION/ | from |
+| --- | --- | --- |
+| layout | btu.gds | 6_final.gds, copied |
+| abstract | btu.lef | write_abstract_lef, every used layer blocked |
+| timing models | btu_slow.lib, btu_typ.lib, btu_fast.lib | write_timing_model, one session per corner, `func` mode, no input drivers |
+| netlist | btu.v | 6_final.v, copied |
+| parasitics | btu_slow.spef, btu_typ.spef, btu_fast.spef | final extraction, capacitance times 1.12, 1 and 0.88 |
+| constraints | btu_func.sdc, btu_shift.sdc | write_sdc on the routed block |
 
 ## Tools
 
@@ -174,22 +200,33 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
                      # placement with the early sign-off and the floorplan
                      # check, the scan shift simulation of the placed chains,
                      # the port B reset check, the four-state reset simulation,
-                     # the record-latency and distance benches and the
-                     # TopMetal2 check's bad case (about 10 minutes on 8
-                     # threads)
-    make gds         # synthesis to the streamed layout (build/btu/);
-                     # ECO_ROUNDS=1 adds a timing ECO round after the
-                     # detailed route (none by default: no round's detailed
-                     # route has yet ended clean on the full block)
-    make signoff     # the layout, the signoff command and every own check,
-                     # each run whatever the others gave (about two hours
-                     # at 7 threads)
+                     # the record-latency, enable-fall and distance benches,
+                     # the TopMetal2 check's and the views check's bad cases
+                     # (about 25 minutes on 8 threads)
+    make gds         # synthesis to the streamed layout (build/btu/); the
+                     # eco stage puts diodes on routed antenna faults and
+                     # runs one timing round on a miss (ECO_ROUNDS=0 turns
+                     # it off)
+    make signoff     # both revisions' layouts, the signoff command on each,
+                     # every own check and the views, each run whatever the
+                     # others gave (about three hours at 8 threads)
     make check-distance  # time records at a distance of 2^31 cycles and
                      # timestamps across 2^32 and 2^48 (about 15 s);
                      # check-distance-bad runs the two one-cycle-off patches
     make eco-source  # the ECO revision's patched copy (build/btu_eco/source/)
     make eco-synth   # its synthesis (build/btu_eco/1_synth.v)
     make check-eco-lockstep  # base and ECO revision side by side, bit off
+    make check-enable-fall   # enable falls while time records are coded
+                     # (about 20 s); check-enable-fall-bad runs the
+                     # compressor of the freeze, which must fail
+    make eco-layout  # the ECO revision's layout on the routed base
+                     # (build/btu_eco/)
+    make signoff-eco # eco-layout, signoff on btu_eco and the ECO's own checks
+    make views       # hand-off views of both revisions from their routed
+                     # builds into build/views/btu/ and build/views/btu_eco/;
+                     # fails for a revision without a routed layout
+    make check-views # corner conditions and clock-to-output order of the
+                     # timing models; check-views-bad runs its bad case
     make layout-image  # picture of the routed layout (build/btu/route.png)
     make image       # placement picture
 
