@@ -38,3 +38,30 @@ route, which nothing repairs after (route-17 and route-18).
 
 Placed cells: synthesis 35,704, ties 1,302, repair 5,638, hold buffers
 1,903, clock tree 3,175, port buffers 482, diodes 458; 48,662 in all.
+
+Sign-off of the layout, run again with the pending list of commit c6dc69d
+(the first run, with the clone's list of route-16's rows, failed routing,
+LVS, antenna and electrical only on those stale rows): SIGNOFF OPEN, 26
+checks passed, slack and clocks open.
+
+=============== ================================================================
+check           result
+=============== ================================================================
+slack           setup -1.076 ns at the slow corner (5 endpoints), +2.15
+                typical, +3.05 fast; hold +0.020 ns fast, +0.058 typical,
+                +0.064 slow; shift met at every corner
+clocks          port skew 0.628 ns for `clk_core` at the slow corner, 54 of
+                363 port registers; worst clock-pin slew 130.7 ps
+routing, LVS    clean; 0 router violations
+DRC             0 markers
+antenna         no net over the ratio
+electrical      no pin over its limits
+IR drop, power  0.215% worst; 61.6 mW on the workload run
+function        bench, gate simulation, equivalence, mutants (86.7%, 100% in
+                control) and coverage (99.75% of lines, 99.73% of branches)
+=============== ================================================================
+
+Own checks: every one passes except `check-floorplan`, which finds
+`u_fifo_mot_rd.read_data[0]` 4.5 um west of the FIFO column. The SRAM
+clocks lead by 0.531 ns or more at the slow corner and 0.194 ns at the fast
+one.

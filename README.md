@@ -29,7 +29,10 @@ that gave its reason, and the outline is fixed at 2196.00 x 1689.66 um.
 The figures below come from run route-17e at commit c3db155: `make signoff`
 at 8 threads in a fresh clone, whose build folder held the stages of run
 route-17 through the detailed route (their inputs are the same at both
-commits), then `signoff` whole and every own check. Every `signoff` figure
+commits), then `signoff` whole and every own check. `signoff` was run again
+on the same layout with the pending list of commit c6dc69d, since the
+clone's list still held route-16's rows: SIGNOFF OPEN, 26 checks passed,
+slack and clocks open. Every `signoff` figure
 reads the slow corner at the kit's maximum RC (capacitance times 1.12) and
 the fast corner at its minimum (times 0.88). The commits after c3db155
 change no input of the base layout: they add the ECO layout stage, the ECO
@@ -72,20 +75,20 @@ the hand-off views of both revisions (below).
 | --- | --- | --- | --- |
 | packer throughput, workload run | at least 0.99 frame words per `clk_core` cycle | 0.9979 | bench `workload` |
 | size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 35,779 cells after synthesis at `HIST_DEPTH` 2, the smallest setting; 48,662 placed cells, fill aside (by class in the specification) | `signoff`; scripts/cell_classes.py |
-| `clk_core` 115 MHz, `clk_mac` 125 MHz, `clk_reg` 50 MHz | WNS 0 after routing | -1.076 ns `clk_core` setup at the slow corner (5 endpoints); `clk_mac` and `clk_reg` met | `signoff` |
-| hold, 50 ps | no violation | +0.020 ns at the fast corner | `signoff` |
+| `clk_core` 115 MHz, `clk_mac` 125 MHz, `clk_reg` 50 MHz | WNS 0 after routing | -1.076 ns `clk_core` setup at the slow corner (5 endpoints; +2.15 typical, +3.05 fast); `clk_mac` and `clk_reg` met | `signoff` |
+| hold, 50 ps | no violation | +0.020 ns at the fast corner, +0.058 typical, +0.064 slow | `signoff` |
 | utilization at the floorplan | 56%, 1.3 to 1 | 56.0%, 1.300 to 1 | floorplan check |
 | density per floorplan region | at most 55% | 48.5% worst (west `mot` band) | floorplan check |
 | record latency, uncontended | at most 8 `clk_core` cycles | 5 to 7, 8 after a time record, on all six channels, also when an enable falls during a time record | `make check-latency`, `make check-enable-fall` |
 | time record at a distance of 2^31 | as specified | exact on all six channels, and timestamps across 2^32 and 2^48 | `make check-distance` |
-| SRAM clock lead | at least 0.3 ns slow, 0.1 ns fast | see runs/route-17e.rst | `make check-clock-tree` |
-| clock-pin slew, port skew | 150 ps typical; 0.5 ns | clock-pin slew passes; port skew 0.628 ns (`clk_core`, slow corner) | `signoff` |
+| SRAM clock lead | at least 0.3 ns slow, 0.1 ns fast | 0.531 to 1.535 ns slow, 0.194 to 0.664 ns fast on the routed block | `make check-clock-tree` |
+| clock-pin slew, port skew | 150 ps typical; 0.5 ns | 130.7 ps worst clock-pin slew; port skew 0.628 ns (`clk_core`, slow corner) | `signoff` |
 | routing | no overflow, no DRC | global overflow 0; detailed route clean | `signoff` |
-| static IR drop | 3% per rail | see runs/route-17e.rst | `signoff` |
-| DRC, LVS | clean | see runs/route-17e.rst | `signoff` |
+| static IR drop | 3% per rail | 0.215% worst (61.6 mW on the workload run) | `signoff` |
+| DRC, LVS | clean | 0 DRC markers; LVS clean | `signoff` |
 | antennas | clean | no net over the ratio | `signoff` |
 | electrical | no pin over its slew or capacitance limit | none over | `signoff` |
-| mutants, coverage | 85% of 30, 70% of 20 in control; 90% | see runs/route-17e.rst | `signoff` |
+| mutants, coverage | 85% of 30, 70% of 20 in control; 90% | 86.7% (26 of 30), 100% in control; 99.75% of lines, 99.73% of branches | `signoff` |
 
 ## Known gaps in verification
 
