@@ -310,8 +310,9 @@ route-17e.
   column, which the project's floorplan check rejects.
 
 The ECO revision's layout has been built and signed off on route-16's block
-only (run eco-2), so `make views` for `btu_eco` needs `make eco-layout` on
-the current base first. No release has been made.
+only (run eco-2). On route-17e's block the ECO stage stopped in its last
+repair (run eco-3), so `make views` has no `btu_eco` layout to hand off
+from the current base. No release has been made.
 
 The timing models hold the `func` mode only. Scan shift timing at the top is
 read from the netlist, the parasitics and btu_shift.sdc.

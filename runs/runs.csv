@@ -38,3 +38,4 @@ eco-2,2026-12-27,cb98bae+,2,functional ECO and partial sign-off,0.140,0.000,0.82
 route-17,2026-12-27,0b16556,2,final and sign-off (eco stage at 787e341),-0.850,-1.677,0.611,9.939,0.020,0,0,1083200,48658,make signoff THREADS=8 from a clean clone: Metal5 obstruction at macro pin edges; two-deep hold loops and two-drive registers at SRAM inputs; compressor fix CR-3; routed-antenna diodes (119; 1 net left); detailed route clean after 14 passes (56 min); setup -0.850 ns on the packer's grant-to-mark chain after the antenna repair at global route; port skew 0.628 ns; 1 slew pin (frame buffer 1 B_MEN); DRC clean; floorplan check 1 register outside the mot channel; runs/route-17.rst
 route-18,2026-12-27,18717be,2,global route (stopped twice),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,repair after the antenna repair at global route on route-17's tree: incremental repair stopped with EST-0104 (5efbde7); diode-only antenna repair ahead of the repair rounds stopped with DPL-0036 on an SRAM (18717be); withdrawn in 7f441c3; runs/route-18.rst
 route-17e,2026-12-27,c3db155,2,eco stage and sign-off,-1.076,-1.980,0.606,9.939,0.020,0,0,n/a,48662,make signoff THREADS=8 in a clean clone on route-17's routed stages: diode rounds 101/10/1/0 nets (118 diodes); timing round with slew repair of one net (1 buffer) and sizeup/swap (4 cells); 19 nets rerouted; setup -0.852 to -1.076 ns; antennas and electrical clean; runs/route-17e.rst
+eco-3,2026-12-27,ee274c7,2,functional ECO (stopped),-0.302,n/a,n/a,n/a,0.028,n/a,n/a,n/a,n/a,make eco-layout THREADS=4 on route-17e's routed block: 91-cell patch proved; 123 cells added and 4 resized; antenna faults of the ECO 0 after three rounds; repair on extracted parasitics saw the base's own misses and its legalization stopped with DPL-0033 (eco_cell_45 over a sized-up base cell); runs/eco-3.rst

@@ -68,7 +68,10 @@ it and its sign-off after the base. On route-16's block (run eco-2) the
 ECO added 111 cells and rerouted 196 nets; sign-off passed frozen,
 equivalence, slack (+0.140 ns setup, +0.0505 ns hold), clocks and the ECO's
 own checks, and failed only on route-16's own antenna nets, slew pins and
-one short. It has not been run on route-17e's block. `make views` writes
+one short. On route-17e's block (run eco-3) the stage stopped in its repair
+on extracted parasitics, which also saw the base's own setup misses, with
+a new cell overlapping a base cell that the repair had sized up
+(DPL-0033), so `btu_eco` has no layout or sign-off on the current base. `make views` writes
 the hand-off views of both revisions (below).
 
 | target | specification | measured | source |
