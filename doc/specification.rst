@@ -556,4 +556,16 @@ btu_compressor A time record taken in the two cycles between a settings load
                8 (the latency assertion in the ECO lockstep run, seeds 3, 4, 7
                and 8, and the enable-fall run of the latency testbench). One
                flop per channel is added.
+btu_packer     A flush mark takes the pending count less one from the pending
+               count alone, and the pop of that cycle only selects it, in
+               place of subtracting the pop from the count. The same values
+               are marked: a Yosys equivalence proof of the packer before and
+               after the change (clock gate taken as a wire, 477 points)
+               passed in a scratch run that make test does not repeat; the
+               bench and sign-off's equivalence check run on the new RTL. The
+               grant register reached the mark through the
+               ten-bit borrow chain, which the placement put south of frame
+               buffer 0 between the packer's own registers north of it, and
+               was the worst path of run route-17e (-1.076 ns at sign-off,
+               5 endpoints, u_packer.grant[5] to u_packer.marked[59]).
 ============== =================================================================

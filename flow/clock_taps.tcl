@@ -278,3 +278,202 @@ proc split_clock_leaves {} {
     puts "clock leaves over [format %.3f $clock_pin_slew_limit] ns of clock-pin slew: [llength $nets], $added buffers added"
     return $added
 }
+
+# Registers on port paths
+# Sign-off holds every register on a port path within 0.5 ns (0.6 ns for
+# clk_reg) of its clock's mean register arrival at every corner. Run
+# route-17e read 0.628 ns at the slow corner: the 54 port registers of the
+# cpu capture unit's channel 1 sat behind a clock gate whose branch the
+# builder had balanced with one buffer (route-16's tree had eleven). The
+# tree stage measures these registers and delays a branch whose port
+# registers are all early.
+#
+# {clock_pin_name ...} of the registers that a data port reaches or that
+# reach an output port through logic, for one clock. Clock, reset, scan
+# enable and test mode ports are left out: they reach every register.
+proc port_register_pins {clock} {
+    set block [ord::get_db_block]
+    set registers {}
+    set seen {}
+    # forward from the data inputs through logic to register inputs
+    set pending {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[string match clk_* $name] || [string match rst_* $name] || $name in {scan_en test_mode}} continue
+        if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+            lappend pending [$bterm getNet]
+        }
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [string match *lgcp* [$master getName]]} continue
+            if {[$inst findITerm CLK] ne "NULL"} {
+                if {[[$iterm getMTerm] getName] ni {CLK RESET_B SCE}} {
+                    dict set registers [$inst getName] 1
+                }
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend pending [$out getNet]
+                }
+            }
+        }
+    }
+    # backward from the outputs through logic to register outputs
+    set seen {}
+    set pending {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+            lappend pending [$bterm getNet]
+        }
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [string match *lgcp* [$master getName]]} continue
+            if {[$inst findITerm CLK] ne "NULL"} {
+                dict set registers [$inst getName] 1
+                continue
+            }
+            foreach in [$inst getITerms] {
+                if {[$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] ni {POWER GROUND}} {
+                    lappend pending [$in getNet]
+                }
+            }
+        }
+    }
+    set pins {}
+    foreach name [dict keys $registers] {
+        set pin_name "$name/CLK"
+        if {[catch {pin_latency $pin_name $clock slow}]} continue
+        lappend pins $pin_name
+    }
+    return $pins
+}
+
+# The clock input of the highest cell above a register whose port
+# registers are all in the given set: a clock gate, a tree buffer or the
+# register itself.
+proc clock_driver_input {iterm} {
+    set net [$iterm getNet]
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set inst [$pin getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match *lgcp* $master]} {
+                return [$inst findITerm CLK]
+            }
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                return [$inst findITerm A]
+            }
+        }
+    }
+    return NULL
+}
+
+proc port_registers_below {iterm port_set} {
+    # port registers reached from a clock input pin, through buffers and gates
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[dict exists $port_set "$name/CLK"] && ![string match *lgcp* [[$inst getMaster] getName]]} {
+        return [list "$name/CLK"]
+    }
+    set output [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]
+    set out [$inst findITerm $output]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+        return {}
+    }
+    set found {}
+    foreach pin [[$out getNet] getITerms] {
+        if {![$pin isInputSignal]} continue
+        set master [[$pin getInst] getMaster]
+        if {[$master isBlock]} continue
+        if {[string match *lgcp* [$master getName]] && [[$pin getMTerm] getName] ne "CLK"} continue
+        lappend found {*}[port_registers_below $pin $port_set]
+    }
+    return $found
+}
+
+# Delays the early port registers of a clock until each is within the
+# target of the mean at the slow corner, one buffer per branch and round.
+proc balance_port_registers {clock target} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pins [port_register_pins $clock]
+    set port_set {}
+    foreach pin $pins {
+        dict set port_set $pin 1
+    }
+    set added 0
+    for {set round 1} {$round <= 16} {incr round} {
+        set mean [mean_clock_arrival $clock slow]
+        set early {}
+        set late 0
+        set spread 0.0
+        foreach pin $pins {
+            set arrival [pin_latency $pin $clock slow]
+            set spread [expr {max($spread, abs($arrival - $mean))}]
+            if {$arrival < $mean - $target} {
+                dict set early $pin $arrival
+            } elseif {$arrival > $mean + $target} {
+                incr late
+            }
+        }
+        puts [format "port registers of %s, round %d: %d, worst %.3f ns from the mean %.3f ns at the slow corner, %d early and %d late against %.3f ns" \
+            $clock $round [llength $pins] $spread $mean [dict size $early] $late $target]
+        if {[dict size $early] == 0} break
+        # the highest clock input above each early register whose port
+        # registers are all early
+        set chosen {}
+        dict for {pin arrival} $early {
+            set inst [$block findInst [file dirname $pin]]
+            set iterm [$inst findITerm CLK]
+            set best $iterm
+            while {1} {
+                set up [clock_driver_input $best]
+                if {$up eq "NULL"} break
+                set below [port_registers_below $up $port_set]
+                set all_early 1
+                foreach other $below {
+                    if {![dict exists $early $other]} {
+                        set all_early 0
+                        break
+                    }
+                }
+                if {!$all_early} break
+                set best $up
+            }
+            dict set chosen [iterm_name $best] $best
+        }
+        dict for {name iterm} $chosen {
+            set net [get_nets -of_objects [get_pins $name]]
+            lassign [$iterm getAvgXY] found x y
+            insert_buffer -buffer_cell [lindex $::cts_buffers end] -net $net -load_pins [get_pins $name] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name port_balance_buf -net_name port_balance_net
+            incr added
+        }
+        foreach net [$block getNets] {
+            if {[string match port_balance_net* [$net getName]]} {
+                $net setSigType CLOCK
+            }
+        }
+        estimate_parasitics -placement
+    }
+    puts "port balance buffers for $clock: $added"
+    return $added
+}

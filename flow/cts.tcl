@@ -170,6 +170,16 @@ split_clock_leaves
 detailed_placement -max_displacement {500 400}
 estimate_parasitics -placement
 
+# port registers (flow/clock_taps.tcl)
+# Measured on placement estimates, the early branch of run route-17e stood
+# 0.357 ns below the mean, and 0.628 ns once routed and extracted, so the
+# tree stage holds the port registers to a tighter target than sign-off.
+foreach clock {clk_core clk_mac clk_reg} {
+    balance_port_registers $clock $port_skew_target
+}
+detailed_placement -max_displacement {500 400}
+estimate_parasitics -placement
+
 # sram clock lead
 set lead_report [open $reports/cts_sram_clock_lead.txt w]
 puts $lead_report [format "%-36s %-6s %-9s %10s %10s" macro pin clock slow_ns fast_ns]

@@ -29,6 +29,7 @@ global_placement -density $place_density
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round(($macro_halo_pins + 1.0) * $dbu)}]
+set pin_register_inset [expr {round(20.0 * $dbu)}]
 set moved_registers 0
 set moved_loop_gates 0
 set upsized_registers 0
@@ -98,7 +99,13 @@ foreach macro [$block getInsts] {
         } else {
             set y [expr {[$box yMax] + $halo}]
         }
+        # A register at the macro's end pin stays inside the macro's span,
+        # with room for its hold loop: at the pin itself, the legalizer
+        # pushed the mot read FIFO's read_data[0] register 4.5 um west of
+        # the column, outside its channel (run route-17e).
         set x [expr {$x - [[$register getMaster] getWidth] / 2}]
+        set x [expr {max($x, [$box xMin] + $pin_register_inset)}]
+        set x [expr {min($x, [$box xMax] - $pin_register_inset - [[$register getMaster] getWidth])}]
         $register setLocation $x $y
         incr moved_registers
 

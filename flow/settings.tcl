@@ -76,6 +76,8 @@ set eco_free_slots 8
 # driver get a buffer of their own.
 set clock_pin_slew_limit 0.12
 set clock_split_radius 60.0
+# port registers within this of their clock's mean at the tree stage
+set port_skew_target 0.15
 # Margins of the repairs after the tree and at global route. In run route-12
 # setup fell by 0.44 ns from the last global route to the extracted routed
 # block, and sign-off read hold 0.05 to 0.12 ns short on 17 to 24 endpoints,

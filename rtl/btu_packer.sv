@@ -375,10 +375,22 @@ module btu_packer (
   end
 
   // flush marks, in words per channel
+  // The count less the word that pops now is taken from the pending count
+  // alone and only selected by pop, so that the grant register reaches the
+  // mark through a multiplexer instead of the ten-bit borrow chain (see
+  // the specification, "RTL freeze").
+  logic [5:0][9:0] pending_less_one;
+
+  always_comb begin
+    for (int channel = 0; channel < 6; channel++) begin
+      pending_less_one[channel] = (pending_words[channel] != 10'd0) ? pending_words[channel] - 10'd1 : 10'd0;
+    end
+  end
+
   always_ff @(posedge packer_clk) begin
     for (int channel = 0; channel < 6; channel++) begin
       if (flush_start) begin
-        marked[channel] <= pending_words[channel] - {9'd0, pop[channel] & (pending_words[channel] != 10'd0)};
+        marked[channel] <= pop[channel] ? pending_less_one[channel] : pending_words[channel];
       end else if (pending_words[channel] == 10'd0) begin
         marked[channel] <= '0;
       end else if (pop[channel] & ~marked_zero[channel]) begin
