@@ -90,17 +90,22 @@ points along both gaps. The channel height is what the core height leaves:
 
     (1689.66 - 6 x 219.77 - 2 x 2.0) / 3 = 122.35 um
 
-The channel holds the FIFO pin registers of both macros along their 685 um
-of pins. After global placement every flop that takes a macro output on its
-D pin or drives a macro input from its Q pin is moved to its pin, just
-outside the halo, together with a multiplexer that feeds the flop its own
-output where its hold path is one, and the scan chains are stitched
+The channel holds the FIFO pin registers of both macros along their 685 um of
+pins. After global placement every flop that takes a macro output on its D pin
+or drives a macro input from its Q pin is moved to its pin, just outside the
+halo, together with the gates of its hold loop (the paths from its output back
+to its input, one or two gates deep), and the scan chains are stitched
 afterwards. The fenced placement had pulled these flops along the channel
 towards their far loads, up to 295 um from the pin, and the read-data pins
 then carried 64 to 92 fF against their limit of 64 fF (runs route-12 and
-route-13). Most hold paths are two gates, which stay behind, and a flop on
-the same pin of both frame buffers ends at frame buffer 1's face (design
-review, CR-1 and CR-2).
+route-13). With the one-gate loops alone, the two-gate loops stayed up to 225
+um from the pin and five macro inputs broke their slew limit (run route-16); a
+flop that drives a macro input also takes the two-drive flop of the same
+function. A flop on the same pin of both frame buffers ends at frame buffer
+1's face (design review, CR-1 and CR-2). A flop at one of the macro's end pins
+stays 20 um inside the macro's span with its hold loop: at the pin itself, the
+legalizer pushed the `mot` read FIFO's `read_data[0]` flop 4.5 um west of the
+column, out of its channel (run route-17e).
 
 The frame buffers stand 70 um from the east edge. Frame buffer 1 (R0) lies
 flush with the north edge and frame buffer 0 (MX) below it, with a channel of
@@ -432,6 +437,20 @@ leave from the port and the register tree is delayed behind buffers until
 the lead reaches 0.9 ns (six buffers in run cts-1). The lead must be at least
 0.3 ns at the slow corner and 0.1 ns at the fast corner on every SRAM clock
 pin, which `make check-clock-tree` measures.
+
+Sign-off holds every register on a port path within 0.5 ns or 3% of the
+period, whichever is more, of its clock's mean register arrival, at every
+corner. The builder balances a gated branch against the free ones only
+coarsely: in run route-17e the 54 port registers of the cpu capture unit's
+channel 1 stood behind a clock gate whose branch had one balancing buffer
+where route-16's had eleven, and arrived 0.357 ns before the mean on placement
+estimates and 0.628 ns before it at sign-off. The tree stage therefore finds
+the port registers itself (those that a data port reaches through logic, or
+that reach an output port; on route-17e's tree it counts 363, 68 and 75 for
+the three clocks, as sign-off does), and while one of them arrives more than
+0.15 ns before the mean at the slow corner, puts one buffer at the clock input
+of the highest gate or tree buffer above it whose port registers are all
+early, a round at a time. A late register is reported but not moved.
 
 The ECO adds flops behind the packer's gate and the control register's,
 holding and settings gates. Each of these keeps at least eight free sink

@@ -258,9 +258,13 @@ proc places {} {
     return $found
 }
 
-# A base cell that a repair sized up keeps its place, so a size that would
-# overlap a base neighbour is taken back.
-proc fit_resized {} {
+# A base cell that a repair sized up keeps its place, so a size that
+# overlaps a cell which stays locked (a base cell, or an ECO cell placed in
+# an earlier round and not resized since) goes back to its master.
+# Checked against base cells alone, a sized-up base cell kept its overlap
+# with an ECO cell of the previous round, and the legalizer stopped with
+# DPL-0033 (run eco-3).
+proc fit_resized {{before {}}} {
     global places_before
     set block [ord::get_db_block]
     set resized {}
@@ -275,7 +279,10 @@ proc fit_resized {} {
     if {![llength $resized]} return
     set cells {}
     foreach inst [$block getInsts] {
-        if {[dict exists $places_before [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        if {[[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {[dict exists $places_before $name]
+            || ([dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName])} {
             lappend cells $inst
         }
     }
@@ -297,7 +304,7 @@ proc fit_resized {} {
 # is locked while they are legalized, and placed again afterwards.
 proc legalize {{before {}}} {
     global places_before
-    fit_resized
+    fit_resized $before
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
