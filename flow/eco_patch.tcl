@@ -381,8 +381,13 @@ proc repair_eco {label} {
         }
     }
     lassign [dict get $eco_margins $label] setup_margin hold_margin
+    # On extracted parasitics the setup repair sizes and swaps only: its
+    # rebuffer move builds each tree from the session's global routes,
+    # which the detailed route has left behind, and stopped with RSZ-0074
+    # on an ECO net in the second round on route-17e's base (run eco-4).
+    set buffering [expr {$label eq "extracted" ? "-skip_buffering" : ""}]
     repair_design
-    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap -skip_buffer_removal {*}$buffering
     if {$hold_margin ne ""} {
         repair_timing -hold -hold_margin $hold_margin
     }
