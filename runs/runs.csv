@@ -39,3 +39,4 @@ route-17,2026-12-27,0b16556,2,final and sign-off (eco stage at 787e341),-0.850,-
 route-18,2026-12-27,18717be,2,global route (stopped twice),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,repair after the antenna repair at global route on route-17's tree: incremental repair stopped with EST-0104 (5efbde7); diode-only antenna repair ahead of the repair rounds stopped with DPL-0036 on an SRAM (18717be); withdrawn in 7f441c3; runs/route-18.rst
 route-17e,2026-12-27,c3db155,2,eco stage and sign-off,-1.076,-1.980,0.606,9.939,0.020,0,0,n/a,48662,make signoff THREADS=8 in a clean clone on route-17's routed stages: diode rounds 101/10/1/0 nets (118 diodes); timing round with slew repair of one net (1 buffer) and sizeup/swap (4 cells); 19 nets rerouted; setup -0.852 to -1.076 ns; antennas and electrical clean; runs/route-17e.rst
 eco-3,2026-12-27,ee274c7,2,functional ECO (stopped),-0.302,n/a,n/a,n/a,0.028,n/a,n/a,n/a,n/a,make eco-layout THREADS=4 on route-17e's routed block: 91-cell patch proved; 123 cells added and 4 resized; antenna faults of the ECO 0 after three rounds; repair on extracted parasitics saw the base's own misses and its legalization stopped with DPL-0033 (eco_cell_45 over a sized-up base cell); runs/eco-3.rst
+eco-4,2026-12-27,0689b05,2,functional ECO (stopped),-0.742,n/a,n/a,n/a,0.030,n/a,n/a,n/a,n/a,make eco-layout THREADS=4 on route-17e's routed block with the legalization fix: eco-3's DPL-0033 gone; extracted -2.543 ns then -0.742 ns after round 1 (130 added 9 resized); round 2 repair stopped with RSZ-0074 (rebuffer from stale global routes); runs/eco-4.rst
