@@ -100,9 +100,17 @@ proc net_shapes {} {
 # the first round is rerouted, with its diodes: in run route-17 the second
 # diode of a hold buffer's input joined the net away from the Metal2 island
 # that broke the rule, and the ratio rose from 294.5 to 312.5.
-set antenna_diode_rounds [expr {[info exists ::env(ANTENNA_DIODE_ROUNDS)] ? $::env(ANTENNA_DIODE_ROUNDS) : 3}]
+#
+# In run route-19 the scan input of u_config.payload_limit[1] stayed over
+# the ratio (355 to 401 against 200) through three rounds and three diodes:
+# the router joined it to a 453 um Metal2 trunk of its net and the diodes to
+# that trunk through Metal3 only. In the last round a pin that already has a
+# diode gets a buffer beside it instead (sg13g2_buf_8, whose input has 3.2
+# times the gate area of a flop's data pin), driving that pin alone, and its
+# net is rerouted.
+set antenna_diode_rounds [expr {[info exists ::env(ANTENNA_DIODE_ROUNDS)] ? $::env(ANTENNA_DIODE_ROUNDS) : 4}]
 
-# {net {inst ...}} of the gates with a violated rule in a check_antennas report
+# {net {inst/pin ...}} of the gate pins with a violated rule in a check_antennas report
 proc antenna_faults {report} {
     set found {}
     set net ""
@@ -113,9 +121,8 @@ proc antenna_faults {report} {
             set pin ""
         } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
         } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
-            set inst [string range $pin 0 [expr {[string last / $pin] - 1}]]
-            if {!([dict exists $found $net] && $inst in [dict get $found $net])} {
-                dict lappend found $net $inst
+            if {!([dict exists $found $net] && $pin in [dict get $found $net])} {
+                dict lappend found $net $pin
             }
         }
     }
@@ -124,18 +131,21 @@ proc antenna_faults {report} {
 }
 
 set antenna_diode_count 0
+set antenna_buffer_count 0
+set antenna_diode_pins {}
 proc repair_routed_antennas {rounds name} {
-    global reports fill_cells route_passes antenna_diode_count
+    global reports fill_cells route_passes antenna_diode_count antenna_buffer_count antenna_diode_pins
     set block [ord::get_db_block]
     set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set buffer [[ord::get_db] findMaster sg13g2_buf_8]
     set count 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set report $reports/${name}_$round.rpt
         check_antennas -report_file $report
         set faults [antenna_faults $report]
         set gates 0
-        dict for {name insts} $faults {
-            incr gates [llength $insts]
+        dict for {net_name pins} $faults {
+            incr gates [llength $pins]
         }
         puts "antenna round $round: [dict size $faults] nets, $gates gates over the ratio"
         if {[dict size $faults] == 0} {
@@ -150,23 +160,46 @@ proc repair_routed_antennas {rounds name} {
                 lappend locked $inst
             }
         }
-        dict for {name insts} $faults {
-            set net [$block findNet $name]
+        dict for {net_name pins} $faults {
+            set net [$block findNet $net_name]
             if {$net eq "NULL"} {
-                error "antenna report names net $name, which the block does not have"
+                error "antenna report names net $net_name, which the block does not have"
             }
-            foreach inst_name $insts {
+            set buffered 0
+            foreach pin $pins {
+                set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
                 set inst [$block findInst $inst_name]
                 if {$inst eq "NULL"} {
                     error "antenna report names cell $inst_name, which the block does not have"
+                }
+                set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+                if {$iterm eq "NULL"} {
+                    error "antenna report names pin $pin, which the block does not have"
+                }
+                if {$round == $rounds && [dict exists $antenna_diode_pins $pin]} {
+                    # last round, and a diode did not help: the pin gets a
+                    # buffer of its own
+                    set index [incr antenna_buffer_count]
+                    set pin_net [odb::dbNet_create $block routed_antenna_net_$index]
+                    set cell [odb::dbInst_create $block $buffer routed_antenna_buffer_$index]
+                    $cell setLocation {*}[$inst getLocation]
+                    $cell setPlacementStatus PLACED
+                    $iterm disconnect
+                    $iterm connect $pin_net
+                    [$cell findITerm A] connect $net
+                    [$cell findITerm X] connect $pin_net
+                    incr buffered
+                    puts "antenna round $round: $pin still over the ratio after a diode, buffer routed_antenna_buffer_$index"
+                    continue
                 }
                 incr count
                 set cell [odb::dbInst_create $block $diode routed_antenna_diode_[incr antenna_diode_count]]
                 $cell setLocation {*}[$inst getLocation]
                 $cell setPlacementStatus PLACED
                 [$cell findITerm A] connect $net
+                dict set antenna_diode_pins $pin 1
             }
-            if {$round > 1 && [$net getWire] ne "NULL"} {
+            if {($round > 1 || $buffered) && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
@@ -176,6 +209,7 @@ proc repair_routed_antennas {rounds name} {
             $inst setPlacementStatus PLACED
         }
         check_placement -verbose
+        global_connect
         route_over_macros global_route -end_incremental -allow_congestion
         detailed_route -output_drc $reports/${name}_drc_$round.rpt \
             -droute_end_iter $route_passes -verbose 1
@@ -184,7 +218,7 @@ proc repair_routed_antennas {rounds name} {
     }
     set report $reports/${name}_[expr {$rounds + 1}].rpt
     check_antennas -report_file $report
-    puts "antenna rounds done: [dict size [antenna_faults $report]] nets still over the ratio"
+    puts "antenna rounds done: [dict size [antenna_faults $report]] nets still over the ratio, $antenna_buffer_count buffers"
     return $count
 }
 if {$antenna_diode_rounds > 0} {
