@@ -9,11 +9,11 @@ CLASSES = [
     ("macros", lambda name, master: master.startswith("RM_IHPSG13")),
     ("diodes", lambda name, master: master == "sg13g2_antennanp"),
     ("ties", lambda name, master: master in ("sg13g2_tiehi", "sg13g2_tielo")),
-    ("clock tree", lambda name, master: re.match(r"(clkbuf|clkload|clkleaf|clk_mac_|clkbuf_eco)", name) is not None
+    ("clock tree", lambda name, master: re.match(r"(clkbuf|clkload|clkleaf|clk_mac_|clkbuf_eco|port_balance_buf)", name) is not None
      or name.endswith("_clock_buf")),
     ("hold buffers", lambda name, master: re.match(r"(hold|delaybuf)", name) is not None),
     ("port buffers", lambda name, master: re.match(r"(input|output)\d", name) is not None),
-    ("repair", lambda name, master: re.match(r"(fanout|wire|rebuffer|load_slew|load|split|buffer)\d|clone_", name) is not None),
+    ("repair", lambda name, master: re.match(r"(fanout|wire|rebuffer|load_slew|load|split|buffer)\d|clone_|routed_antenna_buffer_", name) is not None),
     ("synthesis", lambda name, master: name.startswith("_") or name.startswith("u_") or name.startswith("\\")),
 ]
 
