@@ -6,9 +6,10 @@ supply and three asynchronous clocks. It comes in two revisions, the base
 revision `btu` and the functional ECO revision `btu_eco`, which share the
 outline, the pins and the ports. This chapter gives what the top level needs
 to place the block, connect it and time it. Every figure comes from run
-route-16 (commit cb98bae), the routed block described in the run record
-"route-16: flush start through a register", unless another run is named.
-The section "Open items" says what has changed since.
+route-19e (commit 04d3ae8 on the routed stages of run route-19, commit
+320d22b), the routed block described in the run record "route-19e: the eco
+stage with the antenna buffer, on route-19's routed block", unless another
+run is named. The section "Open items" says what is still open.
 
 Outline
 -------
@@ -36,13 +37,13 @@ ports                                            edge       layer     count posi
 `snp_mot_*`                                      west       Metal3    117   y 1308.72 to 1508.64
 `clk_core`, `rst_core_n`                         west       Metal3    2     y 853.44 and 854.28
 `fs_tdata`, `fs_tvalid`, `fs_tlast`, `fs_tready` east       Metal3    35    y 1345.68 to 1464.12
-`clk_mac`, `rst_mac_n`                           east       Metal3    2     y 1354.92 and 1352.40
-`reg_req`, `reg_we`, `reg_addr`, `reg_wdata`,    south      Metal2    75    x 1617.60 to 2003.52
+`clk_mac`, `rst_mac_n`                           east       Metal3    2     y 1354.92 and 1349.88
+`reg_req`, `reg_we`, `reg_addr`, `reg_wdata`,    south      Metal2    75    x 1709.76 to 2018.88
 `reg_ack`, `reg_rdata`
-`clk_reg`, `rst_reg_n`                           south      Metal2    2     x 1632.96 and 1964.16
-`scan_en`, `test_mode`                           south      Metal2    2     x 1440.96 and 1848.00
+`clk_reg`, `rst_reg_n`                           south      Metal2    2     x 1712.64 and 1851.84
+`scan_en`, `test_mode`                           south      Metal2    2     x 1440.96 and 1707.84
 `scan_in[7:0]`                                   south      Metal2    8     x 1441.92 to 1448.64
-`scan_out[7:0]`                                  south      Metal2    8     x 1602.24 to 1608.96
+`scan_out[7:0]`                                  south      Metal2    8     x 1641.60 to 1648.32
 `VDD`, `VSS`                                     west, east TopMetal2 23    straps, below
 ================================================ ========== ========= ===== =============================
 
@@ -72,11 +73,11 @@ Metal1    VDD, VSS   rows       0.44       cell rails, 3.78 um rows
 ========= ========== ========== ========== ==================================
 
 The top joins its grid to the ends of the TopMetal2 straps at the west and
-east edges. The workload run takes 61.4 mW at the typical corner. With
-every TopMetal2 strap fed ideally, the block's own static IR drop is 0.23% on
-`VDD` and 0.15% on `VSS`. The drops of the levels add, so the top's grid down
-to the TopMetal2 pins must stay within the rest of the 3% limit, 2.77% on
-`VDD` and 2.85% on `VSS`.
+east edges. The workload run takes 61.5 mW at the typical corner. With
+every TopMetal2 strap fed ideally, the block's own static IR drop is 0.20% on
+`VDD` and 0.14% on `VSS` (run route-19e). The drops of the levels add, so the
+top's grid down to the TopMetal2 pins must stay within the rest of the 3%
+limit, 2.80% on `VDD` and 2.86% on `VSS`.
 
 Keep-outs
 ---------
@@ -178,18 +179,18 @@ Every flop is a scan flop, and the eight chains never mix clocks. Chain i runs
 from `scan_in[i]` to `scan_out[i]`. For shift, `test_mode` and `scan_en` are
 held at 1 and all three clocks run at 20 ns. In functional use both are held
 at 0. The SRAMs are not scanned. The lengths below are those that the scan
-shift simulation traced through the final netlist of run route-16, 9,825
+shift simulation traced through the final netlist of run route-19e, 9,831
 flops in all.
 
 ===== ======== =====================
 chain clock    flops
 ===== ======== =====================
-0     clk_core 1,385
-1     clk_core 1,385
-2     clk_core 1,386
-3     clk_core 1,385
-4     clk_core 1,385
-5     clk_core 1,386
+0     clk_core 1,386
+1     clk_core 1,386
+2     clk_core 1,387
+3     clk_core 1,386
+4     clk_core 1,386
+5     clk_core 1,387
 6     clk_mac  219
 7     clk_reg  1,294
 ===== ======== =====================

@@ -63,23 +63,26 @@ It is 2, the smallest setting and the one nearest the planned 30,000 cells.
 The plan's figure was an estimate, and the block is larger at every setting.
 Synthesis of an earlier revision gave 34,682 cells at 2, 38,228 at 4 and
 45,894 at 8 (run place-3), the frozen RTL 36,483 at 2, and the RTL with the
-changes listed under "RTL freeze" 35,779 at 2. The routed block of run
-route-17e holds 48,662 placed cells besides the macros and the fill.
+changes listed under "RTL freeze" 35,498 at 2 (as `signoff` counts it).
+The routed block of run route-19e holds 48,921 placed cells besides the
+macros and the fill.
 
 ============== ======== ========================================================
 class          cells    origin
 ============== ======== ========================================================
-synthesis      35,704   the synthesized netlist, ties aside
+synthesis      35,423   the synthesized netlist, ties aside
 ties            1,302   tied inputs, at most eight within 40 um on one tie
                         cell: the reset pins of flops without a reset and the
                         SRAMs' test and bit-mask pins
-repair          5,638   repeaters and cloned gates of electrical and setup
-                        repair, on long and high-fanout nets
-hold buffers    1,903   hold repair after the tree and at global route
-clock tree      3,175   the trees of three clocks and 125 clock gates at the
-                        library's fanout limit of 8
+repair          5,779   repeaters and cloned gates of electrical and setup
+                        repair, on long and high-fanout nets, and one buffer
+                        of the antenna rounds
+hold buffers    2,309   hold repair after the tree and at global route
+clock tree      3,120   the trees of three clocks and 125 clock gates at the
+                        library's fanout limit of 8, with the SRAM taps, the
+                        split leaves and 2 port-register balance buffers
 port buffers      482   one buffer at each input and output port
-diodes            458   antenna repair at global route and on the routed
+diodes            506   antenna repair at global route and on the routed
                         wires
 ============== ======== ========================================================
 

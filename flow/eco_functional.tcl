@@ -14,6 +14,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set cell_limit [expr {[info exists ::env(ECO_CELL_LIMIT)] ? $::env(ECO_CELL_LIMIT) : 200}]
 set cell_list [expr {[info exists ::env(ECO_CELL_LIST)] ? $::env(ECO_CELL_LIST) : "eco/cells.txt"}]
 set eco_rounds [expr {[info exists ::env(ECO_LAYOUT_ROUNDS)] ? $::env(ECO_LAYOUT_ROUNDS) : 2}]
+# ECO_BASE_PARASITICS=1: the repairs before the detailed route read the
+# untouched nets' parasitics from the base's extraction (flow/eco_patch.tcl,
+# read_base_parasitics); off by default, see run eco-5
+set base_parasitics [expr {[info exists ::env(ECO_BASE_PARASITICS)] ? $::env(ECO_BASE_PARASITICS) : 0}]
 set start_time [clock seconds]
 
 # routing as in the route stage
@@ -90,6 +94,9 @@ unset_case_analysis [get_ports test_mode]
 set_dont_use $repair_dont_use
 set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -placement
+if {$base_parasitics} {
+    read_base_parasitics
+}
 legalize [repair_eco placement]
 check_limit placement
 verify_patch patched
@@ -105,6 +112,9 @@ route_over_macros global_route -allow_congestion
 # the global router takes. Repaired on that estimate alone, the ECO on
 # route-14's layout lost 4.02 ns of setup on the idle count once routed.
 estimate_parasitics -global_routing
+if {$base_parasitics} {
+    read_base_parasitics
+}
 legalize [route_over_macros repair_eco global_route]
 check_limit "global route"
 set rerouted [unroute_touched]

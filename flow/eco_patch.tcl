@@ -549,3 +549,55 @@ proc read_routed_parasitics {} {
     estimate_parasitics -placement
     read_corner_spef $::routed_spef
 }
+
+# Parasitics of the untouched nets from the base layout's extraction
+# The repairs on placement estimates and on global routes estimated every
+# net, the base's own too. On route-19's base the repair on global routes
+# read +0.813 ns, and the first extraction -0.123 ns on a packer path whose
+# base part runs round frame buffer 0 (run eco-5). Each net that the ECO has
+# not touched, with the pins and wire it had in the base layout, now takes
+# its extracted parasitics from the base's SPEF, and only the touched nets
+# are estimated: the estimate is made first, and a copy of the base SPEF
+# without the touched nets' sections is read over it.
+proc read_base_parasitics {} {
+    global shapes_before wires_before base work
+    set shapes [net_shapes]
+    set wires [wire_signatures]
+    set touched {}
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        set wire_before [expr {[dict exists $wires_before $name] ? [dict get $wires_before $name] : ""}]
+        set wire [expr {[dict exists $wires $name] ? [dict get $wires $name] : ""}]
+        set kept [expr {[dict exists $shapes_before $name] && [dict get $shapes_before $name] eq [dict get $shapes $name]
+                        && $wire_before eq $wire}]
+        if {!$kept} {
+            dict set touched [string map {\\ ""} $name] 1
+        }
+    }
+    set in [open $base/6_final.spef]
+    set out [open $work/base_untouched.spef w]
+    set numbers {}
+    set dropped 0
+    set skip 0
+    while {[gets $in line] >= 0} {
+        if {[string index $line 0] eq "*"} {
+            if {[regexp {^\*D_NET (\*\d+|\S+) } $line -> key]} {
+                set name [expr {[dict exists $numbers $key] ? [dict get $numbers $key] : [string map {\\ ""} $key]}]
+                set skip [dict exists $touched $name]
+                incr dropped $skip
+            } elseif {[regexp {^(\*\d+) (\S+)$} $line -> key name]} {
+                dict set numbers $key [string map {\\ ""} $name]
+            }
+        }
+        if {!$skip} {
+            puts $out $line
+        }
+        if {$skip && $line eq "*END"} {
+            set skip 0
+        }
+    }
+    close $in
+    close $out
+    read_corner_spef $work/base_untouched.spef
+    puts "base parasitics: [dict size $touched] nets touched, $dropped of their sections left out of the base SPEF"
+}

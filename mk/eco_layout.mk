@@ -8,7 +8,7 @@ ECO_LOGS := $(ECO_BUILD)/logs
 eco-layout: $(ECO_BUILD)/6_final.gds
 
 $(ECO_BUILD)/eco_layout.digest: $(BUILD)/6_final.odb $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_LAYOUT_SOURCES) FORCE
-	$(call digest,eco_layout ROUTE_PASSES=$(ROUTE_PASSES) ECO_LAYOUT_ROUNDS=$(ECO_LAYOUT_ROUNDS))
+	$(call digest,eco_layout ROUTE_PASSES=$(ROUTE_PASSES) ECO_LAYOUT_ROUNDS=$(ECO_LAYOUT_ROUNDS) ECO_BASE_PARASITICS=$(ECO_BASE_PARASITICS))
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/eco_layout.digest
 	@mkdir -p $(ECO_LOGS)

@@ -9,9 +9,9 @@ into Ethernet frames that leave as a 32-bit AXI4-Stream to the SoC's Gigabit
 MAC. It is one flat block, `btu`, in IHP SG13G2 with eight two-port 512x32
 SRAMs, at 115 MHz.
 
-<img src="runs/route-17e.png" width="420" alt="routed btu, run route-17e">
+<img src="runs/route-19e.png" width="420" alt="routed btu, run route-19e">
 
-The picture is the routed layout of run route-17e, Metal2 to TopMetal2: the
+The picture is the routed layout of run route-19e, Metal2 to TopMetal2: the
 FIFO column of three facing SRAM pairs 630 um from the west edge, capture
 and compression of the three ports west of it, the frame-buffer pair in the
 north-east corner with the packer between them, the prefetch buffers below
@@ -21,77 +21,66 @@ units of an earlier floorplan in colour.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. The
-RTL is frozen (commit a8d725f, `HIST_DEPTH` 2) apart from the changes that
-the specification lists under "RTL freeze", each with the report or test
-that gave its reason, and the outline is fixed at 2196.00 x 1689.66 um.
+`btu` is signed off: `signoff` on the layout of run route-19e gave
+**SIGNOFF PASS** (28 checks passed; lock, frozen, rebuilt, levels, faults
+and record do not apply to this configuration), and every own check passed.
+The ECO revision `btu_eco` is **not signed off** (below), and release 1.0
+has not been made. The RTL is frozen (commit a8d725f, `HIST_DEPTH` 2) apart
+from the changes that the specification lists under "RTL freeze", each with
+the report or test that gave its reason, and the outline is fixed at
+2196.00 x 1689.66 um.
 
-The figures below come from run route-17e at commit c3db155: `make signoff`
-at 8 threads in a fresh clone, whose build folder held the stages of run
-route-17 through the detailed route (their inputs are the same at both
-commits), then `signoff` whole and every own check. `signoff` was run again
-on the same layout with the pending list of commit c6dc69d, since the
-clone's list still held route-16's rows: SIGNOFF OPEN, 26 checks passed,
-slack and clocks open. Every `signoff` figure
-reads the slow corner at the kit's maximum RC (capacitance times 1.12) and
-the fast corner at its minimum (times 0.88). The commits after c3db155
-change no input of the base layout: they add the ECO layout stage, the ECO
-bench fix, the views and documents.
+The figures below come from run route-19e: `make signoff` at 8 threads in a
+fresh clone of commit 04d3ae8, whose build folder held the stages of run
+route-19 (a `make signoff` from an empty build folder at commit 320d22b)
+through the detailed route; their inputs are the same at both commits, so
+none ran again. The clone was advanced to commit 5daa586 (the emptied
+pending list) before `signoff` ran, and to 94d6e3b (the ECO revision's
+pending row) before the ECO revision's sign-off. The base layout is
+therefore the product of committed files, but not of one uninterrupted
+build from an empty folder at one commit; that build is what release 1.0
+still needs. Every `signoff` figure reads the slow corner at the kit's
+maximum RC (capacitance times 1.12) and the fast corner at its minimum
+(times 0.88).
 
-Closed in route-17e: routing (the detailed route ends clean, with Metal5
-kept out of a 12 um band at each macro's pin edge), LVS, DRC, antennas (one
-diode per faulty gate on the routed wires), electrical (every SRAM input
-within its slew limit), hold, IR drop, power, crossings, equivalence, gate
-simulation, mutants, coverage and scan. Open, each in signoff/pending with
-its figure:
+What closed the last misses of `btu` (runs route-19 and route-19e):
 
-- Setup: -1.076 ns at the slow corner on 5 endpoints of the packer's chain
-  from `grant` to `marked[59]`. Route-16 met setup (+0.331 ns); here the
-  chain read +0.098 ns after the repair rounds at global route, -0.402 ns
-  after the antenna repair that follows them, -0.852 ns once extracted,
-  and -1.076 ns after the timing round, which sized up four of its gates
-  and rerouted their nets longer than its estimates. Four timing rounds on
-  the routed block (route-12e, route-12x, route-14e, route-17e) have now
-  failed, and two ways of repairing after the antenna repair stopped (run
-  route-18).
-- Port skew: 0.628 ns for `clk_core` at the slow corner (limit 0.5 ns), 54
-  of 363 port registers, all in the cpu capture unit's channel 1, whose
-  branch got one balancing buffer above its clock gate where route-16's
-  tree had eleven.
-- The floorplan check: one pin register of the `mot` read FIFO
-  (`read_data[0]`) sits 4.5 um west of the FIFO column, pushed out by the
-  hold-loop gates that now go to the pins.
+- Setup: the packer's flush mark takes the pending count less one from the
+  pending count alone and only selects it by the pop (specification, "RTL
+  freeze"). The grant register had reached the mark through a ten-bit
+  borrow chain placed south of frame buffer 0, between the packer's
+  registers north of it (-1.076 ns in route-17e). Setup read -0.143 ns at
+  global route after the antenna repair and +0.153 ns at sign-off.
+- Port skew: the tree stage measures the registers on port paths and delays
+  a branch whose port registers are all early, to 0.15 ns of the mean on
+  placement estimates; 0.400 ns at sign-off against 0.628 ns in route-17e.
+- Floorplan check: a pin register at a macro's end pin stays 20 um inside
+  the macro's span.
+- Antennas: the last round of the routed diode rounds gives a pin that a
+  diode did not protect a buffer of its own (one scan input, route-19e).
 
 The functional ECO revision `btu_eco` is built by a script on the routed
 base (flow/eco_functional.tcl, `make eco-layout`), and `make signoff` runs
-it and its sign-off after the base. On route-16's block (run eco-2) the
-ECO added 111 cells and rerouted 196 nets; sign-off passed frozen,
-equivalence, slack (+0.140 ns setup, +0.0505 ns hold), clocks and the ECO's
-own checks, and failed only on route-16's own antenna nets, slew pins and
-one short. On route-17e's block (run eco-3) the stage stopped in its repair
-on extracted parasitics, which also saw the base's own setup misses, with
-a new cell overlapping a base cell that the repair had sized up
-(DPL-0033), so `btu_eco` has no layout or sign-off on the current base. `make views` writes
-the hand-off views of both revisions (below).
+it and its sign-off after the base. ECO_RESULT_PLACEHOLDER
 
-| target | specification | measured | source |
+| target | specification | measured (route-19e) | source |
 | --- | --- | --- | --- |
 | packer throughput, workload run | at least 0.99 frame words per `clk_core` cycle | 0.9979 | bench `workload` |
-| size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 35,779 cells after synthesis at `HIST_DEPTH` 2, the smallest setting; 48,662 placed cells, fill aside (by class in the specification) | `signoff`; scripts/cell_classes.py |
-| `clk_core` 115 MHz, `clk_mac` 125 MHz, `clk_reg` 50 MHz | WNS 0 after routing | -1.076 ns `clk_core` setup at the slow corner (5 endpoints; +2.15 typical, +3.05 fast); `clk_mac` and `clk_reg` met | `signoff` |
-| hold, 50 ps | no violation | +0.020 ns at the fast corner, +0.058 typical, +0.064 slow | `signoff` |
+| size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 35,498 cells after synthesis at `HIST_DEPTH` 2, the smallest setting; 48,921 placed cells, fill aside (by class in the specification) | `signoff`; scripts/cell_classes.py |
+| `clk_core` 115 MHz, `clk_mac` 125 MHz, `clk_reg` 50 MHz | WNS 0 after routing | `clk_core` setup +0.153 ns at the slow corner (+2.090 typical, +3.044 fast); `clk_mac` and `clk_reg` met; shift +9.421 ns | `signoff` |
+| hold, 50 ps | no violation | +0.053 ns at the fast corner, +0.104 typical, +0.166 slow; shift +0.053 ns | `signoff` |
 | utilization at the floorplan | 56%, 1.3 to 1 | 56.0%, 1.300 to 1 | floorplan check |
-| density per floorplan region | at most 55% | 48.5% worst (west `mot` band) | floorplan check |
+| density per floorplan region | at most 55% | 49.3% worst at the floorplan (west `dsp` band); 53.5% worst as placed (register block) | floorplan check |
 | record latency, uncontended | at most 8 `clk_core` cycles | 5 to 7, 8 after a time record, on all six channels, also when an enable falls during a time record | `make check-latency`, `make check-enable-fall` |
 | time record at a distance of 2^31 | as specified | exact on all six channels, and timestamps across 2^32 and 2^48 | `make check-distance` |
-| SRAM clock lead | at least 0.3 ns slow, 0.1 ns fast | 0.531 to 1.535 ns slow, 0.194 to 0.664 ns fast on the routed block | `make check-clock-tree` |
-| clock-pin slew, port skew | 150 ps typical; 0.5 ns | 130.7 ps worst clock-pin slew; port skew 0.628 ns (`clk_core`, slow corner) | `signoff` |
-| routing | no overflow, no DRC | global overflow 0; detailed route clean | `signoff` |
-| static IR drop | 3% per rail | 0.215% worst (61.6 mW on the workload run) | `signoff` |
+| SRAM clock lead | at least 0.3 ns slow, 0.1 ns fast | 0.475 to 0.970 ns slow, 0.172 to 0.421 ns fast on the routed block | `make check-clock-tree` |
+| clock-pin slew, port skew | 150 ps typical; 0.5 ns | 71.8 ps worst clock-pin slew; port skew 0.400 ns (`clk_core`, slow corner) | `signoff` |
+| routing | no overflow, no DRC | global overflow 0; detailed route clean after 14 passes | `signoff` |
+| static IR drop | 3% per rail | 0.202% worst (61.5 mW on the workload run) | `signoff` |
 | DRC, LVS | clean | 0 DRC markers; LVS clean | `signoff` |
 | antennas | clean | no net over the ratio | `signoff` |
 | electrical | no pin over its slew or capacitance limit | none over | `signoff` |
-| mutants, coverage | 85% of 30, 70% of 20 in control; 90% | 86.7% (26 of 30), 100% in control; 99.75% of lines, 99.73% of branches | `signoff` |
+| mutants, coverage | 85% of 30, 70% of 20 in control; 90% | 86.7% (26 of 30), 100% in control; 99.75% of lines, 99.74% of branches | `signoff` |
 
 ## Known gaps in verification
 
@@ -121,7 +110,20 @@ the hand-off views of both revisions (below).
   attempts: route-12e stalled at 223 to 280 router faults, route-12x ended
   with 17 faults and -2.012 ns, route-14e with 3 faults and -1.850 ns, and
   route-17e (resizing and pin swaps only) took -0.852 ns to -1.076 ns, each
-  on nets that it rerouted longer than its estimates.
+  on nets that it rerouted longer than its estimates. Route-19e met timing
+  before it and did not run it.
+- The worst setup path of route-19e (+0.153 ns, `u_packer.marked[13]` to
+  `u_packer.buffer_length_1[3]`) still leaves the packer's channel: the
+  floorplan's vote gives logic between the prefetch buffers and the packer
+  to the prefetch region south of frame buffer 0, and the wires go round the
+  macro. No placement rule keeps the packer's own logic north of it.
+- The tree stage delays early port registers only; a late one is reported
+  and left. Route-19e's port skew, 0.400 ns against 0.5, is set by a late
+  register (`u_packer.u_sync_mac.first_stage[3]`).
+- The packer's RTL-freeze change was proved equivalent to the packer before
+  it in a scratch Yosys run (clock gate taken as a wire); that proof is not
+  part of `make test`. The bench, the model and sign-off's equivalence of
+  the netlist to the new RTL are.
 - The lockstep check of the ECO revision against the base (make
   check-eco-lockstep, bit off, random traffic, flushes, register writes and
   resets) matches both revisions cycle for cycle on seeds 1 to 8 (1 to 3 by
