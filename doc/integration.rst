@@ -105,8 +105,10 @@ Clocks
 
 The three clocks are mutually asynchronous and need no phase relation at the
 top. Each clock port feeds its own tree inside the block. The insertion delay
-is the earliest and latest arrival of the rising edge at a sink of the block,
-measured from the port with no driver, as the timing models give it. The
+is the earliest and latest arrival of the rising edge at a register or SRAM
+clock pin of the block, measured from the port with no driver, as the timing
+models are written: OpenSTA on the routed netlist of run route-19e with the
+views' parasitics, one corner a session. The
 earliest sinks of `clk_core` and `clk_mac` are SRAM clock pins, which are fed
 ahead of the registers (chapter "Floorplan, clocks and power grid", section
 "Clock trees").
@@ -115,9 +117,9 @@ ahead of the registers (chapter "Floorplan, clocks and power grid", section
 clock     edge  func (ns)  shift (ns)  setup       insertion,     insertion,
                                        uncert.     slow (ns)      fast (ns)
 ========= ===== ========== =========== =========== ============== ==============
-clk_core  west  8.695      20.0        0.261       2.10 to 3.52   0.94 to 1.51
-clk_mac   east  8.0        20.0        0.240       0.14 to 1.17   0.07 to 0.52
-clk_reg   south 20.0       20.0        0.600       1.25 to 1.43   0.56 to 0.64
+clk_core  west  8.695      20.0        0.261       2.31 to 3.68   1.03 to 1.64
+clk_mac   east  8.0        20.0        0.240       0.14 to 1.16   0.07 to 0.52
+clk_reg   south 20.0       20.0        0.600       1.13 to 1.37   0.50 to 0.61
 ========= ===== ========== =========== =========== ============== ==============
 
 Hold uncertainty is 0.050 ns on every clock, and in `shift` the setup
@@ -195,9 +197,10 @@ chain clock    flops
 7     clk_reg  1,294
 ===== ======== =====================
 
-The ECO revision adds nine flops, which join the existing chains, so its
-chains are longer by those flops. Its lengths are given by the same
-simulation on its final netlist (`make check-scan-eco`).
+The ECO revision adds nine flops, which join the existing chains: on
+route-19e's base, chain 5 has 1,394 flops and chain 7 has 1,296, and the
+others are as above, 9,840 flops in all (`make check-scan-eco` on its final
+netlist).
 
 Revisions
 ---------
@@ -281,39 +284,26 @@ from the slow to the typical model and from the typical to the fast one.
 corner's operating conditions and, in part, its clock-to-output, and the check
 must fail on both.
 
-The views of `btu` were written from the build of run route-16. The check
-passed on them, with clock-to-output at least 0.57 ns lower at the typical
-corner than at the slow one and 0.32 ns lower again at the fast corner, and
-the bad case failed on each planted fault. Read back into OpenSTA with the
-netlist and the slow parasitics, the `func` constraints gave the slack of
-sign-off (setup +0.331 ns, hold +0.114 ns). No ECO layout existed, so
-`make views-btu_eco` stopped on the missing routed database. Its part of the
-target was run once on a copy of the base build placed as the ECO build.
+The views of both revisions were written from the build of run route-19e.
+The check passed on them, with clock-to-output at least 0.580 ns (`btu`) and
+0.581 ns (`btu_eco`) lower at the typical corner than at the slow one and
+0.319 and 0.320 ns lower again at the fast corner, and the bad case failed on
+each planted fault. In that run `make views` first stopped on `btu_eco`,
+whose SPEF copy kept the extraction's date, older than the database written
+after it; the SPEF was given the current date and `make views` run again, and
+the ECO stage now dates its SPEF copy itself.
 
 Open items
 ----------
 
-The block is not signed off. The figures of the sections above come from
-run route-16, and the layout of run route-17e (commit c3db155) differs from
-it in its pins' neighbourhood and its tree, so pin positions, insertion
-delays and chain lengths must be read again from route-17e's views before
-they are used. The items below stand open in the sign-off pending list for
-route-17e.
-
-- `clk_core` setup misses by 1.076 ns at the slow corner on 5 endpoints
-  inside the packer, so the timing models of that run are not valid at
-  115 MHz.
-- The port skew of `clk_core` is 0.628 ns at the slow corner (0.5 ns
-  allowed), on 54 port registers of the cpu snoop port's channel 1, which
-  take the clock early. The port budgets of the interfaces assume the
-  registers' mean arrival.
-- One pin register of the `mot` read FIFO sits 4.5 um outside the FIFO
-  column, which the project's floorplan check rejects.
-
-The ECO revision's layout has been built and signed off on route-16's block
-only (run eco-2). On route-17e's block the ECO stage stopped in its last
-repair (run eco-3), so `make views` has no `btu_eco` layout to hand off
-from the current base. No release has been made.
+`btu` is signed off on the layout of run route-19e (SIGNOFF PASS), and its
+figures above come from that layout. `btu_eco` is not signed off: its setup
+misses by 0.108 ns at the slow corner on 7 endpoints inside the packer
+(signoff/pending), so its timing models are not valid at 115 MHz on those
+paths; every other check of `btu_eco` passed. No release has been made:
+release 1.0 needs one `make signoff` from an empty build folder at the
+release commit, and `signoff run --release` on both revisions, which
+refuses an open item.
 
 The timing models hold the `func` mode only. Scan shift timing at the top is
 read from the netlist, the parasitics and btu_shift.sdc.

@@ -52,3 +52,50 @@ function        bench (0.9979 words per cycle), gate simulation,
 
 The layout picture is runs/route-19e.png (`flow/layout_image.py` on the
 final GDS).
+
+The ECO revision
+----------------
+
+`make signoff-eco` in the same run (flow/eco_functional.tcl of commit
+04d3ae8, default settings, 38 minutes):
+
+================================ ============================================
+step                             result
+================================ ============================================
+patch                            80 cells, proved point by point against the
+                                 ECO netlist
+repair on placement estimates    setup +0.402 ns, hold +0.083 ns
+repair on global routes          setup +0.774 ns (hold not repaired there);
+                                 114 cells added, 2 resized; 169 + 42 nets
+extracted, round 0               setup -0.180 ns, hold +0.053 ns
+extracted, rounds 1 and 2        -0.126 ns, then -0.108 ns (sizing and pin
+                                 swaps only; each repair read +0.03 to
+                                 +0.06 ns)
+antenna faults of the ECO        1 net in each route, none after its second
+                                 round
+cell list                        120 added, 2 resized, 0 moved or removed;
+                                 206 nets rerouted (eco/cells.txt)
+================================ ============================================
+
+Sign-off of `btu_eco`: SIGNOFF OPEN, 28 checks passed, slack open (the
+clone's pending row). Setup -0.108 ns at the slow corner on 7 endpoints
+(0.441 ns in all), `u_packer.marked[13]` to `u_packer.buffer_length_0[7]`,
++2.090 typical, +3.044 fast; hold +0.053 ns. Frozen: placement, clock tree,
+pins, pin order, outline and ports unchanged. Equivalence of the layout
+netlist, DRC (0), LVS, antennas, electrical, clocks (port skew 0.400 ns,
+clock-pin slew 71.6 ps), IR (0.202%), bench (0.9979 words per cycle),
+mutants (86.7%) and coverage passed. The ECO's own checks passed:
+eco-layout-bad, eco-verify-bad, check-scan-eco (chains 5 and 7 longer by 7
+and 2 flops, 9,840 in all) and check-scan-eco-bad.
+
+Views: `make views` passed for `btu` and stopped for `btu_eco`, because the
+ECO stage's copy of the final SPEF kept the extraction's date, which is
+older than the database that the stage writes after it:
+
+    FAIL btu_eco: build/btu_eco/6_final.spef is older than the routed database
+
+The SPEF is the extraction of the final wires (the last route of round 2),
+so it was given the current date by hand and `make views` and
+`make check-views` were run again in the same build: both passed for both
+revisions (clock-to-output at least 0.580 ns lower at typical than at slow
+and 0.319 ns lower again at fast). The ECO stage now sets the date itself.

@@ -61,7 +61,19 @@ What closed the last misses of `btu` (runs route-19 and route-19e):
 
 The functional ECO revision `btu_eco` is built by a script on the routed
 base (flow/eco_functional.tcl, `make eco-layout`), and `make signoff` runs
-it and its sign-off after the base. ECO_RESULT_PLACEHOLDER
+it and its sign-off after the base. On route-19e's base the ECO
+added 120 cells and resized 2 (the script's count, at most 200), rerouted
+206 nets, and kept every other cell, the macros and the tree, which
+`signoff`'s frozen check confirmed. `signoff` on `btu_eco` passed every
+check but slack: setup misses by 0.108 ns at the slow corner on 7 endpoints
+of the packer, from `u_packer.marked[13]` to `u_packer.buffer_length_0[7]`
+(signoff/pending). The idle-close term adds six gates and a five-buffer
+select tree to the base's path of +0.153 ns, which runs round frame buffer
+0, and the ECO may buffer and size only on the nets it touches. Three
+attempts ended between -0.108 and -0.124 ns: the default stage on route-19's
+and route-19e's bases, and the stage with the base's extracted parasitics in
+its early repairs (run eco-5, ECO_BASE_PARASITICS=1). `make views` writes
+the hand-off views of both revisions (below).
 
 | target | specification | measured (route-19e) | source |
 | --- | --- | --- | --- |
@@ -81,6 +93,20 @@ it and its sign-off after the base. ECO_RESULT_PLACEHOLDER
 | antennas | clean | no net over the ratio | `signoff` |
 | electrical | no pin over its slew or capacitance limit | none over | `signoff` |
 | mutants, coverage | 85% of 30, 70% of 20 in control; 90% | 86.7% (26 of 30), 100% in control; 99.75% of lines, 99.74% of branches | `signoff` |
+
+The ECO revision `btu_eco` on route-19e's base (`signoff` on its layout:
+SIGNOFF OPEN, 28 checks passed, slack open):
+
+| target | specification | measured (route-19e, `btu_eco`) | source |
+| --- | --- | --- | --- |
+| ECO size and freeze | at most 200 cells added or moved; everything else frozen | 120 added, 2 resized, 0 moved or removed (eco/cells.txt); frozen placement, tree, pins, outline and ports unchanged | ECO script; `signoff` frozen |
+| `clk_core` 115 MHz | WNS 0 after routing | setup -0.108 ns at the slow corner on 7 endpoints (+2.090 typical, +3.044 fast) | `signoff` |
+| hold | no violation | +0.053 ns at the fast corner | `signoff` |
+| clock-pin slew, port skew | 150 ps typical; 0.5 ns | 71.6 ps; 0.400 ns | `signoff` |
+| equivalence, DRC, LVS, antennas, electrical | proved; clean | ECO netlist proved against the patched RTL; 0 DRC markers; LVS clean; no antenna net; no pin over its limits | `signoff` |
+| packer throughput, workload run | at least 0.99 | 0.9979 | bench `workload` |
+| mutants, coverage | as the base | 86.7%, 100% in control; 99.76% of lines, 99.74% of branches | `signoff` |
+| scan | every chain shifts | 8 chains shift in the gate-level simulation of the final netlist | `make check-scan-eco` |
 
 ## Known gaps in verification
 
