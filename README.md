@@ -73,7 +73,9 @@ select tree to the base's path of +0.153 ns, which runs round frame buffer
 attempts ended between -0.108 and -0.124 ns: the default stage on route-19's
 and route-19e's bases, and the stage with the base's extracted parasitics in
 its early repairs (run eco-5, ECO_BASE_PARASITICS=1). `make views` writes
-the hand-off views of both revisions (below).
+the hand-off views of both revisions (below); in route-19e they were built
+and checked for both, after the ECO SPEF's date was set by hand (the ECO
+stage now sets it, runs/route-19e.rst).
 
 | target | specification | measured (route-19e) | source |
 | --- | --- | --- | --- |
@@ -105,7 +107,7 @@ SIGNOFF OPEN, 28 checks passed, slack open):
 | clock-pin slew, port skew | 150 ps typical; 0.5 ns | 71.6 ps; 0.400 ns | `signoff` |
 | equivalence, DRC, LVS, antennas, electrical | proved; clean | ECO netlist proved against the patched RTL; 0 DRC markers; LVS clean; no antenna net; no pin over its limits | `signoff` |
 | packer throughput, workload run | at least 0.99 | 0.9979 | bench `workload` |
-| mutants, coverage | as the base | 86.7%, 100% in control; 99.76% of lines, 99.74% of branches | `signoff` |
+| mutants, coverage | 85% of 30, 70% of 20 in control; 90% | 86.7%, 100% in control; 99.76% of lines, 99.74% of branches | `signoff` |
 | scan | every chain shifts | 8 chains shift in the gate-level simulation of the final netlist | `make check-scan-eco` |
 
 ## Known gaps in verification
@@ -243,7 +245,8 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
                      # it off)
     make signoff     # both revisions' layouts, the signoff command on each,
                      # every own check and the views, each run whatever the
-                     # others gave (about three hours at 8 threads)
+                     # others gave (about three and a half hours at 8
+                     # threads)
     make check-distance  # time records at a distance of 2^31 cycles and
                      # timestamps across 2^32 and 2^48 (about 15 s);
                      # check-distance-bad runs the two one-cycle-off patches
