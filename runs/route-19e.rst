@@ -99,3 +99,43 @@ so it was given the current date by hand and `make views` and
 `make check-views` were run again in the same build: both passed for both
 revisions (clock-to-output at least 0.580 ns lower at typical than at slow
 and 0.319 ns lower again at fast). The ECO stage now sets the date itself.
+
+Excerpt of `signoff run signoff/btu.toml --record -j 8` in that run:
+
+    signoff 1.6d: btu (block, ihp-sg13g2); logs in /var/cache/btu-rel14/build/signoff/btu
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  structure    6 of 6 items passed, 26 s
+    PASS  equiv        6 of 6 items passed, 110 s
+    PASS  antenna      1 of 1 items passed, 176 s
+    PASS  crossings    9 of 9 items passed, 225 s
+    PASS  grid         7 of 7 items passed, 234 s
+    PASS  routing      6 of 6 items passed, 346 s
+    PASS  electrical   19 of 19 items passed, 380 s
+    PASS  parasitics   3 of 3 items passed, 381 s
+    PASS  corners      12 of 12 items passed, 381 s
+    PASS  slack        39 of 39 items passed, 382 s
+    PASS  power        5 of 5 items passed, 383 s
+    PASS  bench        17 of 17 items passed, 453 s
+    PASS  macros       7 of 7 items passed, 456 s
+    PASS  placement    3 of 3 items passed, 462 s
+    PASS  coverage     3 of 3 items passed, 492 s
+    PASS  ir           2 of 2 items passed, 539 s
+    PASS  clocks       22 of 22 items passed, 594 s
+    PASS  constrained  19 of 19 items passed, 594 s
+    PASS  exceptions   3 of 3 items passed, 594 s
+    PASS  sdc          22 of 22 items passed, 595 s
+    PASS  rtl          6 of 6 items passed, 597 s
+    PASS  lvs          10 of 10 items passed, 661 s
+    PASS  gatesim      24 of 24 items passed, 663 s
+    PASS  mutants      2 of 2 items passed, 898 s
+    PASS  drc          3 of 3 items passed, 1480 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS btu: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+and of `signoff run signoff/btu_eco.toml`:
+
+    signoff 1.6d: btu_eco (block, ihp-sg13g2); logs in /var/cache/btu-rel14/build/signoff/btu_eco
+    OPEN  slack        38 of 39 items passed, 530 s
+            fail setup/func/slow_1p08V_125C: -0.10762 ns (at least 0), u_packer.marked[13]_reg/Q to u_packer.buffer_length_0[7]_reg/D; 7 of 20215 endpoints miss ...
+    SIGNOFF OPEN btu_eco (not signed off): 28 passed; open: slack; not applicable: lock, rebuilt, levels, faults, record
