@@ -108,7 +108,7 @@ top. Each clock port feeds its own tree inside the block. The insertion delay
 is the earliest and latest arrival of the rising edge at a register or SRAM
 clock pin of the block, measured from the port with no driver, as the timing
 models are written: OpenSTA on the routed netlist of run route-19e with the
-views' parasitics, one corner a session. The
+views' parasitics, one corner a session (scripts/clock_insertion.tcl). The
 earliest sinks of `clk_core` and `clk_mac` are SRAM clock pins, which are fed
 ahead of the registers (chapter "Floorplan, clocks and power grid", section
 "Clock trees").
