@@ -12,6 +12,9 @@ read_sdc constraints/btu_func.sdc
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set cell_limit [expr {[info exists ::env(ECO_CELL_LIMIT)] ? $::env(ECO_CELL_LIMIT) : 200}]
+# cells of the limit kept free of base-cell resizing for the repairs' own
+# buffers and sizes (flow/eco_patch.tcl, repair_eco)
+set eco_cell_reserve 40
 set cell_list [expr {[info exists ::env(ECO_CELL_LIST)] ? $::env(ECO_CELL_LIST) : "eco/cells.txt"}]
 set eco_rounds [expr {[info exists ::env(ECO_LAYOUT_ROUNDS)] ? $::env(ECO_LAYOUT_ROUNDS) : 2}]
 # ECO_BASE_PARASITICS=1: the repairs before the detailed route read the

@@ -343,12 +343,52 @@ proc masters {} {
     return $found
 }
 
+# Base cells on the setup paths that run through an ECO cell and end below
+# the margin, worst path first, at most limit cells. The repair may resize
+# them in place (their nets stay held, so nothing is buffered there): on
+# route-19e's layout the ECO's worst path began at a base flop of drive 1
+# with 168 fF on its output (0.98 ns), which no repair could touch, since
+# it had no pin on an ECO net.
+proc eco_path_cells {margin limit} {
+    global places_before
+    set found {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin -corner slow] {
+        set base {}
+        set through_eco 0
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port]} continue
+            set inst [$pin instance]
+            # the database's name, with the brackets escaped as places gives them
+            set name [[sta::sta_to_db_inst $inst] getName]
+            if {![dict exists $places_before $name]} {
+                set through_eco 1
+            } elseif {[lsearch -exact $base $name] < 0} {
+                lappend base $name
+            }
+        }
+        if {!$through_eco} continue
+        foreach name $base {
+            if {[dict size $found] >= $limit} {
+                return [dict keys $found]
+            }
+            set inst [[ord::get_db_block] findInst $name]
+            if {[[$inst getMaster] isBlock]} continue
+            dict set found $name 1
+        }
+    }
+    return [dict keys $found]
+}
+
 # Repair of the ECO's signal nets
 # The resizer may buffer and resize only on the signal nets that the ECO
 # touched and those whose wires the detailed router changed: every other
 # net, every clock net and every base cell with no pin on such a net is
 # held with dont_touch. A held load blocks a buffer in front of it
-# (RSZ-3006), so the base cells on those nets stay free.
+# (RSZ-3006), so the base cells on those nets stay free. The base cells on
+# the ECO's own setup paths may be resized on extracted parasitics
+# (eco_path_cells), as many as the cell limit leaves room for, less a
+# reserve for the repair's new cells.
 proc repair_eco {label} {
     global shapes_before wires_before eco_margins
     set block [ord::get_db_block]
@@ -374,13 +414,24 @@ proc repair_eco {label} {
             }
         }
     }
+    lassign [dict get $eco_margins $label] setup_margin hold_margin
+    lassign [count_cells] added removed moved resized
+    set room [expr {$::cell_limit - [llength $added] - [llength $moved] - [llength $resized] - $::eco_cell_reserve}]
+    # only on extracted parasitics, which are the base's own on the held nets
+    set path_cells {}
+    if {$label eq "extracted"} {
+        set path_cells [eco_path_cells $setup_margin [expr {max(0, $room)}]]
+    }
+    foreach name $path_cells {
+        dict set free $name 1
+    }
+    puts "repair on $label parasitics: [llength $path_cells] base cells on the ECO's setup paths may be resized"
     foreach inst [$block getInsts] {
         if {![dict exists $free [$inst getName]] && ![$inst isDoNotTouch] && [dict exists $::places_before [$inst getName]]} {
             $inst setDoNotTouch 1
             lappend held $inst
         }
     }
-    lassign [dict get $eco_margins $label] setup_margin hold_margin
     # On extracted parasitics the setup repair sizes and swaps only: its
     # rebuffer move builds each tree from the session's global routes,
     # which the detailed route has left behind, and stopped with RSZ-0074

@@ -540,6 +540,7 @@ class Patch:
         self.reused = []
         self.reshaped = set()
         self.origin = {}
+        self.split_buffers = set()
 
     def load_list(self, net):
         if net not in self.loads:
@@ -645,17 +646,23 @@ class Patch:
         return net
 
     def split(self, net, anchor, value):
-        # a buffer on a full net takes over one of its loads, a scan input if
-        # there is one, and leaves room on its own output
+        # A buffer on a full net takes over one of its loads, a scan input if
+        # there is one, and leaves room on its own output. The load is never
+        # an earlier split's buffer while another load is left: that buffer
+        # sits at the same anchor, so it was the nearest load, and on
+        # route-19e's layout the frame-close select of the packer's length
+        # registers became a chain of five buffers of fanout 2 (0.68 ns).
         loads = self.load_list(net)
-        scan = [load for load in loads if load[1] in SCAN_PINS]
-        moved = scan[0] if scan else min(loads, key=lambda load: (
+        movable = [load for load in loads if load[0] not in self.split_buffers] or loads
+        scan = [load for load in movable if load[1] in SCAN_PINS]
+        moved = scan[0] if scan else min(movable, key=lambda load: (
             abs((self.place_of(load[0]) or (0, 0))[0] - anchor[0]) + abs((self.place_of(load[0]) or (0, 0))[1] - anchor[1])
             if anchor else 0, load))
         if moved[0] == "port":
             raise EcoError(f"net {net} is full and drives a port")
         self.count += 1
         buffer_name = f"eco_cell_{self.count}"
+        self.split_buffers.add(buffer_name)
         output = self.new_net(buffer_name)
         loads.remove(moved)
         self.book(net, (buffer_name, "A"))
@@ -680,7 +687,12 @@ class Patch:
             exact = self.candidates(value)
             if exact:
                 return self.book(self.reuse(net, self.pick(exact, anchor)), load)
-            return self.book(self.split(layout_net, anchor, value), load)
+            output = self.split(layout_net, anchor, value)
+            if layout_net in self.nets and layout_net not in self.origin:
+                # a new net's buffered copy is offered to no other net, so it
+                # takes this net's next loads until it is full in turn
+                self.realized[net] = output
+            return self.book(output, load)
         leaf = self.eco_view.leaf(net)
         if leaf is not None and leaf[0] == "leaf" and leaf[1] in new_leaves:
             layout_net, inverted = new_leaves[leaf[1]]
