@@ -276,7 +276,9 @@ proc fit_resized {{before {}}} {
             lappend resized $inst $master
         }
     }
-    if {![llength $resized]} return
+    if {![llength $resized]} {
+        return {}
+    }
     set cells {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
@@ -286,18 +288,39 @@ proc fit_resized {{before {}}} {
             lappend cells $inst
         }
     }
+    set reverted {}
     foreach {inst master} $resized {
         set box [$inst getBBox]
-        foreach other $cells {
-            if {$other eq $inst} continue
-            set near [$other getBBox]
-            if {[$near xMin] < [$box xMax] && [$box xMin] < [$near xMax] && [$near yMin] < [$box yMax] && [$box yMin] < [$near yMax]} {
-                puts "[$inst getName]: [[$inst getMaster] getName] overlaps [$other getName], back to $master"
-                $inst swapMaster [[ord::get_db] findMaster $master]
+        set fault ""
+        # The size must lie within a row as well: a base inverter sized up
+        # at a row's end stopped the legalizer's row check (run eco-6).
+        set in_row 0
+        foreach row [$block getRows] {
+            set span [$row getBBox]
+            if {[$span yMin] <= [$box yMin] && [$box yMax] <= [$span yMax]
+                && [$span xMin] <= [$box xMin] && [$box xMax] <= [$span xMax]} {
+                set in_row 1
                 break
             }
         }
+        if {!$in_row} {
+            set fault "leaves its row"
+        }
+        foreach other $cells {
+            if {$fault ne ""} break
+            if {$other eq $inst} continue
+            set near [$other getBBox]
+            if {[$near xMin] < [$box xMax] && [$box xMin] < [$near xMax] && [$near yMin] < [$box yMax] && [$box yMin] < [$near yMax]} {
+                set fault "overlaps [$other getName]"
+            }
+        }
+        if {$fault ne ""} {
+            puts "[$inst getName]: [[$inst getMaster] getName] $fault, back to $master"
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            lappend reverted $inst
+        }
     }
+    return $reverted
 }
 
 # Only new cells and ECO cells that a repair resized move: every other cell
@@ -439,6 +462,29 @@ proc repair_eco {label} {
     set buffering [expr {$label eq "extracted" ? "-skip_buffering" : ""}]
     repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap -skip_buffer_removal {*}$buffering
+    # A base cell keeps its place, so a size that does not fit goes back
+    # (fit_resized), and the repair runs again with that cell held. In run
+    # eco-6 the repair read +0.103 ns on extracted parasitics by sizing up
+    # the path's first flop, which overlapped its neighbour. On extracted
+    # parasitics the wires' own parasitics are read again after each pass:
+    # the resizer estimates every net that it edits from placement, without
+    # the routed wire's detours, and in run eco-6 a pass that read +0.103 ns
+    # came back at -0.073 ns once extracted.
+    for {set pass 1} {1} {incr pass} {
+        set reverted [fit_resized $before]
+        foreach inst $reverted {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+        if {$label eq "extracted"} {
+            read_routed_parasitics
+        }
+        set slack [sta::worst_slack -max]
+        puts [format "repair on %s parasitics, pass %d: %d sizes did not fit, setup %.3f ns" $label $pass \
+            [llength $reverted] $slack]
+        if {$pass == 4 || (![llength $reverted] && ($label ne "extracted" || $slack >= $setup_margin))} break
+        repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap -skip_buffer_removal {*}$buffering
+    }
     if {$hold_margin ne ""} {
         repair_timing -hold -hold_margin $hold_margin
     }
