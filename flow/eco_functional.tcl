@@ -32,11 +32,15 @@ close_layers_over_macros
 
 # functional patch from the two synthesized netlists
 set liberty [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram}_slow_1p08V_125C.lib]
-proc verify_patch {label} {
+# the listing is written from the session's database unless one is given
+proc verify_patch {label {listing ""}} {
     global work liberty base build
-    write_listing $work/layout_$label.txt
+    if {$listing eq ""} {
+        set listing $work/layout_$label.txt
+        write_listing $listing
+    }
     exec python3 -u scripts/eco_patch.py --verify --liberty {*}$liberty --base $base/1_synth.v --eco $build/1_synth.v \
-        --layout $work/layout_$label.txt --work $work/proofs_$label --inserted scan_out* >@ stdout 2>@ stderr
+        --layout $listing --work $work/proofs_$label --inserted scan_out* >@ stdout 2>@ stderr
 }
 write_listing $work/layout_base.txt
 exec python3 -u scripts/eco_patch.py --liberty {*}$liberty --base $base/1_synth.v --eco $build/1_synth.v \
@@ -133,10 +137,20 @@ detail_route_eco 0
 # They end once a round changes nothing. The detailed router also moves
 # wires of nets that the ECO did not touch, and in run eco-1 one of them
 # came out over its capacitance limit, so a round runs whatever the slack.
+# Each round's routed database is kept with its figures, and the best
+# round is handed on (below): in run eco-6 the third extraction read
+# -1.878 ns against -0.073 ns before it, on a base net far from the patch
+# that the router had rerouted at twice its length.
 set round 0
+set round_figures {}
 while 1 {
     extract_routed $work/routed_$round
-    puts [format "extracted after round %d: setup %.3f ns, hold %.3f ns" $round [sta::worst_slack -max] [sta::worst_slack -min]]
+    set figures [list [sta::worst_slack -max] [sta::worst_slack -min] \
+        [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+    puts [format "extracted after round %d: setup %.3f ns, hold %.3f ns, %d slew or capacitance faults" $round {*}$figures]
+    write_db $work/round_$round.odb
+    write_listing $work/layout_round_$round.txt
+    dict set round_figures $round [list {*}$figures $routed_spef [count_cells] [dict size $rerouted_nets]]
     if {$round >= $eco_rounds} break
     incr round
     remove_fillers
@@ -146,51 +160,60 @@ while 1 {
     set rerouted [unroute_touched]
     puts "round $round: [llength $rerouted] nets to route"
     if {![llength $rerouted]} {
-        filler_placement $fill_cells
-        global_connect
+        # nothing changed: the routed database of the previous round stands
         break
     }
     route_over_macros global_route -allow_congestion
     detail_route_eco $round
 }
-verify_patch routed
 
-# every signal net with a load is routed
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
+# The best round: no slew or capacitance fault first, then the larger of
+# the worst setup and hold slack; a later round wins a tie within 5 ps.
+proc round_score {figures} {
+    lassign $figures setup hold faults
+    return [list [expr {$faults > 0 ? 0 : 1}] [expr {min($setup, $hold)}]]
+}
+set best [lindex [dict keys $round_figures] end]
+foreach candidate [lreverse [dict keys $round_figures]] {
+    lassign [round_score [dict get $round_figures $candidate]] clean slack
+    lassign [round_score [dict get $round_figures $best]] best_clean best_slack
+    if {$clean > $best_clean || ($clean == $best_clean && $slack > $best_slack + 0.005)} {
+        set best $candidate
     }
 }
-if {[llength $unrouted]} {
-    error "[llength $unrouted] nets are not routed, such as [lindex $unrouted 0]"
-}
+lassign [dict get $round_figures $best] setup hold faults routed_spef counts touched_total
+puts [format "round %d is handed on: setup %.3f ns, hold %.3f ns, %d slew or capacitance faults" $best $setup $hold $faults]
+verify_patch routed $work/layout_round_$best.txt
 
 # the cell list
-lassign [count_cells] added removed moved resized
-set touched_total [dict size $rerouted_nets]
+lassign $counts added removed moved resized
 set out [open $cell_list w]
 puts $out "# written by flow/eco_functional.tcl from $base/6_final.odb and $build/1_synth.v"
 puts $out [format "# %d added, %d moved, %d resized, %d removed; %d nets rerouted" [llength $added] \
     [llength $moved] [llength $resized] [llength $removed] $touched_total]
+set masters_of_best {}
+set in [open $work/layout_round_$best.txt]
+while {[gets $in line] >= 0} {
+    set fields [split $line " "]
+    if {[lindex $fields 0] eq "I"} {
+        dict set masters_of_best [lindex $fields 1] [lindex $fields 2]
+    }
+}
+close $in
 foreach {change names} [list added $added moved $moved resized $resized] {
     foreach name $names {
-        puts $out "$change $name [[[$block findInst $name] getMaster] getName]"
+        if {![dict exists $masters_of_best $name]} {
+            error "$name of the cell list is not in the listing of round $best"
+        }
+        puts $out "$change $name [dict get $masters_of_best $name]"
     }
 }
 close $out
 
-# views and timing as in the final stage
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
+# views and timing of the round handed on, in a session of its own
+# (flow/eco_final.tcl), since this one holds the last round's database
 file copy -force $routed_spef $build/6_final.spef
-# the copy keeps the extraction's date, which is older than the database
-# just written, and the views refuse a SPEF older than its database (run
-# route-19e); the extraction is of the final wires, so it takes the date now
-file mtime $build/6_final.spef [clock seconds]
-read_corner_spef $build/6_final.spef
-set stage eco_functional
-source flow/timing_summary.tcl
+set ::env(ECO_FINAL_DB) $work/round_$best.odb
+exec openroad -no_init -exit flow/eco_final.tcl >@ stdout 2>@ stderr
+unset ::env(ECO_FINAL_DB)
 puts "functional eco: [expr {[clock seconds] - $start_time}] s"

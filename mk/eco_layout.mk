@@ -1,5 +1,5 @@
 # functional ECO on the routed base layout: build/btu_eco from build/btu/6_final.odb
-ECO_LAYOUT_SOURCES := flow/eco_functional.tcl flow/eco_patch.tcl scripts/eco_patch.py $(LOAD) \
+ECO_LAYOUT_SOURCES := flow/eco_functional.tcl flow/eco_final.tcl flow/eco_patch.tcl scripts/eco_patch.py $(LOAD) \
 	flow/route_over_macros.tcl flow/clock_taps.tcl flow/extract.tcl flow/timing_summary.tcl constraints/btu_func.sdc
 ECO_LOGS := $(ECO_BUILD)/logs
 
