@@ -43,3 +43,4 @@ eco-4,2026-12-27,0689b05,2,functional ECO (stopped),-0.742,n/a,n/a,n/a,0.030,n/a
 route-19,2026-12-27,320d22b,2,final and sign-off,0.149,0.000,0.369,9.972,0.053,0,0,1088832,48917,make signoff THREADS=8 from a clean clone: packer mark from pending_words alone (RTL freeze row); tree stage balances port registers (2 buffers); pin registers 20 um inside the macro span; setup -0.143 ns at global route after the antenna repair; detailed route clean after 14 passes (54 min); eco stage diode rounds 105/6/2 nets with 1 left (payload_limit[0] at a scan input; ratio 401); signoff: slack and clocks pass (setup +0.149 hold +0.053 port skew 0.400); antenna 1 net; all own checks pass; runs/route-19.rst
 route-19e,2026-12-27,04d3ae8,2,eco stage and sign-off,0.153,0.000,0.369,9.974,0.053,0,0,1088872,48921,make signoff THREADS=8 in a clean clone on route-19's routed stages: diode rounds 105/6/2 nets then round 4 buffers the one pin a diode did not protect; 0 antenna nets; setup +0.153 hold +0.053; SIGNOFF PASS for btu (28 checks); runs/route-19e.rst
 route-19e-eco,2026-12-27,04d3ae8,2,functional ECO and sign-off,-0.108,-0.441,n/a,n/a,0.053,0,0,1091250,49041,make signoff-eco in route-19e's run: 80-cell patch; 120 added 2 resized 206 nets rerouted; extracted -0.180/-0.126/-0.108 ns; SIGNOFF OPEN for btu_eco (28 passed; slack open); views stopped on the ECO SPEF's date and passed after it was set; runs/route-19e.rst
+eco-6,2026-12-27,7aa00df,2,functional ECO (trial),-1.878,-45.841,0.350,9.974,0.052,0,0,n/a,n/a,"flow/eco_functional.tcl by hand at 6 threads on route-19e's base: patch of 71 cells without buffer chains (was 80); base cells on ECO paths may be resized; try 1 stopped with DPL-0033 (size past a row end); try 2 extracted -0.181/-0.073/-1.878 ns, the last on a base net rerouted at twice its capacitance; 114 added 3 resized; runs/eco-6.rst"
