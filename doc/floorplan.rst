@@ -495,7 +495,12 @@ function the revision changes, and the revision's new flops, and writes a
 patch of new cells and rewired pins. The new logic is copied from the
 revision's netlist. Where a net of the base layout already carries a
 signal that the new logic needs and has a free slot below the fanout limit
-of 8, the nearest such net is reused. ABC's `cec` proves every reused net
+of 8, the nearest such net is reused. A net that is full gets a buffer that
+takes over one of its loads, never the buffer of an earlier split while
+another load is left, and a new net's buffered copy takes that net's next
+loads: before this rule the frame-close select of the packer's length
+registers became a chain of five buffers of fanout 2 (0.68 ns, run
+route-19e; run eco-6). ABC's `cec` proves every reused net
 and every point that the revision leaves unchanged, and each counterexample
 joins the patterns for the next attempt. The patched layout is proved
 against the revision before routing and again after the last route, and
@@ -519,9 +524,18 @@ synchronizer. The new cells are legalized with every other cell locked.
 The resizer then repairs slew, capacitance, setup and hold. It may buffer
 and resize only on the nets that the ECO touched and on those whose wires
 the detailed router has changed. Every other net, the clock nets and the
-base cells without a pin on such a net are held. A base cell that it sizes
-up goes back to its old size where the new one would overlap a neighbour.
-The repair runs on three kinds of parasitics:
+base cells without a pin on such a net are held. On extracted parasitics
+it may also resize in place the base cells on the setup paths below the
+margin that run through an ECO cell, worst path first, as many as the cell
+limit leaves room for less a reserve of 40: on route-19e's layout the ECO's
+worst path began at a base flop of drive 1 with 168 fF on its output. A
+base cell that it sizes up goes back to its old size where the new one
+would overlap a neighbour or leave its row, and the repair runs again with
+that cell held, for at most four passes. On extracted parasitics each pass
+reads the extraction again before the next, because the resizer estimates
+every net that it edits from placement: in a scratch session on route-19e's
+ECO layout a repair read +0.004 ns, and -0.104 ns with the wires' own
+parasitics (run eco-6). The repair runs on three kinds of parasitics:
 
 ================================= ============ ============
 parasitics                        setup margin hold margin
@@ -548,7 +562,16 @@ faults stay as they are. Each route is extracted in a session of its own
 (flow/extract.tcl) and followed by a repair round on the extracted
 parasitics, up to two rounds (`ECO_LAYOUT_ROUNDS`). In run eco-1 a net that
 the router had moved came out at 358 fF against its limit of 300 fF,
-although setup and hold were met.
+although setup and hold were met. Each extracted round's database is kept,
+and the stage hands on the best: no slew or capacitance fault against the
+repair's limits first, then the larger of the worst setup and hold slack,
+a later round winning within 5 ps. The chosen round's listing is proved
+against the revision, and its database, DEF, netlist and timing are
+written in a session of their own (flow/eco_final.tcl). In run eco-6 the
+last round read -1.878 ns against -0.073 ns before it, on a base net that
+the router had rerouted at twice its capacitance. The repair's slew limit
+is tighter than the kit's, so in run route-20 every round had 194 to 197
+such faults and the choice fell to slack alone.
 
 The script fails when the cells that it adds, moves or resizes exceed 200
 (`ECO_CELL_LIMIT`), when a base cell would move or be removed, and when the

@@ -5,11 +5,14 @@ HASE-BTU integration
 supply and three asynchronous clocks. It comes in two revisions, the base
 revision `btu` and the functional ECO revision `btu_eco`, which share the
 outline, the pins and the ports. This chapter gives what the top level needs
-to place the block, connect it and time it. Every figure comes from run
-route-19e (commit 04d3ae8 on the routed stages of run route-19, commit
-320d22b), the routed block described in the run record "route-19e: the eco
-stage with the antenna buffer, on route-19's routed block", unless another
-run is named. The section "Open items" says what is still open.
+to place the block, connect it and time it. Both revisions are signed off
+in release 1.0 (commit 0a43867, run route-20, described in the run record
+"route-20: release 1.0, both revisions signed off"). The base revision's
+routed layout in route-20 is byte-identical to that of run route-19e
+(commit 04d3ae8 on the routed stages of run route-19, commit 320d22b), so
+the figures of `btu` below that name route-19e hold for release 1.0; those
+of `btu_eco` come from route-20. The section "Open items" says what is
+still open.
 
 Outline
 -------
@@ -197,8 +200,9 @@ chain clock    flops
 7     clk_reg  1,294
 ===== ======== =====================
 
-The ECO revision adds nine flops, which join the existing chains: on
-route-19e's base, chain 5 has 1,394 flops and chain 7 has 1,296, and the
+The ECO revision adds nine flops, which join the existing chains: in run
+route-20, as on route-19e's base, chain 5 has 1,394 flops and chain 7 has
+1,296, and the
 others are as above, 9,840 flops in all (`make check-scan-eco` on its final
 netlist).
 
@@ -284,26 +288,24 @@ from the slow to the typical model and from the typical to the fast one.
 corner's operating conditions and, in part, its clock-to-output, and the check
 must fail on both.
 
-The views of both revisions were written from the build of run route-19e.
-The check passed on them, with clock-to-output at least 0.580 ns (`btu`) and
-0.581 ns (`btu_eco`) lower at the typical corner than at the slow one and
-0.319 and 0.320 ns lower again at the fast corner, and the bad case failed on
-each planted fault. In that run `make views` first stopped on `btu_eco`,
-whose SPEF copy kept the extraction's date, older than the database written
-after it; the SPEF was given the current date and `make views` run again, and
-the ECO stage now dates its SPEF copy itself.
+The views of both revisions were written from the build of run route-20
+by its `make views`, and `make check-views` passed on them, with
+clock-to-output at least 0.580 ns (`btu`) and 0.582 ns (`btu_eco`) lower at
+the typical corner than at the slow one and 0.319 and 0.321 ns lower again
+at the fast corner. The bad case is part of `make test` and is not run by
+`make signoff`.
 
 Open items
 ----------
 
-`btu` is signed off on the layout of run route-19e (SIGNOFF PASS), and its
-figures above come from that layout. `btu_eco` is not signed off: its setup
-misses by 0.108 ns at the slow corner on 7 endpoints inside the packer
-(signoff/pending), so its timing models are not valid at 115 MHz on those
-paths; every other check of `btu_eco` passed. No release has been made:
-release 1.0 needs one `make signoff` from an empty build folder at the
-release commit, and `signoff run --release` on both revisions, which
-refuses an open item.
+Both revisions are signed off on the layouts of run route-20 (SIGNOFF PASS
+for `btu` and for `btu_eco`), and signoff/pending is empty. `btu_eco`'s
+setup slack is +0.100 ns at the slow corner, on a packer path that runs
+round frame buffer 0 like the base's worst path (+0.153 ns). Route-20 was
+one `make signoff` from an empty build folder whose clone was advanced
+three times while it ran, in files that only the ECO stage and the ECO
+revision's sign-off read; its base layout equals route-19e's byte for
+byte.
 
 The timing models hold the `func` mode only. Scan shift timing at the top is
 read from the netlist, the parasitics and btu_shift.sdc.

@@ -1,29 +1,20 @@
 # written by flow/eco_functional.tcl from build/btu/6_final.odb and build/btu_eco/1_synth.v
-# 120 added, 0 moved, 2 resized, 0 removed; 206 nets rerouted
+# 109 added, 0 moved, 3 resized, 0 removed; 195 nets rerouted
 added eco_cell_1 sg13g2_nor3_1
-added eco_cell_101 sg13g2_nor2_1
-added eco_cell_103 sg13g2_buf_8
-added eco_cell_105 sg13g2_buf_16
-added eco_cell_107 sg13g2_buf_8
-added eco_cell_109 sg13g2_buf_2
+added eco_cell_101 sg13g2_inv_1
+added eco_cell_103 sg13g2_nand2_1
+added eco_cell_105 sg13g2_nand2_1
+added eco_cell_107 sg13g2_nand2_1
+added eco_cell_109 sg13g2_nor2_1
 added eco_cell_11 sg13g2_inv_1
-added eco_cell_111 sg13g2_buf_8
-added eco_cell_113 sg13g2_buf_2
-added eco_cell_115 sg13g2_buf_2
-added eco_cell_117 sg13g2_o21ai_1
-added eco_cell_119 sg13g2_inv_1
-added eco_cell_121 sg13g2_nand2_1
+added eco_cell_111 sg13g2_nor4_1
+added eco_cell_113 sg13g2_nor2b_1
+added eco_cell_115 sg13g2_and2_1
+added eco_cell_117 sg13g2_nand4_1
+added eco_cell_119 sg13g2_a22oi_1
+added eco_cell_121 sg13g2_a22oi_1
 added eco_cell_123 sg13g2_nand2_1
-added eco_cell_125 sg13g2_nand2_1
-added eco_cell_127 sg13g2_nor2_1
-added eco_cell_129 sg13g2_nor4_1
 added eco_cell_13 sg13g2_nor3_2
-added eco_cell_131 sg13g2_nor2b_1
-added eco_cell_133 sg13g2_and2_1
-added eco_cell_135 sg13g2_nand4_1
-added eco_cell_137 sg13g2_a22oi_1
-added eco_cell_139 sg13g2_a22oi_1
-added eco_cell_141 sg13g2_nand2_1
 added eco_cell_15 sg13g2_nand2b_1
 added eco_cell_17 sg13g2_nand3b_1
 added eco_cell_19 sg13g2_nor4_1
@@ -55,7 +46,7 @@ added eco_cell_65 sg13g2_nor2_1
 added eco_cell_67 sg13g2_xnor2_1
 added eco_cell_69 sg13g2_nand2_2
 added eco_cell_7 sg13g2_nor2_1
-added eco_cell_71 sg13g2_inv_16
+added eco_cell_71 sg13g2_inv_4
 added eco_cell_73 sg13g2_nor2_2
 added eco_cell_75 sg13g2_a21oi_2
 added eco_cell_77 sg13g2_and2_1
@@ -63,27 +54,26 @@ added eco_cell_79 sg13g2_inv_1
 added eco_cell_81 sg13g2_nand3_1
 added eco_cell_83 sg13g2_nand3_1
 added eco_cell_85 sg13g2_inv_1
-added eco_cell_87 sg13g2_buf_16
-added eco_cell_89 sg13g2_buf_16
+added eco_cell_87 sg13g2_buf_2
+added eco_cell_89 sg13g2_nand2_2
 added eco_cell_9 sg13g2_inv_1
-added eco_cell_91 sg13g2_nand2_2
-added eco_cell_93 sg13g2_buf_8
-added eco_cell_95 sg13g2_a21oi_1
-added eco_cell_97 sg13g2_inv_1
-added eco_cell_99 sg13g2_buf_8
+added eco_cell_91 sg13g2_buf_4
+added eco_cell_93 sg13g2_a21oi_1
+added eco_cell_95 sg13g2_inv_1
+added eco_cell_97 sg13g2_nor2_2
+added eco_cell_99 sg13g2_o21ai_1
 added eco_diode_1 sg13g2_antennanp
 added eco_diode_2 sg13g2_antennanp
 added eco_diode_3 sg13g2_antennanp
-added fanout8576 sg13g2_buf_2
-added fanout8577 sg13g2_buf_2
-added rebuffer8542 sg13g2_buf_2
-added rebuffer8543 sg13g2_buf_8
-added rebuffer8544 sg13g2_buf_2
-added rebuffer8545 sg13g2_buf_8
-added rebuffer8546 sg13g2_buf_2
-added rebuffer8547 sg13g2_buf_2
-added rebuffer8548 sg13g2_buf_2
-added rebuffer8549 sg13g2_buf_2
+added eco_diode_4 sg13g2_antennanp
+added eco_diode_5 sg13g2_antennanp
+added eco_diode_6 sg13g2_antennanp
+added fanout8572 sg13g2_buf_2
+added fanout8573 sg13g2_buf_2
+added rebuffer8542 sg13g2_buf_4
+added rebuffer8543 sg13g2_buf_2
+added rebuffer8544 sg13g2_buf_8
+added rebuffer8545 sg13g2_buf_4
 added u_config.idle_close_reg sg13g2_sdfrbpq_1
 added u_packer.idle_count\[0\]_reg sg13g2_sdfrbpq_1
 added u_packer.idle_count\[1\]_reg sg13g2_sdfrbpq_1
@@ -93,32 +83,32 @@ added u_packer.idle_count\[4\]_reg sg13g2_sdfrbpq_1
 added u_packer.idle_count\[5\]_reg sg13g2_sdfrbpq_1
 added u_regs.hold_idle_close_reg sg13g2_sdfrbpq_1
 added u_regs.idle_close_reg sg13g2_sdfrbpq_1
+added wire8546 sg13g2_buf_8
+added wire8547 sg13g2_buf_16
+added wire8548 sg13g2_buf_8
+added wire8549 sg13g2_buf_8
 added wire8550 sg13g2_buf_8
 added wire8551 sg13g2_buf_16
 added wire8552 sg13g2_buf_8
-added wire8553 sg13g2_buf_8
+added wire8553 sg13g2_buf_16
 added wire8554 sg13g2_buf_8
-added wire8555 sg13g2_buf_16
+added wire8555 sg13g2_buf_8
 added wire8556 sg13g2_buf_8
-added wire8557 sg13g2_buf_16
+added wire8557 sg13g2_buf_8
 added wire8558 sg13g2_buf_8
 added wire8559 sg13g2_buf_8
 added wire8560 sg13g2_buf_8
 added wire8561 sg13g2_buf_8
 added wire8562 sg13g2_buf_8
 added wire8563 sg13g2_buf_8
-added wire8564 sg13g2_buf_8
+added wire8564 sg13g2_buf_16
 added wire8565 sg13g2_buf_8
-added wire8566 sg13g2_buf_8
+added wire8566 sg13g2_buf_16
 added wire8567 sg13g2_buf_16
 added wire8568 sg13g2_buf_8
 added wire8569 sg13g2_buf_8
-added wire8570 sg13g2_buf_16
+added wire8570 sg13g2_buf_8
 added wire8571 sg13g2_buf_16
-added wire8572 sg13g2_buf_8
-added wire8573 sg13g2_buf_16
-added wire8574 sg13g2_buf_8
-added wire8575 sg13g2_buf_16
-added wire8578 sg13g2_buf_16
+resized _39015_ sg13g2_inv_2
 resized hold6713 sg13g2_buf_4
 resized u_prefetch_cpu_wr.pending_words\[8\]_reg sg13g2_sdfrbpq_2

@@ -44,3 +44,5 @@ route-19,2026-12-27,320d22b,2,final and sign-off,0.149,0.000,0.369,9.972,0.053,0
 route-19e,2026-12-27,04d3ae8,2,eco stage and sign-off,0.153,0.000,0.369,9.974,0.053,0,0,1088872,48921,make signoff THREADS=8 in a clean clone on route-19's routed stages: diode rounds 105/6/2 nets then round 4 buffers the one pin a diode did not protect; 0 antenna nets; setup +0.153 hold +0.053; SIGNOFF PASS for btu (28 checks); runs/route-19e.rst
 route-19e-eco,2026-12-27,04d3ae8,2,functional ECO and sign-off,-0.108,-0.441,n/a,n/a,0.053,0,0,1091250,49041,make signoff-eco in route-19e's run: 80-cell patch; 120 added 2 resized 206 nets rerouted; extracted -0.180/-0.126/-0.108 ns; SIGNOFF OPEN for btu_eco (28 passed; slack open); views stopped on the ECO SPEF's date and passed after it was set; runs/route-19e.rst
 eco-6,2026-12-27,7aa00df,2,functional ECO (trial),-1.878,-45.841,0.350,9.974,0.052,0,0,n/a,n/a,"flow/eco_functional.tcl by hand at 6 threads on route-19e's base: patch of 71 cells without buffer chains (was 80); base cells on ECO paths may be resized; try 1 stopped with DPL-0033 (size past a row end); try 2 extracted -0.181/-0.073/-1.878 ns, the last on a base net rerouted at twice its capacitance; 114 added 3 resized; runs/eco-6.rst"
+route-20,2026-12-28,0a43867,2,final and sign-off,0.153,0.000,0.369,9.974,0.053,0,0,1088872,48921,"make signoff THREADS=8 from an empty build in a clean clone of 7aa00df, advanced to 6e0e719, 1e7afcb (ECO stage files) and 0a43867 (pending list) while it ran; base DEF and netlist byte-identical to route-19e; SIGNOFF PASS for btu (28 checks); every own check passes; views of both revisions built and checked; release 1.0; runs/route-20.rst"
+route-20-eco,2026-12-28,0a43867,2,functional ECO and sign-off,0.100,0.000,0.357,9.974,0.053,0,0,1090880,49030,"make signoff-eco in route-20: 71-cell patch without buffer chains; extracted -0.181 then +0.100 ns (base cells on the ECO paths sized, extraction read after each pass); round 1 handed on; 109 added 3 resized 195 nets rerouted; SIGNOFF PASS for btu_eco (29 checks); ECO own checks pass; runs/route-20.rst"

@@ -16,16 +16,16 @@ btu,timed_endpoints,44345
 btu,wire_length_um,4.49019e+06
 btu_eco,bench_cycles,5613
 btu_eco,bench_packer_words_per_cycle,0.9979
-btu_eco,cell_area_um2,1.09125e+06
+btu_eco,cell_area_um2,1.09088e+06
 btu_eco,core_area_um2,3.71049e+06
 btu_eco,die_area_um2,3.71049e+06
 btu_eco,excepted_endpoints,6744
 btu_eco,exceptions,18
-btu_eco,hold_slack_ns,0.052825
+btu_eco,hold_slack_ns,0.052828
 btu_eco,max_delays_ns,36.695
 btu_eco,period_ns,8.695
-btu_eco,power_mw,61.5096
-btu_eco,setup_slack_ns,-0.107617
+btu_eco,power_mw,61.508
+btu_eco,setup_slack_ns,0.10032
 btu_eco,synth_cells,35705
 btu_eco,timed_endpoints,44398
-btu_eco,wire_length_um,4.52966e+06
+btu_eco,wire_length_um,4.52537e+06

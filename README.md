@@ -11,7 +11,8 @@ SRAMs, at 115 MHz.
 
 <img src="runs/route-19e.png" width="420" alt="routed btu, run route-19e">
 
-The picture is the routed layout of run route-19e, Metal2 to TopMetal2: the
+The picture is the routed layout of run route-19e, which run route-20
+rebuilt byte for byte, Metal2 to TopMetal2: the
 FIFO column of three facing SRAM pairs 630 um from the west edge, capture
 and compression of the three ports west of it, the frame-buffer pair in the
 north-east corner with the packer between them, the prefetch buffers below
@@ -21,29 +22,35 @@ units of an earlier floorplan in colour.
 
 ## Status
 
-`btu` is signed off: `signoff` on the layout of run route-19e gave
-**SIGNOFF PASS** (28 checks passed; lock, frozen, rebuilt, levels, faults
-and record do not apply to this configuration), and every own check passed.
-The ECO revision `btu_eco` is **not signed off** (below), and release 1.0
-has not been made. The RTL is frozen (commit a8d725f, `HIST_DEPTH` 2) apart
-from the changes that the specification lists under "RTL freeze", each with
-the report or test that gave its reason, and the outline is fixed at
-2196.00 x 1689.66 um.
+**Release 1.0** is commit 0a43867, built and signed off by run route-20.
+Both revisions are signed off: `signoff` gave **SIGNOFF PASS** for `btu`
+(28 checks passed; lock, frozen, rebuilt, levels, faults and record do not
+apply to this configuration) and for `btu_eco` (29 checks passed; lock,
+rebuilt, levels, faults and record do not apply), and every own check of
+both passed. `signoff run --release` on both configurations, on route-20's
+build in a checkout of 0a43867 with route-20's runs/signoff.csv and
+eco/cells.txt, gave SIGNOFF PASS for `btu` (30 checks passed, the lock and
+the record among them; frozen, rebuilt, levels and faults do not apply) and
+for `btu_eco` (31 passed; rebuilt, levels and faults do not apply).
+signoff/pending is empty. The RTL is frozen (commit a8d725f,
+`HIST_DEPTH` 2) apart from the changes that the specification lists under
+"RTL freeze", each with the report or test that gave its reason, and the
+outline is fixed at 2196.00 x 1689.66 um.
 
-The figures below come from run route-19e: `make signoff` at 8 threads in a
-fresh clone of commit 04d3ae8, whose build folder held the stages of run
-route-19 (a `make signoff` from an empty build folder at commit 320d22b)
-through the detailed route; their inputs are the same at both commits, so
-none ran again. The clone was advanced to commit 5daa586 (the emptied
-pending list) before `signoff` ran, and to 94d6e3b (the ECO revision's
-pending row) before the ECO revision's sign-off. The base layout is
-therefore the product of committed files, but not of one uninterrupted
-build from an empty folder at one commit; that build is what release 1.0
-still needs. Every `signoff` figure reads the slow corner at the kit's
-maximum RC (capacitance times 1.12) and the fast corner at its minimum
-(times 0.88).
+Run route-20 is `make signoff` at 8 threads from an empty build folder in
+a fresh clone of commit 7aa00df. While it ran, the clone was advanced to
+commit 6e0e719 (during the base's eco stage), to 1e7afcb (before the ECO
+stage) and to 0a43867 (the emptied pending list, before the ECO revision's
+sign-off). Commits 7aa00df to 1e7afcb change only the ECO stage's files, so
+the base stages and the base's sign-off ran from the files of 0a43867; the
+base's routed DEF and netlist are byte-identical to those of run route-19e.
+The build is what `make signoff` of 0a43867 makes, but it was not one
+uninterrupted build of that commit (runs/route-20.rst). Every `signoff`
+figure reads the slow corner at the kit's maximum RC (capacitance times
+1.12) and the fast corner at its minimum (times 0.88).
 
-What closed the last misses of `btu` (runs route-19 and route-19e):
+What closed the last misses of `btu` (runs route-19 and route-19e, whose
+layout route-20 rebuilt unchanged):
 
 - Setup: the packer's flush mark takes the pending count less one from the
   pending count alone and only selects it by the pop (specification, "RTL
@@ -61,23 +68,29 @@ What closed the last misses of `btu` (runs route-19 and route-19e):
 
 The functional ECO revision `btu_eco` is built by a script on the routed
 base (flow/eco_functional.tcl, `make eco-layout`), and `make signoff` runs
-it and its sign-off after the base. On route-19e's base the ECO
-added 120 cells and resized 2 (the script's count, at most 200), rerouted
-206 nets, and kept every other cell, the macros and the tree, which
-`signoff`'s frozen check confirmed. `signoff` on `btu_eco` passed every
-check but slack: setup misses by 0.108 ns at the slow corner on 7 endpoints
-of the packer, from `u_packer.marked[13]` to `u_packer.buffer_length_0[7]`
-(signoff/pending). The idle-close term adds six gates and a five-buffer
-select tree to the base's path of +0.153 ns, which runs round frame buffer
-0, and the ECO may buffer and size only on the nets it touches. Three
-attempts ended between -0.108 and -0.124 ns: the default stage on route-19's
-and route-19e's bases, and the stage with the base's extracted parasitics in
-its early repairs (run eco-5, ECO_BASE_PARASITICS=1). `make views` writes
-the hand-off views of both revisions (below); in route-19e they were built
-and checked for both, after the ECO SPEF's date was set by hand (the ECO
-stage now sets it, runs/route-19e.rst).
+it and its sign-off after the base. In route-20 the ECO added 109 cells
+(6 antenna diodes among them) and resized 3 base cells in place (the
+script's count, at most 200; `signoff` counts 103 added), rerouted 195
+nets, and kept every other cell, the macros and the tree, which `signoff`'s
+frozen check confirmed. Setup, -0.108 ns in route-19e on the same base,
+closed at +0.100 ns (runs eco-6 and route-20):
 
-| target | specification | measured (route-19e) | source |
+- The patch tool no longer chains its split buffers: the frame-close select
+  of the packer's length registers had become five `sg13g2_buf_2` of
+  fanout 2 in a row (0.68 ns). The patch now has 71 cells and 2 buffers.
+- On extracted parasitics the repair may resize in place the base cells on
+  the ECO's own setup paths, and it reads the extraction again after each
+  pass, since the resizer's estimate of the nets it edits drops their
+  detours.
+- The stage keeps every extracted round and hands on the best: in a trial
+  on route-19e's base the last round read -1.878 ns after a base net was
+  rerouted at twice its capacitance (run eco-6). In route-20 round 1 read
+  +0.100 ns and round 2 had nothing to do.
+
+`make views` writes the hand-off views of both revisions (below); route-20
+built and checked them.
+
+| target | specification | measured (route-20, `btu`) | source |
 | --- | --- | --- | --- |
 | packer throughput, workload run | at least 0.99 frame words per `clk_core` cycle | 0.9979 | bench `workload` |
 | size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 35,498 cells after synthesis at `HIST_DEPTH` 2, the smallest setting; 48,921 placed cells, fill aside (by class in the specification) | `signoff`; scripts/cell_classes.py |
@@ -96,19 +109,17 @@ stage now sets it, runs/route-19e.rst).
 | electrical | no pin over its slew or capacitance limit | none over | `signoff` |
 | mutants, coverage | 85% of 30, 70% of 20 in control; 90% | 86.7% (26 of 30), 100% in control; 99.75% of lines, 99.74% of branches | `signoff` |
 
-The ECO revision `btu_eco` on route-19e's base (`signoff` on its layout:
-SIGNOFF OPEN, 28 checks passed, slack open):
-
-| target | specification | measured (route-19e, `btu_eco`) | source |
+| target | specification | measured (route-20, `btu_eco`) | source |
 | --- | --- | --- | --- |
-| ECO size and freeze | at most 200 cells added or moved; everything else frozen | 120 added, 2 resized, 0 moved or removed (eco/cells.txt); frozen placement, tree, pins, outline and ports unchanged | ECO script; `signoff` frozen |
-| `clk_core` 115 MHz | WNS 0 after routing | setup -0.108 ns at the slow corner on 7 endpoints (+2.090 typical, +3.044 fast) | `signoff` |
-| hold | no violation | +0.053 ns at the fast corner | `signoff` |
-| clock-pin slew, port skew | 150 ps typical; 0.5 ns | 71.6 ps; 0.400 ns | `signoff` |
+| ECO size and freeze | at most 200 cells added or moved; everything else frozen | 109 added, 3 resized in place, 0 moved or removed (eco/cells.txt); frozen placement, tree, pins, outline and ports unchanged | ECO script; `signoff` frozen |
+| `clk_core` 115 MHz | WNS 0 after routing | setup +0.100 ns at the slow corner (+2.085 typical, +3.041 fast); shift +9.423 ns | `signoff` |
+| hold | no violation | +0.053 ns at the fast corner; shift +0.053 ns | `signoff` |
+| clock-pin slew, port skew | 150 ps typical; 0.5 ns | 71.6 ps; 0.405 ns | `signoff` |
 | equivalence, DRC, LVS, antennas, electrical | proved; clean | ECO netlist proved against the patched RTL; 0 DRC markers; LVS clean; no antenna net; no pin over its limits | `signoff` |
+| static IR drop | 3% per rail | 0.202% worst (61.5 mW) | `signoff` |
 | packer throughput, workload run | at least 0.99 | 0.9979 | bench `workload` |
 | mutants, coverage | 85% of 30, 70% of 20 in control; 90% | 86.7%, 100% in control; 99.76% of lines, 99.74% of branches | `signoff` |
-| scan | every chain shifts | 8 chains shift in the gate-level simulation of the final netlist | `make check-scan-eco` |
+| scan | every chain shifts | 8 chains, 9,840 flops, shift in the gate-level simulation of the final netlist | `make check-scan-eco` |
 
 ## Known gaps in verification
 
@@ -138,16 +149,32 @@ SIGNOFF OPEN, 28 checks passed, slack open):
   attempts: route-12e stalled at 223 to 280 router faults, route-12x ended
   with 17 faults and -2.012 ns, route-14e with 3 faults and -1.850 ns, and
   route-17e (resizing and pin swaps only) took -0.852 ns to -1.076 ns, each
-  on nets that it rerouted longer than its estimates. Route-19e met timing
-  before it and did not run it.
-- The worst setup path of route-19e (+0.153 ns, `u_packer.marked[13]` to
+  on nets that it rerouted longer than its estimates. Route-19e and
+  route-20 met timing before it and did not run it.
+- The worst setup path of route-20 (+0.153 ns, `u_packer.marked[13]` to
   `u_packer.buffer_length_1[3]`) still leaves the packer's channel: the
   floorplan's vote gives logic between the prefetch buffers and the packer
   to the prefetch region south of frame buffer 0, and the wires go round the
   macro. No placement rule keeps the packer's own logic north of it.
 - The tree stage delays early port registers only; a late one is reported
-  and left. Route-19e's port skew, 0.400 ns against 0.5, is set by a late
-  register (`u_packer.u_sync_mac.first_stage[3]`).
+  and left. Route-20's port skew, 0.400 ns against 0.5 (0.405 ns in
+  `btu_eco`), is set by a late register
+  (`u_packer.u_sync_mac.first_stage[3]`).
+- The ECO's setup margin, +0.100 ns, rests on the packer path that the
+  base leaves at +0.153 ns; its worst path runs round frame buffer 0 like
+  the base's. The ECO's selects of the packer's length registers are still
+  copies of the revision netlist's cone (five to six gates and a buffer
+  after the base's path), since no revision net or two-input gate of that cone gives the new term
+  as one gate after the layout's own select (scratch trial, run eco-6).
+- The ECO stage picks the best extracted round by its slew and capacitance
+  faults first, counted against the repair's limit, which is tighter than
+  the kit's: every round of route-20 had 194 to 197 such faults, so the
+  choice fell to setup and hold slack alone. `signoff`'s electrical check
+  found no pin over the kit's limits.
+- The ECO's own checks do not plant a fault in the round choice: no test
+  makes a later round worse and checks that the earlier one is handed on.
+  Route-20 handed on its last extracted round, so the choice was not
+  exercised there.
 - The packer's RTL-freeze change was proved equivalent to the packer before
   it in a scratch Yosys run (clock gate taken as a wire); that proof is not
   part of `make test`. The bench, the model and sign-off's equivalence of
@@ -245,8 +272,8 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
                      # it off)
     make signoff     # both revisions' layouts, the signoff command on each,
                      # every own check and the views, each run whatever the
-                     # others gave (about three and a half hours at 8
-                     # threads)
+                     # others gave (3 h 52 min at 8 threads in
+                     # route-20, beside other runs)
     make check-distance  # time records at a distance of 2^31 cycles and
                      # timestamps across 2^32 and 2^48 (about 15 s);
                      # check-distance-bad runs the two one-cycle-off patches
