@@ -9,7 +9,9 @@ stage to commit 1e7afcb, and before the ECO revision's sign-off to commit
 the ECO stage's files (flow/eco_functional.tcl, flow/eco_patch.tcl,
 flow/eco_final.tcl, scripts/eco_patch.py, mk/eco_layout.mk); none of them
 is an input of a base stage, of the base's sign-off or of its own checks.
-The base stages therefore ran from the files of commit 0a43867, and their
+The base stages therefore ran from the files of commit 0a43867 (the base's
+sign-off read the pending list with the ECO revision's row, which its
+verdict does not read), and their
 routed DEF and netlist are byte-identical to those of run route-19e. The
 build is thus what one `make signoff` of commit 0a43867 makes, though it
 was not one uninterrupted build of that commit; a second clone of 0a43867,

@@ -42,8 +42,10 @@ a fresh clone of commit 7aa00df. While it ran, the clone was advanced to
 commit 6e0e719 (during the base's eco stage), to 1e7afcb (before the ECO
 stage) and to 0a43867 (the emptied pending list, before the ECO revision's
 sign-off). Commits 7aa00df to 1e7afcb change only the ECO stage's files, so
-the base stages and the base's sign-off ran from the files of 0a43867; the
-base's routed DEF and netlist are byte-identical to those of run route-19e.
+the base stages, the base's sign-off and its own checks read the files of
+0a43867, apart from the ECO revision's row in the pending list, which the
+base's verdict does not read; the base's routed DEF and netlist are
+byte-identical to those of run route-19e.
 The build is what `make signoff` of 0a43867 makes, but it was not one
 uninterrupted build of that commit (runs/route-20.rst). Every `signoff`
 figure reads the slow corner at the kit's maximum RC (capacitance times
