@@ -67,7 +67,7 @@ $(BUILD)/pdn.digest: $(BUILD)/2_1_floorplan.odb $(LOAD) flow/pdn.tcl FORCE
 $(BUILD)/2_2_pdn.odb: $(BUILD)/pdn.digest
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_2_pdn.log
 
-$(BUILD)/global_place.digest: $(BUILD)/2_2_pdn.odb $(LOAD) $(SDC) flow/global_place.tcl flow/pins.tcl flow/scan_stitch.tcl FORCE
+$(BUILD)/global_place.digest: $(BUILD)/2_2_pdn.odb $(LOAD) $(SDC) flow/global_place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/scan_common.tcl FORCE
 	$(call digest,global_place)
 
 $(BUILD)/3_1_global_place.odb: $(BUILD)/global_place.digest
@@ -79,7 +79,7 @@ $(BUILD)/place.digest: $(BUILD)/3_1_global_place.odb $(LOAD) $(SDC) flow/place.t
 $(BUILD)/3_place.odb: $(BUILD)/place.digest
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 
-$(BUILD)/cts.digest: $(BUILD)/3_place.odb $(LOAD) $(SDC) flow/cts.tcl flow/clock_taps.tcl flow/timing_summary.tcl FORCE
+$(BUILD)/cts.digest: $(BUILD)/3_place.odb $(LOAD) $(SDC) flow/cts.tcl flow/clock_taps.tcl flow/scan_order.tcl flow/scan_common.tcl flow/cell_report.tcl flow/timing_summary.tcl FORCE
 	$(call digest,cts)
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.digest
@@ -211,22 +211,54 @@ check-xprop-bad:
 -include mk/*.mk
 
 # sign-off from a clean checkout: the layout, the signoff command and the
-# project's own checks, each run whatever the others gave
+# project's own checks, each run whatever the others gave. Once the base
+# layout is built, three lanes run side by side, each a sequence of its own:
+# the signoff command on btu and its views; the own checks of btu; and the
+# ECO revision's layout, its signoff command, its own checks and its views.
+# Each lane writes PASS or FAIL lines to a file of its own; check-views and
+# the verdict follow once all three have ended.
 OWN_CHECKS := check-floorplan check-clock-tree check-clock-tree-bad check-scan check-scan-bad \
 	check-tm2 check-tm2-bad check-latency check-latency-bad check-distance check-distance-bad \
 	check-xprop check-xprop-bad check-eco-lockstep check-eco-lockstep-bad \
 	check-port-b check-port-b-bad check-floorplan-bad check-enable-fall check-enable-fall-bad
-.PHONY: signoff
+LANES := $(LOGS)/lanes
+.PHONY: signoff lane-signoff lane-checks lane-eco
 signoff: $(BUILD)/6_final.gds
+	@rm -rf $(LANES) && mkdir -p $(LANES)
+	@date -u +"lanes started %Y-%m-%d %H:%M:%S UTC" | tee $(LANES)/times.txt
+	@$(MAKE) --no-print-directory eco-source > $(LANES)/eco-source.log 2>&1 || cat $(LANES)/eco-source.log
+	-@$(MAKE) --no-print-directory -j3 lane-signoff lane-checks lane-eco
+	@date -u +"lanes ended %Y-%m-%d %H:%M:%S UTC" | tee -a $(LANES)/times.txt
 	@status=0; \
-	signoff run signoff/btu.toml --record -j $(THREADS) || status=1; \
-	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check > $(LOGS)/$$check.log 2>&1 \
-			&& echo "PASS  $$check" || { echo "FAIL  $$check (see $(LOGS)/$$check.log)"; status=1; }; \
+	for lane in signoff checks eco; do \
+		test -s $(LANES)/$$lane.txt || { echo "FAIL  lane $$lane left no result"; status=1; continue; }; \
+		cat $(LANES)/$$lane.txt; \
+		grep -q "^FAIL" $(LANES)/$$lane.txt && status=1; \
+		grep -q "^END  lane $$lane" $(LANES)/$$lane.txt || { echo "FAIL  lane $$lane did not end"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory views > $(LOGS)/views.log 2>&1 \
-		&& echo "PASS  views" || { echo "FAIL  views (see $(LOGS)/views.log)"; status=1; }; \
 	$(MAKE) --no-print-directory check-views > $(LOGS)/check-views.log 2>&1 \
 		&& echo "PASS  check-views" || { echo "FAIL  check-views (see $(LOGS)/check-views.log)"; status=1; }; \
 	exit $$status
+
+lane-signoff: $(BUILD)/6_final.gds
+	@{ signoff run signoff/btu.toml --record -j $(THREADS) > $(LOGS)/signoff-btu.log 2>&1 \
+		&& echo "PASS  signoff btu" || echo "FAIL  signoff btu (see $(LOGS)/signoff-btu.log)"; \
+	grep "SIGNOFF" $(LOGS)/signoff-btu.log | tail -1; \
+	$(MAKE) --no-print-directory views-btu > $(LOGS)/views-btu.log 2>&1 \
+		&& echo "PASS  views btu" || echo "FAIL  views btu (see $(LOGS)/views-btu.log)"; \
+	echo "END  lane signoff"; } > $(LANES)/signoff.txt
+
+lane-checks: $(BUILD)/6_final.gds
+	@{ for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check > $(LOGS)/$$check.log 2>&1 \
+			&& echo "PASS  $$check" || echo "FAIL  $$check (see $(LOGS)/$$check.log)"; \
+	done; \
+	echo "END  lane checks"; } > $(LANES)/checks.txt
+
+lane-eco: $(BUILD)/6_final.gds
+	@{ $(MAKE) --no-print-directory signoff-eco > $(LOGS)/signoff-eco.log 2>&1; \
+	grep -E "^(PASS|FAIL)  |SIGNOFF" $(LOGS)/signoff-eco.log; \
+	test -s $(ECO_BUILD)/6_final.gds || echo "FAIL  eco-layout (see $(LOGS)/signoff-eco.log)"; \
+	$(MAKE) --no-print-directory views-btu_eco > $(LOGS)/views-btu_eco.log 2>&1 \
+		&& echo "PASS  views btu_eco" || echo "FAIL  views btu_eco (see $(LOGS)/views-btu_eco.log)"; \
+	echo "END  lane eco"; } > $(LANES)/eco.txt

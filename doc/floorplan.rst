@@ -424,19 +424,54 @@ Each clock has its own tree, built by the stock tree builder after
 placement. The library's fanout limit of 8 also holds on clock nets, so the
 registers are clustered by eight within 60 um, and buffers stand at most
 150 um apart. At that distance the small trees behind the 125 clock gates are
-split into levels of eight; at 400 um the first buffer behind a gate drove up
-to 32 leaves. Clock nets keep the default spacing, because the channels are
-the routing bottleneck.
+split into levels of eight; at 200, 300 and 400 um the first buffer behind a
+gate drove 16 or 32 loads (runs cts-1 and cts-2). Clock nets keep the default
+spacing, because the channels are the routing bottleneck.
+
+The builder makes the root of each tree, the buffers of its last H-tree
+level and its latency chains from the root buffer, the sink clusters'
+drivers from the sink buffer and the other levels from the buffer list.
+Release 1.0 gave it `sg13g2_buf_16` as root buffer: 1,304 such cells, eight
+behind each 32-flop gate of the prefetch slots, each driving four flops,
+and 536 dummy loads that balance branches by adding capacitance. The tree
+now takes `sg13g2_buf_8` as root buffer, `sg13g2_buf_4` as sink buffer and
+no dummy loads: on the same placement the tree's cell area fell from 95,700
+to 57,600 um2 and its power at the slow corner from 24.1 to 17.4 mW, with no
+net over the fanout limit and the same clock-pin slews (run cts-2, trial
+v9). A root buffer of `sg13g2_buf_4` left 143 clock pins over 0.13 ns of
+slew at the slow corner, where the leaf split mends a few dozen.
+
+The builder balances branches behind clock gates with chains of its root
+buffer. Inside a chain every cell drives one other cell's input, so the
+delay needs no drive: the tree stage rebuilds each chain from `sg13g2_buf_2`
+cells, with a last cell of the smallest tree buffer whose slew at the
+chain's loads stays within 0.10 ns at the slow corner, and as many cells as
+give the old chain's delay at the slow corner to within half a cell
+(146 cells in 48 chains became 123 on release 1.0's tree; run cts-2).
 
 The SRAM clock pins are taken off the tree before it is built. Each
 `clk_core` macro then gets one buffer from the tree net whose arrival is
-nearest 0.9 ns before the registers' mean arrival, counting 2 ns for each
-millimetre from the net's nearest load. The `clk_mac` registers sit next to
-their port and arrive only 0.5 ns after it, so the frame buffers' read clocks
-leave from the port and the register tree is delayed behind buffers until
-the lead reaches 0.9 ns (six buffers in run cts-1). The lead must be at least
-0.3 ns at the slow corner and 0.1 ns at the fast corner on every SRAM clock
-pin, which `make check-clock-tree` measures.
+nearest 1.2 ns before the registers' mean arrival, counting 2 ns for each
+millimetre from the net's nearest load, and moves to earlier tree nets until
+its lead is at least 0.45 ns at the fast corner. The `clk_mac` registers sit
+next to their port and arrive only 0.5 ns after it, so the frame buffers'
+read clocks leave from the port and the register tree is delayed behind
+buffers until the lead reaches 1.2 ns at the slow corner. The lead must be
+at least 0.3 ns at the slow corner and 0.1 ns at the fast corner on every
+SRAM clock pin (the specification's limit), which `make check-clock-tree`
+measures.
+
+The lead also decides the hold of the SRAM inputs. The SRAM model's hold
+time on its inputs at the fast corner is 0.37 to 0.46 ns with a sharp clock
+edge (0.10 to 0.17 ns only with a 0.38 ns clock slew), while a register at
+the pin launches about 0.1 ns after its own clock. Release 1.0 aimed at a
+lead of 0.9 ns at the slow corner, which gave 0.24 to 0.41 ns at the fast
+corner, and hold repair put 270 hold buffers on SRAM inputs (196 on
+`A_DIN`, 27 each on `A_ADDR` and `B_ADDR`; run route-21's global route),
+although every SRAM input had 5.3 ns or more of setup slack at the slow
+corner. A lead of 0.45 ns at the fast corner covers the hold time with the
+register's own launch delay; the 0.5 ns or so that it costs those inputs
+at the slow corner comes out of that slack.
 
 Sign-off holds every register on a port path within 0.5 ns or 3% of the
 period, whichever is more, of its clock's mean register arrival, at every
@@ -473,6 +508,22 @@ downward in turn. Each chain is turned so that it ends nearer its `scan_out`
 pin. A chain never ends on a flop whose D input comes from another clock, a
 port or a tie cell, because the first stage of a synchronizer must feed
 nothing but its second stage. The SRAMs are not scanned.
+
+The stitch comes before the tree, so neighbours in a chain can hang on
+different clock leaves, behind different clock gates, and each link whose
+capturing flop is clocked later than the launching one needs hold delay in
+shift mode: release 1.0's global route had 900 hold buffers ending on scan
+inputs (run route-21). Once the tree is built, the tree stage orders each
+chain again (flow/scan_order.tcl). A chain keeps its flops, its head and its
+tail, which the port balancing has measured; its interior goes leaf by leaf,
+the leaves in nearest-neighbour order from the head with a cost of 40 um for
+leaving a leaf and 3 um for each picosecond by which the next leaf's clock
+arrives more than 30 ps later at the fast corner, and the flops of a leaf in
+nearest-neighbour order. A flop whose Q drives the next flop's D keeps that
+neighbour, which holds every synchronizer's first stage in front of its
+second. On release 1.0's tree the links between leaves fell from 6,863 to
+2,473, the links with a capture clock more than 30 ps late from 1,022 to
+187, and the chains' length grew from 262.0 to 267.6 mm (run cts-2).
 
 ===== ======== ===================
 chain clock    flops

@@ -477,3 +477,248 @@ proc balance_port_registers {clock target} {
     puts "port balance buffers for $clock: $added"
     return $added
 }
+
+# Tree latency buffers
+# The tree builder delays the branches that arrive early (the ungated
+# branches against those behind clock gates, and the trees of small
+# clocks) with chains of its root buffer: run route-20 had 146
+# sg13g2_buf_16 cells in such chains (120 on clk_core, 26 on clk_reg), 2.81 mW
+# on the workload run. Inside a chain each cell drives one other cell's
+# input, so the delay needs no drive: each chain is rebuilt from cells of
+# $cts_delay_cell, with a last cell of the smallest tree buffer size whose
+# slew at the chain's loads stays within $cts_delay_slew at the slow corner,
+# and with as many cells as give the old chain's delay at the slow corner,
+# from its input to its first load, within half a cell's delay.
+proc delay_chains {} {
+    set block [ord::get_db_block]
+    set chains {}
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} continue
+        # a chain starts where the driver is no delay buffer, or is one
+        # with other loads as well
+        set input [[$inst findITerm A] getNet]
+        set loads 0
+        set driven_by_delay 0
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal] && [string match delaybuf_* [[$iterm getInst] getName]]} {
+                set driven_by_delay 1
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$driven_by_delay && $loads == 1} continue
+        set chain [list $inst]
+        while {1} {
+            set out [[lindex $chain end] findITerm X]
+            set loads {}
+            foreach iterm [[$out getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] == 1 && [string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} {
+                lappend chain [[lindex $loads 0] getInst]
+            } else {
+                break
+            }
+        }
+        lappend chains $chain
+    }
+    return $chains
+}
+
+# the clock port above a chain, through buffers and clock gates
+proc delay_chain_clock {chain} {
+    set net [[[lindex $chain 0] findITerm A] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        lassign [driver_of $net] kind driver
+        if {$kind eq "port"} {
+            return $driver
+        }
+        if {$kind ne "inst"} break
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+    }
+    error "no clock port above [[lindex $chain 0] getName]"
+}
+
+# input pin of the chain and one pin that its last cell drives
+proc delay_chain_pins {chain} {
+    set input [iterm_name [[lindex $chain 0] findITerm A]]
+    set load ""
+    foreach iterm [[[[lindex $chain end] findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set load [iterm_name $iterm]
+            break
+        }
+    }
+    return [list $input $load]
+}
+
+proc delay_chain_delay {chain corner} {
+    lassign [delay_chain_pins $chain] input load
+    set clock [delay_chain_clock $chain]
+    return [expr {[pin_latency $load $clock $corner] - [pin_latency $input $clock $corner]}]
+}
+
+proc delay_chain_slew {chain} {
+    lassign [delay_chain_pins $chain] input load
+    return [get_property [get_pins $load] slew_max_rise]
+}
+
+# one more cell at the start of a chain, or one less
+proc delay_chain_add {chain name} {
+    set block [ord::get_db_block]
+    set first [lindex $chain 0]
+    set input [[$first findITerm A] getNet]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::cts_delay_cell] $name]
+    lassign [$first getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $net
+    [$cell findITerm A] connect $input
+    [$cell findITerm X] connect $net
+    return [concat [list $cell] $chain]
+}
+
+proc delay_chain_drop {chain} {
+    set first [lindex $chain 0]
+    set input [[$first findITerm A] getNet]
+    set output [[$first findITerm X] getNet]
+    set next [[lindex $chain 1] findITerm A]
+    $next disconnect
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $output
+    $next connect $input
+    return [lrange $chain 1 end]
+}
+
+proc rebuild_delay_chains {report} {
+    global cts_delay_cell cts_delay_slew cts_buffers cts_root_buffer
+    set chains [delay_chains]
+    set out [open $report w]
+    puts $out [format "%-28s %-8s %5s %5s %8s %8s %8s %8s %-14s" chain clock cells new "slow ns" "new" "fast ns" "new" "last cell"]
+    if {[llength $chains] == 0} {
+        puts $out "no delay chains"
+        close $out
+        return
+    }
+    set lengths [lmap chain $chains { llength $chain }]
+    estimate_parasitics -placement
+    set target {}
+    foreach chain $chains {
+        lappend target [list [delay_chain_delay $chain slow] [delay_chain_delay $chain fast]]
+    }
+    set sizes [concat $cts_buffers [list $cts_root_buffer]]
+    set db [ord::get_db]
+    set last_size {}
+    set index 0
+    foreach chain $chains {
+        foreach cell [lrange $chain 0 end-1] {
+            $cell swapMaster [$db findMaster $cts_delay_cell]
+        }
+        [lindex $chain end] swapMaster [$db findMaster [lindex $sizes 0]]
+        lappend last_size 0
+    }
+    # the last cell, upsized until the slew at its loads is within the limit
+    for {set round 0} {$round < [llength $sizes]} {incr round} {
+        estimate_parasitics -placement
+        set changed 0
+        for {set index 0} {$index < [llength $chains]} {incr index} {
+            set chain [lindex $chains $index]
+            set size [lindex $last_size $index]
+            if {[delay_chain_slew $chain] > $cts_delay_slew && $size < [llength $sizes] - 1} {
+                incr size
+                lset last_size $index $size
+                [lindex $chain end] swapMaster [$db findMaster [lindex $sizes $size]]
+                incr changed
+            }
+        }
+        if {$changed == 0} break
+    }
+    # cells added or dropped at the start of each chain until its slow delay
+    # is within half a cell of the old one
+    set added 0
+    for {set round 0} {$round < 6} {incr round} {
+        estimate_parasitics -placement
+        set changed 0
+        for {set index 0} {$index < [llength $chains]} {incr index} {
+            set chain [lindex $chains $index]
+            set want [lindex $target $index 0]
+            set have [delay_chain_delay $chain slow]
+            set stage [expr {[llength $chain] > 1 ? ([pin_latency [iterm_name [[lindex $chain end] findITerm A]] [delay_chain_clock $chain] slow] \
+                - [pin_latency [iterm_name [[lindex $chain 0] findITerm A]] [delay_chain_clock $chain] slow]) / ([llength $chain] - 1) : 0.1}]
+            set stage [expr {max($stage, 0.02)}]
+            set step [expr {round(($want - $have) / $stage)}]
+            if {$step > 0} {
+                for {set i 0} {$i < $step} {incr i} {
+                    set chain [delay_chain_add $chain clkdelay_[incr added]]
+                }
+                incr changed
+            } elseif {$step < 0} {
+                for {set i 0} {$i < -$step && [llength $chain] > 1} {incr i} {
+                    set chain [delay_chain_drop $chain]
+                }
+                incr changed
+            }
+            lset chains $index $chain
+        }
+        if {$changed == 0} break
+    }
+    detailed_placement -max_displacement {500 400}
+    estimate_parasitics -placement
+    set cells_before 0
+    set cells_after 0
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+        set chain [lindex $chains $index]
+        lassign [lindex $target $index] slow fast
+        set old [lindex $lengths $index]
+        incr cells_before $old
+        incr cells_after [llength $chain]
+        puts $out [format "%-28s %-8s %5d %5d %8.3f %8.3f %8.3f %8.3f %-14s" [[lindex $chain end] getName] \
+            [delay_chain_clock $chain] $old [llength $chain] $slow [delay_chain_delay $chain slow] \
+            $fast [delay_chain_delay $chain fast] [[[lindex $chain end] getMaster] getName]]
+    }
+    puts $out "chains [llength $chains], cells $cells_before before, $cells_after after"
+    close $out
+    puts [exec cat $report]
+}
+
+# Cells of a latency chain are sized for one load. A later tap (an SRAM
+# clock buffer, a leaf split, a port balancing buffer) can hang a long wire
+# on a chain net: in a trial on the rebuilt chains a `sg13g2_buf_2` drove
+# 0.187 pF with 0.595 ns of slew at the slow corner, 0.35 ns late. Each chain
+# cell whose output slew is over $cts_delay_slew at the slow corner is sized
+# up, one size a round. Returns the number of cells sized.
+proc size_loaded_chain_cells {} {
+    global cts_delay_cell cts_delay_slew cts_buffers
+    set sizes [lsort -unique [concat [list $cts_delay_cell] $cts_buffers]]
+    set sizes [lsort -command {apply {{a b} {expr {[regsub {.*_} $a ""] - [regsub {.*_} $b ""]}}}} $sizes]
+    set db [ord::get_db]
+    set total 0
+    for {set round 0} {$round < [llength $sizes]} {incr round} {
+        set sized 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            set name [$inst getName]
+            if {![string match delaybuf_* $name] && ![string match clkdelay_* $name]} continue
+            set pin [get_pins [iterm_name [$inst findITerm X]]]
+            if {[get_property $pin slew_max_rise] <= $cts_delay_slew} continue
+            set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+            if {$index < 0 || $index >= [llength $sizes] - 1} continue
+            $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+            incr sized
+        }
+        incr total $sized
+        if {$sized == 0} break
+        estimate_parasitics -placement
+    }
+    puts "latency chain cells sized up for their loads: $total"
+    return $total
+}

@@ -10,6 +10,8 @@ unset_case_analysis [get_ports test_mode]
 set_dont_use $repair_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 source flow/clock_taps.tcl
+source flow/scan_order.tcl
+source flow/cell_report.tcl
 set block [ord::get_db_block]
 
 # sram clock pins off the tree
@@ -35,6 +37,7 @@ foreach inst [$block getInsts] {
 # the block's routing bottleneck.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_buffer $cts_sink_buffer -dont_use_dummy_load \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
@@ -42,6 +45,9 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 detailed_placement -max_displacement {500 400}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# tree latency buffers rebuilt from delay cells (flow/clock_taps.tcl)
+rebuild_delay_chains $reports/cts_delay_chains.txt
 
 # clk_mac register delay
 # The clk_mac registers sit next to the port, so their tree is too short
@@ -111,12 +117,13 @@ proc macro_lead {macro corner} {
 }
 set tried {}
 for {set pass 1} {$pass <= 8} {incr pass} {
+    size_loaded_chain_cells
     set moved 0
     dict for {macro iterms} $by_macro {
         set slow [macro_lead $macro slow]
         set fast [macro_lead $macro fast]
         set short [expr {max($sram_lead_min_slow + $sram_lead_margin - $slow,
-                             3.0 * ($sram_lead_min_fast + $sram_lead_margin / 2 - $fast))}]
+                             3.0 * (max($sram_lead_min_fast + $sram_lead_margin / 2, $sram_hold_lead_fast) - $fast))}]
         if {$short <= 0} continue
         set buffer [$block findInst ${macro}_clock_buf]
         set input [$buffer findITerm A]
@@ -179,6 +186,7 @@ foreach clock {clk_core clk_mac clk_reg} {
 }
 detailed_placement -max_displacement {500 400}
 estimate_parasitics -placement
+size_loaded_chain_cells
 
 # sram clock lead
 set lead_report [open $reports/cts_sram_clock_lead.txt w]
@@ -227,6 +235,11 @@ close $slot_report
 puts [exec cat $reports/cts_free_slots.txt]
 detailed_placement -max_displacement {500 400}
 
+# scan chains in clock-leaf order (flow/scan_order.tcl)
+estimate_parasitics -placement
+order_scan_chains $reports/cts_scan_order.txt
+detailed_placement -max_displacement {500 400}
+
 # port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc constraints/btu_func.sdc
@@ -236,7 +249,9 @@ unset_case_analysis [get_ports test_mode]
 # repair with both corners loaded
 set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -placement
+set_dont_use $repeater_dont_use
 repair_design
+unset_dont_use $repeater_dont_use
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {500 400}
@@ -244,6 +259,7 @@ check_placement -verbose
 
 write_db $build/4_cts.odb
 write_def $build/4_cts.def
+report_hold_buffer_loads $reports/cts_hold_buffers.txt
 
 estimate_parasitics -placement
 set stage cts

@@ -35,7 +35,9 @@ buffer_ports
 # so that long nets between regions are buffered
 set_max_transition $repair_max_transition [current_design]
 estimate_parasitics -placement
+set_dont_use $repeater_dont_use
 repair_design
+unset_dont_use $repeater_dont_use
 detailed_placement -max_displacement {500 400}
 
 # setup repair at the slow corner, both corners loaded

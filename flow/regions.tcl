@@ -117,6 +117,8 @@ proc region_at_pin_face {macro} {
     return {}
 }
 
+set unnamed $open
+
 # Synthesis names only the registers, so every other cell joins the region
 # that most of its neighbours belong to, a level of logic per pass. Nets of
 # more than 16 pins (clocks, resets, scan enable, broadcast settings) are
@@ -167,6 +169,57 @@ for {set pass 0} {$pass < 64 && [llength $open] > 0} {incr pass} {
     if {[llength $still_open] == [llength $open]} break
     set open $still_open
 }
+
+# The packer's own logic stays in its channel. A cell votes with its
+# neighbours, so a gate that joins a packer signal with a broadcast from
+# the register block (five loads in the south against two packer pins)
+# went south: run route-20's worst path left the channel for it, 1 mm down
+# and back up through four repeaters, round frame buffer 0. By the data
+# flow, a cell on a path from packer cells to packer cells is the packer's:
+# one that an input takes from a packer cell and whose output feeds packer
+# cells only, a level of logic per pass. (Cells that only feed the packer,
+# the prefetch buffers' read multiplexers among them, are 1,837 and would
+# fill its channel to 68%.)
+set packer_cells 0
+for {set pass 0} {$pass < 16} {incr pass} {
+    set moved 0
+    foreach inst $unnamed {
+        if {[dict exists $label $inst] && [dict get $label $inst] eq "packer"} continue
+        set loads 0
+        set packer 1
+        set from_packer 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach pin [[$iterm getNet] getITerms] {
+                    if {[$pin isOutputSignal] && [dict exists $label [$pin getInst]]
+                        && [dict get $label [$pin getInst]] eq "packer"} {
+                        set from_packer 1
+                    }
+                }
+            }
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {[llength [$net getBTerms]] > 0} {
+                set packer 0
+            }
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal]} continue
+                set other [$pin getInst]
+                incr loads
+                if {![dict exists $label $other] || [dict get $label $other] ne "packer"} {
+                    set packer 0
+                }
+            }
+        }
+        if {$packer && $from_packer && $loads > 0} {
+            dict set label $inst packer
+            incr moved
+        }
+    }
+    incr packer_cells $moved
+    if {$moved == 0} break
+}
+puts "cells between packer cells, moved to its region: $packer_cells"
 
 dict for {inst region_name} $label {
     if {$region_name eq ""} continue

@@ -40,7 +40,9 @@ source flow/timing_summary.tcl
 # followed by one more, on the new routes.
 set_max_transition $repair_max_transition [current_design]
 for {set round 1} {$round <= $repair_rounds} {incr round} {
+    set_dont_use $repeater_dont_use
     repair_design
+    unset_dont_use $repeater_dont_use
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement -max_displacement {500 400}

@@ -56,13 +56,35 @@ set place_density 0.65
 set scan_chains_core 6
 
 # clock tree
+# Tree buffers. The builder makes the root of each tree, the buffers of its
+# last H-tree level and its latency chains from the root buffer, and the
+# sink clusters' buffers from the sink buffer. With sg13g2_buf_16 and
+# sg13g2_buf_8 there (run route-20) the tree had 1,304 sg13g2_buf_16 cells,
+# eight of them behind each 32-flop clock gate of the prefetch slots, each
+# driving four flops, and 536 dummy loads, which balance by adding
+# capacitance. Trials on route-20's placement (run cts-2): root buffer
+# sg13g2_buf_8, sink buffer sg13g2_buf_4 and no dummy loads cut the tree's
+# cell area from 95,700 to 57,600 um2 and its power (slow corner,
+# placement estimates) from 24.1 to 17.4 mW, with no clock net over the
+# fanout limit; sg13g2_buf_4 as root buffer, or 200 to 300 um between
+# buffers, left clock pins over the slew limit or nets over the fanout limit.
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
-set cts_root_buffer sg13g2_buf_16
+set cts_root_buffer sg13g2_buf_8
+set cts_sink_buffer sg13g2_buf_4
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 150
 set sram_clock_buffer sg13g2_buf_8
-set sram_clock_lead 0.9
+# The SRAM model's hold time on its inputs is 0.37 to 0.46 ns at the fast
+# corner with a sharp clock edge (A_DIN; A_ADDR, B_ADDR and the enables
+# alike), while a register at the pin launches about 0.1 ns after its own
+# clock. With fast-corner leads of 0.24 to 0.41 ns (run route-20 and its
+# tree stage), hold repair put about 270 hold buffers on SRAM inputs,
+# although those inputs had 5.3 ns of setup slack or more at the slow
+# corner. The taps therefore aim at a lead of 1.2 ns at the slow corner and
+# move earlier until the fast-corner lead is at least sram_hold_lead_fast.
+set sram_clock_lead 1.2
+set sram_hold_lead_fast 0.45
 set sram_lead_min_slow 0.3
 set sram_lead_min_fast 0.1
 # lead kept above the limits at the tree, for the routed clock wires
@@ -95,3 +117,17 @@ set repair_max_transition 1.5
 # Fanout trees of the smallest buffer took 1.4 to 1.9 ns a stage on the long
 # nets between regions (runs cts-1, route-1).
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
+# Tree latency chains are rebuilt from this cell, with a last cell whose
+# slew at the chain's loads is at most cts_delay_slew at the slow corner
+# (flow/clock_taps.tcl).
+set cts_delay_cell sg13g2_buf_2
+set cts_delay_slew 0.10
+# Electrical repair (repair_design) buffers long nets for slew and
+# capacitance, not for timing; setup repair sizes up the repeaters on
+# critical paths afterwards. scripts/repeater_choice.py gives, from the
+# slow-corner library and the wire model, sg13g2_buf_8 at 675 um spacing
+# within 12% of sg13g2_buf_16's least delay per millimetre, with half its
+# area and 22% less energy per millimetre (floorplan chapter, "Repeaters").
+# The delay cells are kept out too: with only sg13g2_buf_16 set aside, the
+# electrical repair of run place-7 buffered fanout with 3,964 delay cells.
+set repeater_dont_use {sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

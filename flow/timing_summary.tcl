@@ -16,6 +16,21 @@ foreach {check corner} {max slow min fast} {
 }
 close $summary
 puts [exec cat $reports/${stage}_timing.txt]
+
+# Slack of each endpoint within 1.5 ns (setup, slow corner) or 0.5 ns (hold,
+# fast corner) of failing, for scripts/margin_fit.py, which compares a
+# stage's estimate with the extracted block endpoint by endpoint.
+set endpoints [open $reports/${stage}_endpoints.txt w]
+foreach {check corner limit} {max slow 1.5 min fast 0.5} {
+    foreach group {clk_core clk_mac clk_reg} {
+        foreach path [find_timing_paths -path_group $group -path_delay $check -corner $corner \
+                          -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] {
+            puts $endpoints [format "%s %s %s %.4f" $check $corner \
+                [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+        }
+    }
+}
+close $endpoints
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $reports/${stage}_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 3 > $reports/${stage}_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt

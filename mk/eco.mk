@@ -6,19 +6,27 @@ ECO_RTL_FILES = $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_
 
 .PHONY: eco-source eco-synth eco-lint
 
-# a patch that does not apply exactly leaves no copy behind, so that no later
-# step runs on a half-patched source
+# A patch that does not apply exactly leaves no copy behind, so that no later
+# step runs on a half-patched source. The copy is made in a folder of its
+# own and replaces the existing one only where their contents differ, so
+# that the sign-off's lanes, which run this side by side, never remove a
+# copy that another lane reads.
 eco-source:
-	@rm -rf $(ECO_SOURCE) $(ECO_SOURCE).new
-	@mkdir -p $(ECO_SOURCE).new
-	cp -r rtl doc model tb tests design.json $(ECO_SOURCE).new/
-	@for patch in $(ECO_PATCHES); do \
+	@mkdir -p $(ECO_BUILD)
+	@work=$$(mktemp -d $(ECO_BUILD)/source.XXXXXX) || exit 1; \
+	mkdir -p $$work/new; \
+	cp -r rtl doc model tb tests design.json $$work/new/; \
+	for patch in $(ECO_PATCHES); do \
 		echo "patch -p1 < $$patch"; \
-		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet -d $(ECO_SOURCE).new < $$patch \
-			|| { echo "FAIL $$patch does not apply"; rm -rf $(ECO_SOURCE).new; exit 1; }; \
-	done
-	$(PYTHON) scripts/eco_design.py $(ECO_SOURCE).new/design.json $(ECO_SOURCE)
-	@mv $(ECO_SOURCE).new $(ECO_SOURCE)
+		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet -d $$work/new < $$patch \
+			|| { echo "FAIL $$patch does not apply"; rm -rf $$work; exit 1; }; \
+	done; \
+	$(PYTHON) scripts/eco_design.py $$work/new/design.json $(ECO_SOURCE) || { rm -rf $$work; exit 1; }; \
+	if diff -r -q $$work/new $(ECO_SOURCE) > /dev/null 2>&1; then \
+		rm -rf $$work; \
+	else \
+		rm -rf $(ECO_SOURCE) && mv $$work/new $(ECO_SOURCE) && rm -rf $$work; \
+	fi
 
 # synthesis of the patched RTL with the base flow's script
 eco-synth: $(ECO_BUILD)/1_synth.v

@@ -76,7 +76,9 @@ ECO_OWN_CHECKS := eco-layout-bad eco-verify-bad check-scan-eco check-scan-eco-ba
 
 signoff-eco: $(ECO_BUILD)/6_final.gds
 	@status=0; \
-	signoff run signoff/btu_eco.toml --record -j $(THREADS) || status=1; \
+	signoff run signoff/btu_eco.toml --record -j $(THREADS) > $(ECO_LOGS)/signoff-btu_eco.log 2>&1 \
+		&& echo "PASS  signoff btu_eco" || { echo "FAIL  signoff btu_eco (see $(ECO_LOGS)/signoff-btu_eco.log)"; status=1; }; \
+	grep "SIGNOFF" $(ECO_LOGS)/signoff-btu_eco.log | tail -1; \
 	for check in $(ECO_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check > $(ECO_LOGS)/$$check.log 2>&1 \
 			&& echo "PASS  $$check" || { echo "FAIL  $$check (see $(ECO_LOGS)/$$check.log)"; status=1; }; \
