@@ -41,11 +41,13 @@ layout-image: $(BUILD)/route.png
 
 # Each stage depends on a digest of its inputs' contents. The digest file
 # is rewritten only when the contents change, so a stage reruns on new
-# content and never on a new date alone.
+# content and never on a new date alone. The digest is written to a file
+# of the shell's own, because the sign-off's lanes check the same digests
+# side by side (run route-22 stopped its ECO lane on a shared .new file).
 define digest
 	@mkdir -p $(dir $@)
-	@{ echo "$(1)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo "$(1)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new.$$$$$$$$ && \
+	if cmp -s $@.new.$$$$$$$$ $@; then rm $@.new.$$$$$$$$; else mv $@.new.$$$$$$$$ $@; fi
 endef
 
 $(BUILD)/synth.digest: $(RTL_FILES) flow/synth.tcl constraints/btu_func.sdc FORCE

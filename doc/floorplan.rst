@@ -185,6 +185,19 @@ and those sinks had 199 to 222 ps of clock-pin slew at the typical corner
 (runs route-12 and route-13). The data now crosses the block instead, on
 paths of one `clk_core` cycle.
 
+The packer's own logic stays in its channel by a rule from the data flow: a
+cell that takes an input from a packer cell and whose output feeds packer
+cells only joins the packer's region, a level of logic per pass, whatever
+its other inputs. By the vote alone, a gate that joins a packer signal with
+a broadcast from the register block (five loads in the south against two
+packer pins) went to the south: release 1.0's worst path (`u_packer.marked`
+to `u_packer.buffer_length_1`) left the channel for that one gate, 1 mm
+down and back up through four repeaters round frame buffer 0 (run
+route-21's global route). The rule moves 179 cells and takes the packer's
+region from 35.3% to 37.9% at the floorplan. A looser rule, every cell
+whose output feeds packer cells only, moved 1,837 cells, the prefetch
+buffers' read multiplexers among them, and filled the channel to 68%.
+
 A region has a single box. The global placer stops when one region has two
 boxes (GPL-0301, with the whole core counted as fixed area).
 
@@ -310,6 +323,41 @@ session reading sign-off's slow SPEF gave -1.300 ns too. The fitted
 capacitances are therefore written per corner with the same factors, and
 every stage that reads an extracted SPEF reads a copy per corner with that
 unit (`read_corner_spef` in flow/load.tcl).
+
+Repeaters
+~~~~~~~~~
+
+Electrical repair (`repair_design`) buffers long and heavily loaded nets
+for slew and capacitance, not for timing; setup repair sizes up the
+repeaters on critical paths afterwards. Release 1.0 let it take the
+library's largest buffer, and route-21's placement held 626 `sg13g2_buf_16`
+repeaters (45.4 um2 each). scripts/repeater_choice.py takes the slow-corner
+library and the flow's signal wire model (1.470 ohm/um with the vias,
+0.2025 fF/um) and finds, for each buffer size, the spacing of a repeated
+wire with the least delay per millimetre, each stage being the buffer's
+table delay into the wire and the next input plus the wire's Elmore delay,
+at the slew that the stage before gives:
+
+============== ========== ======== ======== ======== ========
+cell           spacing um ns/mm    slew ns  pJ/mm    um2/mm
+============== ========== ======== ======== ======== ========
+sg13g2_buf_2   1075       0.879    0.743    0.127    8.4
+sg13g2_buf_4   900        0.657    0.394    0.137    16.1
+sg13g2_buf_8   675        0.502    0.208    0.169    34.9
+sg13g2_buf_16  675        0.449    0.201    0.217    67.2
+============== ========== ======== ======== ======== ========
+
+`sg13g2_buf_8` comes within 12% of `sg13g2_buf_16`'s delay per millimetre
+with half its area and 22% less energy per millimetre; `sg13g2_buf_4` is
+46% slower. Electrical repair therefore runs with `sg13g2_buf_16` and the
+delay cells set aside (`repeater_dont_use`); setup repair may still use
+them. With only `sg13g2_buf_16` set aside, the repair took the delay cells
+as buffers (3,964 of them on route-21's placement). With both set aside it
+put 861 `sg13g2_buf_8` where route-21 had 626 `sg13g2_buf_16` and 247
+`sg13g2_buf_8`, for 14,000 um2 less repair area and 16 ps less setup slack
+at the placement stage (0.370 against 0.386 ns). The spacing is left to the
+repair's slew limit of 1.5 ns: the repair adds no repeater to a net whose
+slew stays within it, and the timing repair buffers the critical ones.
 
 Timing ECO
 ~~~~~~~~~~

@@ -32,8 +32,8 @@ eco-source:
 eco-synth: $(ECO_BUILD)/1_synth.v
 
 $(ECO_BUILD)/synth.digest: eco-source FORCE
-	@{ echo "HIST_DEPTH=$(HIST_DEPTH)"; cat flow/synth.tcl constraints/btu_func.sdc $$($(ECO_RTL_FILES)); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo "HIST_DEPTH=$(HIST_DEPTH)"; cat flow/synth.tcl constraints/btu_func.sdc $$($(ECO_RTL_FILES)); } | sha256sum > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/synth.digest
 	@mkdir -p $(ECO_BUILD)/logs

@@ -46,3 +46,5 @@ route-19e-eco,2026-12-27,04d3ae8,2,functional ECO and sign-off,-0.108,-0.441,n/a
 eco-6,2026-12-27,7aa00df,2,functional ECO (trial),-1.878,-45.841,0.350,9.974,0.052,0,0,n/a,n/a,"flow/eco_functional.tcl by hand at 6 threads on route-19e's base: patch of 71 cells without buffer chains (was 80); base cells on ECO paths may be resized; try 1 stopped with DPL-0033 (size past a row end); try 2 extracted -0.181/-0.073/-1.878 ns, the last on a base net rerouted at twice its capacitance; 114 added 3 resized; runs/eco-6.rst"
 route-20,2026-12-28,0a43867,2,final and sign-off,0.153,0.000,0.369,9.974,0.053,0,0,1088872,48921,"make signoff THREADS=8 from an empty build in a clean clone of 7aa00df, advanced to 6e0e719, 1e7afcb (ECO stage files) and 0a43867 (pending list) while it ran; base DEF and netlist byte-identical to route-19e; SIGNOFF PASS for btu (28 checks); every own check passes; views of both revisions built and checked; release 1.0; runs/route-20.rst"
 route-20-eco,2026-12-28,0a43867,2,functional ECO and sign-off,0.100,0.000,0.357,9.974,0.053,0,0,1090880,49030,"make signoff-eco in route-20: 71-cell patch without buffer chains; extracted -0.181 then +0.100 ns (base cells on the ECO paths sized, extraction read after each pass); round 1 handed on; 109 added 3 resized 195 nets rerouted; SIGNOFF PASS for btu_eco (29 checks); ECO own checks pass; runs/route-20.rst"
+route-21,2026-12-28,0c2fe62,2,sign-off of btu,0.153,0.000,n/a,n/a,0.053,0,0,1088900,48921,"rebuild of release 1.0 (make global-route THREADS=8, make gds THREADS=4, signoff -j 4) for comparison; SIGNOFF PASS for btu with route-20's figures; runs/route-22.rst"
+route-22,2026-12-28,1f45504,2,final and sign-off,-0.450,-0.698,n/a,n/a,0.043,0,0,1019800,47562,"make signoff THREADS=8 from an empty build in a clean clone: lighter tree, rebuilt latency chains, scan by leaf, SRAM lead, buf_8 repeaters, packer region rule; 54.731 mW; SIGNOFF FAIL for btu (slack, port skew 0.589, 3 pins over capacitance); ECO lane stopped on a shared digest file; runs/route-22.rst"

@@ -6,8 +6,8 @@ usage: cell_classes.py FINAL.def [--lef FILE.lef ...] [--power INSTANCES.tsv]
 With --lef, each class's cell area in um2 from the masters' sizes; with
 --power, each class's power in mW from a table of instance names and
 powers in watts (the signoff command's per-instance power table; its header
-names the columns 'instance' and 'total'). A cell of a DEF that the table
-leaves out, or a table row of no cell, fails.
+names the columns 'instance' and 'total_w'). A cell of a DEF that the
+table leaves out (antenna diodes aside), or a table row of no cell, fails.
 """
 import argparse
 import csv
@@ -24,7 +24,11 @@ CLASSES = [
      or name.endswith("_clock_buf")),
     ("hold buffers", lambda name, master: re.match(r"hold\d", name) is not None),
     ("port buffers", lambda name, master: re.match(r"(input|output)\d", name) is not None),
-    ("repair", lambda name, master: re.match(r"(fanout|wire|rebuffer|load_slew|load|split|buffer)\d|clone_|routed_antenna_buffer_", name) is not None),
+    ("wire repeaters", lambda name, master: re.match(r"wire\d", name) is not None),
+    ("repair", lambda name, master: re.match(r"(fanout|rebuffer|load_slew|load|split|buffer)\d|clone_|routed_antenna_buffer_", name) is not None),
+    ("flops", lambda name, master: re.match(r"sg13g2_(s?dfr|sdfbb|dll|dlh)", master) is not None
+     and (name.startswith("_") or name.startswith("u_") or name.startswith("\\"))),
+    ("clock gates", lambda name, master: "lgcp" in master and (name.startswith("u_") or name.startswith("\\"))),
     ("synthesis", lambda name, master: name.startswith("_") or name.startswith("u_") or name.startswith("\\")),
 ]
 
@@ -47,10 +51,10 @@ def read_power(path):
     power = {}
     with open(path) as handle:
         rows = csv.DictReader(handle, delimiter="\t")
-        if not rows.fieldnames or "instance" not in rows.fieldnames or "total" not in rows.fieldnames:
-            sys.exit(f"FAIL {path} has no 'instance' and 'total' columns: {rows.fieldnames}")
+        if not rows.fieldnames or "instance" not in rows.fieldnames or "total_w" not in rows.fieldnames:
+            sys.exit(f"FAIL {path} has no 'instance' and 'total_w' columns: {rows.fieldnames}")
         for row in rows:
-            power[row["instance"].replace("\\", "")] = float(row["total"])
+            power[row["instance"].replace("\\", "")] = float(row["total_w"])
     return power
 
 
@@ -88,7 +92,7 @@ def main():
                             sys.exit(f"FAIL no LEF size for {master}")
                         areas[label] += sizes[master]
                     plain = name.replace("\\", "")
-                    if power is not None and label != "fill":
+                    if power is not None:
                         if plain in power:
                             powers[label] += power[plain]
                             seen.add(plain)

@@ -22,6 +22,28 @@ units of an earlier floorplan in colour.
 
 ## Status
 
+**The flow on main after release 1.0 is not signed off.** Release 1.0
+(commit 0a43867, run route-20) is the signed-off release and the one to
+rebuild; its figures below stand. Commit 1f45504 changed the flow to spend
+less power and area (run route-22, `make signoff THREADS=8` from an empty
+build folder in a clean clone, 2 h 33 min): a lighter clock tree (root
+buffer `sg13g2_buf_8`, sink buffer `sg13g2_buf_4`, no dummy loads), the
+tree's latency chains rebuilt from `sg13g2_buf_2`, scan chains ordered by
+clock leaf after the tree, SRAM clock leads of at least 0.45 ns at the fast
+corner over the SRAM model's input hold time, `sg13g2_buf_8` long-wire
+repeaters, and the packer's logic held in its channel. Its `signoff` of
+`btu` read 54.731 mW (release 1.0: 61.457) and a cell area of 1,019,800 um2
+(1,088,900), but **SIGNOFF FAIL**: setup -0.450 ns on two packer endpoints,
+port skew 0.589 ns for `clk_core` (limit 0.5) and three pins over 300 fF.
+Its own checks of `btu` passed; `btu_eco` was not built in that run, since
+two sign-off lanes wrote one digest file at once (fixed after the run, not
+yet rebuilt). runs/route-22.rst gives the table by class and the trials.
+These misses are open; nothing of this flow is released.
+
+`make signoff` now runs the base's `signoff`, the own checks and the ECO
+revision's layout and sign-off side by side once the base layout is built
+(Makefile, `lane-*`); in route-22 the lanes took 26 minutes of the 2 h 33.
+
 **Release 1.0** is commit 0a43867, built and signed off by run route-20.
 Both revisions are signed off: `signoff` gave **SIGNOFF PASS** for `btu`
 (28 checks passed; lock, frozen, rebuilt, levels, faults and record do not
