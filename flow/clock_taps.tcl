@@ -408,8 +408,64 @@ proc port_registers_below {iterm port_set} {
     return $found
 }
 
-# Delays the early port registers of a clock until each is within the
-# target of the mean at the slow corner, one buffer per branch and round.
+# The net at the top of a register's branch: the clock gate's output
+# above it, or the clock port's net.
+proc clock_domain_net {iterm} {
+    set net [$iterm getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# {net arrival load_places} for every buffered net below a domain net that
+# a register may join: no SRAM tap and no net inside a latency chain.
+proc register_tap_nets {root clock} {
+    set found {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set places {}
+        set macro 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lappend places [lrange [$iterm getAvgXY] 1 2]
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                set macro 1
+            }
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend pending $output
+            }
+        }
+        if {$macro || [string match delaynet_* [$net getName]] || [string match *_sram* [$net getName]]} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            lappend found [list $net [pin_latency [iterm_name $iterm] $clock slow] $places]
+        }
+    }
+    return $found
+}
+
+# Holds the port registers of a clock within the target of the mean at the
+# slow corner. An early branch, whose port registers are all early, gets a
+# buffer, one per branch and round. A late register moves to the tree net
+# of its own branch (same clock gate, or none) nearest the mean and near
+# its place, with a free fanout slot. In run route-22 the tree stage
+# balanced only early registers and left 110 late ones, the latest 0.573 ns
+# after the mean: a leaf split had hung the two clk_mac synchronizer
+# flops of the packer 620 um from their tree buffer, and sign-off read
+# 0.589 ns of port skew, over its 0.5 ns.
 proc balance_port_registers {clock target} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -419,10 +475,12 @@ proc balance_port_registers {clock target} {
         dict set port_set $pin 1
     }
     set added 0
+    set moved 0
+    set tried {}
     for {set round 1} {$round <= 16} {incr round} {
         set mean [mean_clock_arrival $clock slow]
         set early {}
-        set late 0
+        set late {}
         set spread 0.0
         foreach pin $pins {
             set arrival [pin_latency $pin $clock slow]
@@ -430,12 +488,12 @@ proc balance_port_registers {clock target} {
             if {$arrival < $mean - $target} {
                 dict set early $pin $arrival
             } elseif {$arrival > $mean + $target} {
-                incr late
+                dict set late $pin $arrival
             }
         }
         puts [format "port registers of %s, round %d: %d, worst %.3f ns from the mean %.3f ns at the slow corner, %d early and %d late against %.3f ns" \
-            $clock $round [llength $pins] $spread $mean [dict size $early] $late $target]
-        if {[dict size $early] == 0} break
+            $clock $round [llength $pins] $spread $mean [dict size $early] [dict size $late] $target]
+        if {[dict size $early] == 0 && [dict size $late] == 0} break
         # the highest clock input above each early register whose port
         # registers are all early
         set chosen {}
@@ -472,9 +530,41 @@ proc balance_port_registers {clock target} {
                 $net setSigType CLOCK
             }
         }
+        # late registers, the latest first, each to a net not tried for it
+        set used {}
+        set changed [dict size $chosen]
+        foreach {pin arrival} [lsort -real -decreasing -stride 2 -index 1 $late] {
+            set iterm [[$block findInst [file dirname $pin]] findITerm CLK]
+            set old [$iterm getNet]
+            dict lappend tried $pin [$old getName]
+            set candidates {}
+            foreach candidate [register_tap_nets [clock_domain_net $iterm] $clock] {
+                set name [[lindex $candidate 0] getName]
+                if {$name in [dict get $tried $pin]} continue
+                if {[lindex $candidate 1] > $mean} continue
+                lappend candidates $candidate
+            }
+            if {[llength $candidates] == 0} {
+                puts [format "port register %s: %.3f ns after the mean, no earlier net of its branch" $pin [expr {$arrival - $mean}]]
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {[catch {best_tap $candidates $used $mean $x $y} best]} {
+                puts "port register $pin: $best"
+                continue
+            }
+            dict incr used [$best getName]
+            $iterm disconnect
+            $iterm connect $best
+            puts [format "port register %s: %.3f ns after the mean, moved from %s to %s" \
+                $pin [expr {$arrival - $mean}] [$old getName] [$best getName]]
+            incr moved
+            incr changed
+        }
+        if {$changed == 0} break
         estimate_parasitics -placement
     }
-    puts "port balance buffers for $clock: $added"
+    puts "port balance buffers for $clock: $added, late port registers moved: $moved"
     return $added
 }
 

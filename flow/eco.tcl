@@ -228,26 +228,47 @@ if {$antenna_diode_rounds > 0} {
 extract_routed 5_3_eco_before
 set stage eco_before
 source flow/timing_summary.tcl
-# nets of the macro inputs over their slew limit
+# nets of the macro inputs over their slew limit, and nets of any pin over
+# its capacitance limit
 # In run route-17 the read enable of frame buffer 1 (B_MEN, 0.647 ns against
-# 0.595 ns) also reached an or2 of the frame output 400 um away. Only such
-# nets are repaired, everything else is held, and repair_design keeps a
-# margin of 10% so that the rerouted net stays under the limit.
-proc macro_slew_nets {report} {
-    report_check_types -max_slew -violators > $report
+# 0.595 ns) also reached an or2 of the frame output 400 um away. In run
+# route-22 three register outputs stayed over the library's 300 fF (the
+# worst 326 fF) after the detailed route, where global routing had read
+# them under the limit at the last electrical repair; sign-off failed on
+# them. Only such nets are repaired, everything else is held, and
+# repair_design keeps a margin of 10% so that the rerouted net stays under
+# the limit.
+proc violator_nets {report check macros_only} {
+    report_check_types $check -violators > $report
     set block [ord::get_db_block]
     set nets {}
     set in [open $report]
     while {[gets $in line] >= 0} {
         if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin]} continue
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} {
+            error "violator report $report: no instance $inst_name"
+        }
+        if {$macros_only && ![[$inst getMaster] isBlock]} continue
         set net [[$inst findITerm $pin] getNet]
         if {$net ne "NULL" && $net ni $nets} {
             lappend nets $net
         }
     }
     close $in
+    return $nets
+}
+proc macro_slew_nets {report} {
+    return [violator_nets $report -max_slew 1]
+}
+proc electrical_nets {stage} {
+    global reports
+    set nets [macro_slew_nets $reports/${stage}_macro_slew.txt]
+    foreach net [violator_nets $reports/${stage}_capacitance.txt -max_capacitance 0] {
+        if {$net ni $nets} {
+            lappend nets $net
+        }
+    }
     return $nets
 }
 proc repair_slew_of {nets} {
@@ -271,7 +292,7 @@ proc repair_slew_of {nets} {
             lappend held $inst
         }
     }
-    repair_design -slew_margin 10
+    repair_design -slew_margin 10 -cap_margin 10
     foreach object $held {
         $object setDoNotTouch 0
     }
@@ -279,8 +300,8 @@ proc repair_slew_of {nets} {
 
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
-set slew_nets [macro_slew_nets $reports/eco_before_macro_slew.txt]
-puts [format "routed block before the ECO: setup %.3f ns, hold %.3f ns, %d macro inputs over their slew limit" \
+set slew_nets [electrical_nets eco_before]
+puts [format "routed block before the ECO: setup %.3f ns, hold %.3f ns, %d nets over a macro input's slew limit or a capacitance limit" \
     $setup_wns $hold_wns [llength $slew_nets]]
 
 for {set round 1} {$round <= $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || [llength $slew_nets])} {incr round} {
@@ -346,8 +367,8 @@ for {set round 1} {$round <= $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || 
     source flow/timing_summary.tcl
     set setup_wns [sta::worst_slack -max]
     set hold_wns [sta::worst_slack -min]
-    set slew_nets [macro_slew_nets $reports/eco_${round}_macro_slew.txt]
-    puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d macro inputs over their slew limit" \
+    set slew_nets [electrical_nets eco_$round]
+    puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d nets over a macro input's slew limit or a capacitance limit" \
         $round $setup_wns $hold_wns [llength $slew_nets]]
 }
 

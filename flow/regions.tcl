@@ -176,49 +176,109 @@ for {set pass 0} {$pass < 64 && [llength $open] > 0} {incr pass} {
 # went south: run route-20's worst path left the channel for it, 1 mm down
 # and back up through four repeaters, round frame buffer 0. By the data
 # flow, a cell on a path from packer cells to packer cells is the packer's:
-# one that an input takes from a packer cell and whose output feeds packer
-# cells only, a level of logic per pass. (Cells that only feed the packer,
-# the prefetch buffers' read multiplexers among them, are 1,837 and would
-# fill its channel to 68%.)
-set packer_cells 0
-for {set pass 0} {$pass < 16} {incr pass} {
-    set moved 0
-    foreach inst $unnamed {
-        if {[dict exists $label $inst] && [dict get $label $inst] eq "packer"} continue
-        set loads 0
-        set packer 1
-        set from_packer 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                foreach pin [[$iterm getNet] getITerms] {
-                    if {[$pin isOutputSignal] && [dict exists $label [$pin getInst]]
-                        && [dict get $label [$pin getInst]] eq "packer"} {
-                        set from_packer 1
-                    }
-                }
-            }
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            set net [$iterm getNet]
-            if {[llength [$net getBTerms]] > 0} {
-                set packer 0
-            }
-            foreach pin [$net getITerms] {
-                if {![$pin isInputSignal]} continue
-                set other [$pin getInst]
-                incr loads
-                if {![dict exists $label $other] || [dict get $label $other] ne "packer"} {
-                    set packer 0
-                }
-            }
+# a cell whose outputs feed packer cells only, directly or through other
+# such cells, and that a packer cell reaches through such cells. (Cells
+# that only feed the packer, the prefetch buffers' read multiplexers among
+# them, are 1,837 and would fill its channel to 68%: a cell must also be
+# reached from the packer.)
+# Run route-22 took a cell in only when its loads were already the
+# packer's, one level a pass. Where a packer signal and a flush term from
+# the prefetch buffers meet and fan out again to the packer's flush marks,
+# each cell waited for the next, and 13 of them (the next state of
+# u_packer.marked[*]) voted with the prefetch region, 250 um south of the
+# marks behind frame buffer 0: -0.450 ns at sign-off. The sets are now
+# closed over the whole cone.
+set is_unnamed {}
+foreach inst $unnamed {
+    dict set is_unnamed $inst 1
+}
+proc is_packer {inst} {
+    global label
+    return [expr {[dict exists $label $inst] && [dict get $label $inst] eq "packer"}]
+}
+# loads of each unnamed cell (one entry per load pin), and the cells
+# whose outputs reach each one
+set load_pins {}
+set fed_by {}
+foreach inst $unnamed {
+    if {[is_packer $inst]} continue
+    set loads {}
+    set total 0
+    set ok 1
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0} {
+            set ok 0
         }
-        if {$packer && $from_packer && $loads > 0} {
-            dict set label $inst packer
-            incr moved
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            set other [$pin getInst]
+            incr total
+            if {[is_packer $other]} continue
+            if {![dict exists $is_unnamed $other]} {
+                set ok 0
+            }
+            lappend loads $other
+            dict lappend fed_by $other $inst
         }
     }
-    incr packer_cells $moved
-    if {$moved == 0} break
+    if {$ok && $total > 0} {
+        dict set load_pins $inst [llength $loads]
+    }
 }
+# feeds the packer only: every load pin on a packer cell or on such a cell
+set only_packer {}
+set pending {}
+dict for {inst count} $load_pins {
+    if {$count == 0} {
+        lappend pending $inst
+    }
+}
+while {[llength $pending]} {
+    set inst [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $only_packer $inst]} continue
+    dict set only_packer $inst 1
+    if {![dict exists $fed_by $inst]} continue
+    foreach driver [dict get $fed_by $inst] {
+        if {![dict exists $load_pins $driver]} continue
+        dict incr load_pins $driver -1
+        if {[dict get $load_pins $driver] == 0} {
+            lappend pending $driver
+        }
+    }
+}
+# reached from a packer cell through cells that feed the packer only
+set pending {}
+foreach inst [$block getInsts] {
+    if {![is_packer $inst]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach pin [[$iterm getNet] getITerms] {
+            if {[$pin isInputSignal] && [dict exists $only_packer [$pin getInst]]} {
+                lappend pending [$pin getInst]
+            }
+        }
+    }
+}
+set packer_cells 0
+while {[llength $pending]} {
+    set inst [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[is_packer $inst]} continue
+    dict set label $inst packer
+    incr packer_cells
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach pin [[$iterm getNet] getITerms] {
+            if {[$pin isInputSignal] && [dict exists $only_packer [$pin getInst]]} {
+                lappend pending [$pin getInst]
+            }
+        }
+    }
+}
+puts "cells that feed the packer only: [dict size $only_packer]"
 puts "cells between packer cells, moved to its region: $packer_cells"
 
 dict for {inst region_name} $label {
