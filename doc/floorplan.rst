@@ -186,17 +186,26 @@ and those sinks had 199 to 222 ps of clock-pin slew at the typical corner
 paths of one `clk_core` cycle.
 
 The packer's own logic stays in its channel by a rule from the data flow: a
-cell that takes an input from a packer cell and whose output feeds packer
-cells only joins the packer's region, a level of logic per pass, whatever
-its other inputs. By the vote alone, a gate that joins a packer signal with
-a broadcast from the register block (five loads in the south against two
-packer pins) went to the south: release 1.0's worst path (`u_packer.marked`
-to `u_packer.buffer_length_1`) left the channel for that one gate, 1 mm
-down and back up through four repeaters round frame buffer 0 (run
-route-21's global route). The rule moves 179 cells and takes the packer's
-region from 35.3% to 37.9% at the floorplan. A looser rule, every cell
-whose output feeds packer cells only, moved 1,837 cells, the prefetch
-buffers' read multiplexers among them, and filled the channel to 68%.
+cell on a path from packer cells to packer cells joins the packer's region,
+whatever its other inputs. Such a cell feeds packer cells only, directly or
+through other such cells, and a packer cell reaches it through such cells.
+By the vote alone, a gate that joins a packer signal with a broadcast from
+the register block (five loads in the south against two packer pins) went
+to the south: release 1.0's worst path (`u_packer.marked` to
+`u_packer.buffer_length_1`) left the channel for that one gate, 1 mm down
+and back up through four repeaters round frame buffer 0 (run route-21's
+global route). A first form of the rule took a cell in only once all its
+loads were the packer's, a level of logic per pass (179 cells, run
+route-22). Where a packer signal meets the prefetch buffers' flush term and
+fans out again to the 60 flush marks, each cell of the cone waited for the
+next, and 13 next-state cells of `u_packer.marked[*]` stayed with the
+prefetch region, 250 um south of their flops behind frame buffer 0:
+`u_packer.marked[40]` read +0.80 ns at global route and -0.450 ns at
+sign-off. The rule is now closed over the whole cone: it moves 518 cells and
+takes the packer's region from 35.3% to 42.2% at the floorplan (run
+route-26). Every cell whose output feeds packer cells only, without the
+condition that the packer reaches it, would be 1,837 cells, the prefetch
+buffers' read multiplexers among them, and would fill the channel to 68%.
 
 A region has a single box. The global placer stops when one region has two
 boxes (GPL-0301, with the whole core counted as fixed area).
@@ -362,23 +371,20 @@ slew stays within it, and the timing repair buffers the critical ones.
 Timing ECO
 ~~~~~~~~~~
 
-The last misses are repaired on the routed block (flow/eco.tcl, `make eco
-ECO_ROUNDS=1`). By default the stage runs no round and only extracts the
-routed block, because no round's detailed route has yet ended clean on the
-full block: run route-8e had not finished after three hours, and in run
-route-12e the router stalled at 223 to 280 faults, shorts of a few rerouted
-nets with the supply straps over the FIFO column.
-Each round extracts the block, and the resizer works on the extracted
-parasitics of every net that it leaves alone and on a placement estimate of
-each net that it edits. A round first moves the clock buffer of an SRAM
-whose lead has fallen short of its limit plus half the tree's margin next
-to the driver of its tree net, so that the long wire hangs on the buffer's
-output; then it gives each sink group of a clock leaf whose clock pins see
-more than 0.12 ns of slew at the slow corner, and that lies over 60 um from
-the leaf's driver, a buffer of its own; then it repairs slew, capacitance,
-setup to 0.1 ns and hold to 0.05 ns, on parasitics read per corner as
-sign-off reads them (capacitance times 1.12 at the slow corner and 0.88 at
-the fast one, flow/load.tcl). Unchanged cells are locked while the
+The last misses are repaired on the routed block (flow/eco.tcl, the stage
+`make eco`), in one round unless `ECO_ROUNDS` says otherwise, and only when
+the extracted block shows a miss. Each round extracts the block, and the
+resizer works on the extracted parasitics of every net that it leaves alone
+and on a placement estimate of each net that it edits. A round first
+repairs, with every other net and cell held, the nets of SRAM inputs over
+their slew limit and the nets of any pin over its capacitance limit, to a
+margin of 10%: in run route-22 three register outputs (the worst
+`u_fifo_mot_wr.read_data[18]_reg/Q`, 326 fF against 300 fF) came out over
+the library's limit after the detailed route, although the last electrical
+repair at global route had read them under it. It then repairs setup to
+0.1 ns by resizing and pin swaps alone, and hold to 0.05 ns, on parasitics
+read per corner as sign-off reads them (capacitance times 1.12 at the slow
+corner and 0.88 at the fast one, flow/load.tcl). Unchanged cells are locked while the
 new and resized ones are legalized. The nets whose pins, places or cell
 masters changed lose their wires, and the detailed router routes them
 again; the other nets keep their wires as a start. Antenna diodes go in
@@ -533,7 +539,25 @@ that reach an output port; on route-17e's tree it counts 363, 68 and 75 for
 the three clocks, as sign-off does), and while one of them arrives more than
 0.15 ns before the mean at the slow corner, puts one buffer at the clock input
 of the highest gate or tree buffer above it whose port registers are all
-early, a round at a time. A late register is reported but not moved.
+early, a round at a time. A late branch, whose port registers are all more
+than 0.15 ns after the mean, has its highest such clock input (a clock
+gate's, a tree buffer's, a latency chain cell's or the register's own)
+moved to an earlier net of the branch above it (below the same clock gate,
+or below none), by the lateness of its least late port register, chosen
+like an SRAM tap by arrival and by distance, with a free fanout slot. A
+round of such moves that leaves the worst register further from the mean
+is taken back, and no late branch moves after it. Run route-22 moved no
+late register and left 110, the latest 0.573 ns after the mean: the
+far-leaf split had hung the two first-stage flops of the packer's
+synchronizer from `clk_mac` 620 um from their tree buffer, and sign-off
+read 0.589 ns of port skew on `clk_core`. A first form of the move, on the
+late flops one at a time, hung six flops of the dsp capture unit's channel
+1 on its clock gate's own output, slowed the whole gated branch and left it
+0.930 ns after the mean (stopped trial). Moving the branch's top input
+instead took the worst port register from 0.424 to 0.189 ns of the mean
+on route-26's placement: the channel's latency chain was shortened by
+moving one of its cells' input, and the synchronizer flops' tree buffer
+moved to an earlier net.
 
 The ECO adds flops behind the packer's gate and the control register's,
 holding and settings gates. Each of these keeps at least eight free sink
@@ -675,7 +699,8 @@ such faults and the choice fell to slack alone.
 The script fails when the cells that it adds, moves or resizes exceed 200
 (`ECO_CELL_LIMIT`), when a base cell would move or be removed, and when the
 revision removes a point, changes an output port or changes a point on a
-cloned cell. It writes the added and resized cells to eco/cells.txt.
+cloned cell. It writes the added and resized cells to eco/cells.txt, each
+with its master, its placed origin and its orientation.
 `make eco-layout-bad` runs it with a limit of 20 cells and passes only if it
 stops before routing, and `make eco-verify-bad` passes only if the unpatched
 base layout fails the comparison with the revision. `make signoff-eco`

@@ -458,14 +458,23 @@ proc register_tap_nets {root clock} {
 }
 
 # Holds the port registers of a clock within the target of the mean at the
-# slow corner. An early branch, whose port registers are all early, gets a
-# buffer, one per branch and round. A late register moves to the tree net
-# of its own branch (same clock gate, or none) nearest the mean and near
-# its place, with a free fanout slot. In run route-22 the tree stage
-# balanced only early registers and left 110 late ones, the latest 0.573 ns
-# after the mean: a leaf split had hung the two clk_mac synchronizer
-# flops of the packer 620 um from their tree buffer, and sign-off read
-# 0.589 ns of port skew, over its 0.5 ns.
+# slow corner, a round at a time. An early branch, whose port registers are
+# all early, gets a buffer at its top clock input. A late branch, whose port
+# registers are all late, has its top clock input (a clock gate's, a tree
+# buffer's or the register's own) moved to an earlier net of the branch
+# above it (below the same clock gate, or below none), by the lateness of
+# its least late port register, chosen like an SRAM tap by arrival and by
+# distance, with a free fanout slot. A round of moves that leaves the worst
+# register further from the mean is taken back, and no late branch moves
+# after it.
+# In run route-22 the tree stage balanced only early registers and left 110
+# late ones, the latest 0.573 ns after the mean: a leaf split had hung the
+# two first-stage flops of the packer's synchronizer from clk_mac 620 um
+# from their tree buffer, and sign-off read 0.589 ns of port skew. A first
+# form of the move, on the flops one at a time, hung six flops of the dsp
+# capture unit's late gated branch on the gate's own output, slowed the
+# whole branch and left it 0.930 ns after the mean (stopped trial, run
+# route-26).
 proc balance_port_registers {clock target} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -477,6 +486,9 @@ proc balance_port_registers {clock target} {
     set added 0
     set moved 0
     set tried {}
+    set moves {}
+    set late_allowed 1
+    set last_spread inf
     for {set round 1} {$round <= 16} {incr round} {
         set mean [mean_clock_arrival $clock slow]
         set early {}
@@ -493,29 +505,54 @@ proc balance_port_registers {clock target} {
         }
         puts [format "port registers of %s, round %d: %d, worst %.3f ns from the mean %.3f ns at the slow corner, %d early and %d late against %.3f ns" \
             $clock $round [llength $pins] $spread $mean [dict size $early] [dict size $late] $target]
-        if {[dict size $early] == 0 && [dict size $late] == 0} break
-        # the highest clock input above each early register whose port
-        # registers are all early
-        set chosen {}
-        dict for {pin arrival} $early {
-            set inst [$block findInst [file dirname $pin]]
-            set iterm [$inst findITerm CLK]
-            set best $iterm
-            while {1} {
-                set up [clock_driver_input $best]
-                if {$up eq "NULL"} break
-                set below [port_registers_below $up $port_set]
-                set all_early 1
-                foreach other $below {
-                    if {![dict exists $early $other]} {
-                        set all_early 0
-                        break
-                    }
-                }
-                if {!$all_early} break
-                set best $up
+        if {[llength $moves] && $spread > $last_spread + 0.005} {
+            foreach move $moves {
+                lassign $move iterm old
+                $iterm disconnect
+                $iterm connect $old
+                incr moved -1
             }
-            dict set chosen [iterm_name $best] $best
+            puts [format "port registers of %s: the late moves of the last round left the worst register %.3f ns from the mean, against %.3f before; taken back" \
+                $clock $spread $last_spread]
+            set moves {}
+            set late_allowed 0
+            estimate_parasitics -placement
+            continue
+        }
+        set moves {}
+        set last_spread $spread
+        if {[dict size $early] == 0 && ([dict size $late] == 0 || !$late_allowed)} break
+        # the highest clock input above each early (late) register whose
+        # port registers are all early (late)
+        set chosen {}
+        set chosen_late {}
+        foreach kind {early late} {
+            set group [set $kind]
+            if {$kind eq "late" && !$late_allowed} continue
+            dict for {pin arrival} $group {
+                set inst [$block findInst [file dirname $pin]]
+                set iterm [$inst findITerm CLK]
+                set best $iterm
+                while {1} {
+                    set up [clock_driver_input $best]
+                    if {$up eq "NULL"} break
+                    set below [port_registers_below $up $port_set]
+                    set all_in 1
+                    foreach other $below {
+                        if {![dict exists $group $other]} {
+                            set all_in 0
+                            break
+                        }
+                    }
+                    if {!$all_in} break
+                    set best $up
+                }
+                if {$kind eq "early"} {
+                    dict set chosen [iterm_name $best] $best
+                } else {
+                    dict set chosen_late [iterm_name $best] $best
+                }
+            }
         }
         dict for {name iterm} $chosen {
             set net [get_nets -of_objects [get_pins $name]]
@@ -530,41 +567,42 @@ proc balance_port_registers {clock target} {
                 $net setSigType CLOCK
             }
         }
-        # late registers, the latest first, each to a net not tried for it
         set used {}
-        set changed [dict size $chosen]
-        foreach {pin arrival} [lsort -real -decreasing -stride 2 -index 1 $late] {
-            set iterm [[$block findInst [file dirname $pin]] findITerm CLK]
+        dict for {name iterm} $chosen_late {
+            set shift inf
+            foreach other [port_registers_below $iterm $port_set] {
+                set shift [expr {min($shift, [dict get $late $other] - $mean)}]
+            }
             set old [$iterm getNet]
-            dict lappend tried $pin [$old getName]
+            set old_arrival [pin_latency $name $clock slow]
+            dict lappend tried $name [$old getName]
             set candidates {}
             foreach candidate [register_tap_nets [clock_domain_net $iterm] $clock] {
-                set name [[lindex $candidate 0] getName]
-                if {$name in [dict get $tried $pin]} continue
-                if {[lindex $candidate 1] > $mean} continue
+                if {[[lindex $candidate 0] getName] in [dict get $tried $name]} continue
+                if {[lindex $candidate 1] > $old_arrival - 0.05} continue
                 lappend candidates $candidate
             }
             if {[llength $candidates] == 0} {
-                puts [format "port register %s: %.3f ns after the mean, no earlier net of its branch" $pin [expr {$arrival - $mean}]]
+                puts [format "late clock input %s: %.3f ns after the mean, no earlier net of its branch" $name $shift]
                 continue
             }
             lassign [$iterm getAvgXY] found x y
-            if {[catch {best_tap $candidates $used $mean $x $y} best]} {
-                puts "port register $pin: $best"
+            if {[catch {best_tap $candidates $used [expr {$old_arrival - $shift}] $x $y} best]} {
+                puts "late clock input $name: $best"
                 continue
             }
             dict incr used [$best getName]
             $iterm disconnect
             $iterm connect $best
-            puts [format "port register %s: %.3f ns after the mean, moved from %s to %s" \
-                $pin [expr {$arrival - $mean}] [$old getName] [$best getName]]
+            lappend moves [list $iterm $old]
+            puts [format "late clock input %s: %.3f ns after the mean, moved from %s to %s" \
+                $name $shift [$old getName] [$best getName]]
             incr moved
-            incr changed
         }
-        if {$changed == 0} break
+        if {[dict size $chosen] == 0 && [llength $moves] == 0} break
         estimate_parasitics -placement
     }
-    puts "port balance buffers for $clock: $added, late port registers moved: $moved"
+    puts "port balance buffers for $clock: $added, late clock inputs moved: $moved"
     return $added
 }
 

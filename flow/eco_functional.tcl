@@ -191,12 +191,15 @@ set out [open $cell_list w]
 puts $out "# written by flow/eco_functional.tcl from $base/6_final.odb and $build/1_synth.v"
 puts $out [format "# %d added, %d moved, %d resized, %d removed; %d nets rerouted" [llength $added] \
     [llength $moved] [llength $resized] [llength $removed] $touched_total]
+puts $out "# change, instance, master, placed origin x and y in um (the lower left corner, as DEF places it), orientation (OpenDB names: R0 is DEF N, MX is DEF FS)"
 set masters_of_best {}
+set places_of_best {}
 set in [open $work/layout_round_$best.txt]
 while {[gets $in line] >= 0} {
     set fields [split $line " "]
     if {[lindex $fields 0] eq "I"} {
         dict set masters_of_best [lindex $fields 1] [lindex $fields 2]
+        dict set places_of_best [lindex $fields 1] [lrange $fields 5 7]
     }
 }
 close $in
@@ -205,7 +208,10 @@ foreach {change names} [list added $added moved $moved resized $resized] {
         if {![dict exists $masters_of_best $name]} {
             error "$name of the cell list is not in the listing of round $best"
         }
-        puts $out "$change $name [dict get $masters_of_best $name]"
+        if {[llength [dict get $places_of_best $name]] != 3} {
+            error "$name has no placed origin and orientation in the listing of round $best"
+        }
+        puts $out "$change $name [dict get $masters_of_best $name] [join [dict get $places_of_best $name] { }]"
     }
 }
 close $out

@@ -214,7 +214,9 @@ proc write_listing {path} {
         set master [$inst getMaster]
         if {[string match sg13g2_fill* [$master getName]]} continue
         lassign [centre $inst] x y
-        puts $out "I [$inst getName] [$master getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
+        lassign [$inst getLocation] origin_x origin_y
+        puts $out [join [list I [$inst getName] [$master getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+            [expr {double($origin_x) / $dbu}] [expr {double($origin_y) / $dbu}] [$inst getOrient]] " "]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
