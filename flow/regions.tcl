@@ -262,13 +262,12 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set packer_cells 0
+set cone {}
 while {[llength $pending]} {
     set inst [lindex $pending end]
     set pending [lrange $pending 0 end-1]
-    if {[is_packer $inst]} continue
-    dict set label $inst packer
-    incr packer_cells
+    if {[is_packer $inst] || [dict exists $cone $inst]} continue
+    dict set cone $inst 1
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         foreach pin [[$iterm getNet] getITerms] {
@@ -278,8 +277,95 @@ while {[llength $pending]} {
         }
     }
 }
+set cone_cells [dict size $cone]
+# A cell of the cone joins only where it takes no more signals from
+# outside the packer than from inside, so that moving it does not add
+# wires across the region's edge. Run route-26 took the whole cone (518
+# cells): the last stages of the prefetch buffers' read multiplexers, whose
+# select comes from the packer, joined it with two data inputs each from the
+# south, and the first global route read -13.7 ns on the prefetch buffers'
+# pending-word counts, whose wires went round the crowded way between the
+# FIFO column and frame buffer 0. Cells are dropped until every cell left
+# meets the rule, feeds only packer cells and is reached from one.
+proc in_packer {inst} {
+    global cone
+    return [expr {[is_packer $inst] || [dict exists $cone $inst]}]
+}
+for {set pass 0} {$pass < 100} {incr pass} {
+    set dropped 0
+    foreach inst [dict keys $cone] {
+        set inside 0
+        set outside 0
+        set keep 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$iterm isInputSignal]} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    incr outside
+                } elseif {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                    continue
+                } elseif {[in_packer [$driver getInst]]} {
+                    incr inside
+                } else {
+                    incr outside
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                foreach pin [$net getITerms] {
+                    if {[$pin isInputSignal] && ![in_packer [$pin getInst]]} {
+                        set keep 0
+                    }
+                }
+            }
+        }
+        if {!$keep || $outside > $inside} {
+            dict unset cone $inst
+            incr dropped
+        }
+    }
+    # reached from a packer cell through the cells left
+    set reached {}
+    set pending {}
+    dict for {inst one} $cone {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL" && [is_packer [$driver getInst]]} {
+                lappend pending $inst
+                break
+            }
+        }
+    }
+    while {[llength $pending]} {
+        set inst [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $reached $inst]} continue
+        dict set reached $inst 1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach pin [[$iterm getNet] getITerms] {
+                if {[$pin isInputSignal] && [dict exists $cone [$pin getInst]]} {
+                    lappend pending [$pin getInst]
+                }
+            }
+        }
+    }
+    foreach inst [dict keys $cone] {
+        if {![dict exists $reached $inst]} {
+            dict unset cone $inst
+            incr dropped
+        }
+    }
+    if {$dropped == 0} break
+}
+set packer_cells [dict size $cone]
+dict for {inst one} $cone {
+    dict set label $inst packer
+}
+puts "cells on paths from packer cells to packer cells: $cone_cells"
 puts "cells that feed the packer only: [dict size $only_packer]"
-puts "cells between packer cells, moved to its region: $packer_cells"
+puts "of them moved to its region, taking no more signals from outside than from inside: $packer_cells"
 
 dict for {inst region_name} $label {
     if {$region_name eq ""} continue
