@@ -278,82 +278,68 @@ while {[llength $pending]} {
     }
 }
 set cone_cells [dict size $cone]
-# A cell of the cone joins only where it takes no more signals from
-# outside the packer than from inside, so that moving it does not add
-# wires across the region's edge. Run route-26 took the whole cone (518
-# cells): the last stages of the prefetch buffers' read multiplexers, whose
-# select comes from the packer, joined it with two data inputs each from the
-# south, and the first global route read -13.7 ns on the prefetch buffers'
-# pending-word counts, whose wires went round the crowded way between the
-# FIFO column and frame buffer 0. Cells are dropped until every cell left
-# meets the rule, feeds only packer cells and is reached from one.
-proc in_packer {inst} {
+# A cell of the cone stays in it only where that saves wires across the
+# packer region's edge. Run route-26 took the whole cone (518 cells): the
+# last stages of the prefetch buffers' read multiplexers, whose selects come
+# from the packer, joined it with their data inputs from the south, the nets
+# between the packer and the prefetch region went from 187 to 339, and the
+# first global route read -13.7 ns on the prefetch buffers' pending-word
+# counts, whose wires went round the FIFO column's west side because the way
+# between the column and frame buffer 0 was full. Starting from the whole
+# cone, a cell leaves it while leaving does not add to the nets that have
+# pins on both sides of the edge, until no cell does.
+set edge_in {}
+set edge_out {}
+proc on_inside {inst} {
     global cone
     return [expr {[is_packer $inst] || [dict exists $cone $inst]}]
+}
+set cone_nets {}
+dict for {inst one} $cone {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        dict set cone_nets $net 1
+    }
+}
+dict for {net one} $cone_nets {
+    set inside 0
+    set outside 0
+    foreach pin [$net getITerms] {
+        if {[on_inside [$pin getInst]]} {
+            incr inside
+        } else {
+            incr outside
+        }
+    }
+    incr outside [llength [$net getBTerms]]
+    dict set edge_in $net $inside
+    dict set edge_out $net $outside
+}
+proc crossing {inside outside} {
+    return [expr {$inside > 0 && $outside > 0}]
 }
 for {set pass 0} {$pass < 100} {incr pass} {
     set dropped 0
     foreach inst [dict keys $cone] {
-        set inside 0
-        set outside 0
-        set keep 1
+        set pins {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {[$iterm isInputSignal]} {
-                set driver [$net getFirstOutput]
-                if {$driver eq "NULL"} {
-                    incr outside
-                } elseif {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-                    continue
-                } elseif {[in_packer [$driver getInst]]} {
-                    incr inside
-                } else {
-                    incr outside
-                }
-            } elseif {[$iterm isOutputSignal]} {
-                foreach pin [$net getITerms] {
-                    if {[$pin isInputSignal] && ![in_packer [$pin getInst]]} {
-                        set keep 0
-                    }
-                }
-            }
+            if {$net eq "NULL" || ![dict exists $cone_nets $net]} continue
+            dict incr pins $net
         }
-        if {!$keep || $outside > $inside} {
+        set delta 0
+        dict for {net count} $pins {
+            set inside [dict get $edge_in $net]
+            set outside [dict get $edge_out $net]
+            incr delta [expr {[crossing [expr {$inside - $count}] [expr {$outside + $count}]] - [crossing $inside $outside]}]
+        }
+        if {$delta <= 0} {
             dict unset cone $inst
-            incr dropped
-        }
-    }
-    # reached from a packer cell through the cells left
-    set reached {}
-    set pending {}
-    dict for {inst one} $cone {
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            set driver [[$iterm getNet] getFirstOutput]
-            if {$driver ne "NULL" && [is_packer [$driver getInst]]} {
-                lappend pending $inst
-                break
+            dict for {net count} $pins {
+                dict incr edge_in $net [expr {-$count}]
+                dict incr edge_out $net $count
             }
-        }
-    }
-    while {[llength $pending]} {
-        set inst [lindex $pending end]
-        set pending [lrange $pending 0 end-1]
-        if {[dict exists $reached $inst]} continue
-        dict set reached $inst 1
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            foreach pin [[$iterm getNet] getITerms] {
-                if {[$pin isInputSignal] && [dict exists $cone [$pin getInst]]} {
-                    lappend pending [$pin getInst]
-                }
-            }
-        }
-    }
-    foreach inst [dict keys $cone] {
-        if {![dict exists $reached $inst]} {
-            dict unset cone $inst
             incr dropped
         }
     }
@@ -365,7 +351,7 @@ dict for {inst one} $cone {
 }
 puts "cells on paths from packer cells to packer cells: $cone_cells"
 puts "cells that feed the packer only: [dict size $only_packer]"
-puts "of them moved to its region, taking no more signals from outside than from inside: $packer_cells"
+puts "of them moved to its region, each saving a net across its edge: $packer_cells"
 
 dict for {inst region_name} $label {
     if {$region_name eq ""} continue
