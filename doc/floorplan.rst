@@ -185,27 +185,37 @@ and those sinks had 199 to 222 ps of clock-pin slew at the typical corner
 (runs route-12 and route-13). The data now crosses the block instead, on
 paths of one `clk_core` cycle.
 
-The packer's own logic stays in its channel by a rule from the data flow: a
-cell on a path from packer cells to packer cells joins the packer's region,
-whatever its other inputs. Such a cell feeds packer cells only, directly or
-through other such cells, and a packer cell reaches it through such cells.
+The packer's own logic stays in its channel by a rule from the data flow.
 By the vote alone, a gate that joins a packer signal with a broadcast from
 the register block (five loads in the south against two packer pins) went
 to the south: release 1.0's worst path (`u_packer.marked` to
 `u_packer.buffer_length_1`) left the channel for that one gate, 1 mm down
 and back up through four repeaters round frame buffer 0 (run route-21's
-global route). A first form of the rule took a cell in only once all its
-loads were the packer's, a level of logic per pass (179 cells, run
-route-22). Where a packer signal meets the prefetch buffers' flush term and
-fans out again to the 60 flush marks, each cell of the cone waited for the
-next, and 13 next-state cells of `u_packer.marked[*]` stayed with the
-prefetch region, 250 um south of their flops behind frame buffer 0:
-`u_packer.marked[40]` read +0.80 ns at global route and -0.450 ns at
-sign-off. The rule is now closed over the whole cone: it moves 518 cells and
-takes the packer's region from 35.3% to 42.2% at the floorplan (run
-route-26). Every cell whose output feeds packer cells only, without the
-condition that the packer reaches it, would be 1,837 cells, the prefetch
-buffers' read multiplexers among them, and would fill the channel to 68%.
+global route). The cells on paths from packer cells to packer cells form a
+cone: those that feed packer cells only, directly or through other such
+cells, and that a packer cell reaches through such cells (518 cells).
+Starting from the whole cone, a cell leaves it while leaving adds no net
+across the packer region's edge, until no cell does; the 314 cells left
+join the packer's region, which goes from 35.3% to 39.4% at the floorplan,
+and the nets with pins both in the packer's region and outside it go from
+550 to 516 (155 of them to the prefetch region, against 187).
+
+Two earlier forms of the rule were tried. The first took a cell in only
+once all its loads were the packer's, a level of logic per pass (179
+cells, run route-22). Where a packer signal meets the prefetch buffers'
+flush term and fans out again to the 60 flush marks, each cell of the cone
+waited for the next, and 13 next-state cells of `u_packer.marked[*]`
+stayed with the prefetch region, 250 um south of their flops behind frame
+buffer 0: `u_packer.marked[40]` read +0.80 ns at global route and
+-0.450 ns at sign-off. The second took the whole cone (run route-26,
+stopped at its first global route): the last stages of the prefetch
+buffers' read multiplexers, whose selects come from the packer, joined it
+with their data inputs from the south, the nets to the prefetch region
+went to 339, the way between the FIFO column and frame buffer 0 filled,
+and the prefetch buffers' pending-word counts routed round the FIFO
+column's west side, -13.7 ns at the first global route. Every cell whose
+output feeds packer cells only, without the condition that the packer
+reaches it, would be 1,837 cells and would fill the channel to 68%.
 
 A region has a single box. The global placer stops when one region has two
 boxes (GPL-0301, with the whole core counted as fixed area).
@@ -555,7 +565,7 @@ late flops one at a time, hung six flops of the dsp capture unit's channel
 1 on its clock gate's own output, slowed the whole gated branch and left it
 0.930 ns after the mean (stopped trial). Moving the branch's top input
 instead took the worst port register from 0.424 to 0.189 ns of the mean
-on route-26's placement: the channel's latency chain was shortened by
+on route-26's placement (run route-26b, the tree stage alone): the channel's latency chain was shortened by
 moving one of its cells' input, and the synchronizer flops' tree buffer
 moved to an earlier net.
 

@@ -288,7 +288,8 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
                      # check, the scan shift simulation of the placed chains,
                      # the port B reset check, the four-state reset simulation,
                      # the record-latency, enable-fall and distance benches,
-                     # the TopMetal2 check's and the views check's bad cases
+                     # the TopMetal2 check's and the views check's bad cases,
+                     # and the run records' report scripts on planted cases
                      # (about 25 minutes on 8 threads)
     make gds         # synthesis to the streamed layout (build/btu/); the
                      # eco stage puts diodes on routed antenna faults and
