@@ -343,6 +343,58 @@ capacitances are therefore written per corner with the same factors, and
 every stage that reads an extracted SPEF reads a copy per corner with that
 unit (`read_corner_spef` in flow/load.tcl).
 
+Repair margins
+~~~~~~~~~~~~~~
+
+Timing repair works to margins over the estimate of the stage that it runs
+in: setup to 0.4 ns after placement (`place_setup_margin`) and after the
+tree and at global route (`setup_margin`), and hold to 0.1 ns at the tree and
+at global route (`hold_margin`). They were first set from the correlation of
+run route-12, before the flow read parasitics per corner. They are derived
+again here from the difference, endpoint by endpoint, between each stage's
+estimate and the extracted block that `signoff` reads (scripts/margin_fit.py
+on the endpoint slacks that every stage writes, reports/STAGE_endpoints.txt;
+the flow's final timing of run route-27 equals `signoff`'s slow-corner setup
+of +0.268 ns and fast-corner hold of +0.059 ns). The stages time setup at the
+slow corner and hold at the fast corner only, so the derivation has one
+corner per check; in runs route-21 and route-27 `signoff` read hold at the
+typical and slow corners 0.036 ns or more above the fast corner's. A positive difference is the estimate's optimism, which a margin
+must cover:
+
+========= ================ ====== ======= ======= ========
+run       estimate         check  median  p99     largest
+========= ================ ====== ======= ======= ========
+route-21  global route     setup  -0.222  +0.346  +0.708
+route-22  global route     setup  -0.237  +0.166  +1.252
+route-27  global route     setup  -0.249  +0.066  +0.635
+route-21  global route     hold   +0.003  +0.062  +0.156
+route-22  global route     hold   +0.003  +0.078  +0.199
+route-27  global route     hold   +0.003  +0.069  +0.270
+route-22  tree             setup  -0.263  +0.403  +1.712
+route-27  tree             setup  -0.168  +0.306  +0.849
+route-22  placement        setup  -0.131  +0.616  +1.733
+route-27  placement        setup  -0.151  +0.572  +0.779
+========= ================ ====== ======= ======= ========
+
+- Hold, 0.1 ns at the tree and at global route: the estimate's optimism at
+  global route is 0.062 to 0.078 ns at the 99th percentile in all three
+  runs, so 0.1 ns covers 99% of the endpoints with 0.02 ns to spare. In
+  run route-12, where the flow repaired hold to 0.03 ns, sign-off read 17
+  to 24 endpoints 0.05 to 0.12 ns short. Unchanged.
+- Setup at global route, 0.4 ns: the 99th percentile fell from 0.346 ns
+  (release 1.0) to 0.066 ns (route-27), because the packer's logic no
+  longer crosses frame buffer 0; the largest, 0.635 ns in route-27, is on an
+  endpoint with slack to spare. A smaller margin would let repair stop
+  earlier, but the last global route is also where the flow decides to spend
+  a detailed route, and route-22's packer endpoints (1.252 ns of optimism)
+  show what one misplaced cone does. Unchanged until more runs of the
+  present floorplan show the lower figure.
+- Setup after placement and after the tree, 0.4 ns: the 99th percentile is
+  0.57 to 0.62 ns after placement and 0.31 to 0.40 ns after the tree. The
+  placement margin does not cover the tree's latencies, which it cannot
+  know; the tree stage repairs again to its own 0.4 ns, which covers 99% of
+  the endpoints there. Unchanged.
+
 Repeaters
 ~~~~~~~~~
 

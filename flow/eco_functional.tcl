@@ -146,8 +146,8 @@ set round_figures {}
 while 1 {
     extract_routed $work/routed_$round
     set figures [list [sta::worst_slack -max] [sta::worst_slack -min] \
-        [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
-    puts [format "extracted after round %d: setup %.3f ns, hold %.3f ns, %d slew or capacitance faults" $round {*}$figures]
+        [llength [limit_fault_nets $::reports/eco_limit_faults_$round.txt]]]
+    puts [format "extracted after round %d: setup %.3f ns, hold %.3f ns, %d nets over a limit of the kit" $round {*}$figures]
     write_db $work/round_$round.odb
     write_listing $work/layout_round_$round.txt
     dict set round_figures $round [list {*}$figures $routed_spef [count_cells] [dict size $rerouted_nets]]
@@ -167,7 +167,7 @@ while 1 {
     detail_route_eco $round
 }
 
-# The best round: no slew or capacitance fault first, then the larger of
+# The best round: no net over a limit of the kit first, then the larger of
 # the worst setup and hold slack; a later round wins a tie within 5 ps.
 proc round_score {figures} {
     lassign $figures setup hold faults
@@ -182,7 +182,7 @@ foreach candidate [lreverse [dict keys $round_figures]] {
     }
 }
 lassign [dict get $round_figures $best] setup hold faults routed_spef counts touched_total
-puts [format "round %d is handed on: setup %.3f ns, hold %.3f ns, %d slew or capacitance faults" $best $setup $hold $faults]
+puts [format "round %d is handed on: setup %.3f ns, hold %.3f ns, %d nets over a limit of the kit" $best $setup $hold $faults]
 verify_patch routed $work/layout_round_$best.txt
 
 # the cell list

@@ -405,6 +405,86 @@ proc eco_path_cells {margin limit} {
     return [dict keys $found]
 }
 
+# Nets over a limit of the kit on extracted parasitics: any pin over its
+# capacitance limit, and SRAM inputs over their slew limit. In run route-27
+# the detailed route of the ECO left u_prefetch_mot_wr.pending_words[6]_reg/Q
+# at 363 fF against 300 fF in every extracted round; the repair below,
+# which reads a placement estimate of the nets that it may edit, never saw
+# it, and sign-off of btu_eco failed on it. Each such net is repaired on its
+# own with every other net and cell held, to margins of 10%; a net that the
+# repair leaves as it was gets a buffer beside its driver that drives all
+# its loads.
+proc limit_fault_nets {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach {check macros_only} {-max_capacitance 0 -max_slew 1} {
+        report_check_types $check -violators > $report
+        set in [open $report]
+        while {[gets $in line] >= 0} {
+            if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin]} continue
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+            if {$inst eq "NULL"} {
+                error "violator report $report: no instance $inst_name"
+            }
+            if {$macros_only && ![[$inst getMaster] isBlock]} continue
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL" && $net ni $nets} {
+                lappend nets $net
+            }
+        }
+        close $in
+    }
+    return $nets
+}
+proc repair_limit_faults {report} {
+    set block [ord::get_db_block]
+    set nets [limit_fault_nets $report]
+    if {![llength $nets]} {
+        return 0
+    }
+    set pins_before {}
+    set free {}
+    foreach net $nets {
+        dict set pins_before [$net getName] [llength [$net getITerms]]
+        foreach iterm [$net getITerms] {
+            dict set free [[$iterm getInst] getName] 1
+        }
+    }
+    set held {}
+    foreach net [$block getNets] {
+        if {$net ni $nets && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $free [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    repair_design -slew_margin 10 -cap_margin 10
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+    set buffered 0
+    foreach net $nets {
+        if {[llength [$net getITerms]] != [dict get $pins_before [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "net [$net getName] over a limit has no driving cell"
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        lassign [$driver getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins [iterm_name $driver]]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name limit_buf -net_name limit_net
+        incr buffered
+    }
+    puts "nets over a limit of the kit: [llength $nets], [expr {[llength $nets] - $buffered}] repaired by the resizer, $buffered buffered beside their driver"
+    return [llength $nets]
+}
+
 # Repair of the ECO's signal nets
 # The resizer may buffer and resize only on the signal nets that the ECO
 # touched and those whose wires the detailed router changed: every other
@@ -418,6 +498,9 @@ proc repair_eco {label} {
     global shapes_before wires_before eco_margins
     set block [ord::get_db_block]
     set before [masters]
+    if {$label eq "extracted"} {
+        repair_limit_faults $::reports/eco_limit_faults.txt
+    }
     set shapes [net_shapes]
     set wires [wire_signatures]
     set held {}

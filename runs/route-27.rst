@@ -1,0 +1,189 @@
+route-27: release 1.1
+====================
+
+`make signoff THREADS=8` from an empty build folder in a clean clone of
+commit 641b8a6, started 16:23 UTC on 2026-12-28, nothing changed in the
+clone while it ran. Synthesis to GDS took 1 h 49 min (16:23 to 18:12); the
+three sign-off lanes ran side by side from 18:12 to LANES_END; `make
+signoff` took WALL in all and exited with status EXIT.
+
+Against route-22 (commit 1f45504, runs/route-22.rst) the flow changed in
+three places, each from the cause that route-22's sign-off showed:
+
+- Packer region (flow/regions.tcl). In route-22, 13 next-state cells of
+  `u_packer.marked[*]` voted with the prefetch region, 250 um south of their
+  flops behind frame buffer 0 (`u_packer.marked[40]`: +0.80 ns at global
+  route, -0.450 ns at sign-off). The cells on paths from packer cells to
+  packer cells now form a cone (518 cells), from which a cell leaves while
+  leaving adds no net across the packer region's edge; 314 cells join the
+  region (39.4% at the floorplan), and the nets across its edge are 516
+  (route-22: 550; 155 to the prefetch region against 187).
+- Late port registers (flow/clock_taps.tcl). Route-22's tree stage moved no
+  late register and left 110, the latest 0.573 ns after the mean. A late
+  branch now has its top clock input moved to an earlier net of the branch
+  above it. In route-27 the tree stage moved five such inputs of `clk_core`
+  (two of them cells of latency chains) and one of `clk_reg`, and put 18
+  balancing buffers on early branches; every port register ended within
+  0.126 ns of its clock's mean on placement estimates.
+- Capacitance (flow/eco.tcl). Three register outputs of route-22 stayed
+  over 300 fF after the detailed route. The timing ECO now repairs the nets
+  of any pin over its capacitance limit on the extracted block. In route-27
+  the routed block had one such net; the round repaired it with hold.
+
+Trials on the way, stopped at the stage that judged them:
+
+========== =============================================== ==========================
+run        change                                          result
+========== =============================================== ==========================
+route-26   whole packer-to-packer cone (518 cells); late   tree stage: six late flops
+           port flops moved one at a time                  of the dsp capture unit's
+                                                           channel 1 hung on the clock
+                                                           gate's output, branch
+                                                           0.930 ns late; stopped
+route-26b  route-26's placement, late branches move their  port registers within
+           top clock input (the tree stage and global      0.189 ns at the tree stage;
+           route alone)                                    first global route -13.7 ns
+                                                           on the prefetch pending-word
+                                                           counts, routed round the
+                                                           FIFO column's west side;
+                                                           stopped in repair
+route-26c  cone cells joined only with no more inputs      floorplan: 335 cells, 333
+           from outside than inside                        nets to the prefetch region
+                                                           (route-22: 187); its full
+                                                           build stopped in its first
+                                                           minutes
+route-27   cone cells leave while leaving adds no net      released
+           across the edge (commit 641b8a6)
+========== =============================================== ==========================
+
+Flow estimates of route-27 (slow-corner setup, fast-corner hold):
+
+============================== ========= =========
+stage                          setup ns  hold ns
+============================== ========= =========
+placement                      +0.411    -0.260
+tree                           -0.182    +0.100
+first global route             -1.568    -0.039
+global route after repair      -0.012    +0.098
+routed, extracted              +0.351    -0.004
+after the timing ECO round     +0.268    +0.059
+============================== ========= =========
+
+Route-22 read -0.160 ns at global route after repair and -0.167 ns
+extracted after the detailed route. The detailed route ended with no
+fault after 14 passes. The timing ECO round (one, as by default) repaired
+one hold endpoint and one net over a limit, touched 14 nets and took
+setup from +0.351 to +0.268 ns on the rerouted wires.
+
+`signoff` of `btu`: **SIGNOFF PASS**, 28 checks passed (lock, frozen,
+rebuilt, levels, faults and record do not apply). Every own check of
+`btu` and its bad case passed, and `views btu` passed.
+
+ECO_RESULT
+
+`signoff` figures of `btu` against release 1.0 (route-21 rebuilt commit
+0c2fe62, with route-20's figures; slow corner at the kit's maximum RC,
+fast corner at its minimum):
+
+======================================= =============== ===============
+figure                                  release 1.0     route-27
+======================================= =============== ===============
+setup, `func`, slow / typical / fast    +0.153 / +2.090 +0.268 / +2.313
+                                        / +3.044 ns     / +3.166 ns
+hold, `func`, slow / typical / fast     +0.166 / +0.104 +0.143 / +0.095
+                                        / +0.053 ns     / +0.059 ns
+setup, `shift`, slow / typical / fast   +9.421 / +10.181 +9.552 / +10.292
+                                        / +10.606 ns    / +10.651 ns
+hold, `shift`, slow / typical / fast    +0.166 / +0.104 +0.143 / +0.095
+                                        / +0.053 ns     / +0.059 ns
+port skew (limit 0.5 ns)                0.400 ns        0.277 ns
+clock skew (reported, no limit)         1.234 ns        1.334 ns
+clock-pin slew (limit 150 ps)           71.8 ps         81.0 ps
+`clk_core` latency, slow                3.421 ns        3.424 ns
+`clk_mac` latency, slow                 1.333 ns        1.678 ns
+`clk_reg` latency, slow                 1.417 ns        1.416 ns
+SRAM clock lead, slow / fast (limits    0.475 / 0.172   0.597 / 0.289
+0.3 / 0.1 ns; `make check-clock-tree`)  ns at least     ns at least
+power, workload run                     61.457 mW       54.347 mW
+clock power                             21.360 mW       14.494 mW
+sequential / combinational / macro      19.286 / 3.222  19.234 / 3.030
+power                                   / 17.589 mW     / 17.589 mW
+cell area                               1,088,872 um2   1,015,229 um2
+placed cells                            48,921          47,264
+wire length                             4.490 m         4.380 m
+static IR drop (limit 3%)               0.202%          0.209%
+DRC, router faults                      0, 0            0, 0
+======================================= =============== ===============
+
+By class (scripts/cell_classes.py on the final DEF with the LEF areas and
+the power table of `signoff`, workload run, typical corner):
+
+============== ====== ========= ======== ====== ========= ========
+class          release 1.0 (route-21)    route-27
+-------------- -------------------------- --------------------------
+\              cells  area um2  mW       cells  area um2  mW
+============== ====== ========= ======== ====== ========= ========
+clock tree     3,266  97,633    21.081   2,712  57,500    14.237
+hold buffers   2,163  35,350    0.382    1,399  22,791    0.270
+wire repeaters 1,030  38,603    0.401    848    20,036    0.358
+repair         4,749  46,721    0.801    4,692  45,066    0.786
+flops          9,831  626,110   19.286   9,831  626,226   19.234
+clock gates    119    3,671     0.279    119    3,671     0.257
+logic          25,473 224,209   1.522    25,473 223,902   1.501
+port buffers   482    4,373     0.114    482    4,378     0.115
+ties, diodes   1,808  12,203    0        1,708  11,659    0
+SRAMs          8                17.589   8                17.589
+all                             61.457                    54.347
+============== ====== ========= ======== ====== ========= ========
+
+Each class's change and its lever (the trials of each lever are in
+runs/cts-2.rst and runs/route-22.rst):
+
+- Clock tree, -554 cells, -40,133 um2, -6.844 mW: root buffer
+  `sg13g2_buf_8` instead of `sg13g2_buf_16`, sink buffer `sg13g2_buf_4`,
+  no dummy loads (run cts-2), and latency chains rebuilt from
+  `sg13g2_buf_2` (123 cells for 146 `sg13g2_buf_16` on release 1.0's
+  tree).
+- Hold buffers, -764 cells, -12,559 um2, -0.112 mW: scan chains in
+  clock-leaf order after the tree, and SRAM clock leads aimed at 0.45 ns at
+  the fast corner over the SRAM model's input hold time. At the tree stage
+  1,298 hold buffers, 153 of them on scan inputs and 143 on SRAM inputs
+  (reports/cts_hold_buffers.txt; route-21 at global route: 900 and 270).
+  The routed leads at the fast corner are 0.289 to 0.679 ns
+  (`make check-clock-tree`); three macro ports (`u_fifo_mot_rd` and the
+  frame buffers' port A) end below the tree stage's 0.45 ns aim, as
+  route-22's did (0.311 to 0.534 ns), and their inputs keep hold buffers.
+- Wire repeaters, -182 cells, -18,567 um2, -0.043 mW: `sg13g2_buf_8` from
+  scripts/repeater_choice.py, with `sg13g2_buf_16` and the delay cells set
+  aside for electrical repair.
+- Repair, -57 cells, -1,655 um2: follows the repeaters and the packer
+  region; no lever of its own.
+- Flops, clock gates, logic, port buffers: the RTL is frozen, so the counts
+  stand; their power falls by the slower clock edges of the lighter tree
+  (flops -0.052 mW, clock gates -0.022 mW) and the sizes that repair chose.
+- Ties and diodes, -100 cells: fewer antenna diodes on the new routes.
+- SRAMs: unchanged.
+
+Repair margins against the extracted block, endpoint by endpoint
+(scripts/margin_fit.py: each stage's estimate against the final stage's
+extracted timing, which equals `signoff`'s slow-corner setup and
+fast-corner hold; positive values are optimism of the estimate):
+
+========= ================ ====== ======== ======= ======= ======= =======
+run       stage            check  compared median  p90     p99     largest
+========= ================ ====== ======== ======= ======= ======= =======
+route-21  global route     setup  1,740    -0.222  +0.002  +0.346  +0.708
+route-21  global route     hold   18,872   +0.003  +0.021  +0.062  +0.156
+route-22  global route     setup  1,406    -0.237  +0.060  +0.166  +1.252
+route-22  global route     hold   18,575   +0.003  +0.022  +0.078  +0.199
+route-27  global route     setup  1,616    -0.249  -0.030  +0.066  +0.635
+route-27  global route     hold   18,641   +0.003  +0.020  +0.069  +0.270
+route-22  tree             setup  1,339    -0.263  +0.116  +0.403  +1.712
+route-27  tree             setup  1,541    -0.168  +0.198  +0.306  +0.849
+route-22  placement        setup  1,210    -0.131  +0.160  +0.616  +1.733
+route-27  placement        setup  1,372    -0.151  +0.226  +0.572  +0.779
+route-27  placement        hold   18,320   +0.001  +0.103  +0.258  +0.330
+========= ================ ====== ======== ======= ======= ======= =======
+
+The floorplan chapter ("Repair margins") derives the margins from these
+figures; they were not changed.
