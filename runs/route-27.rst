@@ -1,11 +1,12 @@
-route-27: release 1.1
-====================
+route-27: release 1.1 flow, `btu` signed off, `btu_eco` not
+==========================================================
 
 `make signoff THREADS=8` from an empty build folder in a clean clone of
 commit 641b8a6, started 16:23 UTC on 2026-12-28, nothing changed in the
 clone while it ran. Synthesis to GDS took 1 h 49 min (16:23 to 18:12); the
-three sign-off lanes ran side by side from 18:12 to LANES_END; `make
-signoff` took WALL in all and exited with status EXIT.
+three sign-off lanes ran side by side from 18:12 to 19:24 (71 min, the
+ECO lane the longest: its layout stage alone took 39 min); `make signoff`
+took 3 h 01 min (10,842 s) in all and exited with status 2.
 
 Against route-22 (commit 1f45504, runs/route-22.rst) the flow changed in
 three places, each from the cause that route-22's sign-off showed:
@@ -79,7 +80,40 @@ setup from +0.351 to +0.268 ns on the rerouted wires.
 rebuilt, levels, faults and record do not apply). Every own check of
 `btu` and its bad case passed, and `views btu` passed.
 
-ECO_RESULT
+`signoff` of `btu_eco`: **SIGNOFF FAIL**, 28 checks passed; failed:
+electrical, one pin over its capacitance limit at the slow and typical
+corners in both modes (`u_prefetch_mot_wr.pending_words[6]_reg/Q`,
+362.7 fF at the slow corner against 300 fF). Every other figure met its
+target: setup +0.183 ns at the slow corner (release 1.0: +0.100 ns), hold
++0.059 ns, port skew 0.273 ns, clock-pin slew 81.2 ps, 54.394 mW, cell area
+1,017,300 um2, IR drop 0.209%, no DRC marker. The ECO's own checks
+(eco-layout-bad, eco-verify-bad, check-scan-eco and its bad case), `views
+btu_eco` and check-views passed. The ECO added 110 cells and resized 3
+base cells in place (the script's count, at most 200), and rerouted 197
+nets; its extracted rounds read -1.238, +0.164 and +0.183 ns, and round 2
+was handed on.
+
+The capacitance fault stood in every extracted round (0.37 pF in round 1,
+0.36 pF in round 2, read again in a scratch session on each round's
+database and extraction). The ECO's repair reads a placement estimate of
+every net that it may edit, and never saw the routed wire's 363 fF; its
+round choice counted slew faults against the repair's own 1.5 ns limit
+(169 to 184 in every round), so it could not tell the rounds apart by the
+kit's limits either. Commit c3d2242 repairs each net over a limit of the
+kit on the extracted parasitics in every round, with a buffer beside the
+driver where the resizer leaves the net as it was, and chooses the round by
+those nets. Run eco-8 tried it on route-27's base (below).
+
+Run eco-7, beside route-26, tried the ECO layout stage of commit 61bbf16
+on route-22's routed base (`flow/eco_functional.tcl` at 4 threads in a
+scratch checkout, the patched revision synthesised there). Its extracted
+rounds read -2.847 and -2.726 ns, both on
+`u_prefetch_mot_rd.pending_words[9]_reg/D`: the ECO had sized that flop
+up, its D net was routed again, and the routed net carried 0.47 pF from
+an `sg13g2_xnor2_1` 250 um away (the prefetch pending-word logic lies
+partly in the `mot` FIFO channel). The run stopped after its proofs had
+passed, while writing eco/cells.txt, because that script had been changed
+in its checkout while it ran; it gave no layout.
 
 `signoff` figures of `btu` against release 1.0 (route-21 rebuilt commit
 0c2fe62, with route-20's figures; slow corner at the kit's maximum RC,
@@ -187,3 +221,6 @@ route-27  placement        hold   18,320   +0.001  +0.103  +0.258  +0.330
 
 The floorplan chapter ("Repair margins") derives the margins from these
 figures; they were not changed.
+
+runs/route-27.png is the routed layout of `btu` in this run, drawn by
+flow/layout_image.py from build/btu/6_final.gds (`make layout-image`).

@@ -48,3 +48,7 @@ route-20,2026-12-28,0a43867,2,final and sign-off,0.153,0.000,0.369,9.974,0.053,0
 route-20-eco,2026-12-28,0a43867,2,functional ECO and sign-off,0.100,0.000,0.357,9.974,0.053,0,0,1090880,49030,"make signoff-eco in route-20: 71-cell patch without buffer chains; extracted -0.181 then +0.100 ns (base cells on the ECO paths sized, extraction read after each pass); round 1 handed on; 109 added 3 resized 195 nets rerouted; SIGNOFF PASS for btu_eco (29 checks); ECO own checks pass; runs/route-20.rst"
 route-21,2026-12-28,0c2fe62,2,sign-off of btu,0.153,0.000,n/a,n/a,0.053,0,0,1088900,48921,"rebuild of release 1.0 (make global-route THREADS=8, make gds THREADS=4, signoff -j 4) for comparison; SIGNOFF PASS for btu with route-20's figures; runs/route-22.rst"
 route-22,2026-12-28,1f45504,2,final and sign-off,-0.450,-0.698,n/a,n/a,0.043,0,0,1019800,47562,"make signoff THREADS=8 from an empty build in a clean clone: lighter tree, rebuilt latency chains, scan by leaf, SRAM lead, buf_8 repeaters, packer region rule; 54.731 mW; SIGNOFF FAIL for btu (slack, port skew 0.589, 3 pins over capacitance); ECO lane stopped on a shared digest file; runs/route-22.rst"
+route-26,2026-12-28,61bbf16,2,tree (stopped),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"whole packer-to-packer cone in the packer region (518 cells); late port flops moved one at a time hung six flops on the dsp channel-1 clock gate output, branch 0.930 ns late; full build stopped at the tree stage; runs/route-27.rst"
+route-26b,2026-12-28,7aab9cd,2,global route (stopped),-13.671,-810.276,-1.407,10.080,-0.434,0,n/a,n/a,n/a,"route-26's placement, late branches move their top clock input (port registers within 0.189 ns at the tree); first global route -13.7 ns on prefetch pending-word counts routed round the FIFO column; stopped in repair; runs/route-27.rst"
+route-27,2026-12-28,641b8a6,2,final and sign-off,0.268,0.000,0.826,9.957,0.059,0,0,1015229,47264,"make signoff THREADS=8 from an empty build in a clean clone, 3 h 01 min: packer region by edge crossings (314 cells), late port branches moved, ECO repairs capacitance; 54.347 mW, port skew 0.277; SIGNOFF PASS for btu and every own check; runs/route-27.rst"
+route-27-eco,2026-12-28,641b8a6,2,functional ECO and sign-off,0.183,0.000,n/a,n/a,0.059,0,0,1017300,47374,"ECO lane of route-27: 110 added 3 resized 197 nets rerouted; rounds -1.238 +0.164 +0.183; SIGNOFF FAIL for btu_eco on one pin at 362.7 fF (u_prefetch_mot_wr.pending_words[6]_reg/Q); ECO own checks pass; runs/route-27.rst"

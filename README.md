@@ -22,27 +22,46 @@ units of an earlier floorplan in colour.
 
 ## Status
 
-**The flow on main after release 1.0 is not signed off.** Release 1.0
-(commit 0a43867, run route-20) is the signed-off release and the one to
-rebuild; its figures below stand. Commit 1f45504 changed the flow to spend
-less power and area (run route-22, `make signoff THREADS=8` from an empty
-build folder in a clean clone, 2 h 33 min): a lighter clock tree (root
-buffer `sg13g2_buf_8`, sink buffer `sg13g2_buf_4`, no dummy loads), the
-tree's latency chains rebuilt from `sg13g2_buf_2`, scan chains ordered by
-clock leaf after the tree, SRAM clock leads of at least 0.45 ns at the fast
-corner over the SRAM model's input hold time, `sg13g2_buf_8` long-wire
-repeaters, and the packer's logic held in its channel. Its `signoff` of
-`btu` read 54.731 mW (release 1.0: 61.457) and a cell area of 1,019,800 um2
-(1,088,900), but **SIGNOFF FAIL**: setup -0.450 ns on two packer endpoints,
-port skew 0.589 ns for `clk_core` (limit 0.5) and three pins over 300 fF.
-Its own checks of `btu` passed; `btu_eco` was not built in that run, since
-two sign-off lanes wrote one digest file at once (fixed after the run, not
-yet rebuilt). runs/route-22.rst gives the table by class and the trials.
-These misses are open; nothing of this flow is released.
+**Release 1.1 is not made yet; release 1.0 (commit 0a43867, run
+route-20) is the signed-off release and the one to rebuild.** Its figures
+below stand.
 
-`make signoff` now runs the base's `signoff`, the own checks and the ECO
-revision's layout and sign-off side by side once the base layout is built
-(Makefile, `lane-*`); in route-22 the lanes took 26 minutes of the 2 h 33.
+The flow on main (commit 641b8a6, with the ECO stage's fix of c3d2242)
+spends less power and area at release 1.0's outline, limits and margins:
+a lighter clock tree (root buffer `sg13g2_buf_8`, sink buffer
+`sg13g2_buf_4`, no dummy loads), latency chains of `sg13g2_buf_2`, scan
+chains in clock-leaf order, SRAM clock leads over the SRAM model's input
+hold time, `sg13g2_buf_8` long-wire repeaters, the packer's own logic kept
+in its channel by a rule from the data flow, late port branches moved to
+earlier tree nets, and a timing ECO that repairs nets over a capacitance
+limit. Run route-27, `make signoff THREADS=8` from an empty build folder in
+a clean clone of 641b8a6, uninterrupted, took 3 h 01 min (synthesis to GDS
+1 h 49 min; then the base's `signoff` and views, the own checks, and the
+ECO revision's layout, `signoff` and checks ran side by side in three lanes
+for 71 min):
+
+- `btu`: **SIGNOFF PASS** (28 checks passed), and every own check and
+  bad case passed. Against release 1.0: power on the workload run 54.347
+  mW (61.457), cell area 1,015,229 um2 (1,088,872), clock power 14.494 mW
+  (21.360), setup +0.268 ns (+0.153), hold +0.059 ns (+0.053), port skew
+  0.277 ns (0.400), clock-pin slew 81.0 ps (71.8), IR drop 0.209%
+  (0.202%).
+- `btu_eco`: **SIGNOFF FAIL** on one pin over its capacitance limit
+  (`u_prefetch_mot_wr.pending_words[6]_reg/Q`, 362.7 fF against 300 fF
+  after the ECO's detailed route); setup +0.183 ns (release 1.0: +0.100),
+  hold +0.059 ns, 110 cells added and 3 resized; its own checks passed.
+  Commit c3d2242 makes the ECO stage repair such nets on extracted
+  parasitics and choose its round by them; run eco-8 tried it on
+  route-27's base (ECO8_RESULT).
+
+Release 1.1 needs one uninterrupted `make signoff` of the release commit
+with both revisions signed off; that build has not been run on c3d2242.
+runs/route-27.rst gives every `signoff` figure against release 1.0, the
+table by class with each class's lever, the trials that failed (route-26,
+route-26b, route-26c) and the repair margins; runs/route-22.rst and
+runs/cts-2.rst the earlier trials of each lever.
+
+<img src="runs/route-27.png" width="420" alt="routed btu, run route-27">
 
 **Release 1.0** is commit 0a43867, built and signed off by run route-20.
 Both revisions are signed off: `signoff` gave **SIGNOFF PASS** for `btu`
@@ -175,26 +194,44 @@ built and checked them.
   route-17e (resizing and pin swaps only) took -0.852 ns to -1.076 ns, each
   on nets that it rerouted longer than its estimates. Route-19e and
   route-20 met timing before it and did not run it.
-- The worst setup path of route-20 (+0.153 ns, `u_packer.marked[13]` to
-  `u_packer.buffer_length_1[3]`) still leaves the packer's channel: the
-  floorplan's vote gives logic between the prefetch buffers and the packer
-  to the prefetch region south of frame buffer 0, and the wires go round the
-  macro. No placement rule keeps the packer's own logic north of it.
-- The tree stage delays early port registers only; a late one is reported
-  and left. Route-20's port skew, 0.400 ns against 0.5 (0.405 ns in
-  `btu_eco`), is set by a late register
-  (`u_packer.u_sync_mac.first_stage[3]`).
-- The ECO's setup margin, +0.100 ns, rests on the packer path that the
-  base leaves at +0.153 ns; its worst path runs round frame buffer 0 like
-  the base's. The ECO's selects of the packer's length registers are still
-  copies of the revision netlist's cone (five to six gates and a buffer
-  after the base's path), since no revision net or two-input gate of that cone gives the new term
-  as one gate after the layout's own select (scratch trial, run eco-6).
-- The ECO stage picks the best extracted round by its slew and capacitance
-  faults first, counted against the repair's limit, which is tighter than
-  the kit's: every round of route-20 had 194 to 197 such faults, so the
-  choice fell to setup and hold slack alone. `signoff`'s electrical check
-  found no pin over the kit's limits.
+- Release 1.0 (route-20): its worst setup path (+0.153 ns,
+  `u_packer.marked[13]` to `u_packer.buffer_length_1[3]`) leaves the
+  packer's channel round frame buffer 0, and its port skew (0.400 ns) is set
+  by a late register (`u_packer.u_sync_mac.first_stage[3]`) that its tree
+  stage reported and left. The flow on main keeps the packer's own logic in
+  its channel and moves late port branches (route-27: +0.268 ns, port skew
+  0.277 ns); route-27's worst path is in the `mot` write compressor.
+- The ECO's selects of the packer's length registers are still copies of
+  the revision netlist's cone (five to six gates and a buffer after the
+  base's path), since no revision net or two-input gate of that cone gives
+  the new term as one gate after the layout's own select (scratch trial,
+  run eco-6).
+- Release 1.0's ECO stage picked the best extracted round by its slew and
+  capacitance faults counted against the repair's limit, which is tighter
+  than the kit's: every round of route-20 had 194 to 197 such faults (169
+  to 184 in route-27), so the choice fell to setup and hold slack alone,
+  and in route-27 a register output at 363 fF stood in every round and
+  failed `btu_eco`'s sign-off. Commit c3d2242 counts and repairs the nets
+  over the kit's limits instead; the stage has no bad case that plants such
+  a net.
+- The prefetch buffers' pending-word counts are split by the floorplan's
+  vote between the prefetch region (south of frame buffer 0) and the `mot`
+  FIFO channel, 250 um apart, so their carry chains cross that way several
+  times (read on route-22's and route-26b's placements; route-26b's global
+  route sent them round the FIFO column). The ECO trial eco-7 on
+  route-22's base read -2.85 ns there once a resized flop's net was
+  rerouted. No placement
+  rule holds them together.
+- The packer rule counts the nets across the region's edge at the
+  floorplan, before placement and repair; the count is not measured again
+  later.
+- The tree stage's late-branch moves are judged on placement estimates
+  only: a round of moves that leaves the worst port register further from
+  the mean is taken back (route-27 took back one), but a move that helps
+  there and hurts once routed is not caught before sign-off. In route-27
+  three SRAM ports ended with fast-corner leads of 0.289 to 0.291 ns, below
+  the tree stage's aim of 0.45 ns (the limit is 0.1 ns), and their inputs
+  keep hold buffers.
 - The ECO's own checks do not plant a fault in the round choice: no test
   makes a later round worse and checks that the earlier one is handed on.
   Route-20 handed on its last extracted round, so the choice was not
@@ -293,12 +330,14 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
                      # (about 25 minutes on 8 threads)
     make gds         # synthesis to the streamed layout (build/btu/); the
                      # eco stage puts diodes on routed antenna faults and
-                     # runs one timing round on a miss (ECO_ROUNDS=0 turns
-                     # it off)
+                     # runs one timing round on a miss or a net over a
+                     # capacitance limit (ECO_ROUNDS=0 turns it off)
     make signoff     # both revisions' layouts, the signoff command on each,
                      # every own check and the views, each run whatever the
-                     # others gave (3 h 52 min at 8 threads in
-                     # route-20, beside other runs)
+                     # others gave, in three lanes once the base layout
+                     # is built (3 h 01 min at THREADS=8 in route-27, from
+                     # an empty build folder, beside short probe
+                     # sessions of up to 6 threads)
     make check-distance  # time records at a distance of 2^31 cycles and
                      # timestamps across 2^32 and 2^48 (about 15 s);
                      # check-distance-bad runs the two one-cycle-off patches
