@@ -180,24 +180,24 @@ test: test-model test-bench test-eco flow-ci check-floorplan-bad check-port-b ch
 # each fail
 .PHONY: check-reports check-reports-bad
 check-reports:
-	@$(PYTHON) scripts/cell_classes.py tests/cases/classes.def --power tests/cases/classes_power.tsv > $(TMPDIR)/classes.$$$$.txt \
+	@$(PYTHON) scripts/cell_classes.py tests/reports/classes.def --power tests/reports/classes_power.tsv > $(TMPDIR)/classes.$$$$.txt \
 		&& grep -q "^clock tree *1 *0.200$$" $(TMPDIR)/classes.$$$$.txt && grep -q "^placed *6$$" $(TMPDIR)/classes.$$$$.txt \
 		|| { cat $(TMPDIR)/classes.$$$$.txt; rm -f $(TMPDIR)/classes.$$$$.txt; echo "FAIL cell classes of the planted DEF"; exit 1; }; \
 	rm -f $(TMPDIR)/classes.$$$$.txt
-	@$(PYTHON) scripts/margin_fit.py tests/cases/endpoints_estimate.txt tests/cases/endpoints_extracted.txt \
+	@$(PYTHON) scripts/margin_fit.py tests/reports/endpoints_estimate.txt tests/reports/endpoints_extracted.txt \
 		| grep -q "^max *slow *2 *0 *1.252 *1.252 *1.252 *1.252 *1.252$$" || { echo "FAIL margin fit of the planted endpoints"; exit 1; }
 	@echo "PASS the report scripts read the planted cases"
 
 check-reports-bad:
 	@out=$(TMPDIR)/reports_bad.$$$$.txt; \
-	! $(PYTHON) scripts/cell_classes.py tests/cases/classes_unknown.def > $$out 2>&1 \
+	! $(PYTHON) scripts/cell_classes.py tests/reports/classes_unknown.def > $$out 2>&1 \
 		&& grep -q "^FAIL cells of no known class" $$out \
 		|| { rm -f $$out; echo "FAIL an unknown cell passed cell_classes.py"; exit 1; }; \
-	! $(PYTHON) scripts/cell_classes.py tests/cases/classes.def --power tests/cases/classes_power_short.tsv > $$out 2>&1 \
+	! $(PYTHON) scripts/cell_classes.py tests/reports/classes.def --power tests/reports/classes_power_short.tsv > $$out 2>&1 \
 		&& grep -q "^FAIL power table and DEF differ: 2 cells without power" $$out \
 		|| { rm -f $$out; echo "FAIL a power table without two cells passed cell_classes.py"; exit 1; }; \
-	! $(PYTHON) scripts/margin_fit.py tests/cases/endpoints_estimate.txt tests/cases/endpoints_unparsed.txt > $$out 2>&1 \
-		&& grep -q "^FAIL tests/cases/endpoints_unparsed.txt:2: unparsed line" $$out \
+	! $(PYTHON) scripts/margin_fit.py tests/reports/endpoints_estimate.txt tests/reports/endpoints_unparsed.txt > $$out 2>&1 \
+		&& grep -q "^FAIL tests/reports/endpoints_unparsed.txt:2: unparsed line" $$out \
 		|| { rm -f $$out; echo "FAIL an unparsed endpoint line passed margin_fit.py"; exit 1; }; \
 	rm -f $$out
 	@echo "PASS the report scripts fail on an unknown cell, a short power table and an unparsed line, as they should"

@@ -285,7 +285,7 @@ built and checked them.
 | `rtl/` | SystemVerilog, one module per file; top `btu` |
 | `tb/` | self-checking top-level testbench (twelve runs) |
 | `model/`, `tests/model/` | Python reference model of record coding, decoding and framing, with its tests |
-| `tests/cases/`, `tests/xcheck/`, `tests/latency/`, `tests/distance/`, `tests/eco/` | directed cases written by the model's generator, bad inputs for the project's own checks, the four-state bench, the record-latency bench, the distance bench and the ECO lockstep bench |
+| `tests/cases/`, `tests/reports/`, `tests/xcheck/`, `tests/latency/`, `tests/distance/`, `tests/eco/` | directed cases written by the model's generator, bad inputs for the project's own checks, planted inputs of the run records' report scripts, the four-state bench, the record-latency bench, the distance bench and the ECO lockstep bench |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage, through routing, the eco stage, the functional ECO layout and the hand-off views |
 | `eco/` | the functional ECO revision `btu_eco` as patches to a copy of the sources |
