@@ -222,5 +222,38 @@ route-27  placement        hold   18,320   +0.001  +0.103  +0.258  +0.330
 The floorplan chapter ("Repair margins") derives the margins from these
 figures; they were not changed.
 
+Run eco-8: `make signoff-eco THREADS=8` in a clean clone of commit
+c3d2242, on a copy of route-27's build folder (the base layout, its
+sign-off and the patched revision's synthesis kept, nothing of the base
+rebuilt), started 19:19 UTC, 55 min. The ECO stage read one net over a
+limit of the kit after its first extraction (the same
+`u_prefetch_mot_wr.pending_words[6]_reg/Q`); the resizer left it as it
+was, and it got an `sg13g2_buf_8` beside its driver (`limit_buf7572`).
+Round 1 read +0.169 ns of setup, +0.059 ns of hold and no net over a limit,
+and was handed on. The ECO added 105 cells and resized 3 base cells in
+place (eco/cells.txt of that clone, with each cell's placed origin and
+orientation), and rerouted 190 nets.
+
+`signoff` of `btu_eco` in eco-8: **SIGNOFF PASS**, 29 checks passed (lock,
+rebuilt, levels, faults and record do not apply); the worst capacitance
+295.3 fF (`u_regs.hold_filter_base[49]_reg/Q`, a base net), setup
++0.169 ns at the slow corner (+2.318 typical, +3.168 fast; shift
++9.523 ns), hold +0.059 ns at the fast corner (shift +0.059 ns), port skew
+0.277 ns, clock-pin slew 81.1 ps, 54.388 mW (clock 14.505 mW), cell area
+1,017,164 um2, IR drop 0.209%, no DRC marker. eco-layout-bad,
+eco-verify-bad, check-scan-eco and its bad case passed. Its views were not
+written in this run.
+
+Eco-8 is not the release build: it reused route-27's base instead of
+building everything from an empty folder, and route-27 itself ran commit
+641b8a6. Release 1.1 is one uninterrupted `make signoff` of c3d2242 or a
+later commit from an empty build folder.
+
 runs/route-27.png is the routed layout of `btu` in this run, drawn by
 flow/layout_image.py from build/btu/6_final.gds (`make layout-image`).
+
+`make test` fails at commits 641b8a6 and c3d2242: the model's test that
+compares tests/cases/*.txt with the generator's output found the planted
+endpoint files of the report checks there (CI dry run on a25862b). Commit
+c5b3f95 moves the planted files to tests/reports/; `make signoff`, which
+route-27 ran, does not run that test.

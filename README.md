@@ -52,10 +52,15 @@ for 71 min):
   hold +0.059 ns, 110 cells added and 3 resized; its own checks passed.
   Commit c3d2242 makes the ECO stage repair such nets on extracted
   parasitics and choose its round by them; run eco-8 tried it on
-  route-27's base (ECO8_RESULT).
+  route-27's base: **SIGNOFF PASS** for `btu_eco` (setup +0.169 ns,
+  hold +0.059 ns, worst capacitance 295.3 fF, 105 cells added and 3
+  resized), and the ECO's own checks passed. Eco-8 reused route-27's base
+  layout, so it is not the release build.
 
 Release 1.1 needs one uninterrupted `make signoff` of the release commit
-with both revisions signed off; that build has not been run on c3d2242.
+with both revisions signed off; that build has not been run on c3d2242 or
+later. The CI dry run (`bash .ci/run` with an empty HOME on a clean clone
+of c5b3f95) passed in 692 s.
 runs/route-27.rst gives every `signoff` figure against release 1.0, the
 table by class with each class's lever, the trials that failed (route-26,
 route-26b, route-26c) and the repair margins; runs/route-22.rst and
