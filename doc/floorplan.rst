@@ -376,6 +376,10 @@ route-22  placement        setup  -0.131  +0.616  +1.733
 route-27  placement        setup  -0.151  +0.572  +0.779
 ========= ================ ====== ======= ======= ========
 
+Run route-28, the build of release 1.1, gave route-27's figures at every
+stage, check and percentile above, with the same endpoint counts, and its
+final timing equals `signoff`'s figures again (runs/route-28.rst).
+
 - Hold, 0.1 ns at the tree and at global route: the estimate's optimism at
   global route is 0.062 to 0.078 ns at the 99th percentile in all three
   runs, so 0.1 ns covers 99% of the endpoints with 0.02 ns to spare. In

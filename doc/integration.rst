@@ -6,13 +6,12 @@ supply and three asynchronous clocks. It comes in two revisions, the base
 revision `btu` and the functional ECO revision `btu_eco`, which share the
 outline, the pins and the ports. This chapter gives what the top level needs
 to place the block, connect it and time it. Both revisions are signed off
-in release 1.0 (commit 0a43867, run route-20, described in the run record
-"route-20: release 1.0, both revisions signed off"). The base revision's
-routed layout in route-20 is byte-identical to that of run route-19e
-(commit 04d3ae8 on the routed stages of run route-19, commit 320d22b), so
-the figures of `btu` below that name route-19e hold for release 1.0; those
-of `btu_eco` come from route-20. The section "Open items" says what is
-still open.
+in release 1.1 (commit f3b6076, run route-28, described in the run record
+"route-28: release 1.1, both revisions signed off"), and the figures below
+come from that build. Release 1.1 has release 1.0's outline, pins, ports,
+supply pins, constraints and RTL, so a top level built on release 1.0's
+views reads release 1.1's views with no change; the timing models and
+parasitics differ. The section "Open items" says what is still open.
 
 Outline
 -------
@@ -76,11 +75,11 @@ Metal1    VDD, VSS   rows       0.44       cell rails, 3.78 um rows
 ========= ========== ========== ========== ==================================
 
 The top joins its grid to the ends of the TopMetal2 straps at the west and
-east edges. The workload run takes 61.5 mW at the typical corner. With
-every TopMetal2 strap fed ideally, the block's own static IR drop is 0.20% on
-`VDD` and 0.14% on `VSS` (run route-19e). The drops of the levels add, so the
+east edges. The workload run takes 54.3 mW at the typical corner. With
+every TopMetal2 strap fed ideally, the block's own static IR drop is 0.21% on
+`VDD` and 0.16% on `VSS` (run route-28). The drops of the levels add, so the
 top's grid down to the TopMetal2 pins must stay within the rest of the 3%
-limit, 2.80% on `VDD` and 2.86% on `VSS`.
+limit, 2.79% on `VDD` and 2.84% on `VSS`.
 
 Keep-outs
 ---------
@@ -110,7 +109,7 @@ The three clocks are mutually asynchronous and need no phase relation at the
 top. Each clock port feeds its own tree inside the block. The insertion delay
 is the earliest and latest arrival of the rising edge at a register or SRAM
 clock pin of the block, measured from the port with no driver, as the timing
-models are written: OpenSTA on the routed netlist of run route-19e with the
+models are written: OpenSTA on the routed netlist of run route-28 with the
 views' parasitics, one corner a session (scripts/clock_insertion.tcl). The
 earliest sinks of `clk_core` and `clk_mac` are SRAM clock pins, which are fed
 ahead of the registers (chapter "Floorplan, clocks and power grid", section
@@ -120,9 +119,9 @@ ahead of the registers (chapter "Floorplan, clocks and power grid", section
 clock     edge  func (ns)  shift (ns)  setup       insertion,     insertion,
                                        uncert.     slow (ns)      fast (ns)
 ========= ===== ========== =========== =========== ============== ==============
-clk_core  west  8.695      20.0        0.261       2.31 to 3.68   1.03 to 1.64
-clk_mac   east  8.0        20.0        0.240       0.14 to 1.16   0.07 to 0.52
-clk_reg   south 20.0       20.0        0.600       1.13 to 1.37   0.50 to 0.61
+clk_core  west  8.695      20.0        0.261       1.62 to 3.92   0.64 to 1.59
+clk_mac   east  8.0        20.0        0.240       0.14 to 1.65   0.07 to 0.71
+clk_reg   south 20.0       20.0        0.600       1.23 to 1.50   0.52 to 0.63
 ========= ===== ========== =========== =========== ============== ==============
 
 Hold uncertainty is 0.050 ns on every clock, and in `shift` the setup
@@ -184,7 +183,7 @@ Every flop is a scan flop, and the eight chains never mix clocks. Chain i runs
 from `scan_in[i]` to `scan_out[i]`. For shift, `test_mode` and `scan_en` are
 held at 1 and all three clocks run at 20 ns. In functional use both are held
 at 0. The SRAMs are not scanned. The lengths below are those that the scan
-shift simulation traced through the final netlist of run route-19e, 9,831
+shift simulation traced through the final netlist of run route-28, 9,831
 flops in all.
 
 ===== ======== =====================
@@ -201,8 +200,7 @@ chain clock    flops
 ===== ======== =====================
 
 The ECO revision adds nine flops, which join the existing chains: in run
-route-20, as on route-19e's base, chain 5 has 1,394 flops and chain 7 has
-1,296, and the
+route-28 chain 5 has 1,394 flops and chain 7 has 1,296, and the
 others are as above, 9,840 flops in all (`make check-scan-eco` on its final
 netlist).
 
@@ -288,24 +286,25 @@ from the slow to the typical model and from the typical to the fast one.
 corner's operating conditions and, in part, its clock-to-output, and the check
 must fail on both.
 
-The views of both revisions were written from the build of run route-20
+The views of both revisions were written from the build of run route-28
 by its `make views`, and `make check-views` passed on them, with
-clock-to-output at least 0.580 ns (`btu`) and 0.582 ns (`btu_eco`) lower at
-the typical corner than at the slow one and 0.319 and 0.321 ns lower again
-at the fast corner. The bad case is part of `make test` and is not run by
+clock-to-output at least 0.671 ns lower at the typical corner than at the
+slow one and 0.367 ns lower again at the fast corner, in both revisions.
+The bad case is part of `make test` and is not run by
 `make signoff`.
 
 Open items
 ----------
 
-Both revisions are signed off on the layouts of run route-20 (SIGNOFF PASS
-for `btu` and for `btu_eco`), and signoff/pending is empty. `btu_eco`'s
-setup slack is +0.100 ns at the slow corner, on a packer path that runs
-round frame buffer 0 like the base's worst path (+0.153 ns). Route-20 was
-one `make signoff` from an empty build folder whose clone was advanced
-three times while it ran, in files that only the ECO stage and the ECO
-revision's sign-off read; its base layout equals route-19e's byte for
-byte.
+Both revisions are signed off on the layouts of run route-28, one
+uninterrupted `make signoff` of commit f3b6076 from an empty build folder
+(SIGNOFF PASS for `btu` and for `btu_eco`), and signoff/pending is empty.
+`btu`'s setup slack is +0.268 ns and `btu_eco`'s +0.169 ns at the slow
+corner, and hold +0.059 ns at the fast corner in both. Four SRAM clock
+pins (both of `u_fifo_mot_rd`, port A of each frame buffer) lead their
+registers by 0.289 to 0.291 ns at the fast corner, within
+the 0.1 ns limit but below the flow's aim of 0.45 ns, so their inputs keep
+hold buffers.
 
 The timing models hold the `func` mode only. Scan shift timing at the top is
 read from the netlist, the parasitics and btu_shift.sdc.

@@ -64,27 +64,32 @@ The plan's figure was an estimate, and the block is larger at every setting.
 Synthesis of an earlier revision gave 34,682 cells at 2, 38,228 at 4 and
 45,894 at 8 (run place-3), the frozen RTL 36,483 at 2, and the RTL with the
 changes listed under "RTL freeze" 35,498 at 2 (as `signoff` counts it).
-The routed block of run route-19e holds 48,921 placed cells besides the
-macros and the fill.
+The routed block of run route-28 (release 1.1) holds 47,264 placed cells
+besides the macros and the fill, 1,015,229 um2 of cell area:
 
-============== ======== ========================================================
-class          cells    origin
-============== ======== ========================================================
-synthesis      35,423   the synthesized netlist, ties aside
-ties            1,302   tied inputs, at most eight within 40 um on one tie
-                        cell: the reset pins of flops without a reset and the
-                        SRAMs' test and bit-mask pins
-repair          5,779   repeaters and cloned gates of electrical and setup
-                        repair, on long and high-fanout nets, and one buffer
-                        of the antenna rounds
-hold buffers    2,309   hold repair after the tree and at global route
-clock tree      3,120   the trees of three clocks and 125 clock gates at the
-                        library's fanout limit of 8, with the SRAM taps, the
-                        split leaves and 2 port-register balance buffers
-port buffers      482   one buffer at each input and output port
-diodes            506   antenna repair at global route and on the routed
-                        wires
-============== ======== ========================================================
+============== ======== ========== ================================================
+class          cells    area um2   origin
+============== ======== ========== ================================================
+synthesis      35,423   853,799    the synthesized netlist, ties aside: 9,831
+                                   flops, 119 clock gates and 25,473 logic cells
+ties            1,302     9,449    tied inputs, at most eight within 40 um on one
+                                   tie cell: the reset pins of flops without a
+                                   reset and the SRAMs' test and bit-mask pins
+repair          4,692    45,066    buffers and cloned gates of electrical and
+                                   setup repair on high-fanout nets, and the
+                                   antenna rounds' buffers
+wire repeaters    848    20,036    repeaters on long wires: 845 `sg13g2_buf_8`
+                                   by the floorplan chapter's choice, 2
+                                   `sg13g2_buf_16` and 1 `sg13g2_buf_4`
+hold buffers    1,399    22,791    hold repair after the tree and at global route
+clock tree      2,712    57,500    the trees of three clocks at the library's
+                                   fanout limit of 8, with the SRAM taps, the
+                                   latency chains, the split leaves and the
+                                   port-register balancing buffers
+port buffers      482     4,378    one buffer at each input and output port
+diodes            406     2,210    antenna repair at global route and on the
+                                   routed wires
+============== ======== ========== ================================================
 
 The classes come from the instance names of the final layout
 (scripts/cell_classes.py).

@@ -154,7 +154,7 @@ the power table of `signoff`, workload run, typical corner):
 
 ============== ====== ========= ======== ====== ========= ========
 class          release 1.0 (route-21)    route-27
--------------- -------------------------- --------------------------
+-------------- ------------------------- -------------------------
 \              cells  area um2  mW       cells  area um2  mW
 ============== ====== ========= ======== ====== ========= ========
 clock tree     3,266  97,633    21.081   2,712  57,500    14.237

@@ -54,3 +54,5 @@ route-27,2026-12-28,641b8a6,2,final and sign-off,0.268,0.000,0.826,9.957,0.059,0
 route-27-eco,2026-12-28,641b8a6,2,functional ECO and sign-off,0.183,0.000,n/a,n/a,0.059,0,0,1017300,47374,"ECO lane of route-27: 110 added 3 resized 197 nets rerouted; rounds -1.238 +0.164 +0.183; SIGNOFF FAIL for btu_eco on one pin at 362.7 fF (u_prefetch_mot_wr.pending_words[6]_reg/Q); ECO own checks pass; runs/route-27.rst"
 eco-7,2026-12-28,61bbf16,2,functional ECO layout (stopped),-2.726,n/a,n/a,n/a,0.045,0,n/a,n/a,n/a,"ECO layout stage on route-22's base in a scratch checkout at 4 threads: extracted -2.847 then -2.726 on u_prefetch_mot_rd.pending_words[9]_reg/D (resized flop's D net rerouted at 0.47 pF); stopped writing eco/cells.txt after its checkout's script changed under it; runs/route-27.rst"
 eco-8,2026-12-28,c3d2242,2,functional ECO and sign-off,0.169,0.000,n/a,n/a,0.059,0,0,1017164,47369,"make signoff-eco THREADS=8 on a copy of route-27's build: one net over the kit's capacitance limit buffered beside its driver; round 1 handed on; 105 added 3 resized 190 nets rerouted; SIGNOFF PASS for btu_eco (29 checks); ECO own checks pass; runs/route-27.rst"
+route-28,2026-12-28,f3b6076,2,final and sign-off,0.268,0.000,0.826,9.957,0.059,0,0,1015229,47264,"release 1.1: make signoff THREADS=8 from an empty build in a clean clone, uninterrupted, 3 h 24 min, exit 0; base layout equals route-27's; 54.347 mW, port skew 0.277; SIGNOFF PASS for btu (28 checks) and every own check; runs/route-28.rst"
+route-28-eco,2026-12-28,f3b6076,2,functional ECO and sign-off,0.169,0.000,n/a,n/a,0.059,0,0,1017164,47369,"ECO lane of route-28: one net over the kit's capacitance limit buffered; round 1 handed on; 105 added 3 resized 190 nets rerouted (as eco-8); SIGNOFF PASS for btu_eco (29 checks); ECO own checks, views and check-views pass; runs/route-28.rst"

@@ -9,165 +9,143 @@ into Ethernet frames that leave as a 32-bit AXI4-Stream to the SoC's Gigabit
 MAC. It is one flat block, `btu`, in IHP SG13G2 with eight two-port 512x32
 SRAMs, at 115 MHz.
 
-<img src="runs/route-19e.png" width="420" alt="routed btu, run route-19e">
+<img src="runs/route-27.png" width="420" alt="routed btu, run route-28 (drawn from route-27's identical layout)">
 
-The picture is the routed layout of run route-19e, which run route-20
-rebuilt byte for byte, Metal2 to TopMetal2: the
-FIFO column of three facing SRAM pairs 630 um from the west edge, capture
-and compression of the three ports west of it, the frame-buffer pair in the
-north-east corner with the packer between them, the prefetch buffers below
-it, the frame output on the east edge and the register block along the
-south edge. Metal5 crosses the SRAMs. runs/place-6.png shows the placed
-units of an earlier floorplan in colour.
+The picture is the routed layout of release 1.1, Metal2 to TopMetal2:
+`make layout-image` on the GDS of run route-28 drew a picture
+byte-identical to runs/route-27.png, which is shown here (route-28 ran
+route-27's base flow at the same thread count). The
+FIFO column of three facing SRAM pairs stands 630 um from the west edge,
+capture and compression of the three ports west of it, the frame-buffer
+pair in the north-east corner with the packer between them, the prefetch
+buffers below it, the frame output on the east edge and the register block
+along the south edge. Metal5 crosses the SRAMs. runs/place-6.png shows the
+placed units of an earlier floorplan in colour.
 
 ## Status
 
-**Release 1.1 is not made yet; release 1.0 (commit 0a43867, run
-route-20) is the signed-off release and the one to rebuild.** Its figures
-below stand.
+**Release 1.1 is commit f3b6076, built and signed off by run route-28;
+both revisions are signed off.** `make signoff THREADS=8` from an empty
+build folder in a clean clone of f3b6076, uninterrupted and with nothing
+changed in the clone while it ran, took 3 h 24 min of wall time at 8 threads:
+synthesis to GDS 2 h 18 min, then three lanes side by side for
+66 min (the base's `signoff` and views; the own checks; the ECO
+revision's layout, `signoff`, own checks and views). It gave
+**SIGNOFF PASS** for `btu` (28 checks passed; lock, frozen, rebuilt,
+levels, faults and record do not apply to this configuration) and for
+`btu_eco` (29 checks passed; lock, rebuilt, levels, faults and record do
+not apply). Every own check and bad case of both revisions passed, and
+the views of both revisions were written and passed check-views.
+`signoff run --release` on both configurations, on route-28's build in a
+checkout of f3b6076 with route-28's runs/signoff.csv and eco/cells.txt
+(committed after the run), gave SIGNOFF PASS for `btu` (30 checks passed,
+the lock and the record among them) and for `btu_eco` (31 passed).
+signoff/pending is empty. Figures in this section come from route-28
+unless they name another run; runs/route-28.rst gives every `signoff`
+figure against release 1.0 and the cells, area and power by class.
+Commits after f3b6076 change the records, the README and the
+documentation only.
 
-The flow on main (commit 641b8a6, with the ECO stage's fix of c3d2242)
-spends less power and area at release 1.0's outline, limits and margins:
-a lighter clock tree (root buffer `sg13g2_buf_8`, sink buffer
-`sg13g2_buf_4`, no dummy loads), latency chains of `sg13g2_buf_2`, scan
-chains in clock-leaf order, SRAM clock leads over the SRAM model's input
-hold time, `sg13g2_buf_8` long-wire repeaters, the packer's own logic kept
-in its channel by a rule from the data flow, late port branches moved to
-earlier tree nets, and a timing ECO that repairs nets over a capacitance
-limit. Run route-27, `make signoff THREADS=8` from an empty build folder in
-a clean clone of 641b8a6, uninterrupted, took 3 h 01 min (synthesis to GDS
-1 h 49 min; then the base's `signoff` and views, the own checks, and the
-ECO revision's layout, `signoff` and checks ran side by side in three lanes
-for 71 min):
+Release 1.1 keeps release 1.0's RTL, outline (2196.00 x 1689.66 um), pins,
+constraints, limits and repair margins, and spends less power and area:
 
-- `btu`: **SIGNOFF PASS** (28 checks passed), and every own check and
-  bad case passed. Against release 1.0: power on the workload run 54.347
-  mW (61.457), cell area 1,015,229 um2 (1,088,872), clock power 14.494 mW
-  (21.360), setup +0.268 ns (+0.153), hold +0.059 ns (+0.053), port skew
-  0.277 ns (0.400), clock-pin slew 81.0 ps (71.8), IR drop 0.209%
-  (0.202%).
-- `btu_eco`: **SIGNOFF FAIL** on one pin over its capacitance limit
-  (`u_prefetch_mot_wr.pending_words[6]_reg/Q`, 362.7 fF against 300 fF
-  after the ECO's detailed route); setup +0.183 ns (release 1.0: +0.100),
-  hold +0.059 ns, 110 cells added and 3 resized; its own checks passed.
-  Commit c3d2242 makes the ECO stage repair such nets on extracted
-  parasitics and choose its round by them; run eco-8 tried it on
-  route-27's base: **SIGNOFF PASS** for `btu_eco` (setup +0.169 ns,
-  hold +0.059 ns, worst capacitance 295.3 fF, 105 cells added and 3
-  resized), and the ECO's own checks passed. Eco-8 reused route-27's base
-  layout, so it is not the release build.
+| figure | release 1.0 (route-20) | release 1.1 (route-28) |
+| --- | --- | --- |
+| `btu` power, workload run, typical corner | 61.457 mW | 54.347 mW |
+| `btu` clock power | 21.360 mW | 14.494 mW |
+| `btu` cell area | 1,088,872 um2 | 1,015,229 um2 |
+| `btu` placed cells, fill aside | 48,921 | 47,264 |
+| `btu` setup, `func`, slow corner | +0.153 ns | +0.268 ns |
+| `btu` hold, fast corner | +0.053 ns | +0.059 ns |
+| `btu` port skew (limit 0.5 ns) | 0.400 ns | 0.277 ns |
+| `btu` clock-pin slew (limit 150 ps) | 71.8 ps | 81.0 ps |
+| `btu_eco` setup, slow corner | +0.100 ns | +0.169 ns |
+| `btu_eco` power | 61.508 mW | 54.388 mW |
+| `btu_eco` cells added by the ECO (script's count) | 109 | 105 |
 
-Release 1.1 needs one uninterrupted `make signoff` of the release commit
-with both revisions signed off; that build has not been run on c3d2242 or
-later. The CI dry run (`bash .ci/run` with an empty HOME on a clean clone
-of c5b3f95) passed in 692 s.
-runs/route-27.rst gives every `signoff` figure against release 1.0, the
-table by class with each class's lever, the trials that failed (route-26,
-route-26b, route-26c) and the repair margins; runs/route-22.rst and
-runs/cts-2.rst the earlier trials of each lever.
+Where the power and area went (runs/route-27.rst gives each lever and the
+trials of it; runs/route-22.rst and runs/cts-2.rst the earlier ones):
 
-<img src="runs/route-27.png" width="420" alt="routed btu, run route-27">
+- Clock tree (-554 cells, -6.84 mW): root buffer `sg13g2_buf_8` and sink
+  buffer `sg13g2_buf_4` chosen from the library and the layer RC, no dummy
+  loads, and the tree's latency chains built of `sg13g2_buf_2` instead of
+  `sg13g2_buf_16`.
+- Hold buffers (-764 cells): scan chains ordered by clock-tree leaf after
+  the tree, and SRAM clock leads aimed over the SRAM model's input hold
+  time.
+- Long-wire repeaters (-182 cells, -18,567 um2): `sg13g2_buf_8` at a
+  spacing derived from the layer RC (floorplan chapter, "Repeaters"), the
+  largest buffers kept for electrical repair.
+- Setup and port skew: the packer's own logic stays in its channel by a
+  placement rule from the data flow, and late port branches move to
+  earlier tree nets; the worst path is now in the `mot` write compressor.
+- Closure: the timing ECO on the routed block repairs nets over a
+  capacitance limit, and the functional ECO stage repairs nets over the
+  kit's limits on extracted parasitics and chooses its round by them.
 
-**Release 1.0** is commit 0a43867, built and signed off by run route-20.
-Both revisions are signed off: `signoff` gave **SIGNOFF PASS** for `btu`
-(28 checks passed; lock, frozen, rebuilt, levels, faults and record do not
-apply to this configuration) and for `btu_eco` (29 checks passed; lock,
-rebuilt, levels, faults and record do not apply), and every own check of
-both passed. `signoff run --release` on both configurations, on route-20's
-build in a checkout of 0a43867 with route-20's runs/signoff.csv and
-eco/cells.txt, gave SIGNOFF PASS for `btu` (30 checks passed, the lock and
-the record among them; frozen, rebuilt, levels and faults do not apply) and
-for `btu_eco` (31 passed; rebuilt, levels and faults do not apply).
-signoff/pending is empty. The RTL is frozen (commit a8d725f,
-`HIST_DEPTH` 2) apart from the changes that the specification lists under
-"RTL freeze", each with the report or test that gave its reason, and the
-outline is fixed at 2196.00 x 1689.66 um.
+**Release 1.0** is commit 0a43867, built and signed off by run route-20
+(runs/route-20.rst); a clean rebuild of commit 0c2fe62 (run route-21) gave
+the same verdicts and figures in 6 h 05 min at 8 threads. Rebuild it from
+0a43867 to reproduce it.
 
-Run route-20 is `make signoff` at 8 threads from an empty build folder in
-a fresh clone of commit 7aa00df. While it ran, the clone was advanced to
-commit 6e0e719 (during the base's eco stage), to 1e7afcb (before the ECO
-stage) and to 0a43867 (the emptied pending list, before the ECO revision's
-sign-off). Commits 7aa00df to 1e7afcb change only the ECO stage's files, so
-the base stages, the base's sign-off and its own checks read the files of
-0a43867, apart from the ECO revision's row in the pending list, which the
-base's verdict does not read; the base's routed DEF and netlist are
-byte-identical to those of run route-19e.
-The build is what `make signoff` of 0a43867 makes, but it was not one
-uninterrupted build of that commit (runs/route-20.rst). Every `signoff`
-figure reads the slow corner at the kit's maximum RC (capacitance times
-1.12) and the fast corner at its minimum (times 0.88).
-
-What closed the last misses of `btu` (runs route-19 and route-19e, whose
-layout route-20 rebuilt unchanged):
-
-- Setup: the packer's flush mark takes the pending count less one from the
-  pending count alone and only selects it by the pop (specification, "RTL
-  freeze"). The grant register had reached the mark through a ten-bit
-  borrow chain placed south of frame buffer 0, between the packer's
-  registers north of it (-1.076 ns in route-17e). Setup read -0.143 ns at
-  global route after the antenna repair and +0.153 ns at sign-off.
-- Port skew: the tree stage measures the registers on port paths and delays
-  a branch whose port registers are all early, to 0.15 ns of the mean on
-  placement estimates; 0.400 ns at sign-off against 0.628 ns in route-17e.
-- Floorplan check: a pin register at a macro's end pin stays 20 um inside
-  the macro's span.
-- Antennas: the last round of the routed diode rounds gives a pin that a
-  diode did not protect a buffer of its own (one scan input, route-19e).
+The RTL is frozen (commit a8d725f, `HIST_DEPTH` 2) apart from the changes
+that the specification lists under "RTL freeze", each with the report or
+test that gave its reason. Every `signoff` figure reads the slow corner at
+the kit's maximum RC (capacitance times 1.12) and the fast corner at its
+minimum (times 0.88).
 
 The functional ECO revision `btu_eco` is built by a script on the routed
 base (flow/eco_functional.tcl, `make eco-layout`), and `make signoff` runs
-it and its sign-off after the base. In route-20 the ECO added 109 cells
-(6 antenna diodes among them) and resized 3 base cells in place (the
-script's count, at most 200; `signoff` counts 103 added), rerouted 195
-nets, and kept every other cell, the macros and the tree, which `signoff`'s
-frozen check confirmed. Setup, -0.108 ns in route-19e on the same base,
-closed at +0.100 ns (runs eco-6 and route-20):
+it and its sign-off after the base: the patch is derived from the revised
+RTL and proved point by point, new flops go on clock-gate leaves with free
+slots and into the scan chains, repair is limited to the ECO's nets, only
+touched nets are rerouted, and everything else stays frozen, which
+`signoff`'s frozen check confirms. In route-28 the ECO added 105 cells (5
+antenna diodes among them) and resized 3 base cells in place (the
+script's count, at most 200; `signoff` counts 100 added) and rerouted 190
+nets. Its first extracted round read -1.238 ns of setup and one register
+output over the kit's capacitance limit, which got a buffer beside its
+driver; round 1 read +0.169 ns with no net over a limit and was handed
+on.
 
-- The patch tool no longer chains its split buffers: the frame-close select
-  of the packer's length registers had become five `sg13g2_buf_2` of
-  fanout 2 in a row (0.68 ns). The patch now has 71 cells and 2 buffers.
-- On extracted parasitics the repair may resize in place the base cells on
-  the ECO's own setup paths, and it reads the extraction again after each
-  pass, since the resizer's estimate of the nets it edits drops their
-  detours.
-- The stage keeps every extracted round and hands on the best: in a trial
-  on route-19e's base the last round read -1.878 ns after a base net was
-  rerouted at twice its capacitance (run eco-6). In route-20 round 1 read
-  +0.100 ns and round 2 had nothing to do.
-
-`make views` writes the hand-off views of both revisions (below); route-20
+`make views` writes the hand-off views of both revisions (below); route-28
 built and checked them.
 
-| target | specification | measured (route-20, `btu`) | source |
+| target | specification | measured (route-28, `btu`) | source |
 | --- | --- | --- | --- |
 | packer throughput, workload run | at least 0.99 frame words per `clk_core` cycle | 0.9979 | bench `workload` |
-| size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 35,498 cells after synthesis at `HIST_DEPTH` 2, the smallest setting; 48,921 placed cells, fill aside (by class in the specification) | `signoff`; scripts/cell_classes.py |
-| `clk_core` 115 MHz, `clk_mac` 125 MHz, `clk_reg` 50 MHz | WNS 0 after routing | `clk_core` setup +0.153 ns at the slow corner (+2.090 typical, +3.044 fast); `clk_mac` and `clk_reg` met; shift +9.421 ns | `signoff` |
-| hold, 50 ps | no violation | +0.053 ns at the fast corner, +0.104 typical, +0.166 slow; shift +0.053 ns | `signoff` |
-| utilization at the floorplan | 56%, 1.3 to 1 | 56.0%, 1.300 to 1 | floorplan check |
-| density per floorplan region | at most 55% | 49.3% worst at the floorplan (west `dsp` band); 53.5% worst as placed (register block) | floorplan check |
-| record latency, uncontended | at most 8 `clk_core` cycles | 5 to 7, 8 after a time record, on all six channels, also when an enable falls during a time record | `make check-latency`, `make check-enable-fall` |
+| size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 35,498 cells after synthesis at `HIST_DEPTH` 2, the smallest setting; 47,264 placed cells, fill aside (by class in the specification) | `signoff`; scripts/cell_classes.py |
+| `clk_core` 115 MHz, `clk_mac` 125 MHz, `clk_reg` 50 MHz | WNS 0 after routing | `clk_core` setup +0.268 ns at the slow corner (+2.313 typical, +3.166 fast); `clk_mac` and `clk_reg` met; shift +9.552 ns | `signoff` |
+| hold, 50 ps | no violation | +0.059 ns at the fast corner, +0.095 typical, +0.143 slow; shift +0.059 ns | `signoff` |
+| power, cell area | no limit; release 1.1 spends less than release 1.0 (61.457 mW, 1,088,872 um2) | 54.347 mW on the workload run (clock 14.494 mW); 1,015,229 um2 | `signoff` |
+| utilization at the floorplan | 56%, 1.3 to 1 | 55.7%, 1.300 to 1 | floorplan check |
+| density per floorplan region | at most 55% | 49.1% worst at the floorplan (west `dsp` band); 52.8% worst as placed (register block) | floorplan check |
+| record latency, uncontended | at most 8 `clk_core` cycles | at most 8 on all six channels, also when an enable falls during a time record | `make check-latency`, `make check-enable-fall` |
 | time record at a distance of 2^31 | as specified | exact on all six channels, and timestamps across 2^32 and 2^48 | `make check-distance` |
-| SRAM clock lead | at least 0.3 ns slow, 0.1 ns fast | 0.475 to 0.970 ns slow, 0.172 to 0.421 ns fast on the routed block | `make check-clock-tree` |
-| clock-pin slew, port skew | 150 ps typical; 0.5 ns | 71.8 ps worst clock-pin slew; port skew 0.400 ns (`clk_core`, slow corner) | `signoff` |
+| SRAM clock lead | at least 0.3 ns slow, 0.1 ns fast | 0.597 to 1.542 ns slow, 0.289 to 0.679 ns fast on the routed block | `make check-clock-tree` |
+| clock-pin slew, port skew | 150 ps typical; 0.5 ns | 81.0 ps worst clock-pin slew; port skew 0.277 ns (`clk_core`, slow corner) | `signoff` |
 | routing | no overflow, no DRC | global overflow 0; detailed route clean after 14 passes | `signoff` |
-| static IR drop | 3% per rail | 0.202% worst (61.5 mW on the workload run) | `signoff` |
+| static IR drop | 3% per rail | 0.209% worst (54.3 mW on the workload run) | `signoff` |
 | DRC, LVS | clean | 0 DRC markers; LVS clean | `signoff` |
 | antennas | clean | no net over the ratio | `signoff` |
 | electrical | no pin over its slew or capacitance limit | none over | `signoff` |
 | mutants, coverage | 85% of 30, 70% of 20 in control; 90% | 86.7% (26 of 30), 100% in control; 99.75% of lines, 99.74% of branches | `signoff` |
 
-| target | specification | measured (route-20, `btu_eco`) | source |
+| target | specification | measured (route-28, `btu_eco`) | source |
 | --- | --- | --- | --- |
-| ECO size and freeze | at most 200 cells added or moved; everything else frozen | 109 added, 3 resized in place, 0 moved or removed (eco/cells.txt); frozen placement, tree, pins, outline and ports unchanged | ECO script; `signoff` frozen |
-| `clk_core` 115 MHz | WNS 0 after routing | setup +0.100 ns at the slow corner (+2.085 typical, +3.041 fast); shift +9.423 ns | `signoff` |
-| hold | no violation | +0.053 ns at the fast corner; shift +0.053 ns | `signoff` |
-| clock-pin slew, port skew | 150 ps typical; 0.5 ns | 71.6 ps; 0.405 ns | `signoff` |
+| ECO size and freeze | at most 200 cells added or moved; everything else frozen | 105 added, 3 resized in place, 0 moved or removed (eco/cells.txt); frozen placement, tree, pins, outline and ports unchanged | ECO script; `signoff` frozen |
+| `clk_core` 115 MHz | WNS 0 after routing | setup +0.169 ns at the slow corner (+2.318 typical, +3.168 fast); shift +9.523 ns | `signoff` |
+| hold | no violation | +0.059 ns at the fast corner; shift +0.059 ns | `signoff` |
+| clock-pin slew, port skew | 150 ps typical; 0.5 ns | 81.1 ps; 0.277 ns | `signoff` |
 | equivalence, DRC, LVS, antennas, electrical | proved; clean | ECO netlist proved against the patched RTL; 0 DRC markers; LVS clean; no antenna net; no pin over its limits | `signoff` |
-| static IR drop | 3% per rail | 0.202% worst (61.5 mW) | `signoff` |
+| static IR drop | 3% per rail | 0.209% worst (54.4 mW) | `signoff` |
+| power, cell area | no limit | 54.388 mW (clock 14.505 mW); 1,017,164 um2 | `signoff` |
 | packer throughput, workload run | at least 0.99 | 0.9979 | bench `workload` |
 | mutants, coverage | 85% of 30, 70% of 20 in control; 90% | 86.7%, 100% in control; 99.76% of lines, 99.74% of branches | `signoff` |
 | scan | every chain shifts | 8 chains, 9,840 flops, shift in the gate-level simulation of the final netlist | `make check-scan-eco` |
+
+The CI dry run (`bash .ci/run` with an empty HOME on a clean clone of
+f3b6076) passed in 873 s on this machine.
 
 ## Known gaps in verification
 
@@ -203,9 +181,11 @@ built and checked them.
   `u_packer.marked[13]` to `u_packer.buffer_length_1[3]`) leaves the
   packer's channel round frame buffer 0, and its port skew (0.400 ns) is set
   by a late register (`u_packer.u_sync_mac.first_stage[3]`) that its tree
-  stage reported and left. The flow on main keeps the packer's own logic in
-  its channel and moves late port branches (route-27: +0.268 ns, port skew
-  0.277 ns); route-27's worst path is in the `mot` write compressor.
+  stage reported and left. Release 1.1 keeps the packer's own logic in
+  its channel and moves late port branches (route-28: +0.268 ns, port skew
+  0.277 ns); its worst path is in the `mot` write compressor, and
+  `btu_eco`'s setup margin (+0.169 ns) no longer rests on the packer's
+  path round frame buffer 0.
 - The ECO's selects of the packer's length registers are still copies of
   the revision netlist's cone (five to six gates and a buffer after the
   base's path), since no revision net or two-input gate of that cone gives
@@ -216,9 +196,9 @@ built and checked them.
   than the kit's: every round of route-20 had 194 to 197 such faults (169
   to 184 in route-27), so the choice fell to setup and hold slack alone,
   and in route-27 a register output at 363 fF stood in every round and
-  failed `btu_eco`'s sign-off. Commit c3d2242 counts and repairs the nets
-  over the kit's limits instead; the stage has no bad case that plants such
-  a net.
+  failed `btu_eco`'s sign-off. Release 1.1's stage counts and repairs the
+  nets over the kit's limits instead (route-28 buffered that one net
+  beside its driver); the stage has no bad case that plants such a net.
 - The prefetch buffers' pending-word counts are split by the floorplan's
   vote between the prefetch region (south of frame buffer 0) and the `mot`
   FIFO channel, 250 um apart, so their carry chains cross that way several
@@ -234,13 +214,15 @@ built and checked them.
   only: a round of moves that leaves the worst port register further from
   the mean is taken back (route-27 took back one), but a move that helps
   there and hurts once routed is not caught before sign-off. In route-27
-  three SRAM ports ended with fast-corner leads of 0.289 to 0.291 ns, below
+  and route-28 four SRAM clock pins of three macros ended with fast-corner
+  leads of 0.289 to 0.291 ns, below
   the tree stage's aim of 0.45 ns (the limit is 0.1 ns), and their inputs
   keep hold buffers.
 - The ECO's own checks do not plant a fault in the round choice: no test
   makes a later round worse and checks that the earlier one is handed on.
-  Route-20 handed on its last extracted round, so the choice was not
-  exercised there.
+  Route-20 handed on its last extracted round, and in route-28 round 2
+  had nothing to route, so the choice between two rounds that differ was
+  not exercised in a release build.
 - The packer's RTL-freeze change was proved equivalent to the packer before
   it in a scratch Yosys run (clock gate taken as a wire); that proof is not
   part of `make test`. The bench, the model and sign-off's equivalence of
@@ -340,9 +322,9 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
     make signoff     # both revisions' layouts, the signoff command on each,
                      # every own check and the views, each run whatever the
                      # others gave, in three lanes once the base layout
-                     # is built (3 h 01 min at THREADS=8 in route-27, from
-                     # an empty build folder, beside short probe
-                     # sessions of up to 6 threads)
+                     # is built (3 h 24 min at THREADS=8 in route-28, from
+                     # an empty build folder, with a 15-minute CI dry run
+                     # beside it at its start)
     make check-distance  # time records at a distance of 2^31 cycles and
                      # timestamps across 2^32 and 2^48 (about 15 s);
                      # check-distance-bad runs the two one-cycle-off patches
