@@ -144,8 +144,9 @@ built and checked them.
 | mutants, coverage | 85% of 30, 70% of 20 in control; 90% | 86.7%, 100% in control; 99.76% of lines, 99.74% of branches | `signoff` |
 | scan | every chain shifts | 8 chains, 9,840 flops, shift in the gate-level simulation of the final netlist | `make check-scan-eco` |
 
-The CI dry run (`bash .ci/run` with an empty HOME on a clean clone of
-f3b6076) passed in 873 s on this machine.
+The CI dry run (`bash .ci/run` with an empty HOME on a clean clone)
+passed on f3b6076 in 873 s and on 2f3c083, which adds route-28's records,
+in 687 s; the commit after 2f3c083 changes this sentence only.
 
 ## Known gaps in verification
 
