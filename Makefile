@@ -69,7 +69,7 @@ $(BUILD)/pdn.digest: $(BUILD)/2_1_floorplan.odb $(LOAD) flow/pdn.tcl FORCE
 $(BUILD)/2_2_pdn.odb: $(BUILD)/pdn.digest
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_2_pdn.log
 
-$(BUILD)/global_place.digest: $(BUILD)/2_2_pdn.odb $(LOAD) $(SDC) flow/global_place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/scan_common.tcl FORCE
+$(BUILD)/global_place.digest: $(BUILD)/2_2_pdn.odb $(LOAD) $(SDC) flow/global_place.tcl flow/pins.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_common.tcl FORCE
 	$(call digest,global_place)
 
 $(BUILD)/3_1_global_place.odb: $(BUILD)/global_place.digest
@@ -155,7 +155,8 @@ check-floorplan: $(BUILD)/3_place.odb
 		--def $(BUILD)/3_place.def --settings flow/settings.tcl
 
 # the bad case must fail, and on each of its planted faults
-BAD_CASE_FAULTS := "macro orientation" "macro keep-outs" "pin sides" "density west_cpu" "scan flops" "scan chains" "routing layers"
+BAD_CASE_FAULTS := "macro orientation" "macro keep-outs" "pin sides" "density west_cpu" "spare cells" "spare inputs tied" \
+	"prefetch counts" "scan flops" "scan chains" "routing layers"
 check-floorplan-bad:
 	@mkdir -p $(BUILD)
 	@! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.tcl \
@@ -181,7 +182,8 @@ test: test-model test-bench test-eco flow-ci check-floorplan-bad check-port-b ch
 .PHONY: check-reports check-reports-bad
 check-reports:
 	@$(PYTHON) scripts/cell_classes.py tests/reports/classes.def --power tests/reports/classes_power.tsv > $(TMPDIR)/classes.$$$$.txt \
-		&& grep -q "^clock tree *1 *0.200$$" $(TMPDIR)/classes.$$$$.txt && grep -q "^placed *6$$" $(TMPDIR)/classes.$$$$.txt \
+		&& grep -q "^clock tree *1 *0.200$$" $(TMPDIR)/classes.$$$$.txt && grep -q "^spare cells *1 *0.002$$" $(TMPDIR)/classes.$$$$.txt \
+		&& grep -q "^placed *7$$" $(TMPDIR)/classes.$$$$.txt \
 		|| { cat $(TMPDIR)/classes.$$$$.txt; rm -f $(TMPDIR)/classes.$$$$.txt; echo "FAIL cell classes of the planted DEF"; exit 1; }; \
 	rm -f $(TMPDIR)/classes.$$$$.txt
 	@$(PYTHON) scripts/margin_fit.py tests/reports/endpoints_estimate.txt tests/reports/endpoints_extracted.txt \

@@ -671,6 +671,103 @@ chain clock    flops
 7     clk_reg  1,294
 ===== ======== ===================
 
+Spare cells
+-----------
+
+The base carries spare cells, so that a late change of function can be made
+as a metal-only revision once the base's masks are made: every cell keeps
+its place, fill included, and only wires and vias change. The changes that
+such a block gets late are in its settings and their transfer to the core,
+the capture filters, the compressors' coding, and the packer's close and
+header terms. A change of that kind touches a few dozen gates and a few
+registers in one or two regions, so each region that holds such logic
+carries clusters of spares spread over its logic, and the regions with the
+most settled function carry fewer.
+
+Each cluster holds the mix below. Flops, inverters and two-input gates come
+in pairs or threes because a changed term most often needs a register and
+its enable, or an inversion. The multiplexers serve as hold multiplexers
+for spare flops, whose clock runs free (below). The delay cell and the
+two buffers repair hold and slew on rewired nets, and the two diodes serve
+rerouted nets that break the antenna rule.
+
+===================== ===== ======================================
+cell                  count use
+===================== ===== ======================================
+sg13g2_sdfrbpq_1      2     register with reset, in the chains
+sg13g2_mux2_1         2     hold multiplexer of a spare register
+sg13g2_inv_1          3     inversion
+sg13g2_nand2_1        2     two-input terms
+sg13g2_nor2_1         2     two-input terms
+sg13g2_nand3_1        1     three-input terms
+sg13g2_nor3_1         1     three-input terms
+sg13g2_nand4_1        1     wide terms, zero and full tests
+sg13g2_nor4_1         1     wide terms, zero and full tests
+sg13g2_a21oi_1        1     and-or terms
+sg13g2_o21ai_1        1     or-and terms
+sg13g2_a22oi_1        1     select of two sources
+sg13g2_xor2_1         1     parity, compare, count bits
+sg13g2_xnor2_1        1     parity, compare, count bits
+sg13g2_buf_2          1     fanout, slew
+sg13g2_buf_8          1     long net to another region
+sg13g2_dlygate4sd3_1  1     hold delay
+sg13g2_antennanp      2     antenna diode
+sg13g2_tielo          7     inputs held low, at most 8 loads each
+sg13g2_tiehi          1     resets of the spare registers held off
+===================== ===== ======================================
+
+A cluster is 33 cells and 424.6 um2. The count follows the region's logic,
+one cluster for about 1,000 cells where the function is large and
+settled, and for about 300 to 500 cells in the packer and the register
+block, whose terms change most often and whose channels are narrow. The
+FIFO channels hold the pin registers of the SRAMs, whose function is fixed,
+and carry none. The cell counts are those of the global placement of run
+route-28.
+
+============ ===== ======== ===== ============
+region       cells clusters flops spare clock
+============ ===== ======== ===== ============
+west_cpu     8,170 8        16    clk_core
+west_dsp     8,345 8        16    clk_core
+west_mot     8,342 8        16    clk_core
+prefetch     3,756 4        8     clk_core
+packer       1,693 6        12    clk_core
+frame_output 735   1        2     clk_mac
+registers    2,767 6        12    clk_reg
+============ ===== ======== ===== ============
+
+The 41 clusters come to 1,353 cells and 17,407 um2, 1.7% of release 1.1's
+cell area of 1,015,229 um2. Within a region the clusters stand at the
+centres of groups of about equal numbers of cells (Lloyd's iterations from
+a grid over the region, on the global placement), so they follow the logic
+and not the region's box. A cluster's spare registers take the clock that
+most flops within 150 um of its centre use, which puts the register block's
+clusters on `clk_reg`.
+
+The stage (flow/spares.tcl) runs after global placement, inside the global
+placement step, before the chains are stitched. It places each cluster at
+its centre in its region, and the legalizer spreads it. Gate inputs go to
+tie-low cells, at most eight loads each, and the gates, the ties and their
+nets are marked dont_touch, so that repair and the tree leave them alone.
+The spare registers are not marked, since the tree builder stops on a held
+sink (ODB-0370). Their D input is tied low and their reset tied off, their
+clock pin is on the clock's root net, so that the tree makes them sinks of
+free-running leaves, and they are stitched into the chains like every
+other flop. In shift they pass the chain on, and in capture they load 0.
+A spare register that takes the place of a gated register gets a spare
+multiplexer in front of D, holding Q while the gate's enable is low, so it
+stays timed like every other register on its leaf.
+
+The check of the placed floorplan (scripts/check_floorplan.py) counts the
+spare cells of each master in each region against this plan and checks that
+every spare input is on a spare tie net. Its bad case has a lone spare
+inverter, untied, in the wrong region.
+
+The spares' cost is set out in the run record of the first build with them,
+by class, against release 1.1. By the kit's Liberty each spare register
+presents about 3 fF at its clock pin (typical corner), so the 82 spare registers add about
+0.2% to the roughly 10,000 clock sinks.
+
 Functional ECO
 --------------
 

@@ -133,6 +133,106 @@ foreach macro [$block getInsts] {
 }
 puts "sram pin registers moved to their pins: $moved_registers, with $moved_loop_gates hold-loop gates; $upsized_registers upsized"
 
+# prefetch pending-word counts
+# Each prefetch buffer's count of pending words, with the gates that feed
+# only the count, is moved to the median of the pins outside it that it
+# connects to, inside the prefetch region. Left to the placer, the bits of
+# one count spread over up to 500 um of the region, low bits south and
+# high bits north, so the borrow chain of the subtraction crossed it
+# several times (route-28's placement). A metal-only revision can neither
+# move nor resize such a cell to recover a path that a rerouted net slows.
+proc median {values} {
+    set values [lsort -real $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+set prefetch_box [lindex [[$block findRegion prefetch] getBoundaries] 0]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_prefetch_([a-z]+_[a-z]+)\.pending_words} [$inst getName] -> unit] && [[$inst getMaster] isSequential]} {
+        dict set count_members($unit) $inst 1
+    }
+}
+foreach unit [lsort [array names count_members]] {
+    set members $count_members($unit)
+    set registers [dict keys $members]
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach inst [dict keys $members] {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                set net [$iterm getNet]
+                if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 16} continue
+                foreach source [$net getITerms] {
+                    set driver [$source getInst]
+                    if {![$source isOutputSignal] || [dict exists $members $driver]} continue
+                    if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+                    set only_members 1
+                    foreach output [$driver getITerms] {
+                        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                        foreach load [[$output getNet] getITerms] {
+                            if {[$load getInst] ne $driver && ![dict exists $members [$load getInst]]} {
+                                set only_members 0
+                            }
+                        }
+                        if {[llength [[$output getNet] getBTerms]]} {
+                            set only_members 0
+                        }
+                    }
+                    if {$only_members} {
+                        dict set members $driver 1
+                        set grown 1
+                    }
+                }
+            }
+        }
+    }
+
+    set xs {}
+    set ys {}
+    set x_span {}
+    set y_span {}
+    foreach inst [dict keys $members] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 16} continue
+            foreach other [$net getITerms] {
+                if {[dict exists $members [$other getInst]]} continue
+                lassign [$other getAvgXY] found x y
+                if {!$found} {
+                    lassign [[$other getInst] getLocation] x y
+                }
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+    }
+    foreach inst $registers {
+        lassign [$inst getLocation] x y
+        lappend x_span $x
+        lappend y_span $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$x_span] - [tcl::mathfunc::min {*}$x_span] \
+        + [tcl::mathfunc::max {*}$y_span] - [tcl::mathfunc::min {*}$y_span]) / double($dbu)}]
+    set x [expr {min(max([median $xs], [$prefetch_box xMin]), [$prefetch_box xMax] - 10 * $dbu)}]
+    set y [expr {min(max([median $ys], [$prefetch_box yMin]), [$prefetch_box yMax] - 10 * $dbu)}]
+    set prefetch_region [$block findRegion prefetch]
+    foreach inst [dict keys $members] {
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        if {[$inst getRegion] ne $prefetch_region} {
+            if {[$inst getRegion] ne "NULL"} {
+                [$inst getRegion] removeInst $inst
+                [$inst getGroup] removeInst $inst
+            }
+            $prefetch_region addInst $inst
+            [$block findGroup prefetch] addInst $inst
+        }
+    }
+    puts [format "pending-word count of u_prefetch_%s: %d registers and %d gates to %.1f %.1f um; the registers spanned %.1f um" \
+        $unit [llength $registers] [expr {[dict size $members] - [llength $registers]}] \
+        [expr {$x / $dbu}] [expr {$y / $dbu}] $span]
+}
+
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 write_db $build/3_1_global_place.odb

@@ -18,6 +18,7 @@ from collections import Counter
 CLASSES = [
     ("fill", lambda name, master: name.startswith("FILLER") or "_fill_" in master or "decap" in master),
     ("macros", lambda name, master: master.startswith("RM_IHPSG13")),
+    ("spare cells", lambda name, master: name.startswith("spare_")),
     ("diodes", lambda name, master: master == "sg13g2_antennanp"),
     ("ties", lambda name, master: master in ("sg13g2_tiehi", "sg13g2_tielo")),
     ("clock tree", lambda name, master: re.match(r"(clkbuf|clkload|clkleaf|clk_mac_|clkbuf_eco|port_balance_buf|delaybuf_|clkdelay_)", name) is not None

@@ -19,6 +19,10 @@ def kit_lefs():
 def read_settings(path):
     settings = {}
     for line in open(path):
+        listed = re.match(r"\s*set\s+(\w+)\s+\{([^}]*)\}", line)
+        if listed:
+            settings[listed.group(1)] = listed.group(2).split()
+            continue
         match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
         if match:
             value = match.group(2)
@@ -436,6 +440,77 @@ def check_regions(report, design, floorplan, macros, settings, found):
                 + (f"; away: {misplaced}" if misplaced else ""))
 
 
+def pairs(words):
+    return [(words[index], int(words[index + 1])) for index in range(0, len(words), 2)]
+
+
+def check_spares(report, design, floorplan, macros, settings):
+    """Spare cells of each region against the plan's clusters and mix."""
+    if "spare_cluster" not in settings or "spare_clusters" not in settings:
+        report.line("spare cells", False, "flow/settings.tcl gives no spare_cluster or spare_clusters")
+        return
+    dbu = design["dbu"]
+    mix = dict(pairs(settings["spare_cluster"]))
+    clusters = dict(pairs(settings["spare_clusters"]))
+    regions = floorplan["regions"] or design["regions"]
+    counted = defaultdict(lambda: defaultdict(int))
+    untied = []
+    tie_nets = {name for name in design["nets"] if name.startswith("spare_")}
+    pins_on_ties = {connection for name in tie_nets for connection in design["nets"][name]}
+    for name, component in design["components"].items():
+        if not name.startswith("spare_") or component["master"].startswith("sg13g2_tie"):
+            continue
+        box = box_of(component, macros, dbu)
+        point = centre(box)
+        region = "none"
+        nearest = 20 * dbu
+        for region_name, boxes in regions.items():
+            for region_box in boxes:
+                distance = max(region_box[0] - point[0], point[0] - region_box[2], 0) + \
+                    max(region_box[1] - point[1], point[1] - region_box[3], 0)
+                if distance <= nearest:
+                    region, nearest = region_name, distance
+        counted[region][component["master"]] += 1
+        master = macros[component["master"]]
+        for pin, entry in master["pins"].items():
+            if entry.get("direction") == "INPUT" and pin not in ("CLK", "SCD", "SCE") \
+                    and component["master"] != "sg13g2_antennanp" and (name, pin) not in pins_on_ties:
+                untied.append(f"{name}/{pin}")
+    differing = []
+    for region in sorted(set(clusters) | set(counted)):
+        for master in sorted(set(mix) | set(counted[region])):
+            planned = clusters.get(region, 0) * mix.get(master, 0)
+            if counted[region][master] != planned:
+                differing.append((planned > 0, f"{region} {master} {counted[region][master]} of {planned}"))
+    differing = [text for _, text in sorted(differing)]
+    total = sum(sum(masters.values()) for masters in counted.values())
+    report.line("spare cells", not differing,
+                f"{total} spare cells, {sum(clusters.values())} clusters of {sum(mix.values())} by region and master"
+                + (f"; differing: {differing[:8]}" if differing else ""))
+    report.line("spare inputs tied", total > 0 and not untied,
+                f"{len(untied)} spare inputs not on a spare tie net" + (f": {untied[:8]}" if untied else ""))
+
+
+def check_counts(report, design, macros, settings):
+    """Each prefetch buffer's pending-word count kept together."""
+    dbu = design["dbu"]
+    limit = settings["prefetch_count_span"]
+    spans = {}
+    for name, component in design["components"].items():
+        match = re.match(r"u_prefetch_([a-z]+_[a-z]+)\.pending_words", name)
+        if match and component["status"]:
+            spans.setdefault(match.group(1), []).append(centre(box_of(component, macros, dbu)))
+    wide = []
+    for unit, points in sorted(spans.items()):
+        span = (max(p[0] for p in points) - min(p[0] for p in points)
+                + max(p[1] for p in points) - min(p[1] for p in points)) / dbu
+        if span > limit:
+            wide.append(f"u_prefetch_{unit} {span:.0f} um")
+    report.line("prefetch counts", len(spans) == 6 and not wide,
+                f"{len(spans)} of 6 counts found, registers of each within a half-perimeter of {limit:.0f} um"
+                + (f"; wider: {wide}" if wide else ""))
+
+
 def check_chains(report, design, macros, settings):
     pins_of = defaultdict(dict)
     drivers = {}
@@ -575,6 +650,8 @@ def main():
         check_keepouts(report, design, macros, settings, found)
         check_pins(report, design, settings, found, macros)
         check_regions(report, design, floorplan, macros, settings, found)
+    check_spares(report, design, floorplan, macros, settings)
+    check_counts(report, design, macros, settings)
     check_chains(report, design, macros, settings)
     check_layers(report, design, settings)
     print(f"floorplan check: {report.failed} failed")

@@ -16,7 +16,7 @@ TRACKS X 480 DO 4520 STEP 480 LAYER Metal4 ;
 TRACKS Y 420 DO 3977 STEP 420 LAYER Metal4 ;
 TRACKS X 480 DO 4520 STEP 480 LAYER Metal5 ;
 TRACKS Y 420 DO 3977 STEP 420 LAYER Metal5 ;
-COMPONENTS 11 ;
+COMPONENTS 14 ;
     - u_fifo_cpu_rd.u_sram.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 560160 0 ) FS ;
     - u_fifo_cpu_wr.u_sram.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 560160 336990 ) N ;
     - u_fifo_dsp_rd.u_sram.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 560160 557000 ) N ;
@@ -28,6 +28,9 @@ COMPONENTS 11 ;
     - u_capture_cpu.first_reg sg13g2_sdfrbpq_1 + PLACED ( 0 0 ) N + REGION west_cpu ;
     - u_frame_out.second_reg sg13g2_sdfrbpq_1 + PLACED ( 4800 0 ) N + REGION west_cpu ;
     - u_regs.plain_reg sg13g2_dfrbpq_1 + PLACED ( 1500000 3780 ) N ;
+    - spare_packer_0_inv_1_0 sg13g2_inv_1 + PLACED ( 9600 0 ) N + REGION west_cpu ;
+    - u_prefetch_cpu_rd.pending_words\[0\]_reg sg13g2_sdfrbpq_1 + PLACED ( 1500000 200000 ) N ;
+    - u_prefetch_cpu_rd.pending_words\[9\]_reg sg13g2_sdfrbpq_1 + PLACED ( 1700000 500000 ) N ;
 END COMPONENTS
 PINS 20 ;
     - snp_cpu_arvalid + NET snp_cpu_arvalid + DIRECTION INPUT + USE SIGNAL

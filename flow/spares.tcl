@@ -1,0 +1,163 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+source flow/scan_common.tcl
+
+# cluster centres of one region
+# Lloyd's iterations on the placed cells of the region, from a grid of
+# starting points over its box, so that each cluster serves about the
+# same number of cells and the centres follow where the logic lies.
+proc cluster_centres {region count} {
+    set box [lindex [$region getBoundaries] 0]
+    set width [expr {double([$box xMax] - [$box xMin])}]
+    set height [expr {double([$box yMax] - [$box yMin])}]
+    set columns [expr {max(1, min($count, round(sqrt($count * $width / $height))))}]
+    set rows [expr {int(ceil(double($count) / $columns))}]
+    set centres {}
+    for {set index 0} {$index < $count} {incr index} {
+        set column [expr {$index % $columns}]
+        set row [expr {$index / $columns}]
+        set in_row [expr {min($columns, $count - $row * $columns)}]
+        lappend centres [list [expr {[$box xMin] + ($column + 0.5) * $width / $in_row}] \
+            [expr {[$box yMin] + ($row + 0.5) * $height / $rows}]]
+    }
+    set points {}
+    foreach inst [[[ord::get_db_block] findGroup [$region getName]] getInsts] {
+        lassign [$inst getLocation] x y
+        lappend points [list $x $y]
+    }
+    for {set pass 0} {$pass < 20} {incr pass} {
+        array unset members
+        array unset x_sum
+        array unset y_sum
+        foreach point $points {
+            lassign $point x y
+            set best 0
+            set best_distance Inf
+            set index 0
+            foreach centre $centres {
+                set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            incr members($best)
+            set x_sum($best) [expr {[info exists x_sum($best)] ? $x_sum($best) + $x : $x}]
+            set y_sum($best) [expr {[info exists y_sum($best)] ? $y_sum($best) + $y : $y}]
+        }
+        set moved {}
+        set index 0
+        foreach centre $centres {
+            if {[info exists members($index)]} {
+                set centre [list [expr {double($x_sum($index)) / $members($index)}] [expr {double($y_sum($index)) / $members($index)}]]
+            }
+            lappend moved $centre
+            incr index
+        }
+        set centres $moved
+    }
+    return $centres
+}
+
+# clock port that most flops near a point use
+proc nearest_domain {region x y} {
+    set votes {}
+    foreach inst [[[ord::get_db_block] findGroup [$region getName]] getInsts] {
+        if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+        lassign [$inst getLocation] flop_x flop_y
+        if {abs($flop_x - $x) + abs($flop_y - $y) > 150 * $::dbu} continue
+        dict incr votes [clock_port $inst]
+    }
+    if {![dict size $votes]} {
+        error "no flop within 150 um of the spare cluster at [expr {$x / $::dbu}] [expr {$y / $::dbu}] in [$region getName]"
+    }
+    return [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+}
+
+proc spare_cell {master name group x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    $group addInst $inst
+    [$group getRegion] addInst $inst
+    return $inst
+}
+
+# tie nets of a cluster, at most tie_fanout loads each
+proc tie_pins {prefix kind group x y pins} {
+    set master [dict get {low sg13g2_tielo high sg13g2_tiehi} $kind]
+    set output [dict get {low L_LO high L_HI} $kind]
+    set index 0
+    for {set first 0} {$first < [llength $pins]} {incr first $::tie_fanout} {
+        set tie [spare_cell $master ${prefix}_[string range $master 7 end]_$index $group $x $y]
+        lappend ::spare_held $tie
+        set net [odb::dbNet_create [ord::get_db_block] ${prefix}_${kind}_$index]
+        [$tie findITerm $output] connect $net
+        foreach iterm [lrange $pins $first [expr {$first + $::tie_fanout - 1}]] {
+            $iterm connect $net
+        }
+        lappend ::spare_held $net
+        incr index
+    }
+}
+
+set spare_total 0
+set spare_held {}
+foreach {region_name clusters} $spare_clusters {
+    set region [$block findRegion $region_name]
+    set group [$block findGroup $region_name]
+    set cluster 0
+    foreach centre [cluster_centres $region $clusters] {
+        lassign $centre x y
+        set box [lindex [$region getBoundaries] 0]
+        set x [expr {min(max($x, [$box xMin] + 10 * $dbu), [$box xMax] - 20 * $dbu)}]
+        set y [expr {min(max($y, [$box yMin] + 10 * $dbu), [$box yMax] - 20 * $dbu)}]
+        set x [expr {round($x / $site_width) * $site_width}]
+        set y [expr {round($y / $row_height) * $row_height}]
+        set prefix spare_${region_name}_$cluster
+        set clock_net [[$block findBTerm [nearest_domain $region $x $y]] getNet]
+        set low_pins {}
+        set high_pins {}
+        foreach {master count} $spare_cluster {
+            for {set index 0} {$index < $count} {incr index} {
+                set inst [spare_cell $master ${prefix}_[string range $master 7 end]_$index $group $x $y]
+                incr spare_total
+                if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+                    lappend low_pins [$inst findITerm D]
+                    lappend high_pins [$inst findITerm RESET_B]
+                    [$inst findITerm CLK] connect $clock_net
+                    [$inst findITerm SCE] connect $scan_enable
+                    continue
+                }
+                lappend spare_held $inst
+                if {$master eq "sg13g2_antennanp"} continue
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        lappend low_pins $iterm
+                    }
+                }
+            }
+        }
+        tie_pins $prefix low $group $x $y $low_pins
+        tie_pins $prefix high $group $x $y $high_pins
+        puts [format "spare cluster %s at %.1f %.1f um, flops on %s" $prefix [expr {$x / $dbu}] [expr {$y / $dbu}] [$clock_net getName]]
+        incr cluster
+    }
+}
+
+global_connect
+
+# repair and the tree leave the spare gates, their ties and tie nets alone
+# The flops stay free, because the tree builder stops on a held sink
+# (ODB-0370).
+foreach object $spare_held {
+    $object setDoNotTouch 1
+}
+puts "spare cells: $spare_total, with their ties"
