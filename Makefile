@@ -154,6 +154,22 @@ check-floorplan: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def \
 		--def $(BUILD)/3_place.def --settings flow/settings.tcl
 
+# spare cells and prefetch counts as routed, after every repair; the bad
+# floorplan's lone spare inverter must fail it
+.PHONY: check-spares check-spares-bad
+check-spares: $(BUILD)/6_final.odb
+	$(PYTHON) scripts/check_floorplan.py --spares --floorplan $(BUILD)/2_1_floorplan.def \
+		--def $(BUILD)/6_final.def --settings flow/settings.tcl
+
+check-spares-bad:
+	@mkdir -p $(BUILD)
+	@! $(PYTHON) scripts/check_floorplan.py --spares --def tests/cases/floorplan_bad.def --settings flow/settings.tcl \
+		> $(BUILD)/spares_bad.txt
+	@grep -q "^FAIL  spare cells .*none sg13g2_inv_1 1 of 0" $(BUILD)/spares_bad.txt \
+		&& grep -q "^FAIL  spare inputs tied .*spare_packer_0_inv_1_0/A" $(BUILD)/spares_bad.txt \
+		|| { cat $(BUILD)/spares_bad.txt; echo "FAIL the misplaced, untied spare was not caught"; exit 1; }
+	@echo "PASS the misplaced, untied spare fails the spare check, as it should"
+
 # the bad case must fail, and on each of its planted faults
 BAD_CASE_FAULTS := "macro orientation" "macro keep-outs" "pin sides" "density west_cpu" "spare cells" "spare inputs tied" \
 	"prefetch counts" "scan flops" "scan chains" "routing layers"
@@ -250,7 +266,7 @@ check-xprop-bad:
 # ECO revision's layout, its signoff command, its own checks and its views.
 # Each lane writes PASS or FAIL lines to a file of its own; check-views and
 # the verdict follow once all three have ended.
-OWN_CHECKS := check-floorplan check-clock-tree check-clock-tree-bad check-scan check-scan-bad \
+OWN_CHECKS := check-floorplan check-spares check-spares-bad check-clock-tree check-clock-tree-bad check-scan check-scan-bad \
 	check-tm2 check-tm2-bad check-latency check-latency-bad check-distance check-distance-bad \
 	check-xprop check-xprop-bad check-eco-lockstep check-eco-lockstep-bad \
 	check-port-b check-port-b-bad check-floorplan-bad check-enable-fall check-enable-fall-bad

@@ -687,9 +687,11 @@ most settled function carry fewer.
 Each cluster holds the mix below. Flops, inverters and two-input gates come
 in pairs or threes because a changed term most often needs a register and
 its enable, or an inversion. The multiplexers serve as hold multiplexers
-for spare flops, whose clock runs free (below). The delay cell and the
-two buffers repair hold and slew on rewired nets, and the two diodes serve
-rerouted nets that break the antenna rule.
+for spare flops, whose clock runs free (below). The delay cells and the
+buffers repair hold and slew on rewired nets, and the two diodes serve
+rerouted nets that break the antenna rule. The functional ECO's gate-level
+patch needed 26 repair buffers besides its 71 cells (run eco-2), so each
+cluster carries two delay cells and two small buffers.
 
 ===================== ===== ======================================
 cell                  count use
@@ -708,15 +710,15 @@ sg13g2_o21ai_1        1     or-and terms
 sg13g2_a22oi_1        1     select of two sources
 sg13g2_xor2_1         1     parity, compare, count bits
 sg13g2_xnor2_1        1     parity, compare, count bits
-sg13g2_buf_2          1     fanout, slew
+sg13g2_buf_2          2     fanout, slew
 sg13g2_buf_8          1     long net to another region
-sg13g2_dlygate4sd3_1  1     hold delay
+sg13g2_dlygate4sd3_1  2     hold delay
 sg13g2_antennanp      2     antenna diode
 sg13g2_tielo          7     inputs held low, at most 8 loads each
 sg13g2_tiehi          1     resets of the spare registers held off
 ===================== ===== ======================================
 
-A cluster is 33 cells and 424.6 um2. The count follows the region's logic,
+A cluster is 35 cells and 450.0 um2. The count follows the region's logic,
 one cluster for about 1,000 cells where the function is large and
 settled, and for about 300 to 500 cells in the packer and the register
 block, whose terms change most often and whose channels are narrow. The
@@ -724,25 +726,27 @@ FIFO channels hold the pin registers of the SRAMs, whose function is fixed,
 and carry none. The cell counts are those of the global placement of run
 route-28.
 
-============ ===== ======== ===== ============
-region       cells clusters flops spare clock
-============ ===== ======== ===== ============
+============ ===== ======== ===== ===========================
+region       cells clusters flops spare clocks
+============ ===== ======== ===== ===========================
 west_cpu     8,170 8        16    clk_core
 west_dsp     8,345 8        16    clk_core
 west_mot     8,342 8        16    clk_core
 prefetch     3,756 4        8     clk_core
 packer       1,693 6        12    clk_core
 frame_output 735   1        2     clk_mac
-registers    2,767 6        12    clk_reg
-============ ===== ======== ===== ============
+registers    2,767 6        12    clk_reg (5), clk_core (1)
+============ ===== ======== ===== ===========================
 
-The 41 clusters come to 1,353 cells and 17,407 um2, 1.7% of release 1.1's
+The 41 clusters come to 1,435 cells and 18,450 um2, 1.8% of release 1.1's
 cell area of 1,015,229 um2. Within a region the clusters stand at the
 centres of groups of about equal numbers of cells (Lloyd's iterations from
 a grid over the region, on the global placement), so they follow the logic
-and not the region's box. A cluster's spare registers take the clock that
-most flops within 150 um of its centre use, which puts the register block's
-clusters on `clk_reg`.
+and not the region's box. Each clock with more than 100 flops in a region
+gets clusters in proportion to its flops, at least one, and the clusters
+with the largest share of that clock's flops within 150 um take it. The
+register block thus has one `clk_core` cluster beside the status snapshot
+and the core's copies, and five on `clk_reg`.
 
 The stage (flow/spares.tcl) runs after global placement, inside the global
 placement step, before the chains are stitched. It places each cluster at
@@ -759,14 +763,18 @@ multiplexer in front of D, holding Q while the gate's enable is low, so it
 stays timed like every other register on its leaf.
 
 The check of the placed floorplan (scripts/check_floorplan.py) counts the
-spare cells of each master in each region against this plan and checks that
-every spare input is on a spare tie net. Its bad case has a lone spare
-inverter, untied, in the wrong region.
+spare cells of each master in each region, ties included, against this plan
+and checks that every spare input is on a spare tie net. The same count runs
+on the routed base after every repair (`make check-spares`), so a spare
+register that a repair resized or a spare that moved to another region
+fails it. The bad case has a lone spare inverter, untied, outside every
+region.
 
 The spares' cost is set out in the run record of the first build with them,
 by class, against release 1.1. By the kit's Liberty each spare register
-presents about 3 fF at its clock pin (typical corner), so the 82 spare registers add about
-0.2% to the roughly 10,000 clock sinks.
+presents about 3 fF at its clock pin (typical corner), and the 82 spare
+registers add 0.8% to the 9,831 clock sinks. Their leaves run free, so
+their clock power is spent in every cycle.
 
 Functional ECO
 --------------

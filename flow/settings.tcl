@@ -54,7 +54,7 @@ set place_density 0.65
 
 # spare cells, a cluster of this mix at each centre (floorplan chapter,
 # "Spare cells")
-set spare_cluster {sg13g2_sdfrbpq_1 2 sg13g2_mux2_1 2 sg13g2_inv_1 3 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_nand3_1 1 sg13g2_nor3_1 1 sg13g2_nand4_1 1 sg13g2_nor4_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_a22oi_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_buf_2 1 sg13g2_buf_8 1 sg13g2_dlygate4sd3_1 1 sg13g2_antennanp 2}
+set spare_cluster {sg13g2_sdfrbpq_1 2 sg13g2_mux2_1 2 sg13g2_inv_1 3 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_nand3_1 1 sg13g2_nor3_1 1 sg13g2_nand4_1 1 sg13g2_nor4_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_a22oi_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_buf_2 2 sg13g2_buf_8 1 sg13g2_dlygate4sd3_1 2 sg13g2_antennanp 2}
 set spare_clusters {west_cpu 8 west_dsp 8 west_mot 8 prefetch 4 packer 6 frame_output 1 registers 6}
 
 # prefetch pending-word counts, half-perimeter of each count's registers

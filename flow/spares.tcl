@@ -66,19 +66,63 @@ proc cluster_centres {region count} {
     return $centres
 }
 
-# clock port that most flops near a point use
-proc nearest_domain {region x y} {
-    set votes {}
+# clocks of a region's clusters
+# Each clock with more than 100 flops in the region gets clusters in
+# proportion to its flops, at least one, taken by the clusters with the
+# largest share of that clock's flops within 150 um; the rest take the
+# clock that most flops near them use.
+proc cluster_clocks {region centres} {
+    set totals {}
+    set near {}
+    foreach centre $centres {
+        lappend near {}
+    }
     foreach inst [[[ord::get_db_block] findGroup [$region getName]] getInsts] {
-        if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+        if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
+        set clock [clock_port $inst]
+        dict incr totals $clock
         lassign [$inst getLocation] flop_x flop_y
-        if {abs($flop_x - $x) + abs($flop_y - $y) > 150 * $::dbu} continue
-        dict incr votes [clock_port $inst]
+        set index 0
+        foreach centre $centres {
+            lassign $centre x y
+            if {abs($flop_x - $x) + abs($flop_y - $y) <= 150 * $::dbu} {
+                set votes [lindex $near $index]
+                dict incr votes $clock
+                lset near $index $votes
+            }
+            incr index
+        }
     }
-    if {![dict size $votes]} {
-        error "no flop within 150 um of the spare cluster at [expr {$x / $::dbu}] [expr {$y / $::dbu}] in [$region getName]"
+    set clocks [lrepeat [llength $centres] {}]
+    set flops [tcl::mathop::+ {*}[dict values $totals]]
+    set ranked [lsort -stride 2 -index 1 -integer -increasing $totals]
+    foreach {clock count} [lrange $ranked 0 end-2] {
+        if {$count <= 100} continue
+        set wanted [expr {max(1, round([llength $centres] * double($count) / $flops))}]
+        set shares {}
+        set index 0
+        foreach votes $near {
+            set all [expr {[dict size $votes] ? [tcl::mathop::+ {*}[dict values $votes]] : 0}]
+            if {$all && [dict exists $votes $clock] && [lindex $clocks $index] eq ""} {
+                lappend shares [list $index [expr {double([dict get $votes $clock]) / $all}]]
+            }
+            incr index
+        }
+        foreach share [lrange [lsort -real -decreasing -index 1 $shares] 0 [expr {$wanted - 1}]] {
+            lset clocks [lindex $share 0] $clock
+        }
     }
-    return [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    set index 0
+    foreach votes $near {
+        if {[lindex $clocks $index] eq ""} {
+            if {![dict size $votes]} {
+                error "no flop within 150 um of spare cluster $index in [$region getName]"
+            }
+            lset clocks $index [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        }
+        incr index
+    }
+    return $clocks
 }
 
 proc spare_cell {master name group x y} {
@@ -113,16 +157,19 @@ set spare_held {}
 foreach {region_name clusters} $spare_clusters {
     set region [$block findRegion $region_name]
     set group [$block findGroup $region_name]
-    set cluster 0
+    set box [lindex [$region getBoundaries] 0]
+    set centres {}
     foreach centre [cluster_centres $region $clusters] {
         lassign $centre x y
-        set box [lindex [$region getBoundaries] 0]
         set x [expr {min(max($x, [$box xMin] + 10 * $dbu), [$box xMax] - 20 * $dbu)}]
         set y [expr {min(max($y, [$box yMin] + 10 * $dbu), [$box yMax] - 20 * $dbu)}]
-        set x [expr {round($x / $site_width) * $site_width}]
-        set y [expr {round($y / $row_height) * $row_height}]
+        lappend centres [list [expr {round($x / $site_width) * $site_width}] [expr {round($y / $row_height) * $row_height}]]
+    }
+    set cluster 0
+    foreach centre $centres clock [cluster_clocks $region $centres] {
+        lassign $centre x y
         set prefix spare_${region_name}_$cluster
-        set clock_net [[$block findBTerm [nearest_domain $region $x $y]] getNet]
+        set clock_net [[$block findBTerm $clock] getNet]
         set low_pins {}
         set high_pins {}
         foreach {master count} $spare_cluster {

@@ -452,13 +452,22 @@ def check_spares(report, design, floorplan, macros, settings):
     dbu = design["dbu"]
     mix = dict(pairs(settings["spare_cluster"]))
     clusters = dict(pairs(settings["spare_clusters"]))
+
+    # ties of a cluster: its inputs held low and its resets held off
+    held_low = sum(count * sum(1 for pin, entry in macros[master]["pins"].items()
+                               if entry.get("direction") == "INPUT" and pin not in ("CLK", "SCD", "SCE", "RESET_B"))
+                   for master, count in mix.items() if master != "sg13g2_antennanp")
+    held_high = sum(count for master, count in mix.items() if "RESET_B" in macros[master]["pins"])
+    fanout = int(settings["tie_fanout"])
+    mix["sg13g2_tielo"] = -(-held_low // fanout)
+    mix["sg13g2_tiehi"] = -(-held_high // fanout)
     regions = floorplan["regions"] or design["regions"]
     counted = defaultdict(lambda: defaultdict(int))
     untied = []
     tie_nets = {name for name in design["nets"] if name.startswith("spare_")}
     pins_on_ties = {connection for name in tie_nets for connection in design["nets"][name]}
     for name, component in design["components"].items():
-        if not name.startswith("spare_") or component["master"].startswith("sg13g2_tie"):
+        if not name.startswith("spare_"):
             continue
         box = box_of(component, macros, dbu)
         point = centre(box)
@@ -634,6 +643,7 @@ def main():
     parser.add_argument("--floorplan", help="DEF written at the floorplan, for utilization (default: --def)")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", nargs="*", default=None, help="LEF files (default: the kit's)")
+    parser.add_argument("--spares", action="store_true", help="the spare cells and the prefetch counts only")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -644,6 +654,11 @@ def main():
     floorplan["sites"] = sites
 
     report = Report()
+    if arguments.spares:
+        check_spares(report, design, floorplan, macros, settings)
+        check_counts(report, design, macros, settings)
+        print(f"spare check: {report.failed} failed")
+        return 1 if report.failed else 0
     check_outline(report, floorplan, macros, settings)
     found = find_macros(design, macros)
     if check_macros(report, design, macros, settings, found):

@@ -28,7 +28,7 @@ COMPONENTS 14 ;
     - u_capture_cpu.first_reg sg13g2_sdfrbpq_1 + PLACED ( 0 0 ) N + REGION west_cpu ;
     - u_frame_out.second_reg sg13g2_sdfrbpq_1 + PLACED ( 4800 0 ) N + REGION west_cpu ;
     - u_regs.plain_reg sg13g2_dfrbpq_1 + PLACED ( 1500000 3780 ) N ;
-    - spare_packer_0_inv_1_0 sg13g2_inv_1 + PLACED ( 9600 0 ) N + REGION west_cpu ;
+    - spare_packer_0_inv_1_0 sg13g2_inv_1 + PLACED ( 1504800 3780 ) N ;
     - u_prefetch_cpu_rd.pending_words\[0\]_reg sg13g2_sdfrbpq_1 + PLACED ( 1500000 200000 ) N ;
     - u_prefetch_cpu_rd.pending_words\[9\]_reg sg13g2_sdfrbpq_1 + PLACED ( 1700000 500000 ) N ;
 END COMPONENTS
