@@ -379,3 +379,149 @@ slots on the gates that take the nine new flops.
        revision's bench through `signoff` (test-eco). The layout ECO stage,
        its `[frozen]` table and its 200-cell check are open.
      - the CI log; open for the layout.
+
+Spare cells
+-----------
+
+The spare-cell plan (floorplan chapter, "Spare cells") was reviewed in the
+same way, from the requirements, the plan, the specification, the
+interface chapter and the flow's settings, before the first build with
+spares. The review worked four cases through it: the functional ECO's close
+term through the packer loop between the frame buffers, a settings bit from
+the register block to a compressor, a hold miss on a rewired net and an
+antenna on a long rerouted net. It found no fault in the cluster arithmetic,
+the tie fanout, the number of packer and register-block spares that the
+idle close needs, the timing of the idle counter outside the loop, the
+crossing bound over 1 to 2.3 mm, the hold multiplexer's behaviour in
+functional and shift mode, or the region densities with spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-1
+     - The plan placed spares but had no stage that makes a patch from them.
+       The functional ECO's stage adds, legalizes and resizes cells and
+       inserts diodes, all of which a metal-only revision forbids, and
+       nothing mapped patch cells onto spares or proved that only wires
+       and vias changed.
+     - serious
+     - A metal-only stage (flow/eco_metal.tcl) maps the patch onto the
+       spare mix, assigns each cell to a spare by location and timing,
+       rewires and reroutes the touched nets only, and stops before routing
+       when a master runs out. `btu_metal` keeps `base_layers` and the
+       grid's layers in its frozen check, and the run record lists the
+       masks that changed.
+     - the `btu_metal` build and its sign-off; the stage's bad case.
+   * - SP-2
+     - At the clusters, the idle-close term sits 56 um from its best place
+       on average and up to 112 um in the packer's channel, and adds two
+       drive-1 stages to the one-cycle grant and mark loop: about 0.3 to
+       0.5 ns against +0.268 ns of base slack, with no resizing or repair
+       buffers allowed.
+     - serious
+     - A hook in the base RTL (a spare input on the close term) was not
+       taken: the base RTL is frozen, and the hook would change the base
+       netlist inside the loop. The stage assigns the loop's cells first,
+       to the nearest spares, and uses the clusters' `sg13g2_buf_8` on
+       long nets.
+     - setup of the `btu_metal` build at its worst packer endpoints.
+   * - SP-3
+     - A spare register standing in for a gated one needs a hold
+       multiplexer whose select is the clock gate's enable. Six idle-count
+       registers over three clusters add about 7 pins and 400 um of wire
+       to the packer gate's enable, about 0.4 ns on a drive-1 net timed
+       against the gate's early clock.
+     - serious
+     - Moving a spare register's clock pin to a gated leaf would change
+       the tree's sinks, which the frozen check keeps. The stage takes the
+       enable through a spare buffer when its extra load would slow it,
+       and the gate's enable paths are read on the build.
+     - the clock-gating checks of the `btu_metal` build's sign-off.
+   * - SP-4
+     - A settings bit from the register block to a west compressor runs
+       1.1 to 2.3 mm. The wire meets the crossing bound, but 400 fF is over
+       the limit of a drive-1 output, and the register block had no
+       `clk_core` spares for the core's copies beside the status
+       snapshot.
+     - serious
+     - The register block's clusters share their clocks by their flops,
+       which gives it one `clk_core` cluster. A long net takes a spare
+       `sg13g2_buf_8` at its source. Reserved settings bits carried in the
+       base were not taken, because they change the interface.
+     - the floorplan check (clocks by cluster in the stage's log); no
+       build has made such a change.
+   * - SP-5
+     - The packer's six clusters held six delay cells and twelve buffers
+       in all, where the idle close needed 26 repair buffers in run eco-2,
+       and the plan said nothing of what the stage does when they run
+       out.
+     - serious
+     - Each cluster carries two delay cells and two `sg13g2_buf_2`. The
+       stage takes the nearest free spare of a kind, from farther clusters
+       when the near ones are used, and stops with a message when none is
+       left.
+     - the floorplan check's count; hold of the `btu_metal` build at the
+       fast corner.
+   * - SP-6
+     - A long rerouted net on Metal5 into a base gate far from any
+       cluster can break the antenna rule with no diode in reach, and the
+       plan stated no routing rule.
+     - minor
+     - The stage routes the touched nets on Metal2 to Metal4 and connects
+       a spare diode where a net still fails.
+     - the antenna check of the `btu_metal` build's sign-off.
+   * - SP-7
+     - The cost statement gave 0.2% for the spare registers' share of
+       clock sinks (it is 0.8%) and no leakage or leaf-buffer figure.
+     - minor
+     - Corrected; area, leakage and clock power of the spares come from
+       the first build with spares, by class.
+     - the run record of that build.
+   * - SP-8
+     - The spare registers are not dont_touch, so a repair could resize
+       them and no later check would see it.
+     - minor
+     - They stay unmarked, because the scan order and hold repair after
+       the tree reconnect their scan pins, which a held instance refuses.
+       `make check-spares` counts the spares by master on the routed base
+       after every repair.
+     - `make check-spares` and its bad case.
+   * - SP-9
+     - The FIFO channels and the unassigned east area have no spares,
+       and the frame output has one cluster.
+     - minor
+     - The FIFO channels hold the SRAMs' pin registers and pointers,
+       whose function is fixed, and are left without spares; a change
+       there is out of reach of a metal-only revision. The register
+       block's `clk_core` cluster is added (SP-4).
+     - the plan's table; no further test.
+   * - SP-10
+     - A crossing between two spare registers matches none of the
+       crossings that the configuration names by register.
+     - minor
+     - The `btu_metal` configuration names the spare registers that take
+       the new registers' places, from the stage's list.
+     - the crossings check of the `btu_metal` build's sign-off.
+   * - SP-11
+     - A spare register used as a synchronizer's first stage also drives
+       the next flop's scan input, which the crossing rules forbid.
+     - minor
+     - Not fixed. No planned change needs a new synchronizer; each
+       cluster's two registers are not kept next to each other in the
+       chains.
+     - listed as a known gap.
+   * - SP-12
+     - The floorplan check counted spares by master but not their ties,
+       and only on the placed base.
+     - minor
+     - Ties are counted from the mix and the tie fanout, and the count
+       runs on the routed base too (SP-8). A check of each spare
+       register's clock, of its place in the chains and of the distance
+       from each cell to a cluster was not added.
+     - `make check-floorplan`, `make check-spares` and their bad cases.
