@@ -180,6 +180,13 @@ CONTROL.ENABLE or a channel enable rises    the channel's first record is       
                                             preceded by a time record
 =========================================== ==================================== ====================
 
+When an event queued before the enable fell is coded after it rose, its
+record is the channel's first record after the rise and carries the time
+record, and the first event sampled after the rise gets none for this cause.
+The compressor clears its time-record state when the enable changes and
+cannot tell how long a queued event has waited, so the time record goes to
+the next record that it codes.
+
 Tracing
 ~~~~~~~
 

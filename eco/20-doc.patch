@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-27 06:09:34.534470962 +0000
-+++ b/doc/interface.rst	2026-12-27 06:09:34.550030931 +0000
+--- a/doc/interface.rst	2026-12-29 02:46:17.413956543 +0000
++++ b/doc/interface.rst	2026-12-29 02:46:17.420026354 +0000
 @@ -132,8 +132,9 @@
  0      ENABLE           0     tracing enabled
  1      FLUSH            0     write 1 to request a flush; reads 1 while a
@@ -13,7 +13,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  13:8   CHANNEL_ENABLE   0x3F  one bit per channel
  18:16  RESPONSE_ENABLE  0x7   one bit per port: trace responses
  ====== ================ ===== ===============================================
-@@ -229,6 +230,14 @@
+@@ -236,6 +237,14 @@
  payload equals the limit                    frame closes, reason full            next cycle
  granted record does not fit                 frame closes, reason full; record    next cycle
                                              opens the next frame
@@ -28,7 +28,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  payload limit changed while a frame is      the new limit applies to the next    at most 1 us
  open                                        record granted; if the payload
                                              already exceeds it, the frame
-@@ -240,6 +249,11 @@
+@@ -247,6 +256,11 @@
  both buffers closed and unsent              packer waits; FIFOs fill             none
  =========================================== ==================================== ====================
  
@@ -40,7 +40,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Flush
  ~~~~~
  
-@@ -248,8 +262,7 @@
+@@ -255,8 +269,7 @@
  =========================================== ==================================== ====================
  write CONTROL.FLUSH = 1                     FLUSH reads 1 until every record     none
                                              published before the write has left
@@ -50,7 +50,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  flush with nothing to send                  FLUSH returns to 0                   at most 1 us
  flush while both buffers belong to the      flush stays pending until a buffer   none
  output                                      is free and the frame has closed
-@@ -273,7 +286,8 @@
+@@ -280,7 +293,8 @@
                                              output are finished
  rst_core_n released                         tracing resumes after the settings   at most 2 us
                                              are copied again; sequence numbers
@@ -61,8 +61,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  rst_reg_n released                          registers hold reset values and the  at most 1 us
                                              core uses them
 diff -ruN a/doc/specification.rst b/doc/specification.rst
---- a/doc/specification.rst	2026-12-27 06:09:34.534639297 +0000
-+++ b/doc/specification.rst	2026-12-27 06:09:42.557592573 +0000
+--- a/doc/specification.rst	2026-12-29 02:46:17.414022988 +0000
++++ b/doc/specification.rst	2026-12-29 02:46:17.420432034 +0000
 @@ -12,7 +12,10 @@
  SRAMs. The behaviour seen at the ports and registers, with every cause, effect
  and delay that a testbench checks, is given in the interface description
@@ -75,7 +75,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Overview
  --------
-@@ -243,7 +246,9 @@
+@@ -252,7 +255,9 @@
  frame buffer is free. The packer first writes the seven header words, then the
  records. A frame closes when its payload equals the payload limit, or when the
  granted record does not fit in the rest of it (the record then opens the next
@@ -86,7 +86,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  the payload word count, the close reason and the lost flag, then hands the
  buffer to the frame output. This costs one cycle per frame. The payload limit
  is `PAYLOAD_LIMIT` clamped to 3 to 371 words, so a frame holds at most 378
-@@ -256,9 +261,33 @@
+@@ -265,9 +270,33 @@
  
  Flush. A flush request marks, for each FIFO, the records published before
  it. The flush completes when every marked record has been written into a frame
@@ -123,7 +123,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Frame output
  ~~~~~~~~~~~~
-@@ -349,7 +378,7 @@
+@@ -358,7 +387,7 @@
  first byte on the wire. A frame is seven header words followed by up to the
  payload limit (3 to 371 words) of records. A frame closed by a flush, or
  because the next record does not fit, can hold fewer words than the limit,
@@ -132,7 +132,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  ====== ==================================================================
  word   content (bytes in wire order)
-@@ -369,9 +398,9 @@
+@@ -378,9 +407,9 @@
  the address. The sequence number counts frames closed since the core reset,
  from 0. The open timestamp is the timestamp of the cycle in which header word
  0 is written. Close reasons: 1 full (limit reached or next record does not
@@ -145,7 +145,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Registers
  ---------
-@@ -460,7 +489,9 @@
+@@ -469,7 +498,9 @@
  rst_core_n       Empties the queues, compressors and FIFOs, discards the open
                   frame and any closed buffer that the output has not begun to
                   read (a frame being read is finished), clears drop counters,
@@ -156,7 +156,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
                   request that is already pending, raises configuration wanted
                   and keeps capture off until a full copy of the settings has
                   loaded. Reuses a buffer only when its reading and sent levels
-@@ -469,10 +500,12 @@
+@@ -478,10 +509,12 @@
                   `fs_tlast`). Afterwards the output sends every buffer whose full
                   level is still high again from its first word, oldest first, so
                   a frame can be repeated; the analyzer drops a repeated sequence
