@@ -578,6 +578,7 @@ package btu_tb_pkg;
     longint time_value;
     longint last_ts;
     longint last_event_cycle;
+    longint time_coded_by;
     int records_since_time;
     logic [31:0] analyzer_address[8];
     logic [7:0] analyzer_length[8];
@@ -606,6 +607,7 @@ package btu_tb_pkg;
       seen_time = 0;
       time_pending = 0;
       last_event_cycle = -1;
+      time_coded_by = -1;
       records_since_time = 0;
       analyzer_pointer = 0;
       model_pointer = 0;
@@ -963,6 +965,7 @@ package btu_tb_pkg;
       bit interval_sure;
       bit must;
       bit may;
+      longint window_start;
       longint delta;
       longint base;
 
@@ -1001,6 +1004,7 @@ package btu_tb_pkg;
         if (cs.time_pending) fail($sformatf("channel %0d: two time records in a row", r.channel));
         cs.time_pending = 1;
         cs.time_value = {w0[15:0], w1};
+        cs.time_coded_by = stream_cycle;
         if (r.channel == trace_channel || trace_channel >= CHANNELS) $display("trace channel %0d time %0d", r.channel, cs.time_value);
         record_ts = cs.time_value;
         for (int i = 0; i < 8; i++) cs.analyzer_valid[i] = 0;
@@ -1108,9 +1112,13 @@ package btu_tb_pkg;
         end else if (!interval_sure) begin
           may = 1;
         end
-        // the rule applies when the event is coded, which can be long after its handshake
+        // The rule applies when the event is coded, which can be long after its handshake. A
+        // reopening's time record goes to the first record coded after it, which can be an older
+        // queued event, so the window opens no earlier than the last time record. That record was
+        // coded before its frame began on the stream.
         if (cs.last_event_cycle >= 0) begin
-          if (settings.closed_between(r.channel, cs.last_event_cycle, e.cycle) == 2) must = 1;
+          window_start = (cs.time_coded_by > cs.last_event_cycle) ? cs.time_coded_by : cs.last_event_cycle;
+          if (settings.closed_between(r.channel, window_start, e.cycle) == 2) must = 1;
           if (settings.closed_between(r.channel, cs.last_event_cycle, arrival_cycle) > 0) may = 1;
         end
         if (r.time_before && !must && !may)
