@@ -1,6 +1,6 @@
 diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
---- a/tb/btu_tb.sv	2026-12-27 14:26:04.852039467 +0000
-+++ b/tb/btu_tb.sv	2026-12-27 14:52:05.360345880 +0000
+--- a/tb/btu_tb.sv	2026-12-29 02:45:46.318965051 +0000
++++ b/tb/btu_tb.sv	2026-12-29 02:45:46.322390272 +0000
 @@ -229,10 +229,12 @@
    bit predict_drops;
    int handshakes;
@@ -84,7 +84,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      final_check();
    endtask
  
-@@ -1708,10 +1720,15 @@
+@@ -1717,10 +1729,15 @@
    endtask
  
    task automatic random_settings(output settings_t s);
@@ -101,7 +101,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      for (int k = 0; k < 6; k++) begin
        s.filter_base[k] = $urandom & 32'hF000_0000;
        s.filter_limit[k] = s.filter_base[k] + ($urandom & 32'h3FFF_FFFF);
-@@ -1865,6 +1882,7 @@
+@@ -1874,6 +1891,7 @@
        directed_events();
        flush_check();
      end
@@ -109,7 +109,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      final_check();
    endtask
  
-@@ -1932,6 +1950,419 @@
+@@ -1941,6 +1959,419 @@
      wait_settings();
    endtask
  
@@ -530,8 +530,8 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
    initial begin
      errors = 0;
 diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
---- a/tb/btu_tb_pkg.sv	2026-12-27 14:26:04.852171805 +0000
-+++ b/tb/btu_tb_pkg.sv	2026-12-27 14:26:04.860327458 +0000
+--- a/tb/btu_tb_pkg.sv	2026-12-29 02:45:46.319086708 +0000
++++ b/tb/btu_tb_pkg.sv	2026-12-29 02:45:46.322237807 +0000
 @@ -19,6 +19,11 @@
    // close reasons
    localparam int CLOSE_FULL = 1;
@@ -572,7 +572,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
      function bit header_allowed(longint cycle, logic [31:0] w0, logic [31:0] w1, logic [31:0] w2, logic [31:0] w3);
        int low;
        int high;
-@@ -623,6 +640,21 @@
+@@ -625,6 +642,21 @@
      endfunction
    endclass
  
@@ -594,7 +594,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
    class epoch_check;
      channel_check channel[CHANNELS];
      longint release_cycle;
-@@ -747,8 +779,11 @@
+@@ -749,8 +781,11 @@
      int records[4];
      int flush_frames;
      int full_frames;
@@ -606,7 +606,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
  
      function new();
        settings = new();
-@@ -767,8 +802,10 @@
+@@ -769,8 +804,10 @@
        for (int k = 0; k < 4; k++) records[k] = 0;
        flush_frames = 0;
        full_frames = 0;
@@ -617,7 +617,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
      endfunction
  
      function void start_epoch();
-@@ -796,6 +833,7 @@
+@@ -798,6 +835,7 @@
      function void clear_phase_counts();
        flush_frames = 0;
        full_frames = 0;
@@ -625,7 +625,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
        exact_frames = 0;
        largest_full = 0;
      endfunction
-@@ -1153,8 +1191,9 @@
+@@ -1161,8 +1199,9 @@
        return 0;
      endfunction
  
@@ -636,7 +636,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
        int e;
        int seq;
        int count;
-@@ -1210,7 +1249,17 @@
+@@ -1218,7 +1257,17 @@
        if (count != size - 7) fail($sformatf("frame %0d states %0d payload words but carries %0d", seq, count, size - 7));
        if (reason == CLOSE_FLUSH) flush_frames++;
        else if (reason == CLOSE_FULL) full_frames++;
@@ -654,7 +654,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
  
        ordered = ep.offset_known && open_ts + ep.offset >= order_from && open_ts + ep.offset <= order_to;
        if (!ordered) order_last = -1;
-@@ -1237,6 +1286,10 @@
+@@ -1245,6 +1294,10 @@
          take_record(ep, words[position], (n > 1) ? words[position + 1] : 32'h0,
                      (n > 2) ? words[position + 2] : 32'h0, arrival_cycle, ts);
          if (first_ts < 0) first_ts = ts;
@@ -665,7 +665,7 @@ diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
          position += n;
        end
        if (lost_flag != lost_seen) fail($sformatf("frame %0d lost flag %0d, records say %0d", seq, lost_flag, lost_seen));
-@@ -1246,6 +1299,13 @@
+@@ -1254,6 +1307,13 @@
                         ep.fit_room, first_words));
        ep.fit_pending = 0;
  

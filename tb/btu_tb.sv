@@ -1703,8 +1703,17 @@ module btu_tb;
     push_address(0, 0, 0, 32'h4F00_1000, 8'd0, 6'd2);
     wait_lanes();
     tready_mode = 0;
+
+    // The oldest of the four events queued across the closure takes the time record of the
+    // reopening, so the new event after them and the probe have none.
+    wait_stream_idle();
+    push_address(0, 0, 0, 32'h4F00_2000, 8'd0, 6'd3);
+    wait_lanes();
     final_check();
     if (sb.newest().channel[0].drops < DROP_COUNT_MAX) fail("the stall did not saturate the drop counter");
+    if (sb.newest().channel[0].records_since_time != 6)
+      fail($sformatf("channel 0 coded %0d records since its last time record, expected the four queued across the closure, the new event and the probe",
+                     sb.newest().channel[0].records_since_time));
   endtask
 
   task automatic random_settings(output settings_t s);
