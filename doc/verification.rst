@@ -35,12 +35,53 @@ flush            flush with nothing to send, while both buffers are full, and
                  at the payload limits 0, 2, 3, 371 and 372; in every run a
                  frame closes for flush only while a flush is pending, at most
                  one for each write
-stall            a stalled stream that fills both frame buffers and a FIFO
+stall            a stalled stream that fills both frame buffers and a FIFO,
+                 tracing stopped and started while events wait in that FIFO's
+                 queue, then a new event on the channel
 resets           each reset alone in mid-traffic, at its minimum length
 reset_settings   a core reset in each cycle of a settings transfer
 reset_buffers    core and MAC resets in each cycle of a buffer hand-over
 resets seed 3    the resets run with another random draw
 ================ ==============================================================
+
+Time records after a closure
+----------------------------
+
+The first record that a channel codes after its enable rises is preceded by a
+time record, and that record can belong to an event queued before the enable
+fell (HASE-BTU interface, section "Settings"). The testbench cannot see when a
+record is coded, so it demands a time record ahead of an event only when the
+channel was closed for certain after the later of two cycles: the previous
+event's handshake, and the cycle at which the frame holding the channel's last
+time record began on the stream, since that time record was coded before then.
+Where the closure may have come later, the time record is allowed but not
+demanded. A time record coded before the closure whose frame left after the
+closure began therefore also lifts the demand for the next event.
+
+The stall run reaches the case. Four events of the `cpu` read channel wait in
+its queue behind the full FIFO while tracing is stopped and started again. Once
+the stream runs, the oldest of them takes the time record of the reopening,
+and a new event follows. The run requires six records on that channel since
+its last time record (the four queued events, the new event and the final
+probe), so it fails if the case is not reached. Run `test=stall` with the
+testbench of commit f49630f and the scoreboard (tb/btu_tb_pkg.sv) of commit
+3ee43f2, which opened the window at the previous handshake alone, reports::
+
+    error at 644124.700 ns: channel 0: no time record before address 0x4f002000 len 0 id 3 at cycle 73469 after 4 event records (interval 256)
+    BENCH FAIL (1 errors)
+
+The same run passes with the scoreboard of commit e350590. The reset run with
+its draws shifted by one (the settings draw of the first ECO bench patch,
+commit 7ee0170, put into the base testbench) failed at seed 2 from a zero
+start with the old scoreboard, on a response record of channel 0 at cycle
+21756, and passes at seeds 1 to 5 with the new one. That variant is not
+committed, and the committed reset runs keep their seeds.
+
+`make test-bench` on commit f49630f passed the bench (all twelve runs),
+coverage (799 of 801 lines, 379 of 380 branches) and mutants (26 of 30, and 20
+of 20 in control logic). Every drawn mutant fell as on commit 3ee43f2, with the
+same run catching it and the same four survivors, so the new event adds no
+kill.
 
 Own benches and checks
 ----------------------

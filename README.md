@@ -43,8 +43,17 @@ the lock and the record among them) and for `btu_eco` (31 passed).
 signoff/pending is empty. Figures in this section come from route-28
 unless they name another run; runs/route-28.rst gives every `signoff`
 figure against release 1.0 and the cells, area and power by class.
-Commits after f3b6076 change the records, the README and the
-documentation only.
+Commits after f3b6076 change the records, the README, the documentation
+and the testbench, whose scoreboard now opens its time-record window after
+a channel closure at the channel's last time record, and whose stall run
+reaches that case (verification plan, "Time records after a closure"), and
+the ECO's bench and document patches, regenerated with the same content
+where their context moved. The RTL, constraints and flow are unchanged. `make test-bench` on commit
+f49630f passed the bench, coverage (99.75% of lines, 99.74% of branches)
+and mutants (26 of 30, 20 of 20 in control), the same figures and survivors
+as on commit 3ee43f2, and on it `make check-eco-lockstep` matched both
+revisions on seeds 1 to 3 and `make test-eco` passed. The gate-level runs
+of the bench and `make signoff` have not been repeated with it.
 
 Release 1.1 keeps release 1.0's RTL, outline (2196.00 x 1689.66 um), pins,
 constraints, limits and repair margins, and spends less power and area:
@@ -234,17 +243,17 @@ in 687 s; the commit after 2f3c083 changes this sentence only.
   default). Seeds 3, 4, 7 and 8 used to trip the compressor's latency
   assertion, a fault of the frozen RTL that the compressor fix (design
   review CR-3) removed.
-- The bench's scoreboard demands a time record before an event whenever
-  the channel was certainly closed between the previous event's handshake
-  and this one. When the time record that the closure causes is spent on an
-  older event still queued across the closure, the next event rightly has
-  none, and the scoreboard reports "no time record before response". The
-  reset run shows it when its random draws are shifted by one (a draw was
-  added per settings write in a first version of the ECO bench patch), at
-  seed 2 and from a zero start, with the compressor before and after its
-  fix CR-3 alike. No committed run reaches the case. A scoreboard that opens
-  the window at the later of the previous handshake and the last time
-  record passed the shifted run at seeds 1 to 5; it is not applied.
+- The bench's scoreboard cannot see when a record is coded, so after a
+  channel closure it demands a time record only where the closure came
+  after the previous event's handshake and after the stream start of the
+  frame holding the channel's last time record (verification plan, "Time
+  records after a closure"). A time record coded before the closure whose
+  frame left after it began lifts the demand for the next event, which may
+  then carry a time record or not. The scoreboard before commit e350590
+  opened the window at the previous handshake alone and failed an event
+  whose time record an older queued event had taken; the stall run now
+  reaches that case, and the scoreboard of 3ee43f2 fails it with "no time
+  record before address 0x4f002000" at 644124.7 ns.
 - The bench's flush windows end at the first read that finds FLUSH at 0, so
   in runs that do not poll (random flush writes in `regs`) a second frame
   closed for flush is caught by the count per write only.
