@@ -151,6 +151,7 @@ foreach inst [$block getInsts] {
         dict set count_members($unit) $inst 1
     }
 }
+set count_blocks {}
 foreach unit [lsort [array names count_members]] {
     set members $count_members($unit)
     set registers [dict keys $members]
@@ -213,11 +214,34 @@ foreach unit [lsort [array names count_members]] {
     }
     set span [expr {([tcl::mathfunc::max {*}$x_span] - [tcl::mathfunc::min {*}$x_span] \
         + [tcl::mathfunc::max {*}$y_span] - [tcl::mathfunc::min {*}$y_span]) / double($dbu)}]
-    set x [expr {min(max([median $xs], [$prefetch_box xMin]), [$prefetch_box xMax] - 10 * $dbu)}]
-    set y [expr {min(max([median $ys], [$prefetch_box yMin]), [$prefetch_box yMax] - 10 * $dbu)}]
+    set x [expr {min(max([median $xs], [$prefetch_box xMin] + 30 * $dbu), [$prefetch_box xMax] - 30 * $dbu)}]
+    set y [expr {min(max([median $ys], [$prefetch_box yMin] + 30 * $dbu), [$prefetch_box yMax] - 30 * $dbu)}]
+    # Laid in rows 32 um wide downwards from the median, so that the
+    # legalizer moves them little. Two counts with one median (the read and
+    # write buffers of a port) go one beside the other, in y.
+    foreach taken $count_blocks {
+        lassign $taken taken_x taken_y
+        if {abs($taken_x - $x) < 32 * $dbu && abs($taken_y - $y) < 40 * $dbu} {
+            set y [expr {$taken_y - 40 * $dbu}]
+            if {$y < [$prefetch_box yMin] + 30 * $dbu} {
+                set y [expr {$taken_y + 40 * $dbu}]
+            }
+        }
+    }
+    lappend count_blocks [list $x $y]
     set prefetch_region [$block findRegion prefetch]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set left [expr {round($x - 16 * $dbu)}]
+    set cursor_x $left
+    set cursor_y [expr {round($y / $row_height) * $row_height}]
     foreach inst [dict keys $members] {
-        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        set width [[$inst getMaster] getWidth]
+        if {$cursor_x + $width > $left + 32 * $dbu} {
+            set cursor_x $left
+            incr cursor_y -$row_height
+        }
+        $inst setLocation $cursor_x $cursor_y
+        incr cursor_x $width
         if {[$inst getRegion] ne $prefetch_region} {
             if {[$inst getRegion] ne "NULL"} {
                 [$inst getRegion] removeInst $inst

@@ -125,8 +125,20 @@ proc cluster_clocks {region centres} {
     return $clocks
 }
 
+# Cells of a cluster are laid in rows 24 um wide around its centre, so
+# that the legalizer moves them little: piled on one point, a cluster in the
+# frame output's 70 um strip spread into the packer's channel.
 proc spare_cell {master name group x y} {
+    global block_x block_y block_width
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    set width [[$inst getMaster] getWidth]
+    if {$block_x + $width > $x + $block_width / 2} {
+        set block_x [expr {$x - $block_width / 2}]
+        set block_y [expr {$block_y + [[$inst getMaster] getHeight]}]
+    }
+    set x $block_x
+    set y $block_y
+    set block_x [expr {$block_x + $width}]
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     $group addInst $inst
@@ -161,14 +173,17 @@ foreach {region_name clusters} $spare_clusters {
     set centres {}
     foreach centre [cluster_centres $region $clusters] {
         lassign $centre x y
-        set x [expr {min(max($x, [$box xMin] + 10 * $dbu), [$box xMax] - 20 * $dbu)}]
-        set y [expr {min(max($y, [$box yMin] + 10 * $dbu), [$box yMax] - 20 * $dbu)}]
+        set x [expr {min(max($x, [$box xMin] + 25 * $dbu), [$box xMax] - 25 * $dbu)}]
+        set y [expr {min(max($y, [$box yMin] + 25 * $dbu), [$box yMax] - 25 * $dbu)}]
         lappend centres [list [expr {round($x / $site_width) * $site_width}] [expr {round($y / $row_height) * $row_height}]]
     }
     set cluster 0
     foreach centre $centres clock [cluster_clocks $region $centres] {
         lassign $centre x y
         set prefix spare_${region_name}_$cluster
+        set block_width [expr {24 * $dbu}]
+        set block_x [expr {$x - $block_width / 2}]
+        set block_y [expr {$y - 2 * $row_height}]
         set clock_net [[$block findBTerm $clock] getNet]
         set low_pins {}
         set high_pins {}
