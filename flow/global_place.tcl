@@ -216,27 +216,34 @@ foreach unit [lsort [array names count_members]] {
         + [tcl::mathfunc::max {*}$y_span] - [tcl::mathfunc::min {*}$y_span]) / double($dbu)}]
     set x [expr {min(max([median $xs], [$prefetch_box xMin] + 30 * $dbu), [$prefetch_box xMax] - 30 * $dbu)}]
     set y [expr {min(max([median $ys], [$prefetch_box yMin] + 30 * $dbu), [$prefetch_box yMax] - 30 * $dbu)}]
-    # Laid in rows 32 um wide downwards from the median, so that the
-    # legalizer moves them little. Two counts with one median (the read and
-    # write buffers of a port) go one beside the other, in y.
+    # Laid in rows 48 um wide, centred on the median and kept inside the
+    # region, so that the legalizer moves them little. Two counts with one
+    # median (the read and write buffers of a port) go one above the other.
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set block_width [expr {48 * $dbu}]
+    set total_width 0
+    foreach inst [dict keys $members] {
+        incr total_width [[$inst getMaster] getWidth]
+    }
+    set block_height [expr {(int($total_width / $block_width) + 2) * $row_height}]
     foreach taken $count_blocks {
         lassign $taken taken_x taken_y
-        if {abs($taken_x - $x) < 32 * $dbu && abs($taken_y - $y) < 40 * $dbu} {
-            set y [expr {$taken_y - 40 * $dbu}]
-            if {$y < [$prefetch_box yMin] + 30 * $dbu} {
-                set y [expr {$taken_y + 40 * $dbu}]
+        if {abs($taken_x - $x) < $block_width && abs($taken_y - $y) < $block_height + 10 * $dbu} {
+            set y [expr {$taken_y - $block_height - 10 * $dbu}]
+            if {$y - $block_height / 2 < [$prefetch_box yMin] + 20 * $dbu} {
+                set y [expr {$taken_y + $block_height + 10 * $dbu}]
             }
         }
     }
+    set y [expr {min(max($y, [$prefetch_box yMin] + 20 * $dbu + $block_height / 2), [$prefetch_box yMax] - 20 * $dbu - $block_height / 2)}]
     lappend count_blocks [list $x $y]
     set prefetch_region [$block findRegion prefetch]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set left [expr {round($x - 16 * $dbu)}]
+    set left [expr {round($x - $block_width / 2)}]
     set cursor_x $left
-    set cursor_y [expr {round($y / $row_height) * $row_height}]
+    set cursor_y [expr {round(($y + $block_height / 2) / $row_height - 1) * $row_height}]
     foreach inst [dict keys $members] {
         set width [[$inst getMaster] getWidth]
-        if {$cursor_x + $width > $left + 32 * $dbu} {
+        if {$cursor_x + $width > $left + $block_width} {
             set cursor_x $left
             incr cursor_y -$row_height
         }
