@@ -173,6 +173,14 @@ rst_mac_n   east  clk_mac   16 clk_mac cycles (128 ns)    8.0
 rst_reg_n   south clk_reg   8 clk_reg cycles (160 ns)     20.0
 =========== ===== ========= ============================= =================
 
+The block reset is `rst_core_n` and `rst_reg_n` low together, as at
+power-on with the SoC's bus reset. It alone clears the outstanding-transaction
+counts behind the quiet flag, through its own synchronizer on `clk_core`, so
+assert both together only while the snooped AXI ports are idle: no
+transaction outstanding, and no handshake until 3 `clk_core` cycles after
+the first of the two is released. A core reset or a register reset alone may
+come at any time.
+
 While `test_mode` is 1 each reset goes straight from its port to the flops,
 so the reset ports must be held high during scan shift.
 

@@ -284,7 +284,15 @@ rst_core_n released                         tracing resumes after the settings  
 rst_reg_n low                               reg_ack low                          asynchronous
 rst_reg_n released                          registers hold reset values and the  at most 1 us
                                             core uses them
+rst_core_n and rst_reg_n low together       as both above; the outstanding       asynchronous
+(block reset)                               counts behind the quiet flag clear
 =========================================== ==================================== ====================
+
+A core reset or a register reset alone may come at any time, also in
+traffic; the outstanding counts keep counting through it, so quiet flags stay
+exact. The block reset needs idle snooped ports: no transaction outstanding
+when both resets are low, and no handshake until 3 `clk_core` cycles after
+the first of them is released. Quiet flags can be trusted from then on.
 
 Minimum reset lengths: `rst_core_n` 16 `clk_core` cycles, `rst_mac_n` 16
 `clk_mac` cycles, `rst_reg_n` 8 `clk_reg` cycles, with all clocks running.

@@ -169,14 +169,18 @@ the head straight from flops.
 
 Each channel counts its outstanding transactions: plus one at every address
 handshake and minus one at every R handshake with `rlast` high (read channel)
-or every B handshake (write channel), whether or not the handshake is traced,
-from the core reset on. The count holds at 0 when a response finds no
-outstanding transaction, and at 511 when an address finds 511. An address
-event is quiet when the count, after the response of the same cycle, is 0.
-The analyzer starts pairing responses with addresses of a channel at a quiet
-address record, so that a live start, a dropped event or a lost frame is
-recovered at the next quiet address. The count is exact while a port keeps
-fewer than 511 transactions of one direction outstanding.
+or every B handshake (write channel), whether or not the handshake is traced.
+The counts, and the handshake registers that feed them, are cleared only by
+the block reset (`rst_core_n` and `rst_reg_n` low together, with the ports
+idle; section "Resets") and keep counting through a core reset or a register
+reset alone. The count holds at 0 when a response finds no outstanding
+transaction, and at 511 when an address finds 511. An address event is quiet
+when the count, after the response of the same cycle, is 0. The analyzer
+starts pairing responses with addresses of a channel at a quiet address
+record, so that a live start, a dropped event or a lost frame is recovered at
+the next quiet address. A quiet flag can be trusted from the release of the
+block reset on, while a port keeps fewer than 511 transactions of one
+direction outstanding.
 
 Compressor and history
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -195,7 +199,9 @@ previous cycle left it, with no stall.
 A time record is placed ahead of an event when any of these holds:
 
 * the channel has sent no time record since the core reset or since the
-  channel was last disabled (tracing or the channel's enable low);
+  channel was last disabled (tracing or the channel's enable low); a time
+  record already coded for the event at the queue head when the enable
+  changes counts as sent, and that event follows it with no second one;
 * the channel has sent `TIME_INTERVAL` event records since its last time
   record (a value of 0 counts as 1);
 * the event's timestamp is 2^31 or more cycles after the channel's previous
@@ -415,7 +421,11 @@ Crossings and handshakes
 Every crossing is a level through `btu_sync` (two flops, no reset). Data that
 crosses is held in flops that no reset clears, loaded only while its
 handshake is idle, and sampled on the other side only while the handshake
-holds it stable. Every handshake is four-phase: request rises, acknowledge
+holds it stable. No reset loads them: the configuration's holding flops load
+only with the register reset released and the core's acknowledge of a
+request cut by it seen low, the status snapshot only with the core reset
+released, and a buffer's length and sequence bits only when the buffer is
+taken back (below). Every handshake is four-phase: request rises, acknowledge
 rises, request falls, acknowledge falls.
 
 ================ ================= ============================================
@@ -473,7 +483,7 @@ rst_core_n       Empties the queues, compressors and FIFOs, discards the open
                  request that is already pending, raises configuration wanted
                  and keeps capture off until a full copy of the settings has
                  loaded. Reuses a buffer only when its reading and sent levels
-                 are low.
+                 are low. The outstanding counts keep counting.
 rst_mac_n        Cuts the frame on the stream (`fs_tvalid` falls without
                  `fs_tlast`). Afterwards the output sends every buffer whose full
                  level is still high again from its first word, oldest first, so
@@ -484,6 +494,13 @@ rst_reg_n        Returns every register to its reset value, drops a pending
                  to the core once.
 ================ ==============================================================
 
+The block reset is `rst_core_n` and `rst_reg_n` low together. It does what
+each does alone and also clears the outstanding counts of capture, through a
+reset synchronizer of its own on `clk_core` (in `test_mode` it follows
+`rst_core_n`). The snooped ports must be idle for it: no transaction
+outstanding when both are low, and no handshake from then until 3 `clk_core`
+cycles after the first of the two is released.
+
 Minimum reset lengths, with every clock running:
 
 =========== =========== =================================================
@@ -492,7 +509,10 @@ reset       minimum     set by
 rst_core_n  16 clk_core A full level raised just before the reset must be
             cycles      seen by the output (3 clk_mac cycles), answered
                         by reading (1) and seen back in the core (3
-                        clk_core cycles): about 60 ns, held twice.
+                        clk_core cycles): about 60 ns, held twice. A status
+                        acknowledge cut by the reset is seen low by the
+                        register side (3 clk_reg cycles) before the core
+                        loads the snapshot again.
 rst_mac_n   16 clk_mac  A sent level dropped by the reset must reach the
             cycles      core and the core's answer on full must return (3
                         clk_core and 3 clk_mac cycles, about 50 ns), plus the
@@ -556,14 +576,25 @@ btu_config     The flush start leaves through a register, so that it reaches
                (-1.300 ns) and, after the timing ECO round, of run route-14e
                (-1.850 ns). A flush marks the records published up to one
                cycle later than before.
-btu_compressor A time record taken in the two cycles between a settings load
-               that changes the channel's enable and the compressor's sight of
-               that change now keeps its time-record state. The state was
-               cleared after the record had been taken, so the same event got
-               a second time record and reached the SRAM at edge 10 instead of
-               8 (the latency assertion in the ECO lockstep run, seeds 3, 4, 7
-               and 8, and the enable-fall run of the latency testbench). One
-               flop per channel is added.
+btu_compressor A change of a channel's enable keeps the time-record state
+               while a time record coded for the head event waits for that
+               event to be coded, for as long as the record waits in the
+               serializer. Clearing it gave the same event a second time
+               record (the latency assertion in the ECO lockstep run and the
+               enable-fall run of the latency testbench for a wait of up to
+               two cycles; the bench's stall run for a wait behind a full
+               FIFO).
+btu_capture    The outstanding counts and the handshake registers that feed
+               them are cleared by the block reset alone, through a reset
+               synchronizer of their own, and keep counting through a core
+               reset alone. Cleared by the core reset, they missed the
+               responses of transactions issued before it, and later
+               addresses were flagged quiet with transactions outstanding
+               (the bench's resets run).
+btu_regs       The configuration's holding flops do not load during a
+               register reset, nor btu_config's status snapshot during a core
+               reset. Each reloaded on every edge of the reset while the other
+               side could still sample it (the crossing-reset check).
 btu_packer     A flush mark takes the pending count less one from the pending
                count alone, and the pop of that cycle only selects it, in
                place of subtracting the pop from the count. The same values

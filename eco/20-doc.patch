@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-29 02:46:17.413956543 +0000
-+++ b/doc/interface.rst	2026-12-29 02:46:17.420026354 +0000
+--- a/doc/interface.rst	2026-12-29 23:34:55.982083377 +0000
++++ b/doc/interface.rst	2026-12-29 23:34:56.019056886 +0000
 @@ -132,8 +132,9 @@
  0      ENABLE           0     tracing enabled
  1      FLUSH            0     write 1 to request a flush; reads 1 while a
@@ -61,8 +61,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  rst_reg_n released                          registers hold reset values and the  at most 1 us
                                              core uses them
 diff -ruN a/doc/specification.rst b/doc/specification.rst
---- a/doc/specification.rst	2026-12-29 02:46:17.414022988 +0000
-+++ b/doc/specification.rst	2026-12-29 02:46:17.420432034 +0000
+--- a/doc/specification.rst	2026-12-29 23:34:56.003511535 +0000
++++ b/doc/specification.rst	2026-12-29 23:34:56.027171151 +0000
 @@ -12,7 +12,10 @@
  SRAMs. The behaviour seen at the ports and registers, with every cause, effect
  and delay that a testbench checks, is given in the interface description
@@ -75,7 +75,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Overview
  --------
-@@ -252,7 +255,9 @@
+@@ -258,7 +261,9 @@
  frame buffer is free. The packer first writes the seven header words, then the
  records. A frame closes when its payload equals the payload limit, or when the
  granted record does not fit in the rest of it (the record then opens the next
@@ -86,7 +86,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  the payload word count, the close reason and the lost flag, then hands the
  buffer to the frame output. This costs one cycle per frame. The payload limit
  is `PAYLOAD_LIMIT` clamped to 3 to 371 words, so a frame holds at most 378
-@@ -265,9 +270,33 @@
+@@ -271,9 +276,33 @@
  
  Flush. A flush request marks, for each FIFO, the records published before
  it. The flush completes when every marked record has been written into a frame
@@ -123,7 +123,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Frame output
  ~~~~~~~~~~~~
-@@ -358,7 +387,7 @@
+@@ -364,7 +393,7 @@
  first byte on the wire. A frame is seven header words followed by up to the
  payload limit (3 to 371 words) of records. A frame closed by a flush, or
  because the next record does not fit, can hold fewer words than the limit,
@@ -132,7 +132,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  ====== ==================================================================
  word   content (bytes in wire order)
-@@ -378,9 +407,9 @@
+@@ -384,9 +413,9 @@
  the address. The sequence number counts frames closed since the core reset,
  from 0. The open timestamp is the timestamp of the cycle in which header word
  0 is written. Close reasons: 1 full (limit reached or next record does not
@@ -145,7 +145,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Registers
  ---------
-@@ -469,7 +498,9 @@
+@@ -479,7 +508,9 @@
  rst_core_n       Empties the queues, compressors and FIFOs, discards the open
                   frame and any closed buffer that the output has not begun to
                   read (a frame being read is finished), clears drop counters,
@@ -156,7 +156,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
                   request that is already pending, raises configuration wanted
                   and keeps capture off until a full copy of the settings has
                   loaded. Reuses a buffer only when its reading and sent levels
-@@ -478,10 +509,12 @@
+@@ -488,10 +519,12 @@
                   `fs_tlast`). Afterwards the output sends every buffer whose full
                   level is still high again from its first word, oldest first, so
                   a frame can be repeated; the analyzer drops a repeated sequence
@@ -170,4 +170,4 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +                 becomes 0.
  ================ ==============================================================
  
- Minimum reset lengths, with every clock running:
+ The block reset is `rst_core_n` and `rst_reg_n` low together. It does what

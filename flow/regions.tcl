@@ -26,7 +26,7 @@ set frame_east [[box_of u_frame_buffer_0] xMax]
 # The reset synchronizers stay free of any region. The core settings have
 # no place of their own: each shadow register follows the logic it feeds,
 # so the filter settings sit beside their capture unit.
-set unit_prefixes {u_reset_sync_core {} u_reset_sync_mac {} u_reset_sync_reg {}}
+set unit_prefixes {u_reset_sync_core {} u_reset_sync_mac {} u_reset_sync_reg {} u_reset_sync_block {}}
 
 # Regions abut the macros, and the halos are kept free by the cut rows
 # alone. The global placer cannot converge on the thin strips that would

@@ -120,6 +120,22 @@ module btu #(
     .rst_sync_n ()
   );
 
+  // block reset: rst_core_n and rst_reg_n low together, at which the snooped ports are idle
+  // It alone clears the outstanding counts of capture, which keep counting through a core reset
+  // alone. In test_mode it follows rst_core_n, as every reset follows its port.
+  logic block_rst_in_n;
+  logic count_rst_n;
+
+  assign block_rst_in_n = rst_core_n | (rst_reg_n & ~test_mode);
+
+  btu_reset_sync u_reset_sync_block (
+    .clk        (clk_core),
+    .rst_n_in   (block_rst_in_n),
+    .test_mode  (test_mode),
+    .rst_n      (count_rst_n),
+    .rst_sync_n ()
+  );
+
   // core settings
   logic              trace_enable;
   logic [5:0]        channel_enable;
@@ -188,6 +204,7 @@ module btu #(
   ) u_capture_cpu (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .count_rst_n        (count_rst_n),
     .scan_en            (scan_en),
     .arvalid            (snp_cpu_arvalid),
     .arready            (snp_cpu_arready),
@@ -254,6 +271,7 @@ module btu #(
   ) u_capture_dsp (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .count_rst_n        (count_rst_n),
     .scan_en            (scan_en),
     .arvalid            (snp_dsp_arvalid),
     .arready            (snp_dsp_arready),
@@ -320,6 +338,7 @@ module btu #(
   ) u_capture_mot (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .count_rst_n        (count_rst_n),
     .scan_en            (scan_en),
     .arvalid            (snp_mot_arvalid),
     .arready            (snp_mot_arready),

@@ -3,6 +3,7 @@ module btu_capture #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             count_rst_n,
   input  logic             scan_en,
 
   input  logic             arvalid,
@@ -120,10 +121,12 @@ module btu_capture #(
   assign active_now = {2{trace_enable & settings_loaded}} & channel_enable[2*PORT+1:2*PORT];
 
   // input registers for the handshakes and the outstanding counts stay on the free-running clock
+  // They are cleared by the block reset alone and keep counting through a core reset alone,
+  // because transactions issued before such a reset end after it.
   logic rlast_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
       rlast_q <= 1'b0;
     end else begin
       rlast_q <= rlast;
@@ -213,19 +216,25 @@ module btu_capture #(
       .gated_clk   (capture_clk)
     );
 
-    // edge 0, input registers
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    // edge 0, input registers, the handshake levels on the count's reset
+    always_ff @(posedge clk or negedge count_rst_n) begin
+      if (!count_rst_n) begin
         address_valid_q  <= 1'b0;
         address_ready_q  <= 1'b0;
         response_valid_q <= 1'b0;
         response_ready_q <= 1'b0;
-        active_q <= 1'b0;
       end else begin
         address_valid_q  <= address_valid_in[channel];
         address_ready_q  <= address_ready_in[channel];
         response_valid_q <= response_valid_in[channel];
         response_ready_q <= response_ready_in[channel];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        active_q <= 1'b0;
+      end else begin
         active_q <= active_now[channel];
       end
     end
@@ -250,8 +259,8 @@ module btu_capture #(
     assign response_closes    = response_handshake & response_last;
 
     // outstanding transactions, the response of a cycle counted first
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge count_rst_n) begin
+      if (!count_rst_n) begin
         outstanding <= 9'd0;
       end else begin
         case ({address_handshake, response_closes})

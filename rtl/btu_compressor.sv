@@ -44,7 +44,6 @@ module btu_compressor #(
   logic [31:0]      previous_timestamp;
   logic [15:0]      records_since_time;
   logic             time_sent;
-  logic             time_taken;
   logic             active_previous;
 
   logic [HIST_DEPTH-1:0][31:0] history_address;
@@ -203,21 +202,20 @@ module btu_compressor #(
   // time record state, cleared when the channel is enabled or disabled
   // The interval comparison is registered for the count that the next take will see, to keep it
   // out of the path from the queue head to the pop. A new TIME_INTERVAL applies one cycle later.
-  // channel_active arrives one cycle after the settings load and the change is seen one cycle
-  // later still, so a time record taken at either of those edges was coded under the new enable.
-  // It is kept, because clearing time_sent would put a second time record ahead of the same event.
+  // A change of the enable keeps time_sent while the last record coded is a time record whose
+  // event has not been coded yet (records_coded low), however long that record waits in the
+  // serializer: the event behind it is still coded, and clearing time_sent would put a second
+  // time record ahead of it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_previous <= 1'b0;
       time_sent <= 1'b0;
-      time_taken <= 1'b0;
       interval_reached <= 1'b0;
     end else begin
       active_previous <= channel_active;
-      time_taken <= take & time_needed;
       if (take && time_needed) begin
         time_sent <= 1'b1;
-      end else if (channel_active != active_previous && !time_taken) begin
+      end else if (channel_active != active_previous && records_coded) begin
         time_sent <= 1'b0;
       end
       if (take && time_needed) begin

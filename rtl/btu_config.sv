@@ -177,11 +177,12 @@ module btu_config (
     end
   end
 
-  // status snapshot
+  // status snapshot, loaded only while the handshake is idle: never during a core reset, which
+  // cuts the acknowledge while the register side may still copy the snapshot
   logic status_load;
   logic status_clk;
 
-  assign status_load = status_request_seen & ~status_ack;
+  assign status_load = status_request_seen & ~status_ack & rst_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

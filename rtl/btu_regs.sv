@@ -303,12 +303,14 @@ module btu_regs #(
     end
   end
 
-  // holding flops, stable while the request is high
+  // holding flops, loaded only while the handshake is idle: never during a register reset, which
+  // cuts the request while the core may still load them, and after it only once the core's
+  // acknowledge of the cut request is seen low (config_start)
   logic hold_clk;
 
   btu_clock_gate u_gate_hold (
     .clk         (clk),
-    .enable      (config_start),
+    .enable      (config_start & rst_n),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );

@@ -94,6 +94,13 @@ to = ["u_reset_sync_reg.release_stage[*]_reg"]
 reason = "asserted asynchronously, released through the clk_reg reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_reg_n"]
+to = ["u_reset_sync_block.release_stage[*]_reg"]
+reason = "the block reset, rst_core_n and rst_reg_n low together, asserted asynchronously and released through its clk_core reset synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_config.status_frame_count[*]_reg", "u_config.status_drop_count[*]_reg"]
 to = ["u_regs.frame_count[*]_reg", "u_regs.drop_count[*]_reg"]
