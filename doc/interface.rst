@@ -117,7 +117,8 @@ number  name              access reset       fields
 0x11+4k FILTER_LIMIT      RW     0           filter k limit address
 0x12+4k FILTER_ENABLE     RW     0           bit 0 filter k enabled
 0x30+c  DROP_COUNT        RO     0           15:0 events dropped on channel c
-0x38    FRAME_COUNT       RO     0           frames closed since core reset
+0x38    FRAME_COUNT       RO     0           31:0 frames closed since core
+                                             reset, wrapping at 2^32
 ======= ================= ====== =========== =================================
 
 Filter k, for k from 0 to 5, is filter k mod 2 of port k / 2 (0 cpu,
@@ -221,8 +222,8 @@ that wrote the entry it hits                previous event left it
 Timestamps count `clk_core` cycles. Every event carries the timestamp of the
 edge that sampled its handshake, and a record's delta is that value minus the
 previous record's, so the deltas between a channel's records equal the cycles
-between their handshakes exactly. The absolute value counts from the release
-of the core reset.
+between their handshakes exactly. Timestamp 0 belongs to the second
+`clk_core` edge that samples `rst_core_n` high.
 
 Frames
 ~~~~~~
@@ -230,9 +231,13 @@ Frames
 =========================================== ==================================== ====================
 cause                                       effect                               delay
 =========================================== ==================================== ====================
-records waiting, a frame buffer free        frame opens; header, then records    next cycle
-                                            in round-robin channel order, one
-                                            word per cycle
+records waiting, a frame buffer free        frame opens; header, then records    next cycle; header
+                                            in round-robin channel order, one    word 0 of a frame
+                                            word per cycle                       opened by a lone
+                                                                                 one-word record on
+                                                                                 an idle block is
+                                                                                 written 10 cycles
+                                                                                 after its handshake
 payload equals the limit                    frame closes, reason full            next cycle
 granted record does not fit                 frame closes, reason full; record    next cycle
                                             opens the next frame
@@ -260,7 +265,9 @@ write CONTROL.FLUSH = 1                     FLUSH reads 1 until every record    
 flush with nothing to send                  FLUSH returns to 0                   at most 1 us
 flush while both buffers belong to the      flush stays pending until a buffer   none
 output                                      is free and the frame has closed
-flush written while a flush is pending      held; starts when the first ends     none
+flush written while a flush is pending      held; starts when the first ends;    none
+                                            a flush written while one is held
+                                            joins it
 flush with tracing disabled                 remaining records still sent         as above
 =========================================== ==================================== ====================
 
@@ -276,8 +283,9 @@ cause                                       effect                              
 rst_mac_n low                               fs_tvalid and fs_tlast low           asynchronous
 rst_mac_n released, a buffer full           that frame sent again from word 0    at most 60 clk_mac
                                                                                  cycles
-rst_core_n low                              no handshake traced; frames in the   asynchronous
-                                            output are finished
+rst_core_n low                              no handshake traced; closed frames   asynchronous
+                                            sent or discarded as given in the
+                                            specification (section "Resets")
 rst_core_n released                         tracing resumes after the settings   at most 2 us
                                             are copied again; sequence numbers
                                             restart at 0

@@ -147,25 +147,26 @@ with addresses, so capture enforces this whatever the response enable says.
 
 The event queue of a channel holds four entries, accepts two events per cycle
 and gives one per cycle. The address event of a cycle is queued ahead of the
-response event of the same cycle. An event that finds no free entry is
-dropped: the channel's drop counter counts it (16 bits, saturating at 65,535)
-and the next record coded from a later event of that channel carries the lost
-flag. An entry holds the event kind, ID, address, length, `rresp`/`bresp`,
-`rlast`, the quiet flag and the full 48-bit timestamp. Keeping all 48 bits
-means that an event may wait in a stalled queue for any time and still be
-stamped correctly. At the queue write, capture also stores in the entry the
-distance to the previous event written into the channel's queue: a far bit
-(2^31 cycles or more) and two bits that say whether the delta fits the short
-field of its record kind. Every event is written at its edge 2, so the
+response event of the same cycle. An entry that the compressor takes in a cycle
+is free for an event written in that cycle. An event that finds no free entry
+is dropped: the channel's drop counter counts it (16 bits, saturating at
+65,535) and the next record coded from a later event of that channel carries
+the lost flag. An entry holds the event kind, ID, address, length,
+`rresp`/`bresp`, `rlast`, the quiet flag and the full 48-bit timestamp. Keeping
+all 48 bits means that an event may wait in a stalled queue for any time and
+still be stamped correctly. At the queue write, capture also stores in the
+entry the distance to the previous event written into the channel's queue: a
+far bit (2^31 cycles or more) and two bits that say whether the delta fits the
+short field of its record kind. Every event is written at its edge 2, so the
 distance is the number of cycles between the two writes. It is counted per
 channel, from 1 in the cycle after a write, saturates at 2^31 and starts
-saturated after the core reset. It equals the difference of the two
-timestamps, except that after 2^48 cycles or more without a written event the
-far bit stays set although that difference modulo 2^48 may be small. The
-compressor then decides the time record and the record length from stored
-bits, with no subtraction between the queue head and the queue's pop.
-Entries move one place towards the head at each pop, so the compressor reads
-the head straight from flops.
+saturated after the core reset. It equals the difference of the two timestamps,
+except that after 2^48 cycles or more without a written event the far bit stays
+set although that difference modulo 2^48 may be small. The compressor then
+decides the time record and the record length from stored bits, with no
+subtraction between the queue head and the queue's pop. Entries move one place
+towards the head at each pop, so the compressor reads the head straight from
+flops.
 
 Each channel counts its outstanding transactions: plus one at every address
 handshake and minus one at every R handshake with `rlast` high (read channel)
@@ -207,12 +208,12 @@ A time record is placed ahead of an event when any of these holds:
 * the event's timestamp is 2^31 or more cycles after the channel's previous
   record.
 
-The time record carries the event's own timestamp, clears the history
-(every entry invalid, pointer 0) and takes one compressor cycle; the event is
-coded in the next cycle with a delta of 0. Every delta is therefore below
-2^31, and an analyzer that lost a frame resumes decoding a channel at its next
-time record. A time record is never sent on its own, so it never delays an
-event beyond the two words that it adds.
+The time record carries the event's own timestamp and clears the history
+(every entry invalid, pointer 0). The event is coded when the time record's
+last word is written, two cycles later, with a delta of 0. Every delta is
+therefore below 2^31, and an analyzer that lost a frame resumes decoding a
+channel at its next time record. A time record is never sent on its own, so it
+never delays an event beyond the two words that it adds.
 
 The delta of a record is its event's timestamp minus the timestamp of the
 channel's previous record, time records included. The timestamp wraps at
@@ -273,7 +274,8 @@ Flush. A flush request marks, for each FIFO, the records published before
 it. The flush completes when every marked record has been written into a frame
 and that frame has closed (close reason flush), or at once when no marked
 record remains and the open frame is empty. A flush written while another is
-pending is held and starts when the first completes.
+pending is held and starts when the first completes, and a flush written
+while one is held joins it.
 
 Frame output
 ~~~~~~~~~~~~
@@ -352,10 +354,13 @@ word 2.
 
 The analyzer pairs the k-th response record of an ID that has `last` set with
 the k-th address record of that ID on the same channel, counting from a quiet
-address record. A response of the same cycle as a quiet address belongs to
-an earlier transaction. Response records without `last` report a beat whose
-`RRESP` is not OKAY (an error, or EXOKAY of an exclusive read) and are not
-paired.
+address record. Pairing assumes that every address and every response with
+`last` of the channel since the quiet address was traced, so a change of the
+channel's enables, the port's filters or its response enable, like a drop,
+breaks it until the next quiet address record. A response of the same cycle
+as a quiet address belongs to an earlier transaction. Response records without
+`last` report a beat whose `RRESP` is not OKAY (an error, or EXOKAY of an
+exclusive read) and are not paired.
 
 Frame format
 ------------
@@ -477,18 +482,21 @@ A reset of one domain alone:
 reset            effect
 ================ ==============================================================
 rst_core_n       Empties the queues, compressors and FIFOs, discards the open
-                 frame and any closed buffer that the output has not begun to
-                 read (a frame being read is finished), clears drop counters,
-                 the frame count and the timestamp. Answers a configuration
-                 request that is already pending, raises configuration wanted
-                 and keeps capture off until a full copy of the settings has
-                 loaded. Reuses a buffer only when its reading and sent levels
-                 are low. The outstanding counts keep counting.
+                 frame, clears drop counters, the frame count and the
+                 timestamp. A frame whose first word is on `fs_tdata` when
+                 `rst_core_n` falls is finished. A closed frame whose first
+                 word has not appeared by the seventh `clk_mac` edge after the
+                 fall is discarded. Answers a configuration request that is
+                 already pending, raises configuration wanted and keeps capture
+                 off until a full copy of the settings has loaded. Reuses a
+                 buffer only when its reading and sent levels are low. The
+                 outstanding counts keep counting.
 rst_mac_n        Cuts the frame on the stream (`fs_tvalid` falls without
                  `fs_tlast`). Afterwards the output sends every buffer whose full
                  level is still high again from its first word, oldest first, so
-                 a frame can be repeated; the analyzer drops a repeated sequence
-                 number.
+                 a frame can be repeated, identical word for word. The analyzer
+                 drops a frame identical to the last one received with its
+                 sequence number, since a core reset restarts the numbers at 0.
 rst_reg_n        Returns every register to its reset value, drops a pending
                  flush that the core has not seen, and sends the reset settings
                  to the core once.

@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-29 23:34:55.982083377 +0000
-+++ b/doc/interface.rst	2026-12-29 23:34:56.019056886 +0000
-@@ -132,8 +132,9 @@
+--- a/doc/interface.rst	2026-12-30 00:02:21.490982725 +0000
++++ b/doc/interface.rst	2026-12-30 00:02:21.494921280 +0000
+@@ -133,8 +133,9 @@
  0      ENABLE           0     tracing enabled
  1      FLUSH            0     write 1 to request a flush; reads 1 while a
                                flush is pending or held
@@ -13,7 +13,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  13:8   CHANNEL_ENABLE   0x3F  one bit per channel
  18:16  RESPONSE_ENABLE  0x7   one bit per port: trace responses
  ====== ================ ===== ===============================================
-@@ -236,6 +237,14 @@
+@@ -241,6 +242,14 @@
  payload equals the limit                    frame closes, reason full            next cycle
  granted record does not fit                 frame closes, reason full; record    next cycle
                                              opens the next frame
@@ -28,19 +28,20 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  payload limit changed while a frame is      the new limit applies to the next    at most 1 us
  open                                        record granted; if the payload
                                              already exceeds it, the frame
-@@ -247,6 +256,11 @@
+@@ -252,6 +261,12 @@
  both buffers closed and unsent              packer waits; FIFOs fill             none
  =========================================== ==================================== ====================
  
-+Seen at the ports, with `CONTROL.IDLE_CLOSE` set and no other traffic, a frame
-+of 64 or more payload words closes for idle 46 cycles after the handshake of
-+its last record when that record has one word, and 49 cycles after it when
-+the record has two.
++With `CONTROL.IDLE_CLOSE` set and no other traffic, a frame of 64 or more
++payload words closes for idle unless a later record joins it. A later record
++joins the frame when its handshake comes at most 37 cycles after that of the
++frame's last record, both of one word. A two-word last record adds 3 cycles,
++and a two-word later record takes 1 away.
 +
  Flush
  ~~~~~
  
-@@ -255,8 +269,7 @@
+@@ -260,8 +275,7 @@
  =========================================== ==================================== ====================
  write CONTROL.FLUSH = 1                     FLUSH reads 1 until every record     none
                                              published before the write has left
@@ -50,8 +51,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  flush with nothing to send                  FLUSH returns to 0                   at most 1 us
  flush while both buffers belong to the      flush stays pending until a buffer   none
  output                                      is free and the frame has closed
-@@ -280,7 +293,8 @@
-                                             output are finished
+@@ -288,7 +302,8 @@
+                                             specification (section "Resets")
  rst_core_n released                         tracing resumes after the settings   at most 2 us
                                              are copied again; sequence numbers
 -                                            restart at 0
@@ -61,8 +62,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  rst_reg_n released                          registers hold reset values and the  at most 1 us
                                              core uses them
 diff -ruN a/doc/specification.rst b/doc/specification.rst
---- a/doc/specification.rst	2026-12-29 23:34:56.003511535 +0000
-+++ b/doc/specification.rst	2026-12-29 23:34:56.027171151 +0000
+--- a/doc/specification.rst	2026-12-30 00:02:21.491119190 +0000
++++ b/doc/specification.rst	2026-12-30 00:02:21.495083013 +0000
 @@ -12,7 +12,10 @@
  SRAMs. The behaviour seen at the ports and registers, with every cause, effect
  and delay that a testbench checks, is given in the interface description
@@ -75,7 +76,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Overview
  --------
-@@ -258,7 +261,9 @@
+@@ -259,7 +262,9 @@
  frame buffer is free. The packer first writes the seven header words, then the
  records. A frame closes when its payload equals the payload limit, or when the
  granted record does not fit in the rest of it (the record then opens the next
@@ -86,16 +87,18 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  the payload word count, the close reason and the lost flag, then hands the
  buffer to the frame output. This costs one cycle per frame. The payload limit
  is `PAYLOAD_LIMIT` clamped to 3 to 371 words, so a frame holds at most 378
-@@ -271,9 +276,33 @@
+@@ -272,10 +277,34 @@
  
  Flush. A flush request marks, for each FIFO, the records published before
  it. The flush completes when every marked record has been written into a frame
 -and that frame has closed (close reason flush), or at once when no marked
 -record remains and the open frame is empty. A flush written while another is
--pending is held and starts when the first completes.
+-pending is held and starts when the first completes, and a flush written
+-while one is held joins it.
 +and that frame has closed, whatever its close reason, or at once when no
 +marked record remains and the open frame is empty. A flush written while
-+another is pending is held and starts when the first completes.
++another is pending is held and starts when the first completes, and a flush
++written while one is held joins it.
 +
 +Idle close. The packer keeps an idle count of the edges at which no channel
 +has a word waiting, as the packer sees its FIFOs and prefetch buffers: a
@@ -123,7 +126,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Frame output
  ~~~~~~~~~~~~
-@@ -364,7 +393,7 @@
+@@ -369,7 +398,7 @@
  first byte on the wire. A frame is seven header words followed by up to the
  payload limit (3 to 371 words) of records. A frame closed by a flush, or
  because the next record does not fit, can hold fewer words than the limit,
@@ -132,7 +135,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  ====== ==================================================================
  word   content (bytes in wire order)
-@@ -384,9 +413,9 @@
+@@ -389,9 +418,9 @@
  the address. The sequence number counts frames closed since the core reset,
  from 0. The open timestamp is the timestamp of the cycle in which header word
  0 is written. Close reasons: 1 full (limit reached or next record does not
@@ -145,24 +148,37 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  Registers
  ---------
-@@ -479,7 +508,9 @@
+@@ -482,24 +511,28 @@
+ reset            effect
+ ================ ==============================================================
  rst_core_n       Empties the queues, compressors and FIFOs, discards the open
-                  frame and any closed buffer that the output has not begun to
-                  read (a frame being read is finished), clears drop counters,
--                 the frame count and the timestamp. Answers a configuration
-+                 the frame count, the timestamp and the idle count, and turns
-+                 the core copy of `CONTROL.IDLE_CLOSE` off until the next
-+                 settings load, like the other enables. Answers a configuration
-                  request that is already pending, raises configuration wanted
-                  and keeps capture off until a full copy of the settings has
-                  loaded. Reuses a buffer only when its reading and sent levels
-@@ -488,10 +519,12 @@
+-                 frame, clears drop counters, the frame count and the
+-                 timestamp. A frame whose first word is on `fs_tdata` when
+-                 `rst_core_n` falls is finished. A closed frame whose first
+-                 word has not appeared by the seventh `clk_mac` edge after the
+-                 fall is discarded. Answers a configuration request that is
+-                 already pending, raises configuration wanted and keeps capture
+-                 off until a full copy of the settings has loaded. Reuses a
+-                 buffer only when its reading and sent levels are low. The
+-                 outstanding counts keep counting.
++                 frame, clears drop counters, the frame count, the timestamp
++                 and the idle count, and turns the core copy of
++                 `CONTROL.IDLE_CLOSE` off until the next settings load, like
++                 the other enables. A frame whose first word is on `fs_tdata`
++                 when `rst_core_n` falls is finished. A closed frame whose
++                 first word has not appeared by the seventh `clk_mac` edge
++                 after the fall is discarded. Answers a configuration request
++                 that is already pending, raises configuration wanted and keeps
++                 capture off until a full copy of the settings has loaded.
++                 Reuses a buffer only when its reading and sent levels are low.
++                 The outstanding counts keep counting.
+ rst_mac_n        Cuts the frame on the stream (`fs_tvalid` falls without
                   `fs_tlast`). Afterwards the output sends every buffer whose full
                   level is still high again from its first word, oldest first, so
-                  a frame can be repeated; the analyzer drops a repeated sequence
--                 number.
-+                 number. The idle count and `CONTROL.IDLE_CLOSE` are not
-+                 changed.
+                  a frame can be repeated, identical word for word. The analyzer
+                  drops a frame identical to the last one received with its
+                  sequence number, since a core reset restarts the numbers at 0.
++                 The idle count and `CONTROL.IDLE_CLOSE` are not changed.
  rst_reg_n        Returns every register to its reset value, drops a pending
                   flush that the core has not seen, and sends the reset settings
 -                 to the core once.
