@@ -197,8 +197,8 @@ cause                                       effect                              
 traced AR or AW handshake                   address record (hit or miss) in the  written to the FIFO
                                             channel's FIFO                       within 8 cycles when
                                                                                  the queue was empty
-R handshake with rlast or rresp not OKAY,   response record                      as above
-responses enabled, no filter on the port
+R handshake with rlast or rresp not OKAY    response record if responses are     as above
+                                            enabled and no filter is on the port
 R handshake with rlast low and OKAY         nothing                              none
 B handshake, responses enabled, no filter   response record with last = 1        as above
 AR and traced R in one cycle                address record, then response        address as above;
@@ -208,15 +208,18 @@ queue full at a handshake                   event dropped, DROP_COUNT + 1, next 
                                             lost = 1
 FIFO full                                   compressor stops; queue fills;       none
                                             later events dropped
-event after TIME_INTERVAL event records,    time record first, stamped with the  within 8 cycles
-first event after enable, or delta of       event's timestamp; event record
-2^31 cycles or more                         follows with delta 0 and an empty
+event after TIME_INTERVAL event records     time record first, stamped with the  within 8 cycles
+                                            event's timestamp; event record
+                                            follows with delta 0 and an empty
                                             history
-address within -128 to +127 bytes of a      hit record naming the lowest such    as above
-valid history entry of equal length         entry; the entry takes the new
-                                            address
-address event in the cycle after the one    matched against the history as the   no stall
-that wrote the entry it hits                previous event left it
+first event after an enable rises           as above                             as above
+event with a delta of 2^31 cycles or more   as above                             as above
+address event that hits the history         hit record naming the lowest valid   as above
+                                            entry of equal length within -128
+                                            to +127 bytes; the entry takes the
+                                            new address
+hit on an entry written one cycle before    matched against the history as the   no stall
+                                            previous event left it
 =========================================== ==================================== ====================
 
 Timestamps count `clk_core` cycles. Every event carries the timestamp of the
@@ -241,8 +244,8 @@ records waiting, a frame buffer free        frame opens; header, then records   
 payload equals the limit                    frame closes, reason full            next cycle
 granted record does not fit                 frame closes, reason full; record    next cycle
                                             opens the next frame
-payload limit changed while a frame is      the new limit applies to the next    at most 1 us
-open                                        record granted; if the payload
+payload limit changed while a frame is open the new limit applies to the next    at most 1 us
+                                            record granted; if the payload
                                             already exceeds it, the frame
                                             closes
 frame closed                                frame sent on the stream, oldest     at most 40 cycles of
@@ -263,8 +266,8 @@ write CONTROL.FLUSH = 1                     FLUSH reads 1 until every record    
                                             in a closed frame (reason flush or
                                             full)
 flush with nothing to send                  FLUSH returns to 0                   at most 1 us
-flush while both buffers belong to the      flush stays pending until a buffer   none
-output                                      is free and the frame has closed
+flush while the output holds both buffers   flush stays pending until a buffer   none
+                                            is free and the frame has closed
 flush written while a flush is pending      held; starts when the first ends;    none
                                             a flush written while one is held
                                             joins it
@@ -292,8 +295,8 @@ rst_core_n released                         tracing resumes after the settings  
 rst_reg_n low                               reg_ack low                          asynchronous
 rst_reg_n released                          registers hold reset values and the  at most 1 us
                                             core uses them
-rst_core_n and rst_reg_n low together       as both above; the outstanding       asynchronous
-(block reset)                               counts behind the quiet flag clear
+block reset (rst_core_n and rst_reg_n low)  as both above; the outstanding       asynchronous
+                                            counts behind the quiet flag clear
 =========================================== ==================================== ====================
 
 A core reset or a register reset alone may come at any time, also in

@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-30 00:02:21.490982725 +0000
-+++ b/doc/interface.rst	2026-12-30 00:02:21.494921280 +0000
+--- a/doc/interface.rst	2026-12-30 00:05:06.453265827 +0000
++++ b/doc/interface.rst	2026-12-30 00:05:09.112471382 +0000
 @@ -133,8 +133,9 @@
  0      ENABLE           0     tracing enabled
  1      FLUSH            0     write 1 to request a flush; reads 1 while a
@@ -13,22 +13,22 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  13:8   CHANNEL_ENABLE   0x3F  one bit per channel
  18:16  RESPONSE_ENABLE  0x7   one bit per port: trace responses
  ====== ================ ===== ===============================================
-@@ -241,6 +242,14 @@
+@@ -244,6 +245,14 @@
  payload equals the limit                    frame closes, reason full            next cycle
  granted record does not fit                 frame closes, reason full; record    next cycle
                                              opens the next frame
-+CONTROL.IDLE_CLOSE = 1, a frame open with   frame closes, reason idle            next cycle
-+64 or more payload words, and no word in
-+any trace FIFO or prefetch buffer at the
-+last 32 edges
-+CONTROL.IDLE_CLOSE written 1 while such a   frame closes, reason idle            at most 1 us
-+frame has been idle for 32 edges
++CONTROL.IDLE_CLOSE = 1 and 32 idle edges    an open frame of 64 or more payload  next cycle
++                                            words closes, reason idle (an edge
++                                            is idle when no trace FIFO or
++                                            prefetch buffer holds a word)
++CONTROL.IDLE_CLOSE written 1                such a frame that has been idle for  at most 1 us
++                                            32 edges closes, reason idle
 +full, flush and idle close in one cycle     one close; reason full before flush  none
 +                                            before idle
- payload limit changed while a frame is      the new limit applies to the next    at most 1 us
- open                                        record granted; if the payload
+ payload limit changed while a frame is open the new limit applies to the next    at most 1 us
+                                             record granted; if the payload
                                              already exceeds it, the frame
-@@ -252,6 +261,12 @@
+@@ -255,6 +264,12 @@
  both buffers closed and unsent              packer waits; FIFOs fill             none
  =========================================== ==================================== ====================
  
@@ -41,7 +41,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Flush
  ~~~~~
  
-@@ -260,8 +275,7 @@
+@@ -263,8 +278,7 @@
  =========================================== ==================================== ====================
  write CONTROL.FLUSH = 1                     FLUSH reads 1 until every record     none
                                              published before the write has left
@@ -49,9 +49,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 -                                            full)
 +                                            in a closed frame (any close reason)
  flush with nothing to send                  FLUSH returns to 0                   at most 1 us
- flush while both buffers belong to the      flush stays pending until a buffer   none
- output                                      is free and the frame has closed
-@@ -288,7 +302,8 @@
+ flush while the output holds both buffers   flush stays pending until a buffer   none
+                                             is free and the frame has closed
+@@ -291,7 +305,8 @@
                                              specification (section "Resets")
  rst_core_n released                         tracing resumes after the settings   at most 2 us
                                              are copied again; sequence numbers
@@ -62,8 +62,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  rst_reg_n released                          registers hold reset values and the  at most 1 us
                                              core uses them
 diff -ruN a/doc/specification.rst b/doc/specification.rst
---- a/doc/specification.rst	2026-12-30 00:02:21.491119190 +0000
-+++ b/doc/specification.rst	2026-12-30 00:02:21.495083013 +0000
+--- a/doc/specification.rst	2026-12-30 00:05:06.460870338 +0000
++++ b/doc/specification.rst	2026-12-30 00:05:06.474102171 +0000
 @@ -12,7 +12,10 @@
  SRAMs. The behaviour seen at the ports and registers, with every cause, effect
  and delay that a testbench checks, is given in the interface description
