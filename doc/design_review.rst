@@ -395,6 +395,12 @@ idle close needs, the timing of the idle counter outside the loop, the
 crossing bound over 1 to 2.3 mm, the hold multiplexer's behaviour in
 functional and shift mode, or the region densities with spares.
 
+The base carries the spares, but the metal-only stage and the `btu_metal`
+configuration that SP-1, SP-2, SP-3, SP-5, SP-6 and SP-10 rely on are not
+built: the project holds no such stage or configuration, only the locked
+limits of `btu_metal`. Those fixes are plans, and the builds named in their
+last column have not run.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 28 24
