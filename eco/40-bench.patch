@@ -1,6 +1,6 @@
 diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
---- a/tb/btu_tb.sv	2026-12-29 02:45:46.318965051 +0000
-+++ b/tb/btu_tb.sv	2026-12-29 02:45:46.322390272 +0000
+--- a/tb/btu_tb.sv	2026-12-30 00:57:13.005758487 +0000
++++ b/tb/btu_tb.sv	2026-12-30 00:57:13.042421324 +0000
 @@ -229,10 +229,12 @@
    bit predict_drops;
    int handshakes;
@@ -12,9 +12,9 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      handshakes = 0;
 +    for (int c = 0; c < CHANNELS; c++) event_cycle[c] = 0;
      core_in_reset = 0;
-     core_release_edges = 1000;
+     block_release_edges = 1000;
      predict_drops = 0;
-@@ -278,6 +280,7 @@
+@@ -283,6 +285,7 @@
          e.last = 0;
          e.quiet = count_address(2 * port + write, unsure);
          sb.expect_event(2 * port + write, e);
@@ -22,7 +22,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
          handshakes++;
          if (traffic_on) plan.issued[port[1:0]][write].push_back({lane_id[base], lane_length[base]});
        end
-@@ -290,6 +293,7 @@
+@@ -295,6 +298,7 @@
          e.last = write ? 1'b1 : lane_last[base + 1];
          e.quiet = -1;
          sb.expect_event(2 * port + write, e);
@@ -30,7 +30,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
        end
      end
    endfunction
-@@ -434,7 +438,7 @@
+@@ -446,7 +450,7 @@
              measure_start.push_back(frame_start_cycle);
              measure_length.push_back(frame_words.size());
            end
@@ -39,7 +39,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
            frame_words.delete();
            frame_open = 0;
          end
-@@ -1000,7 +1004,10 @@
+@@ -1012,7 +1016,10 @@
    task automatic test_workload();
      real figure;
      int frames;
@@ -51,7 +51,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      plan.profile = make_profile(1, 1, 10, 60, 3, 3);
      measuring = 1;
      sb.order_from = core_cycle + 1000;
-@@ -1016,6 +1023,7 @@
+@@ -1028,6 +1035,7 @@
        $display("FIGURE cycles %0d", core_cycle);
        if (figure < 0.99) fail($sformatf("packer moved %0.4f frame words per clk_core cycle, below 0.99", figure));
      end
@@ -59,7 +59,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      if (sb.ordered_records < 1000) fail($sformatf("round-robin order checked on %0d records only", sb.ordered_records));
      final_check();
    endtask
-@@ -1117,6 +1125,8 @@
+@@ -1129,6 +1137,8 @@
      end
      reg_mode = 2;
      wait_settings();
@@ -68,7 +68,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      final_check();
    endtask
  
-@@ -1330,6 +1340,7 @@
+@@ -1342,6 +1352,7 @@
      wait_lanes();
      wait_core(50);
      predict_drops = 0;
@@ -76,7 +76,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      final_check();
    endtask
  
-@@ -1673,6 +1684,7 @@
+@@ -1685,6 +1696,7 @@
      write_control(reg_image.control | CONTROL_ENABLE);
      wait_settings();
      boundary_sequence(0);
@@ -84,7 +84,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      final_check();
    endtask
  
-@@ -1717,10 +1729,15 @@
+@@ -1729,10 +1741,15 @@
    endtask
  
    task automatic random_settings(output settings_t s);
@@ -101,7 +101,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      for (int k = 0; k < 6; k++) begin
        s.filter_base[k] = $urandom & 32'hF000_0000;
        s.filter_limit[k] = s.filter_base[k] + ($urandom & 32'h3FFF_FFFF);
-@@ -1874,6 +1891,7 @@
+@@ -1886,6 +1903,7 @@
        directed_events();
        flush_check();
      end
@@ -109,7 +109,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      final_check();
    endtask
  
-@@ -1941,6 +1959,419 @@
+@@ -1953,6 +1971,419 @@
      wait_settings();
    endtask
  
@@ -530,8 +530,8 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
    initial begin
      errors = 0;
 diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
---- a/tb/btu_tb_pkg.sv	2026-12-29 02:45:46.319086708 +0000
-+++ b/tb/btu_tb_pkg.sv	2026-12-29 02:45:46.322237807 +0000
+--- a/tb/btu_tb_pkg.sv	2026-12-30 00:57:13.024879645 +0000
++++ b/tb/btu_tb_pkg.sv	2026-12-30 00:57:13.050561528 +0000
 @@ -19,6 +19,11 @@
    // close reasons
    localparam int CLOSE_FULL = 1;

@@ -223,7 +223,7 @@ module btu_tb;
   // capture monitor
   longint core_cycle;
   bit core_in_reset;
-  int core_release_edges;
+  int block_release_edges;
   int outstanding_low[CHANNELS];
   int outstanding_high[CHANNELS];
   bit predict_drops;
@@ -234,7 +234,7 @@ module btu_tb;
     core_cycle = 0;
     handshakes = 0;
     core_in_reset = 0;
-    core_release_edges = 1000;
+    block_release_edges = 1000;
     predict_drops = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       outstanding_low[c] = 0;
@@ -242,8 +242,9 @@ module btu_tb;
     end
   end
 
-  // the response of a cycle counts before its address, and a handshake in the reset release
-  // may or may not be counted, so each count is a range
+  // The response of a cycle counts before its address. The counts run through a core reset alone,
+  // and a handshake in the three cycles after a block reset may or may not be counted, so each
+  // count is a range.
   function automatic void count_response(int channel, bit unsure);
     outstanding_low[channel] = (outstanding_low[channel] > 0) ? outstanding_low[channel] - 1 : 0;
     if (!unsure) outstanding_high[channel] = (outstanding_high[channel] > 0) ? outstanding_high[channel] - 1 : 0;
@@ -257,7 +258,7 @@ module btu_tb;
     return quiet;
   endfunction
 
-  function automatic void capture_port(int port, bit unsure);
+  function automatic void capture_port(int port, bit unsure, bit tracing);
     trace_event_t e;
     int base;
     bit address_handshake;
@@ -269,7 +270,11 @@ module btu_tb;
       if (response_handshake && (write || lane_last[base + 1])) count_response(2 * port + write, unsure);
       e.cycle = core_cycle;
       e.predict = predict_drops;
-      if (address_handshake) begin
+      if (address_handshake && !tracing) begin
+        void'(count_address(2 * port + write, unsure));
+        if (traffic_on) plan.issued[port[1:0]][write].push_back({lane_id[base], lane_length[base]});
+      end
+      if (address_handshake && tracing) begin
         e.is_address = 1;
         e.address = lane_address[base];
         e.length = lane_length[base];
@@ -281,7 +286,7 @@ module btu_tb;
         handshakes++;
         if (traffic_on) plan.issued[port[1:0]][write].push_back({lane_id[base], lane_length[base]});
       end
-      if (response_handshake && (write || lane_last[base + 1] || lane_resp[base + 1] != 0)) begin
+      if (tracing && response_handshake && (write || lane_last[base + 1] || lane_resp[base + 1] != 0)) begin
         e.is_address = 0;
         e.address = 0;
         e.length = 0;
@@ -294,9 +299,23 @@ module btu_tb;
     end
   endfunction
 
+  // the block reset is rst_core_n and rst_reg_n low together, in test mode rst_core_n alone
+  function automatic bit block_reset();
+    return !rst_core_n && (!rst_reg_n || test_mode);
+  endfunction
+
   always @(posedge clk_core) begin
     settings_t loaded;
     core_cycle++;
+    if (block_reset()) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        outstanding_low[c] = 0;
+        outstanding_high[c] = 0;
+      end
+      block_release_edges = 0;
+    end else if (block_release_edges < 1000) begin
+      block_release_edges++;
+    end
     if (!rst_core_n) begin
       if (!core_in_reset) begin
         core_in_reset = 1;
@@ -305,20 +324,13 @@ module btu_tb;
         loaded.loaded = 0;
         last_reset_state = sb.settings.add(loaded, core_cycle, core_cycle);
       end
-      for (int c = 0; c < CHANNELS; c++) begin
-        outstanding_low[c] = 0;
-        outstanding_high[c] = 0;
-      end
-      core_release_edges = 0;
-    end else begin
-      if (core_in_reset) begin
-        core_in_reset = 0;
-        sb.release_epoch(core_cycle, $realtime);
-        last_reset_state = sb.settings.add(reg_image, core_cycle + 2, core_cycle + sure_cycles);
-      end
-      if (core_release_edges < 1000) core_release_edges++;
-      for (int port = 0; port < PORTS; port++) capture_port(port, core_release_edges <= 3);
+    end else if (core_in_reset) begin
+      core_in_reset = 0;
+      sb.release_epoch(core_cycle, $realtime);
+      last_reset_state = sb.settings.add(reg_image, core_cycle + 2, core_cycle + sure_cycles);
     end
+    if (!block_reset())
+      for (int port = 0; port < PORTS; port++) capture_port(port, block_release_edges <= 3, rst_core_n);
   end
 
   // frame stream
