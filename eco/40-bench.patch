@@ -1,6 +1,6 @@
 diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
---- a/tb/btu_tb.sv	2026-12-30 00:57:13.005758487 +0000
-+++ b/tb/btu_tb.sv	2026-12-30 00:57:13.042421324 +0000
+--- a/tb/btu_tb.sv	2026-12-30 00:57:18.747836471 +0000
++++ b/tb/btu_tb.sv	2026-12-30 00:57:18.781818448 +0000
 @@ -229,10 +229,12 @@
    bit predict_drops;
    int handshakes;
@@ -39,7 +39,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
            frame_words.delete();
            frame_open = 0;
          end
-@@ -1012,7 +1016,10 @@
+@@ -1030,7 +1034,10 @@
    task automatic test_workload();
      real figure;
      int frames;
@@ -51,7 +51,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      plan.profile = make_profile(1, 1, 10, 60, 3, 3);
      measuring = 1;
      sb.order_from = core_cycle + 1000;
-@@ -1028,6 +1035,7 @@
+@@ -1046,6 +1053,7 @@
        $display("FIGURE cycles %0d", core_cycle);
        if (figure < 0.99) fail($sformatf("packer moved %0.4f frame words per clk_core cycle, below 0.99", figure));
      end
@@ -59,7 +59,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      if (sb.ordered_records < 1000) fail($sformatf("round-robin order checked on %0d records only", sb.ordered_records));
      final_check();
    endtask
-@@ -1129,6 +1137,8 @@
+@@ -1147,6 +1155,8 @@
      end
      reg_mode = 2;
      wait_settings();
@@ -68,7 +68,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      final_check();
    endtask
  
-@@ -1342,6 +1352,7 @@
+@@ -1360,6 +1370,7 @@
      wait_lanes();
      wait_core(50);
      predict_drops = 0;
@@ -76,7 +76,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      final_check();
    endtask
  
-@@ -1685,6 +1696,7 @@
+@@ -1703,6 +1714,7 @@
      write_control(reg_image.control | CONTROL_ENABLE);
      wait_settings();
      boundary_sequence(0);
@@ -84,7 +84,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      final_check();
    endtask
  
-@@ -1729,10 +1741,15 @@
+@@ -1777,10 +1789,15 @@
    endtask
  
    task automatic random_settings(output settings_t s);
@@ -101,7 +101,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      for (int k = 0; k < 6; k++) begin
        s.filter_base[k] = $urandom & 32'hF000_0000;
        s.filter_limit[k] = s.filter_base[k] + ($urandom & 32'h3FFF_FFFF);
-@@ -1886,6 +1903,7 @@
+@@ -2010,6 +2027,7 @@
        directed_events();
        flush_check();
      end
@@ -109,7 +109,7 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
      final_check();
    endtask
  
-@@ -1953,6 +1971,419 @@
+@@ -2077,6 +2095,419 @@
      wait_settings();
    endtask
  
@@ -530,8 +530,8 @@ diff -ruN a/tb/btu_tb.sv b/tb/btu_tb.sv
    initial begin
      errors = 0;
 diff -ruN a/tb/btu_tb_pkg.sv b/tb/btu_tb_pkg.sv
---- a/tb/btu_tb_pkg.sv	2026-12-30 00:57:13.024879645 +0000
-+++ b/tb/btu_tb_pkg.sv	2026-12-30 00:57:13.050561528 +0000
+--- a/tb/btu_tb_pkg.sv	2026-12-30 00:57:18.766702932 +0000
++++ b/tb/btu_tb_pkg.sv	2026-12-30 00:57:18.787612649 +0000
 @@ -19,6 +19,11 @@
    // close reasons
    localparam int CLOSE_FULL = 1;

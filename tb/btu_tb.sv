@@ -849,15 +849,33 @@ module btu_tb;
   endtask
 
   // resets
-  task automatic reset_core(int cycles);
+  localparam int RELEASE_TOUCH = 0;
+  localparam int RELEASE_IDLE = 1;
+  localparam int RELEASE_TRAIN = 2;
+
+  // In the first cycles after the release the lanes carry random handshakes (touch), none (idle,
+  // as a block reset needs), or a train of known ones.
+  task automatic reset_core(int cycles, int lanes = RELEASE_TOUCH);
     @(negedge clk_core);
     rst_core_n = 0;
     repeat (cycles - 1) @(negedge clk_core);
     @(posedge clk_core);
-    touch_lanes = 1;
+    if (lanes == RELEASE_TOUCH) touch_lanes = 1;
+    if (lanes == RELEASE_TRAIN) release_train();
     @(negedge clk_core);
     rst_core_n = 1;
   endtask
+
+  // three addresses on every channel in the first three cycles, and in the second the response
+  // of a transaction issued before the reset
+  function automatic void release_train();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int k = 0; k < 3; k++) push_address(port, write, 0, 32'h3000 + 32'(k * 64), 8'd0, 6'd2);
+        push_response(port, write, 1, 6'd4, 2'd0, 1);
+      end
+    end
+  endfunction
 
   task automatic reset_mac(int cycles);
     @(negedge clk_mac);
@@ -1726,6 +1744,36 @@ module btu_tb;
     if (sb.newest().channel[0].records_since_time != 6)
       fail($sformatf("channel 0 coded %0d records since its last time record, expected the four queued across the closure, the new event and the probe",
                      sb.newest().channel[0].records_since_time));
+    time_record_behind_full_fifo();
+    flush_check();
+    check_counters();
+  endtask
+
+  // With an interval of 1 the dsp_rd FIFO fills with time and response records in turn, so the
+  // record that waits behind it is often a time record coded for the head event. The channel then
+  // closes, and that event must follow its time record with no second one. The second round shifts
+  // the fill by one word and closes the channel alone.
+  task automatic time_record_behind_full_fifo();
+    reg_write(REG_PAYLOAD_LIMIT, 32'd40);
+    reg_write(REG_TIME_INTERVAL, 32'd1);
+    for (int round = 0; round < 2; round++) begin
+      write_control(CONTROL_TRACE_ALL);
+      wait_settings();
+      tready_mode = 3;
+      for (int i = 0; i < round; i++) push_address(1, 0, 3, 32'h5A00_0000 + 32'(i) * 32'h1000, 8'd0, 6'd7);
+      for (int i = 0; i < 220; i++) push_response(1, 0, 2, 6'd1, 2'd0, 1);
+      wait_lanes();
+      wait_core(100);
+      if (fs_tvalid !== 1'b1) fail("no frame waiting on the stream with fs_tready held low");
+      write_control((round == 1) ? CONTROL_TRACE_ALL & ~32'h0000_0400 : CONTROL_TRACE_ALL & ~CONTROL_ENABLE);
+      wait_settings();
+      tready_mode = 0;
+      wait_stream_idle();
+    end
+    reg_write(REG_PAYLOAD_LIMIT, 32'd371);
+    reg_write(REG_TIME_INTERVAL, 32'd256);
+    write_control(CONTROL_TRACE_ALL);
+    wait_settings();
   endtask
 
   task automatic random_settings(output settings_t s);
@@ -1740,10 +1788,86 @@ module btu_tb;
     end
   endtask
 
+  // one handshake on every channel
+  function automatic void each_channel_address(int gap, logic [31:0] address, logic [5:0] id);
+    for (int port = 0; port < PORTS; port++)
+      for (int write = 0; write < 2; write++) push_address(port, write, gap, address, 8'd0, id);
+  endfunction
+
+  function automatic void each_channel_response(int gap, logic [5:0] id);
+    for (int port = 0; port < PORTS; port++)
+      for (int write = 0; write < 2; write++) push_response(port, write, gap, id, 2'd0, 1);
+  endfunction
+
+  // Transactions issued before a core reset alone stay outstanding after it, so the addresses that
+  // follow are not quiet until their responses have come. The capture monitor's counts give each
+  // address record its expected quiet flag.
+  task automatic quiet_across_resets();
+    settings_t s;
+    s = standard_settings();
+    s.time_interval = 16'hFFFF;
+    configure(s);
+
+    // A before the reset, B after it, then both responses
+    each_channel_address(0, 32'h1000, 6'd1);
+    wait_lanes();
+    wait_core(50);
+    reset_core(16, RELEASE_IDLE);
+    wait_ns(2500.0);
+    each_channel_address(0, 32'h2000, 6'd1);
+    each_channel_response(4, 6'd1);
+    each_channel_response(2, 6'd1);
+    wait_lanes();
+    wait_core(50);
+    flush_check();
+
+    // G before the reset, three addresses and G's response in the release cycles, D after
+    each_channel_address(0, 32'h1800, 6'd4);
+    wait_lanes();
+    wait_core(50);
+    reset_core(16, RELEASE_TRAIN);
+    wait_ns(2500.0);
+    each_channel_address(0, 32'h4000, 6'd3);
+    wait_lanes();
+    wait_core(20);
+
+    // with D and the first two answered, one of the train is still outstanding at E
+    each_channel_response(0, 6'd3);
+    each_channel_response(2, 6'd2);
+    each_channel_response(2, 6'd2);
+    wait_lanes();
+    each_channel_address(4, 32'h5000, 6'd5);
+    each_channel_response(8, 6'd2);
+    each_channel_response(2, 6'd5);
+    wait_lanes();
+    each_channel_address(4, 32'h6000, 6'd6);
+    each_channel_response(4, 6'd6);
+    wait_lanes();
+    wait_core(50);
+    flush_check();
+
+    // The block reset with the ports idle clears what a bus reset leaves unanswered, so the first
+    // address after it is quiet.
+    each_channel_address(0, 32'h7000, 6'd7);
+    wait_lanes();
+    wait_core(50);
+    fork
+      reset_core(16, RELEASE_IDLE);
+      reset_reg(8);
+    join
+    wait_ns(500.0);
+    configure(standard_settings());
+    each_channel_address(0, 32'h8000, 6'd8);
+    each_channel_response(4, 6'd8);
+    wait_lanes();
+    wait_core(50);
+    flush_check();
+  endtask
+
   task automatic test_resets();
     settings_t s;
     int choice;
-    configure(standard_settings());
+    quiet_across_resets();
     plan.profile = make_profile(10, 5, 10, 50, 3, 5);
 
     // each reset alone in mid-traffic, at its minimum length
