@@ -188,7 +188,7 @@ check-floorplan-bad:
 
 test: test-model test-bench test-eco flow-ci check-floorplan-bad check-port-b check-port-b-bad check-xprop check-xprop-bad \
 	check-scan-placed check-tm2-bad check-latency check-latency-bad check-distance check-distance-bad \
-	check-enable-fall check-enable-fall-bad check-views-bad check-reports check-reports-bad
+	check-enable-fall check-enable-fall-bad check-crossing-reset check-crossing-reset-bad check-views-bad check-reports check-reports-bad
 
 # the run records' report scripts (scripts/cell_classes.py,
 # scripts/margin_fit.py) on small planted cases: each class and the
@@ -269,7 +269,8 @@ check-xprop-bad:
 OWN_CHECKS := check-floorplan check-spares check-spares-bad check-clock-tree check-clock-tree-bad check-scan check-scan-bad \
 	check-tm2 check-tm2-bad check-latency check-latency-bad check-distance check-distance-bad \
 	check-xprop check-xprop-bad check-eco-lockstep check-eco-lockstep-bad \
-	check-port-b check-port-b-bad check-floorplan-bad check-enable-fall check-enable-fall-bad
+	check-port-b check-port-b-bad check-floorplan-bad check-enable-fall check-enable-fall-bad \
+	check-crossing-reset check-crossing-reset-bad
 LANES := $(LOGS)/lanes
 .PHONY: signoff lane-signoff lane-checks lane-eco
 signoff: $(BUILD)/6_final.gds

@@ -2,7 +2,7 @@ CHECKS := build/checks
 GDS ?= build/btu/6_final.gds
 
 .PHONY: check-tm2 check-tm2-bad check-latency check-latency-bad check-distance check-distance-bad check-clock-tree \
-	check-clock-tree-bad check-enable-fall check-enable-fall-bad
+	check-clock-tree-bad check-enable-fall check-enable-fall-bad check-crossing-reset check-crossing-reset-bad
 
 # TopMetal2 spacing beside wide lines (TM2.bR) on the final layout
 check-tm2:
@@ -98,3 +98,26 @@ check-clock-tree-bad:
 		cat $(CHECKS)/clock_tree_bad.txt; echo "FAIL the bad clock tree was not caught on both items"; exit 1; \
 	fi
 	@echo "PASS the late SRAM clock and the full control-register leaves fail, as they should"
+
+# held data of every crossing against a reset of either side in each cycle of its handshake
+check-crossing-reset:
+	scripts/crossing_reset.sh $(CHECKS)/crossing_reset
+
+# The RTL before the repairs must fail on the configuration's holding flops at a register reset and
+# on the status snapshot at a core reset, and on nothing else.
+CROSSING_BAD := $(CHECKS)/crossing_reset_bad
+check-crossing-reset-bad:
+	@rm -rf $(CROSSING_BAD)/source
+	@mkdir -p $(CROSSING_BAD)/source
+	@cp -r rtl $(CROSSING_BAD)/source/
+	@patch -s -p1 -d $(CROSSING_BAD)/source < tests/cases/repairs_revert.patch
+	@scripts/crossing_reset.sh $(CROSSING_BAD) $(CROSSING_BAD)/source > $(CROSSING_BAD).txt; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^configuration  rst_reg_n .* [1-9][0-9]* *$$" $(CROSSING_BAD).txt \
+		|| ! grep -q "^status         rst_core_n .* [1-9][0-9]* *$$" $(CROSSING_BAD).txt \
+		|| grep -E "^(configuration|status|buffers) " $(CROSSING_BAD).txt | grep -v "^configuration  rst_reg_n\|^status         rst_core_n" \
+			| grep -qv " 0 *$$"; then \
+		tail -30 $(CROSSING_BAD).txt; echo "FAIL the RTL before the repairs did not fail on its two crossings alone"; exit 1; \
+	fi
+	@grep -m 1 "^ERROR configuration" $(CROSSING_BAD).txt
+	@grep -m 1 "^ERROR status" $(CROSSING_BAD).txt
+	@echo "PASS the RTL before the repairs fails on the holding flops at a register reset and on the status snapshot at a core reset"
