@@ -37,8 +37,10 @@ flush            flush with nothing to send, while both buffers are full, and
                  one for each write
 stall            a stalled stream that fills both frame buffers and a FIFO,
                  tracing stopped and started while events wait in that FIFO's
-                 queue, then a new event on the channel
-resets           each reset alone in mid-traffic, at its minimum length
+                 queue, then a new event on the channel; a time record waiting
+                 behind a full FIFO while the channel closes
+resets           quiet flags across a core reset alone and a block reset, then
+                 each reset alone in mid-traffic, at its minimum length
 reset_settings   a core reset in each cycle of a settings transfer
 reset_buffers    core and MAC resets in each cycle of a buffer hand-over
 resets seed 3    the resets run with another random draw
@@ -83,6 +85,57 @@ of 20 in control logic). Every drawn mutant fell as on commit 3ee43f2, with the
 same run catching it and the same four survivors, so the new event adds no
 kill.
 
+Quiet flags across resets
+-------------------------
+
+The testbench keeps each channel's outstanding count as the specification
+defines it (HASE-BTU specification, section "Capture"), as a range of a
+lowest and a highest value. The count runs through a core reset alone and
+is cleared only while the block reset is asserted, which is `rst_core_n`
+with `rst_reg_n` low, or `rst_core_n` alone in `test_mode`. A handshake in
+the three `clk_core` cycles after the block reset is released may or may not
+be counted, so it widens the range. An address record must carry quiet 1
+when the highest value is 0 and quiet 0 when the lowest value is above 0.
+
+The resets run begins with three directed cases on all six channels:
+
+* an address (ARID 1, 0x1000) left open across a core reset of 16 cycles,
+  then after 2.5 us a second address of the same ID, which must not be
+  quiet, and the responses of both;
+* a core reset whose three release cycles carry an address each and the
+  response of a transaction issued before the reset, with addresses after it
+  that must not be quiet until the last of those transactions has ended;
+* addresses left unanswered, as a bus reset leaves them, then the block
+  reset with idle ports, after which the first address is quiet.
+
+With the RTL of commit ad7d762, which cleared the counts at every core
+reset, the resets run reports::
+
+    error at 7940.700 ns: channel 0: quiet flag 1 for address 0x00002000 len 0 id 1 at cycle 797, expected 0
+
+on every channel, and the same for the last address of the release train
+(0x00003080) and for the address 0x00005000.
+
+Time record behind a full FIFO
+------------------------------
+
+At the end of the stall run the stream is held while the `dsp_rd` channel
+receives 220 response handshakes with `TIME_INTERVAL` at 1 and
+`PAYLOAD_LIMIT` at 40. Both frame buffers and the FIFO fill, the queue holds
+events and the record that waits in the serializer is often a time record
+coded for the head event. `CONTROL.ENABLE` is then cleared, and in a second
+round shifted by one word the channel's enable bit alone, before the stream
+is released. The scoreboard fails on two time records of a channel with no
+event record between them. The RTL of commit ad7d762 fails both rounds, the
+first at 667404.7 ns with "channel 2: two time records in a row".
+
+`make test-bench` on commit 43bc932, which adds both cases, passed the bench
+(all twelve runs, 34.1 s of simulation), coverage (800 of 802 lines, 381 of
+382 branches) and mutants (26 of 30, and 20 of 20 in control logic), with the
+four survivors listed among the known gaps in the README. The two drawn
+mutants of the block reset, a lost reset in its synchronizer and an inverted
+`test_mode` term, are caught by the overflow and reset_settings runs.
+
 Own benches and checks
 ----------------------
 
@@ -102,6 +155,9 @@ check-scan           every chain of the final netlist shifts a pattern   a cut c
                      end to end
 check-port-b         the frame buffers' port B controls reset            an asynchronous port B
                      synchronously                                       control
+check-crossing-reset held data of every crossing stays unchanged while   the RTL of commit ad7d762
+                     the other side can sample it, with a reset of
+                     either side in each cycle of its handshake
 ==================== =================================================== ==========================
 
 The layout checks (floorplan targets, SRAM clock lead, TopMetal2 spacing)
@@ -144,3 +200,52 @@ its FIFO within the bound, with the compressor's own assertions enabled.
 The RTL of the freeze failed this run at distances 0 and 1 with a second
 time record (design review CR-3), and check-enable-fall-bad runs it on that
 compressor, which must fail.
+
+Crossing-reset bench
+--------------------
+
+Data that crosses between clocks is held in flops that no reset clears and
+is loaded only while its handshake is idle (HASE-BTU specification, section
+"Crossings and handshakes"). RTL simulation resolves a race between a load
+and a sampling edge cleanly, so the crossing-reset bench (tests/crossing/)
+watches the held data itself. It reads the design's internal signals and
+runs on the RTL only.
+
+============= ========================== ================================ =================
+crossing      held data                  other side can sample while      resets
+============= ========================== ================================ =================
+configuration `u_regs.hold_*`            `config_request`, the core's two `rst_reg_n`,
+                                         synchronizer flops or            `rst_core_n`
+                                         `config_request_seen` is high
+status        `u_config.status_*`        `status_ack`, the register       `rst_core_n`,
+                                         side's two synchronizer flops    `rst_reg_n`
+                                         or `status_ack_seen` is high
+buffer b      `u_packer.buffer_length_b` `buffer_full[b]`, the output's   `rst_core_n`,
+              and `buffer_sequence_b`    two synchronizer flops or        `rst_mac_n`
+                                         `full_seen[b]` is high
+============= ========================== ================================ =================
+
+The bench reads each value just before every edge of the clock that loads
+it, and a load at one edge counts as a fault when the other side could
+sample the data just before that edge. Each trial starts a handshake (a
+`PAYLOAD_LIMIT` write, the rise of the status request, or a flush write that
+closes a frame of one or two records) and asserts one reset at its minimum
+length a whole number of its own clock cycles later, at two phases for
+`clk_core` and `clk_mac` and four for `clk_reg`. The offsets cover the whole
+handshake: 12 `clk_reg` or 28 `clk_core` cycles for the configuration and
+the status loop, 40 `clk_core` or `clk_mac` cycles for a buffer, 368 trials
+in all. Every pair of crossing and reset must have reset the design while
+the other side could sample and must have changed its held data at least
+ten times, or the bench fails.
+
+check-crossing-reset-bad applies tests/cases/repairs_revert.patch, which
+restores the RTL of commit ad7d762, and must fail on the configuration with
+`rst_reg_n` and on the status with `rst_core_n`, and nowhere else. That RTL
+reloaded the holding flops at every `clk_reg` edge of a register reset and
+the status snapshot at every `clk_core` edge of a core reset::
+
+    ERROR configuration: u_regs.hold_* changed at the clk_reg edge of 6830.000 ns while the core could load them, rst_reg_n asserted 1 clk_reg cycles and 12.0 ns after reg_ack of the PAYLOAD_LIMIT write at 6790.000 ns
+    ERROR status: u_config.status_* changed at the clk_core edge of 102617.149 ns while the register side could copy them, rst_core_n asserted 2 clk_core cycles and 3.7 ns after the rise of status_request at 102590.000 ns
+
+It gives 4 faults on the configuration and 45 on the status. The buffer
+crossing has none on either RTL.

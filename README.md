@@ -321,7 +321,8 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
                      # placement with the early sign-off and the floorplan
                      # check, the scan shift simulation of the placed chains,
                      # the port B reset check, the four-state reset simulation,
-                     # the record-latency, enable-fall and distance benches,
+                     # the record-latency, enable-fall, distance and
+                     # crossing-reset benches,
                      # the TopMetal2 check's and the views check's bad cases,
                      # and the run records' report scripts on planted cases
                      # (about 25 minutes on 8 threads)
@@ -344,6 +345,10 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
     make check-enable-fall   # enable falls while time records are coded
                      # (about 20 s); check-enable-fall-bad runs the
                      # compressor of the freeze, which must fail
+    make check-crossing-reset  # held data of every crossing against a
+                     # reset of either side in each cycle of its handshake
+                     # (about 15 s); check-crossing-reset-bad runs the RTL
+                     # before its repair, which must fail
     make eco-layout  # the ECO revision's layout on the routed base
                      # (build/btu_eco/)
     make signoff-eco # eco-layout, signoff on btu_eco and the ECO's own checks
