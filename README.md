@@ -25,7 +25,7 @@ placed units of an earlier floorplan in colour.
 ## Status
 
 **Release 1.1 is commit f3b6076, built and signed off by run route-28;
-both revisions are signed off.** `make signoff THREADS=8` from an empty
+both revisions are signed off at that commit.** `make signoff THREADS=8` from an empty
 build folder in a clean clone of f3b6076, uninterrupted and with nothing
 changed in the clone while it ran, took 3 h 24 min of wall time at 8 threads:
 synthesis to GDS 2 h 18 min, then three lanes side by side for
@@ -43,17 +43,38 @@ the lock and the record among them) and for `btu_eco` (31 passed).
 signoff/pending is empty. Figures in this section come from route-28
 unless they name another run; runs/route-28.rst gives every `signoff`
 figure against release 1.0 and the cells, area and power by class.
-Commits after f3b6076 change the records, the README, the documentation
-and the testbench, whose scoreboard now opens its time-record window after
-a channel closure at the channel's last time record, and whose stall run
-reaches that case (verification plan, "Time records after a closure"), and
-the ECO's bench and document patches, regenerated with the same content
-where their context moved. The RTL, constraints and flow are unchanged. `make test-bench` on commit
-f49630f passed the bench, coverage (99.75% of lines, 99.74% of branches)
-and mutants (26 of 30, 20 of 20 in control), the same figures and survivors
-as on commit 3ee43f2, and on it `make check-eco-lockstep` matched both
-revisions on seeds 1 to 3 and `make test-eco` passed. The gate-level runs
-of the bench and `make signoff` have not been repeated with it.
+**The head of main is not signed off.** Commits after f3b6076 repair
+three RTL defects (commit f25149c; specification, "RTL freeze"), add spare
+cells to the base layout and a placement rule for the prefetch buffers'
+pending-word counts (commits 0e10854 to ad7d762; floorplan chapter, "Spare
+cells"), correct the bench's time-record window after a channel closure
+(commit e350590), settle ten passages of the interface chapter and the
+specification, and add the bench's cases and the crossing-reset bench that
+fail on the RTL before the repair (verification plan). The repairs:
+
+- Quiet flags after a core reset. The outstanding counts behind the quiet
+  flag are cleared only by the block reset (`rst_core_n` and `rst_reg_n`
+  low together, with the snooped ports idle) and keep counting through a
+  core reset alone. Cleared by every core reset, they missed the responses
+  of transactions issued before it, and later addresses were flagged quiet
+  with transactions outstanding.
+- Held data at a reset. The configuration's holding flops no longer load
+  during a register reset, nor the status snapshot during a core reset;
+  each reloaded while the other side could still sample it.
+- One time record per event. A time record waiting in the serializer
+  behind a full FIFO keeps its state when the channel's enable changes, so
+  its event no longer gets a second one.
+
+The layout of this RTL with the spare cells, run route-29, was started
+from commit f25149c (`make gds THREADS=8` in a clean clone) and had not
+finished its detailed route when this was written; its results are not
+in this README. The CI dry run (`bash .ci/run`, empty HOME, clean clone)
+passed on commit 47949ba in 1,307 s with a layout run beside it: bench 12
+of 12 runs, mutants 26 of 30 (20 of 20 in control, the four survivors
+listed below), coverage 99.751% of lines (800 of 802) and 99.738% of
+branches (381 of 382), and every own check of `make test`, the crossing-reset
+bench and its bad case among them. The commits after 47949ba change the
+README only.
 
 Release 1.1 keeps release 1.0's RTL, outline (2196.00 x 1689.66 um), pins,
 constraints, limits and repair margins, and spends less power and area:
@@ -209,14 +230,19 @@ in 687 s; the commit after 2f3c083 changes this sentence only.
   failed `btu_eco`'s sign-off. Release 1.1's stage counts and repairs the
   nets over the kit's limits instead (route-28 buffered that one net
   beside its driver); the stage has no bad case that plants such a net.
-- The prefetch buffers' pending-word counts are split by the floorplan's
-  vote between the prefetch region (south of frame buffer 0) and the `mot`
-  FIFO channel, 250 um apart, so their carry chains cross that way several
-  times (read on route-22's and route-26b's placements; route-26b's global
-  route sent them round the FIFO column). The ECO trial eco-7 on
-  route-22's base read -2.85 ns there once a resized flop's net was
-  rerouted. No placement
-  rule holds them together.
+- The prefetch buffers' pending-word counts were split by the floorplan's
+  vote between the prefetch region and the `mot` FIFO channel, 250 um apart
+  (route-22, route-26b; eco-7 read -2.85 ns there once a net was rerouted).
+  The global placement now moves each count with its own gates to the median
+  of its pins, and the floorplan check holds each count's registers within a
+  half-perimeter of 80 um (route-29: every count within it).
+- The base carries 41 clusters of spare cells (floorplan chapter, "Spare
+  cells"), but no metal-only stage and no `btu_metal` configuration exist:
+  signoff/btu_metal.limits.toml stands without a configuration that uses
+  it, and the design review's spare-cell fixes that rely on such a build
+  are plans (design review, "Spare cells"). A spare register used as a
+  synchronizer's first stage would also drive the next flop's scan input
+  (SP-11, not fixed).
 - The packer rule counts the nets across the region's edge at the
   floorplan, before placement and repair; the count is not measured again
   later.
@@ -254,6 +280,24 @@ in 687 s; the commit after 2f3c083 changes this sentence only.
   whose time record an older queued event had taken; the stall run now
   reaches that case, and the scoreboard of 3ee43f2 fails it with "no time
   record before address 0x4f002000" at 644124.7 ns.
+- The crossing-reset bench reads internal names, so it runs on the RTL only,
+  not on the netlists. The buffer crossing has no planted fault of its own:
+  its RTL was already correct, and only the configuration and status
+  crossings fail in the bad case. The holding-flop fault of the RTL before
+  the repair shows at 4 of the 48 register-reset trials, at the phases where
+  the core's synchronizer still carries the cut request.
+- The block reset needs idle snooped ports, which the bench gives it; no
+  check sees a block reset asserted with a transaction outstanding, because
+  the block cannot tell.
+- The reference model's frame receiver (model/frames.py) drops a frame whose
+  sequence number equals the last one or the one before it, by number alone,
+  where the specification ("Resets", row `rst_mac_n`) drops only a frame
+  identical to the last one received with its number. After a core reset,
+  whose numbers restart at 0, the model would drop frames that the
+  specification keeps.
+- The twelve bench runs take about 37 s on an idle machine and 43 s under
+  the load of a layout run (CI dry run of commit eb0f0fe), where `signoff`
+  notes that over 40 s slows gatesim and mutants.
 - The bench's flush windows end at the first read that finds FLUSH at 0, so
   in runs that do not poll (random flush writes in `regs`) a second frame
   closed for flush is caught by the count per write only.
