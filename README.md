@@ -235,7 +235,8 @@ in 687 s; the commit after 2f3c083 changes this sentence only.
   (route-22, route-26b; eco-7 read -2.85 ns there once a net was rerouted).
   The global placement now moves each count with its own gates to the median
   of its pins, and the floorplan check holds each count's registers within a
-  half-perimeter of 80 um (route-29: every count within it).
+  half-perimeter of 80 um (every count within it at the global placement
+  of the CI dry run of 47949ba).
 - The base carries 41 clusters of spare cells (floorplan chapter, "Spare
   cells"), but no metal-only stage and no `btu_metal` configuration exist:
   signoff/btu_metal.limits.toml stands without a configuration that uses
