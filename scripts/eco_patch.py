@@ -1095,7 +1095,9 @@ def run(args, masters, base, eco, layout):
     base_view = View(base, base_keys)
     eco_view = View(eco, eco_keys)
     layout_view = View(layout, layout_keys)
-    inserted = ["out:" + pattern for pattern in args.inserted]
+    # The layout's spare registers (spare_*) stand outside both netlists, with tied inputs and
+    # no load, so their points are left out of every comparison.
+    inserted = ["out:" + pattern for pattern in args.inserted] + ["reg:spare_*"]
     base_points, eco_points, layout_points = (
         {point: net for point, net in view.observed().items()
          if not any(fnmatch.fnmatchcase(point, pattern) for pattern in inserted)}
