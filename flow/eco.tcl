@@ -30,7 +30,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # In run route-17 three endpoints behind the packer's grant-to-mark chain
 # (u_packer.marked[59] and two more) read -0.850 ns after the antenna diodes,
 # on one-drive gates (nor3_1, and2_1) of 0.85 to 0.92 ns.
-set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 
