@@ -65,16 +65,36 @@ fail on the RTL before the repair (verification plan). The repairs:
   behind a full FIFO keeps its state when the channel's enable changes, so
   its event no longer gets a second one.
 
-The layout of this RTL with the spare cells, run route-29, was started
-from commit f25149c (`make gds THREADS=8` in a clean clone) and had not
-finished its detailed route when this was written; its results are not
-in this README. The CI dry run (`bash .ci/run`, empty HOME, clean clone)
+Run route-29 laid out this RTL with the spare cells (`make gds
+THREADS=8` in a clean clone of commit f25149c, 4 h 31 min; then the lanes of
+`make signoff` at commit 2e26a1b on that build, whose stage inputs are the
+same; runs/route-29.rst). **It is not signed off.** `signoff` of `btu` gave
+SIGNOFF FAIL with 27 checks passed and one failed: electrical, one register
+output (`_45039_/Y`) at 303.5 fF over the limit of 300 fF, which the eco
+stage's single timing round had left at the limit by its own extraction.
+Setup is +0.007 ns at the slow corner (packer grant to mark), hold +0.070
+ns, 55.133 mW, 1,033,700 um2, port skew 0.232 ns, clock-pin slew 83.8 ps,
+IR drop 0.178%; the bench with its new cases, gatesim, mutants, coverage,
+equivalence, crossings, DRC, LVS and antennas passed. The spares cost 1,435
+cells, 18,449 um2 (1.8%) and 0.38 mW, about 0.8 mW with the clock tree
+that reaches their registers. Every own check passed but the floorplan
+check, which found one of 1,596 prefetch cells outside the prefetch area.
+The functional ECO stopped before its patch because the patch script
+compared the spare registers with the base netlist; commits 5cad4d1 (spare
+registers left out of the comparison, patch derived on route-29's listing)
+and deccf70 (a second eco timing round while a net stays over a limit)
+answer the two failures but have not run in a layout, so `btu_eco` has no
+figures at the head. The detailed route took 24 passes and 3 hours, its
+last faults among the prefetch count blocks.
+
+The CI dry run (`bash .ci/run`, empty HOME, clean clone)
 passed on commit 47949ba in 1,307 s with a layout run beside it: bench 12
 of 12 runs, mutants 26 of 30 (20 of 20 in control, the four survivors
 listed below), coverage 99.751% of lines (800 of 802) and 99.738% of
 branches (381 of 382), and every own check of `make test`, the crossing-reset
 bench and its bad case among them. The commits after 47949ba change the
-README only.
+README, the records, the ECO patch script, the eco stage's round count and
+the class script (whose planted cases pass).
 
 Release 1.1 keeps release 1.0's RTL, outline (2196.00 x 1689.66 um), pins,
 constraints, limits and repair margins, and spends less power and area:
