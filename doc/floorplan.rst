@@ -770,8 +770,10 @@ register that a repair resized or a spare that moved to another region
 fails it. The bad case has a lone spare inverter, untied, outside every
 region.
 
-The spares' cost is set out in the run record of the first build with them,
-by class, against release 1.1. By the kit's Liberty each spare register
+The first build with spares, run route-29, gives their cost by class
+against release 1.1: 1,435 cells, 18,449 um2 (1.8% of the cell area) and
+0.383 mW on the workload run, with 56 more clock-tree cells and 0.44 mW
+more tree power to reach the spare registers. By the kit's Liberty each spare register
 presents about 3 fF at its clock pin (typical corner), and the 82 spare
 registers add 0.8% to the 9,831 clock sinks. Their leaves run free, so
 their clock power is spent in every cycle.
