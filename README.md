@@ -393,8 +393,9 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
                      # (about 25 minutes on 8 threads)
     make gds         # synthesis to the streamed layout (build/btu/); the
                      # eco stage puts diodes on routed antenna faults and
-                     # runs one timing round on a miss or a net over a
-                     # capacitance limit (ECO_ROUNDS=0 turns it off)
+                     # runs up to two timing rounds while a slack misses or
+                     # a net is over a capacitance limit (ECO_ROUNDS=0
+                     # turns them off)
     make signoff     # both revisions' layouts, the signoff command on each,
                      # every own check and the views, each run whatever the
                      # others gave, in three lanes once the base layout
