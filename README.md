@@ -92,9 +92,10 @@ passed on commit 47949ba in 1,307 s with a layout run beside it: bench 12
 of 12 runs, mutants 26 of 30 (20 of 20 in control, the four survivors
 listed below), coverage 99.751% of lines (800 of 802) and 99.738% of
 branches (381 of 382), and every own check of `make test`, the crossing-reset
-bench and its bad case among them. The commits after 47949ba change the
-README, the records, the ECO patch script, the eco stage's round count and
-the class script (whose planted cases pass).
+bench and its bad case among them. A second dry run passed on commit
+182c2cc, which adds the records, the ECO patch script's fix, the eco
+stage's round count and the class script's fix, in 892 s with the same
+figures; the commits after it change the documentation only.
 
 Release 1.1 keeps release 1.0's RTL, outline (2196.00 x 1689.66 um), pins,
 constraints, limits and repair margins, and spends less power and area:
