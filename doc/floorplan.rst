@@ -147,7 +147,19 @@ The six seven-word prefetch buffers, about 121,800 um2, share one region
 of 474 x 536 um against the column's east edge, below frame buffer 0, which
 gives 49.0% at the floorplan. The strip between the column and the frame
 buffers, 124.75 um wide, stays free of units: the packer's inputs from the
-prefetch buffers enter the channel through it. A flatter region of
+prefetch buffers enter the channel through it. From detailed placement on,
+a placement blockage covers the strip's first 40 um above the prefetch
+region (flow/place.tcl): prefetch cells pile against the column at the
+region's north-west corner at global placement (up to 190% of a 20 um
+square), and
+without it the legalizer moved 18 of them up to 17 um north into the
+strip, a pop-pointer register among them (run route-29, floorplan check
+"unit places"). Each prefetch buffer's pending-word count, its registers
+with the gates that feed only them, is laid after global placement in a
+block 48 um wide at the median of its outside pins, inside the region,
+each cell followed by free sites so that its rows are half full and the
+region's cells that it covers are legalized into them (in route-29 the
+cells abutted, with one or two rows to spare). A flatter region of
 810 x 308 um under the whole width of frame buffer 0 gave -0.640 ns at
 global route where this one gave -0.313 ns (runs route-11w and route-11).
 The frame output takes the 70 um east of the frame buffers. The register

@@ -219,13 +219,18 @@ foreach unit [lsort [array names count_members]] {
     # Laid in rows 48 um wide, centred on the median and kept inside the
     # region, so that the legalizer moves them little. Two counts with one
     # median (the read and write buffers of a port) go one above the other.
+    # Each cell is followed by free sites, so that a block fills its rows
+    # to about the region's density: the region's cells that a block
+    # covers are legalized into its free sites, not pushed out of it.
+    # route-29 laid them abutted, with one or two rows to spare.
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set block_width [expr {48 * $dbu}]
     set total_width 0
     foreach inst [dict keys $members] {
         incr total_width [[$inst getMaster] getWidth]
     }
-    set block_height [expr {(int($total_width / $block_width) + 2) * $row_height}]
+    set block_height [expr {(int(ceil($total_width / ($block_width * $count_block_fill))) + 1) * $row_height}]
     foreach taken $count_blocks {
         lassign $taken taken_x taken_y
         if {abs($taken_x - $x) < $block_width && abs($taken_y - $y) < $block_height + 10 * $dbu} {
@@ -248,7 +253,7 @@ foreach unit [lsort [array names count_members]] {
             incr cursor_y -$row_height
         }
         $inst setLocation $cursor_x $cursor_y
-        incr cursor_x $width
+        incr cursor_x [expr {int(ceil($width / $count_block_fill / $site_width)) * $site_width}]
         if {[$inst getRegion] ne $prefetch_region} {
             if {[$inst getRegion] ne "NULL"} {
                 [$inst getRegion] removeInst $inst

@@ -28,6 +28,23 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# The prefetch region's north-west corner takes more than its rows at
+# global placement (the cells that read the mot FIFOs pile against the
+# column, up to 190% of a 20 um square), and the legalizer moved the
+# overflow to the nearest free rows: north, past the region's edge, into
+# the strip between the column and frame buffer 0 (route-29: 18 cells up
+# to 17 um, one pop-pointer register among them, floorplan check "unit
+# places"). A placement blockage
+# over the strip's first 40 um keeps the overflow inside the region, and
+# repair and tree buffers out of the strip's mouth, for the rest of the
+# flow. The strip above it stays open for the repeaters of the nets into
+# the packer's channel.
+set dbu [$block getDbUnitsPerMicron]
+set strip_west [[[macro_of u_fifo_cpu_rd] getBBox] xMax]
+set strip_south [[[macro_of u_frame_buffer_0] getBBox] yMin]
+set strip_east [[[macro_of u_frame_buffer_0] getBBox] xMin]
+odb::dbBlockage_create $block $strip_west $strip_south $strip_east [expr {$strip_south + round($strip_mouth_blockage * $dbu)}]
+
 # port buffers
 buffer_ports
 

@@ -59,6 +59,12 @@ set spare_clusters {west_cpu 8 west_dsp 8 west_mot 8 prefetch 4 packer 6 frame_o
 
 # prefetch pending-word counts, half-perimeter of each count's registers
 set prefetch_count_span 80.0
+# share of a count block's rows that its cells take, the rest left to the
+# region's cells that it covers (the region is at 47.5% at the floorplan)
+set count_block_fill 0.5
+# height of the placement blockage over the mouth of the strip beside frame
+# buffer 0, north of the prefetch region, from placement on (um)
+set strip_mouth_blockage 40.0
 
 # scan
 set scan_chains_core 6
