@@ -180,6 +180,9 @@ class Receiver:
         self.limit = limit
         self.idle_close = idle_close
         self.last_sequence = None
+        # words of the frames received last, by sequence number (the last two
+        # numbers), against which a resent frame is compared
+        self.recent = {}
         self.pending_full = None
         self.repeated = 0
         self.gaps = 0
@@ -196,7 +199,12 @@ class Receiver:
 
         if self.last_sequence is not None:
             expected = (self.last_sequence + 1) & SEQUENCE_MASK
-            if sequence in (self.last_sequence, (self.last_sequence - 1) & SEQUENCE_MASK):
+            # After a MAC reset the output resends its full buffers, at most
+            # the last two frames, word for word: a frame identical to the
+            # last one received with its number is dropped. A frame that
+            # only shares the number is new (a core reset restarts the
+            # numbers at 0).
+            if self.recent.get(sequence) == list(words):
                 self.repeated += 1
                 return []
             if sequence == 0:
@@ -204,10 +212,14 @@ class Receiver:
                 self.decoder = Decoder(self.decoder.hist_depth, self.decoder.time_interval)
                 self.pairing = Pairing()
                 self.pending_full = None
+                self.recent = {}
             elif sequence != expected:
                 self.gaps += 1
                 self.lose_sync()
         self.last_sequence = sequence
+        self.recent = {number: frame_words for number, frame_words in self.recent.items()
+                       if number == (sequence - 1) & SEQUENCE_MASK}
+        self.recent[sequence] = list(words)
 
         if self.pending_full is not None and self.limit is not None:
             payload = self.pending_full.payload

@@ -193,6 +193,26 @@ def test_receiver_drops_repeated_frames():
     assert [item.event.timestamp for item in received] == [100 * number for number in range(12)]
 
 
+def test_receiver_keeps_new_frames_that_share_a_number():
+    # a core reset after frames 0 and 1 restarts the numbers at 0: the new
+    # frames 0 and 1 differ from the old ones and are received, not dropped
+    before = coded_frames()[:2]
+    coder = ChannelCoder(1, 4)
+    packer = Packer(3)
+    for number in range(6):
+        for record in coder.code(ResponseEvent(7 + 100 * number, number % 64)):
+            packer.push(encode(record))
+    packer.flush()
+    after = [frame.words() for frame in packer.frames]
+    receiver = Receiver(limit=3)
+    received = []
+    for words in before + after:
+        received.extend(receiver.receive(words))
+    assert receiver.repeated == 0
+    assert receiver.restarts == 1
+    assert [item.event.timestamp for item in received][-6:] == [7 + 100 * number for number in range(6)]
+
+
 def test_receiver_resumes_at_time_record_after_gap():
     coder = ChannelCoder(0, 4, 4)
     packer = Packer(3)

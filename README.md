@@ -311,12 +311,6 @@ in 687 s; the commit after 2f3c083 changes this sentence only.
 - The block reset needs idle snooped ports, which the bench gives it; no
   check sees a block reset asserted with a transaction outstanding, because
   the block cannot tell.
-- The reference model's frame receiver (model/frames.py) drops a frame whose
-  sequence number equals the last one or the one before it, by number alone,
-  where the specification ("Resets", row `rst_mac_n`) drops only a frame
-  identical to the last one received with its number. After a core reset,
-  whose numbers restart at 0, the model would drop frames that the
-  specification keeps.
 - The twelve bench runs take about 37 s on an idle machine and 43 s under
   the load of a layout run (CI dry run of commit eb0f0fe), where `signoff`
   notes that over 40 s slows gatesim and mutants.
