@@ -271,8 +271,27 @@ proc electrical_nets {stage} {
     }
     return $nets
 }
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# A net that the repair leaves as it was (same pins, same driver) gets a
+# sg13g2_buf_8 beside its driver that drives all its loads. The resizer
+# judges a net by a placement estimate: a routed net longer than that
+# estimate stays over the limit. In run route-29 round 1 left _45039_/Y at
+# the limit (303.5 fF at sign-off), and a second round reported the net
+# repaired with no cell added or resized.
 proc repair_slew_of {nets} {
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set before {}
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "net [$net getName] over a limit has no driving cell"
+        }
+        dict set before [$net getName] [list [llength [$net getITerms]] [[[$driver getInst] getMaster] getName]]
+    }
     set free {}
     foreach net $nets {
         foreach iterm [$net getITerms] {
@@ -296,6 +315,20 @@ proc repair_slew_of {nets} {
     foreach object $held {
         $object setDoNotTouch 0
     }
+    set buffered 0
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {[list [llength [$net getITerms]] [[[$driver getInst] getMaster] getName]] ne [dict get $before [$net getName]]} continue
+        lassign [$driver getAvgXY] found x y
+        if {!$found} {
+            lassign [[$driver getInst] getLocation] x y
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins [iterm_name $driver]]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name limit_buf -net_name limit_net
+        incr buffered
+    }
+    puts "nets over a limit: [llength $nets], [expr {[llength $nets] - $buffered}] repaired by the resizer, $buffered buffered beside their driver"
 }
 
 set setup_wns [sta::worst_slack -max]
