@@ -33,6 +33,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
+# A gate on a failing setup path whose own delay reaches this (slow corner,
+# ns) drives a long net by itself: it gets a buffer beside it.
+set eco_weak_driver_delay 1.0
 
 # Timing ECO on the routed block
 # The last setup, hold, slew and capacitance misses that extraction shows on
@@ -271,6 +274,47 @@ proc electrical_nets {stage} {
     }
     return $nets
 }
+# Weak drivers of long nets on failing setup paths
+# Resizing cannot help a gate that is already at its largest size, and a
+# rising nor3 drives through three series transistors. In route-30's global
+# route the second repair round moved the first repeater of the net from
+# _45031_ (sg13g2_nor3_2, frame output) to u_frame_out.fb_read_enable[0]
+# 277 um away, and the gate's own delay rose to 2.66 ns (clk_mac -0.772
+# ns). Such a gate gets a sg13g2_buf_8 beside it that takes all its loads,
+# so that it drives a few femtofarads and the buffer drives the wire.
+proc isolate_weak_drivers {report} {
+    global eco_weak_driver_delay
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0 -digits 3 > $report
+    set done {}
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {![regexp {^\s+([0-9.]+)\s+[-0-9.]+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)\s*$} $line -> delay inst_name pin master]} continue
+        if {$delay < $eco_weak_driver_delay || [string match *buf* $master] || [string match *dlygate* $master]} continue
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} {
+            error "weak-driver report $report: no instance $inst_name"
+        }
+        if {[[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || "$inst_name/$pin" in $done || [$net getSigType] in {CLOCK RESET}} continue
+        lappend done "$inst_name/$pin"
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [$inst getLocation] x y
+        }
+        puts [format "weak driver %s/%s (%s, %.3f ns): buffered beside it" $inst_name $pin $master $delay]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins [iterm_name $iterm]]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name weak_buf -net_name weak_net
+    }
+    close $in
+    return [llength $done]
+}
+
 proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -349,6 +393,7 @@ for {set round 1} {$round <= $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || 
         repair_slew_of $slew_nets
     }
     if {$setup_wns < 0} {
+        puts "eco round $round: [isolate_weak_drivers $reports/eco_${round}_weak_drivers.txt] weak drivers buffered"
         repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap"
     }
     if {$hold_wns < 0} {
