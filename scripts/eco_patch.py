@@ -567,7 +567,14 @@ class Patch:
         return abs(place[0] - anchor[0]) + abs(place[1] - anchor[1])
 
     def candidates(self, value):
-        return [net for net in self.same(value) if self.room(net) > 0]
+        return [net for net in self.same(value) if self.room(net) > 0 and not self.is_spare(net)]
+
+    def is_spare(self, net):
+        # The spare cells' nets (their ties among them) are held with dont_touch in the
+        # layout and kept for the spares: in route-29's base the patch took a spare
+        # register's tie-high net for a new register's reset (ODB-0373 at connection).
+        driver = self.layout.driver.get(net)
+        return net.startswith("spare_") or (driver is not None and driver[0].startswith("spare_"))
 
     def same(self, value):
         # Logic that is constant in simulation is often a rare term such as a
