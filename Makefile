@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -exit
 LOAD := flow/load.tcl flow/settings.tcl flow/layer_rc.tcl
 SDC := constraints/btu_func.sdc constraints/btu_shift.sdc constraints/btu_interfaces.sdc
 
-.PHONY: synth floorplan pdn global-place place cts global-route route eco final gds image power-estimate flow-ci check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn global-place place cts global-route route antenna eco final gds image power-estimate flow-ci check-floorplan check-floorplan-bad
 .PHONY: FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -33,6 +33,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_route.odb
+antenna: $(BUILD)/5_3_antenna.odb
 eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
@@ -99,8 +100,14 @@ $(BUILD)/route.digest: $(BUILD)/5_1_global_route.odb $(LOAD) $(SDC) flow/detail_
 $(BUILD)/5_route.odb: $(BUILD)/route.digest
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
 
-$(BUILD)/eco.digest: $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/eco.tcl flow/extract.tcl flow/route_over_macros.tcl flow/timing_summary.tcl FORCE
-	$(call digest,eco ROUTE_PASSES=$(ROUTE_PASSES) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) ANTENNA_DIODE_ROUNDS=$(ANTENNA_DIODE_ROUNDS) ECO_ROUNDS=$(ECO_ROUNDS))
+$(BUILD)/antenna.digest: $(BUILD)/5_route.odb $(LOAD) $(SDC) flow/antenna.tcl flow/routed.tcl flow/extract.tcl flow/route_over_macros.tcl flow/timing_summary.tcl FORCE
+	$(call digest,antenna ROUTE_PASSES=$(ROUTE_PASSES) ANTENNA_DIODE_ROUNDS=$(ANTENNA_DIODE_ROUNDS))
+
+$(BUILD)/5_3_antenna.odb: $(BUILD)/antenna.digest
+	$(OPENROAD) flow/antenna.tcl 2>&1 | tee $(LOGS)/5_3_antenna.log
+
+$(BUILD)/eco.digest: $(BUILD)/5_3_antenna.odb $(LOAD) $(SDC) flow/eco.tcl flow/routed.tcl flow/extract.tcl flow/route_over_macros.tcl flow/timing_summary.tcl FORCE
+	$(call digest,eco ROUTE_PASSES=$(ROUTE_PASSES) ANTENNA_DIODE_ROUNDS=$(ANTENNA_DIODE_ROUNDS) ECO_ROUNDS=$(ECO_ROUNDS))
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.digest
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
