@@ -4,8 +4,10 @@ source flow/routed.tcl
 read_antenna_pins $build/5_3_antenna_pins.txt
 
 # Timing rounds on the routed block
-# A round runs only on a setup or hold miss of the extracted block. Setup is
-# repaired by resizing and pin swaps alone: the rounds of runs route-12e,
+# A round runs only on a setup or hold miss, or a slew or capacitance
+# fault, of the extracted block. Setup is repaired by resizing alone, timed
+# on the extracted wires (size_on_routed_parasitics below), after the weak
+# drivers of failing paths get a buffer: the rounds of runs route-12e,
 # route-12x and route-14e also buffered and repaired slew across the block,
 # rerouted 250 nets or more and ended with router faults or worse setup.
 # In run route-17 three endpoints behind the packer's grant-to-mark chain
@@ -20,14 +22,13 @@ set eco_weak_driver_delay 1.0
 
 # Timing ECO on the routed block
 # The last setup, hold, slew and capacitance misses that extraction shows on
-# the routed block are repaired on the extracted parasitics: the resizer reads
-# the SPEF of each net that it leaves alone and a placement estimate for each
-# net that it edits. The nets that the repair touched lose their wires and the
-# detailed router routes them again; the other nets keep their wires.
-# Extraction runs in a session of its own (flow/extract.tcl), since in this
+# the routed block are repaired with the extracted parasitics read. Sizing
+# keeps every net's extracted wire; hold repair and the buffers of weak
+# drivers and of nets over a limit are timed on a placement estimate of the
+# nets that they make. The nets that the repair touched lose their wires and
+# the detailed router routes them again; the other nets keep their wires.
 
-# nets of the macro inputs over their slew limit, and nets of any pin over
-# its capacitance limit
+# nets of any pin over its slew or capacitance limit
 # In run route-17 the read enable of frame buffer 1 (B_MEN, 0.647 ns against
 # 0.595 ns) also reached an or2 of the frame output 400 um away. In run
 # route-22 three register outputs stayed over the library's 300 fF (the
@@ -56,12 +57,16 @@ proc violator_nets {report check macros_only} {
     close $in
     return $nets
 }
-proc macro_slew_nets {report} {
-    return [violator_nets $report -max_slew 1]
+# Every pin over its slew limit counts, a cell's as well as a macro's: in
+# run route-30 a detoured reroute left the data pin of a prefetch register
+# at 3.03 ns against the library's 2.51 ns, which the rounds did not look
+# for and sign-off failed on.
+proc slew_nets {report} {
+    return [violator_nets $report -max_slew 0]
 }
 proc electrical_nets {stage} {
     global reports
-    set nets [macro_slew_nets $reports/${stage}_macro_slew.txt]
+    set nets [slew_nets $reports/${stage}_slew.txt]
     foreach net [violator_nets $reports/${stage}_capacitance.txt -max_capacitance 0] {
         if {$net ni $nets} {
             lappend nets $net
@@ -170,11 +175,231 @@ proc repair_slew_of {nets} {
     puts "nets over a limit: [llength $nets], [expr {[llength $nets] - $buffered}] repaired by the resizer, $buffered buffered beside their driver"
 }
 
+# Setup repair on the routed parasitics
+# The resizer times each net that it edits on a placement estimate, which
+# on the long nets of the congested prefetch and packer area reads far
+# under the routed wire: in run route-30 its first round read -0.330 ns
+# as +0.203 ns after one resize and one pin swap, and extraction gave
+# -0.028 ns; its second read +0.286 ns and extraction gave -0.280 ns. Here
+# a gate on the worst failing paths is only resized to a larger cell of
+# its own family, which keeps its pins and its nets, so that the extracted
+# parasitics of every net stay valid (replace_cell keeps them) and each
+# move is timed on the routed wires. A move is kept when it raises the
+# worst setup slack (or, at equal worst slack, the total), does not take
+# hold below zero or below its value before, and adds no slew or
+# capacitance fault; the moves stop at the margin or when none helps.
+set eco_size_moves 60
+set eco_size_paths 3
+proc size_families {} {
+    global repair_dont_use repeater_dont_use
+    set families {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {![regexp {^(sg13g2_[a-z0-9_]+?)_([0-9]+)$} $name -> family drive]} continue
+            if {$name in $repair_dont_use || $name in $repeater_dont_use} continue
+            if {[regexp {dlygate|antenna|fill|decap|tie|lgcp|sighold|sdf|dfr|dll|dlh|ebuf|einv} $name]} continue
+            dict lappend families $family [list $drive $name]
+        }
+    }
+    dict for {family sizes} $families {
+        dict set families $family [lsort -integer -index 0 $sizes]
+    }
+    return $families
+}
+# larger cells of an instance's own family, smallest first
+proc larger_masters {families master} {
+    if {![regexp {^(sg13g2_[a-z0-9_]+?)_([0-9]+)$} $master -> family drive] || ![dict exists $families $family]} {
+        return {}
+    }
+    set found {}
+    foreach size [dict get $families $family] {
+        if {[lindex $size 0] > $drive} {
+            lappend found [lindex $size 1]
+        }
+    }
+    return $found
+}
+# gates that drive the data part of a path (the path's pins run from its
+# endpoint back to its startpoint and on through the launching clock)
+proc path_gates {path_end} {
+    set block [ord::get_db_block]
+    set gates {}
+    set first 1
+    foreach pin [[$path_end path] pins] {
+        if {$first} {
+            set first 0
+            continue
+        }
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [get_cells -quiet -of_objects $pin]
+        if {$inst eq ""} break
+        set name [get_full_name $inst]
+        set db_inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$db_inst eq "NULL"} {
+            error "path pin [get_full_name $pin]: no instance $name in the block"
+        }
+        set master [[$db_inst getMaster] getName]
+        # the launching register or macro ends the data part
+        if {[[$db_inst getMaster] isBlock] || [regexp {sdf|dfr|dll|dlh|lgcp} $master]} break
+        if {[$db_inst isDoNotTouch] || [string match spare_* $name]} continue
+        if {[[[$db_inst findITerm [get_property $pin lib_pin_name]] getNet] getSigType] in {CLOCK RESET}} continue
+        lappend gates $name
+    }
+    return $gates
+}
+proc size_on_routed_parasitics {margin report} {
+    global eco_size_moves eco_size_paths
+    set families [size_families]
+    set out [open $report w]
+    set wns [sta::worst_slack -max]
+    set tns [sta::total_negative_slack -max]
+    set hold [sta::worst_slack -min]
+    set faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts $out [format "start: setup %.3f ns, total %.3f ns, hold %.3f ns, %d slew or capacitance faults" $wns $tns $hold $faults]
+    set refused {}
+    set moves 0
+    while {$wns < $margin && $moves < $eco_size_moves} {
+        set gates {}
+        foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_size_paths -endpoint_path_count 1 -slack_max $margin] {
+            foreach gate [path_gates $path_end] {
+                if {$gate ni $gates} {
+                    lappend gates $gate
+                }
+            }
+        }
+        set best {}
+        set best_wns $wns
+        set best_tns $tns
+        foreach gate $gates {
+            set inst [get_cells $gate]
+            set master [get_property $inst ref_name]
+            foreach larger [larger_masters $families $master] {
+                if {"$gate $larger" in $refused} continue
+                replace_cell $inst $larger
+                set new_wns [sta::worst_slack -max]
+                set new_tns [sta::total_negative_slack -max]
+                replace_cell $inst $master
+                if {$new_wns > $best_wns + 1e-4 || ($new_wns > $best_wns - 1e-4 && $new_tns > $best_tns + 1e-4)} {
+                    set best [list $gate $master $larger]
+                    set best_wns $new_wns
+                    set best_tns $new_tns
+                }
+            }
+        }
+        if {$best eq ""} {
+            puts $out "no move among [llength $gates] gates raises the worst or total setup slack"
+            break
+        }
+        lassign $best gate master larger
+        set inst [get_cells $gate]
+        replace_cell $inst $larger
+        set new_hold [sta::worst_slack -min]
+        set new_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+        if {($new_hold < 0 && $new_hold < $hold) || $new_faults > $faults} {
+            replace_cell $inst $master
+            lappend refused "$gate $larger"
+            puts $out [format "refused %s %s -> %s: hold %.3f ns, %d faults" $gate $master $larger $new_hold $new_faults]
+            continue
+        }
+        incr moves
+        set wns $best_wns
+        set tns $best_tns
+        set hold $new_hold
+        set faults $new_faults
+        puts $out [format "%s %s -> %s: setup %.3f ns, total %.3f ns, hold %.3f ns" $gate $master $larger $wns $tns $hold]
+    }
+    puts $out [format "end: %d moves, setup %.3f ns, total %.3f ns, hold %.3f ns, %d faults" $moves $wns $tns $hold $faults]
+    close $out
+    return $moves
+}
+
+# Guides of the nets that a round reroutes
+# A global route of the whole block in a round gave fresh guides to every
+# net; in the congested prefetch area of run route-30 the second round's
+# guides took _02248_ (sg13g2_xnor2_1 to a prefetch pop-pointer register
+# 38 um away) on a 730 um detour and the resized inverter's net _04800_
+# 580 um east, and the detailed router followed them wherever it rerouted:
+# 9 fF became 209 fF (a slew fault at the register, 3.03 ns) and 196 fF
+# became 327 fF (setup -0.280 ns). No global route runs now: every net
+# keeps the guides stored in the block, and a touched net gets guides over
+# the box of its pins, one global-routing cell wider on each side, on every
+# signal layer, with a Metal1 guide on each pin's cell.
+proc guide_nets {nets} {
+    global min_routing_layer max_routing_layer
+    set block [ord::get_db_block]
+    set tech [$block getTech]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set die [$block getDieArea]
+    set layers {}
+    set on 0
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        if {[$layer getName] eq $min_routing_layer} {
+            set on 1
+        }
+        if {$on} {
+            lappend layers $layer
+        }
+        if {[$layer getName] eq $max_routing_layer} break
+    }
+    set metal1 [$tech findLayer Metal1]
+    foreach net $nets {
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        set cells {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            lappend cells [gcell_box $xs $ys $die $x $y $x $y 0]
+        }
+        if {[llength $cells] < 2} continue
+        set x0 [lindex [lsort -integer -index 0 $cells] 0 0]
+        set y0 [lindex [lsort -integer -index 1 $cells] 0 1]
+        set x1 [lindex [lsort -integer -index 2 $cells] end 2]
+        set y1 [lindex [lsort -integer -index 3 $cells] end 3]
+        set span [gcell_box $xs $ys $die $x0 $y0 [expr {$x1 - 1}] [expr {$y1 - 1}] 1]
+        foreach box $cells {
+            set guide [odb::dbGuide_create $net $metal1 [lindex $layers 0] [odb::new_Rect {*}$box] 0]
+            $guide setIsConnectedToTerm 1
+        }
+        for {set i 0} {$i < [llength $layers]} {incr i} {
+            set above [lindex $layers [expr {min($i + 1, [llength $layers] - 1)}]]
+            odb::dbGuide_create $net [lindex $layers $i] $above [odb::new_Rect {*}$span] 0
+        }
+    }
+}
+# the global-routing cells that hold x0..x1, y0..y1, widened by a cells
+proc gcell_box {xs ys die x0 y0 x1 y1 widen} {
+    set box {}
+    foreach {lo hi lines low high} [list $x0 $x1 $xs [$die xMin] [$die xMax] $y0 $y1 $ys [$die yMin] [$die yMax]] {
+        set first 0
+        while {$first + 1 < [llength $lines] && [lindex $lines [expr {$first + 1}]] <= $lo} {
+            incr first
+        }
+        set last $first
+        while {$last + 1 < [llength $lines] && [lindex $lines [expr {$last + 1}]] <= $hi} {
+            incr last
+        }
+        set first [expr {max(0, $first - $widen)}]
+        set last [expr {$last + 1 + $widen}]
+        set from [lindex $lines $first]
+        set to [expr {$last < [llength $lines] ? [lindex $lines $last] : $high}]
+        lappend box [expr {max($low, $from)}] [expr {min($high, $to)}]
+    }
+    return [list [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3]]
+}
+
 read_routed_parasitics $build/5_3_antenna.spef
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
 set slew_nets [electrical_nets eco_before]
-puts [format "routed block before the ECO: setup %.3f ns, hold %.3f ns, %d nets over a macro input's slew limit or a capacitance limit" \
+puts [format "routed block before the ECO: setup %.3f ns, hold %.3f ns, %d nets over a slew or capacitance limit" \
     $setup_wns $hold_wns [llength $slew_nets]]
 
 for {set round 1} {$round <= $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || [llength $slew_nets])} {incr round} {
@@ -190,7 +415,7 @@ for {set round 1} {$round <= $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || 
     }
     if {$setup_wns < 0} {
         puts "eco round $round: [isolate_weak_drivers $reports/eco_${round}_weak_drivers.txt] weak drivers buffered"
-        repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap"
+        puts "eco round $round: [size_on_routed_parasitics $eco_setup_margin $reports/eco_${round}_sizing.txt] cells resized on the routed parasitics"
     }
     if {$hold_wns < 0} {
         repair_timing -hold -hold_margin $eco_hold_margin
@@ -215,7 +440,7 @@ for {set round 1} {$round <= $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || 
 
     # nets whose pins changed or moved lose their detailed wires
     set after [net_shapes]
-    set touched 0
+    set touched {}
     dict for {name pins} $after {
         if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
         set net [$block findNet $name]
@@ -223,11 +448,12 @@ for {set round 1} {$round <= $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || 
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        incr touched
+        lappend touched $net
     }
-    puts "eco round $round: $touched nets touched"
-    # fresh guides for every net; the routed ones keep their wires
-    route_over_macros global_route -allow_congestion
+    puts "eco round $round: [llength $touched] nets touched"
+    # the touched nets get guides over their pins; every other net keeps
+    # its guides and its wires
+    guide_nets $touched
     filler_placement $fill_cells
     global_connect
     detailed_route -output_drc $reports/eco_drc_$round.rpt -drc_report_iter_step 1 \
@@ -242,7 +468,7 @@ for {set round 1} {$round <= $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || 
     set setup_wns [sta::worst_slack -max]
     set hold_wns [sta::worst_slack -min]
     set slew_nets [electrical_nets eco_$round]
-    puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d nets over a macro input's slew limit or a capacitance limit" \
+    puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d nets over a slew or capacitance limit" \
         $round $setup_wns $hold_wns [llength $slew_nets]]
 }
 
