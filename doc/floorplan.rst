@@ -449,30 +449,51 @@ slew stays within it, and the timing repair buffers the critical ones.
 Timing ECO
 ~~~~~~~~~~
 
-The last misses are repaired on the routed block (flow/eco.tcl, the stage
-`make eco`), in one round unless `ECO_ROUNDS` says otherwise, and only when
-the extracted block shows a miss. Each round extracts the block, and the
-resizer works on the extracted parasitics of every net that it leaves alone
-and on a placement estimate of each net that it edits. A round first
-repairs, with every other net and cell held, the nets of SRAM inputs over
-their slew limit and the nets of any pin over its capacitance limit, to a
-margin of 10%: in run route-22 three register outputs (the worst
+The last misses are repaired on the routed block in two stages. The antenna
+stage (flow/antenna.tcl, `make antenna`) puts diodes on the antenna faults
+that the check finds on the routed wires, extracts the block and saves it
+(`5_3_antenna.odb`); the timing ECO (flow/eco.tcl, `make eco`) starts from
+that database, so that a change of its rounds does not repeat the antenna
+repair (1 h 41 min of route-30's eco stage of 2 h 2 min, when both were one
+stage). It runs up to two rounds (`ECO_ROUNDS`), and only while the
+extracted block shows a setup or hold miss or a slew or capacitance fault. A
+round first repairs, with every other net and cell held, the nets of any pin
+over its slew limit (a cell's or an SRAM input's) or over its capacitance
+limit, to a margin of 10%: in run route-22 three register outputs (the worst
 `u_fifo_mot_wr.read_data[18]_reg/Q`, 326 fF against 300 fF) came out over
 the library's limit after the detailed route, although the last electrical
-repair at global route had read them under it. It then repairs setup to
-0.1 ns by resizing and pin swaps alone, and hold to 0.05 ns, on parasitics
-read per corner as sign-off reads them (capacitance times 1.12 at the slow
-corner and 0.88 at the fast one, flow/load.tcl). Unchanged cells are locked while the
-new and resized ones are legalized. The nets whose pins, places or cell
-masters changed lose their wires, and the detailed router routes them
-again; the other nets keep their wires as a start. Antenna diodes go in
-at global route (flow/route.tcl), before any detailed wire exists; antennas
-that the check still finds on the routed wires get their diodes at the
-start of the round. An antenna round of its own after the first detailed
-route left 20,076 router faults after its first pass, where the route had
-ended at 3 (run route-8; cause not read), so such rounds are off by default
-(`ANTENNA_ROUNDS`). The tree stage splits far clock leaves on placement
-estimates already, so the round splits only those that extraction shows.
+repair at global route had read them under it. A gate on a failing setup
+path whose own delay reaches 1.0 ns gets a `sg13g2_buf_8` beside it that
+takes all its loads. Setup is then repaired to 0.1 ns by resizing alone: a
+gate of the worst failing paths takes a larger cell of its own family, which
+keeps its pins and its nets, so that every net keeps its extracted wire and
+each move is timed on the routed parasitics; a move is kept when it raises
+the worst setup slack (or the total at equal worst slack), keeps hold at
+zero or above and adds no slew or capacitance fault. The resizer's own setup
+repair, used up to route-30, times each net that it edits on a placement
+estimate: in route-30 it read its first round (-0.330 ns) as +0.203 ns,
+where extraction gave -0.028 ns. Hold is repaired to 0.05 ns by the resizer.
+Parasitics are read per corner as sign-off reads them (capacitance times
+1.12 at the slow corner and 0.88 at the fast one, flow/load.tcl). Unchanged
+cells are locked while the new and resized ones are legalized. The nets
+whose pins, places or cell masters changed lose their wires, and the
+detailed router routes them again; the other nets keep their wires as a
+start. No global route runs in a round: each rerouted net gets guides over
+the box of its pins, one global-routing cell wider on each side, on every
+signal layer, and every other net keeps the guides stored in the block. A
+global route of the whole block in route-30's second round gave fresh guides
+to every net; the detailed router followed them wherever it rerouted, and
+took `_02248_` (an xnor to a prefetch pop-pointer register 38 um away) on a
+730 um detour (9 fF to 209 fF, a slew fault of 3.03 ns at the register) and
+the resized inverter's net `_04800_` 580 um east (196 fF to 327 fF, setup
+-0.280 ns). Antenna diodes go in at global route (flow/route.tcl), before
+any detailed wire exists; antennas that the check still finds on the routed
+wires get their diodes in the antenna stage, and again after each round's
+reroute. An antenna round of its own after the first detailed route left
+20,076 router faults after its first pass, where the route had ended at 3
+(run route-8; cause not read), so such rounds are off by default
+(`ANTENNA_ROUNDS`). The rounds do not split clock
+leaves; the tree stage splits far ones on placement estimates.
 
 Extraction runs in a session of its own (flow/extract.tcl): in the session
 that goes on to write the database, it drops the detailed router's
