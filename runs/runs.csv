@@ -57,3 +57,4 @@ eco-8,2026-12-28,c3d2242,2,functional ECO and sign-off,0.169,0.000,n/a,n/a,0.059
 route-28,2026-12-28,f3b6076,2,final and sign-off,0.268,0.000,0.826,9.957,0.059,0,0,1015229,47264,"release 1.1: make signoff THREADS=8 from an empty build in a clean clone, uninterrupted, 3 h 24 min, exit 0; base layout equals route-27's; 54.347 mW, port skew 0.277; SIGNOFF PASS for btu (28 checks) and every own check; runs/route-28.rst"
 route-28-eco,2026-12-28,f3b6076,2,functional ECO and sign-off,0.169,0.000,n/a,n/a,0.059,0,0,1017164,47369,"ECO lane of route-28: one net over the kit's capacitance limit buffered; round 1 handed on; 105 added 3 resized 190 nets rerouted (as eco-8); SIGNOFF PASS for btu_eco (29 checks); ECO own checks, views and check-views pass; runs/route-28.rst"
 route-29,2026-12-30,f25149c,2,final and sign-off,0.007,0.000,0.529,10.034,0.070,0,0,1033700,48781,"make gds THREADS=8 in a clean clone of f25149c (RTL repairs, spare cells, prefetch count rule), 4 h 31 min; detailed route 24 passes, 1 short left and cleared by the eco stage; lanes of make signoff at 2e26a1b: SIGNOFF FAIL for btu (electrical: _45039_/Y 303.5 fF over 300), check-floorplan fails on one prefetch cell, functional ECO stopped on spare registers (fixed in 5cad4d1, not rerun); 55.133 mW, spares 1,435 cells 18,449 um2 0.383 mW; runs/route-29.rst"
+route-30,2026-12-30,beefbfc+973820b,2,final (sign-off stopped),-0.280,-0.370,0.286,10.033,0.012,n/a,n/a,n/a,n/a,"make signoff THREADS=8 in a clean clone of beefbfc (prefetch strip blockage), clone at 973820b from the detailed route on (eco stage of 973820b); floorplan check passes; eco round 1 -0.028, round 2 -0.280 (resizer estimate and a whole-block global route that detoured _02248_ to 209 fF, slew 3.03 ns); lanes stopped by the session end, no verdict; runs/route-30.rst"
