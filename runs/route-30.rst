@@ -109,4 +109,6 @@ bad case: clock tree, spares, scan shift (8 chains, 9,909 flops), TopMetal2
 spacing, floorplan, port B controls, four-state reset simulation, ECO
 lockstep; the distance, latency and enable-fall benches had run their
 good cases with every line PASS (73, 1 and 1) and their bad cases. The crossing-reset check had not finished. The functional ECO
-lane had not reached its layout.
+lane had written its patch on this base (85 new cells, its proofs of the
+unchanged and reused points complete, spare nets left alone as commit
+973820b makes them) and placed it, and was in its detailed route.
