@@ -26,7 +26,7 @@ CLASSES = [
     ("hold buffers", lambda name, master: re.match(r"hold\d", name) is not None),
     ("port buffers", lambda name, master: re.match(r"(input|output)\d", name) is not None),
     ("wire repeaters", lambda name, master: re.match(r"wire\d", name) is not None),
-    ("repair", lambda name, master: re.match(r"(fanout|rebuffer|load_slew|load|split|buffer|max_cap)\d|clone_|routed_antenna_buffer_", name) is not None),
+    ("repair", lambda name, master: re.match(r"(fanout|rebuffer|load_slew|load|split|buffer|max_cap|weak_buf|limit_buf)\d|clone_|routed_antenna_buffer_", name) is not None),
     ("flops", lambda name, master: re.match(r"sg13g2_(s?dfr|sdfbb|dll|dlh)", master) is not None
      and (name.startswith("_") or name.startswith("u_") or name.startswith("\\"))),
     ("clock gates", lambda name, master: "lgcp" in master and (name.startswith("u_") or name.startswith("\\"))),
