@@ -321,78 +321,20 @@ proc size_on_routed_parasitics {margin report} {
 # 38 um away) on a 730 um detour and the resized inverter's net _04800_
 # 580 um east, and the detailed router followed them wherever it rerouted:
 # 9 fF became 209 fF (a slew fault at the register, 3.03 ns) and 196 fF
-# became 327 fF (setup -0.280 ns). No global route runs now: every net
-# keeps the guides stored in the block, and a touched net gets guides over
-# the box of its pins, one global-routing cell wider on each side, on every
-# signal layer, with a Metal1 guide on each pin's cell.
-proc guide_nets {nets} {
-    global min_routing_layer max_routing_layer
-    set block [ord::get_db_block]
-    set tech [$block getTech]
-    set grid [$block getGCellGrid]
-    set xs [$grid getGridX]
-    set ys [$grid getGridY]
-    set die [$block getDieArea]
-    set layers {}
-    set on 0
-    foreach layer [$tech getLayers] {
-        if {[$layer getType] ne "ROUTING"} continue
-        if {[$layer getName] eq $min_routing_layer} {
-            set on 1
-        }
-        if {$on} {
-            lappend layers $layer
-        }
-        if {[$layer getName] eq $max_routing_layer} break
+# became 327 fF (setup -0.280 ns). A round now routes globally only the
+# nets that it edits (incremental global route, as the antenna rounds do),
+# and every other net keeps its guides. Guides drawn over the box of a
+# touched net's pins instead (run route-30e) let the router cross the
+# frame buffers' SRAMs on Metal4 and Metal5: read_data[184] and
+# ethertype[12] ended with 73 shorts to the supply nets.
+proc router_faults {report} {
+    if {![file exists $report]} {
+        error "router report $report is missing"
     }
-    set metal1 [$tech findLayer Metal1]
-    foreach net $nets {
-        foreach guide [$net getGuides] {
-            odb::dbGuide_destroy $guide
-        }
-        set cells {}
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} {
-                lassign [[$iterm getInst] getLocation] x y
-            }
-            lappend cells [gcell_box $xs $ys $die $x $y $x $y 0]
-        }
-        if {[llength $cells] < 2} continue
-        set x0 [lindex [lsort -integer -index 0 $cells] 0 0]
-        set y0 [lindex [lsort -integer -index 1 $cells] 0 1]
-        set x1 [lindex [lsort -integer -index 2 $cells] end 2]
-        set y1 [lindex [lsort -integer -index 3 $cells] end 3]
-        set span [gcell_box $xs $ys $die $x0 $y0 [expr {$x1 - 1}] [expr {$y1 - 1}] 1]
-        foreach box $cells {
-            set guide [odb::dbGuide_create $net $metal1 [lindex $layers 0] [odb::new_Rect {*}$box] 0]
-            $guide setIsConnectedToTerm 1
-        }
-        for {set i 0} {$i < [llength $layers]} {incr i} {
-            set above [lindex $layers [expr {min($i + 1, [llength $layers] - 1)}]]
-            odb::dbGuide_create $net [lindex $layers $i] $above [odb::new_Rect {*}$span] 0
-        }
-    }
-}
-# the global-routing cells that hold x0..x1, y0..y1, widened by a cells
-proc gcell_box {xs ys die x0 y0 x1 y1 widen} {
-    set box {}
-    foreach {lo hi lines low high} [list $x0 $x1 $xs [$die xMin] [$die xMax] $y0 $y1 $ys [$die yMin] [$die yMax]] {
-        set first 0
-        while {$first + 1 < [llength $lines] && [lindex $lines [expr {$first + 1}]] <= $lo} {
-            incr first
-        }
-        set last $first
-        while {$last + 1 < [llength $lines] && [lindex $lines [expr {$last + 1}]] <= $hi} {
-            incr last
-        }
-        set first [expr {max(0, $first - $widen)}]
-        set last [expr {$last + 1 + $widen}]
-        set from [lindex $lines $first]
-        set to [expr {$last < [llength $lines] ? [lindex $lines $last] : $high}]
-        lappend box [expr {max($low, $from)}] [expr {min($high, $to)}]
-    }
-    return [list [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3]]
+    set in [open $report]
+    set count [regexp -all -line {^violation type:} [read $in]]
+    close $in
+    return $count
 }
 
 read_routed_parasitics $build/5_3_antenna.spef
@@ -405,6 +347,7 @@ puts [format "routed block before the ECO: setup %.3f ns, hold %.3f ns, %d nets 
 for {set round 1} {$round <= $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || [llength $slew_nets])} {incr round} {
     set before [net_shapes]
     remove_fillers
+    route_over_macros global_route -start_incremental
     set masters {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -451,13 +394,15 @@ for {set round 1} {$round <= $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || 
         lappend touched $net
     }
     puts "eco round $round: [llength $touched] nets touched"
-    # the touched nets get guides over their pins; every other net keeps
-    # its guides and its wires
-    guide_nets $touched
+    # the touched nets get guides of their own; every other net keeps its
+    # guides and its wires
+    global_connect
+    route_over_macros global_route -end_incremental -allow_congestion
     filler_placement $fill_cells
     global_connect
     detailed_route -output_drc $reports/eco_drc_$round.rpt -drc_report_iter_step 1 \
         -droute_end_iter $route_passes -verbose 1
+    puts "eco round $round: [router_faults $reports/eco_drc_$round.rpt] router faults after the detailed route"
     if {$antenna_diode_rounds > 0} {
         puts "routed antenna diodes after round $round: [repair_routed_antennas $antenna_diode_rounds eco_${round}_antenna]"
     }
