@@ -387,10 +387,11 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
                      # and the run records' report scripts on planted cases
                      # (about 25 minutes on 8 threads)
     make gds         # synthesis to the streamed layout (build/btu/); the
-                     # eco stage puts diodes on routed antenna faults and
-                     # runs up to two timing rounds while a slack misses or
-                     # a net is over a capacitance limit (ECO_ROUNDS=0
-                     # turns them off)
+                     # antenna stage (make antenna) puts diodes on routed
+                     # antenna faults, and the eco stage (make eco) runs up
+                     # to two timing rounds from its database while a slack
+                     # misses or a net is over a slew or capacitance limit
+                     # (ECO_ROUNDS=0 turns them off)
     make signoff     # both revisions' layouts, the signoff command on each,
                      # every own check and the views, each run whatever the
                      # others gave, in three lanes once the base layout
