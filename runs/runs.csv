@@ -58,3 +58,5 @@ route-28,2026-12-28,f3b6076,2,final and sign-off,0.268,0.000,0.826,9.957,0.059,0
 route-28-eco,2026-12-28,f3b6076,2,functional ECO and sign-off,0.169,0.000,n/a,n/a,0.059,0,0,1017164,47369,"ECO lane of route-28: one net over the kit's capacitance limit buffered; round 1 handed on; 105 added 3 resized 190 nets rerouted (as eco-8); SIGNOFF PASS for btu_eco (29 checks); ECO own checks, views and check-views pass; runs/route-28.rst"
 route-29,2026-12-30,f25149c,2,final and sign-off,0.007,0.000,0.529,10.034,0.070,0,0,1033700,48781,"make gds THREADS=8 in a clean clone of f25149c (RTL repairs, spare cells, prefetch count rule), 4 h 31 min; detailed route 24 passes, 1 short left and cleared by the eco stage; lanes of make signoff at 2e26a1b: SIGNOFF FAIL for btu (electrical: _45039_/Y 303.5 fF over 300), check-floorplan fails on one prefetch cell, functional ECO stopped on spare registers (fixed in 5cad4d1, not rerun); 55.133 mW, spares 1,435 cells 18,449 um2 0.383 mW; runs/route-29.rst"
 route-30,2026-12-30,beefbfc+973820b,2,final (sign-off stopped),-0.280,-0.370,0.286,10.033,0.012,n/a,n/a,n/a,n/a,"make signoff THREADS=8 in a clean clone of beefbfc (prefetch strip blockage), clone at 973820b from the detailed route on (eco stage of 973820b); floorplan check passes; eco round 1 -0.028, round 2 -0.280 (resizer estimate and a whole-block global route that detoured _02248_ to 209 fF, slew 3.03 ns); lanes stopped by the session end, no verdict; runs/route-30.rst"
+route-30f,2026-12-30,d05e17d,2,eco stage and sign-off,0.221,0.000,0.280,10.033,0.015,0,0,1036639,48985,"make signoff THREADS=8 in route-30's clone at d05e17d: eco stage (sizing on extracted wires, incremental global route of touched nets) on route-30e's antenna database, route-30 base stages; 0 router faults; SIGNOFF PASS for btu (28 checks), every own check passes; 55.242 mW, port skew 0.467 (spare register); runs/route-30f.rst"
+route-30e,2026-12-30,28fbb4d,2,antenna and eco stages and sign-off,0.349,0.000,0.247,10.033,0.015,n/a,141,1036600,n/a,"make antenna then make signoff THREADS=8 in route-30's clone at 28fbb4d: antenna stage of its own, sizing on extracted wires, box guides for rerouted nets; 141 router faults (shorts to supply nets over the frame buffers); SIGNOFF FAIL for btu (routing, drc, lvs), setup +0.191 at sign-off; runs/route-30e.rst"
