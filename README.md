@@ -43,14 +43,17 @@ the lock and the record among them) and for `btu_eco` (31 passed).
 signoff/pending is empty. Figures in this section come from route-28
 unless they name another run; runs/route-28.rst gives every `signoff`
 figure against release 1.0 and the cells, area and power by class.
-**The head of main is not signed off.** Commits after f3b6076 repair
+**At the head, `btu` is signed off on the layout of run route-30f
+(SIGNOFF PASS, 28 checks); `btu_eco`'s layout on it was still in its
+lanes when this was written.** Commits after f3b6076 repair
 three RTL defects (commit f25149c; specification, "RTL freeze"), add spare
 cells to the base layout and a placement rule for the prefetch buffers'
-pending-word counts (commits 0e10854 to ad7d762; floorplan chapter, "Spare
+pending-word counts (commits 0e10854 to beefbfc; floorplan chapter, "Spare
 cells"), correct the bench's time-record window after a channel closure
 (commit e350590), settle ten passages of the interface chapter and the
-specification, and add the bench's cases and the crossing-reset bench that
-fail on the RTL before the repair (verification plan). The repairs:
+specification, add the bench's cases and the crossing-reset bench that
+fail on the RTL before the repair (verification plan), and rework the
+repair of the routed block (floorplan chapter, "Timing ECO"). The repairs:
 
 - Quiet flags after a core reset. The outstanding counts behind the quiet
   flag are cleared only by the block reset (`rst_core_n` and `rst_reg_n`
@@ -65,37 +68,34 @@ fail on the RTL before the repair (verification plan). The repairs:
   behind a full FIFO keeps its state when the channel's enable changes, so
   its event no longer gets a second one.
 
-Run route-29 laid out this RTL with the spare cells (`make gds
-THREADS=8` in a clean clone of commit f25149c, 4 h 31 min; then the lanes of
-`make signoff` at commit 2e26a1b on that build, whose stage inputs are the
-same; runs/route-29.rst). **It is not signed off.** `signoff` of `btu` gave
-SIGNOFF FAIL with 27 checks passed and one failed: electrical, one register
-output (`_45039_/Y`) at 303.5 fF over the limit of 300 fF, which the eco
-stage's single timing round had left at the limit by its own extraction.
-Setup is +0.007 ns at the slow corner (packer grant to mark), hold +0.070
-ns, 55.133 mW, 1,033,700 um2, port skew 0.232 ns, clock-pin slew 83.8 ps,
-IR drop 0.178%; the bench with its new cases, gatesim, mutants, coverage,
-equivalence, crossings, DRC, LVS and antennas passed. The spares cost 1,435
-cells, 18,449 um2 (1.8%) and 0.38 mW, about 0.8 mW with the clock tree
-that reaches their registers. Every own check passed but the floorplan
-check, which found one of 1,596 prefetch cells outside the prefetch area.
-The functional ECO stopped before its patch because the patch script
-compared the spare registers with the base netlist; commits 5cad4d1 (spare
-registers left out of the comparison, patch derived on route-29's listing)
-and deccf70 (a second eco timing round while a net stays over a limit)
-answer the two failures but have not run in a layout, so `btu_eco` has no
-figures at the head. The detailed route took 24 passes and 3 hours, its
-last faults among the prefetch count blocks.
+The layout of route-30f was built in three steps in one clone and build
+folder, each stage rerun only where its inputs' content changed (the
+stage digests): run route-30, `make signoff THREADS=8` from an empty
+build folder in a clean clone of commit beefbfc, built every stage up to
+the detailed route (their inputs are the head's); run route-30e, at
+commit 28fbb4d, built the antenna stage (its inputs are the head's); run
+route-30f, at commit d05e17d, built the eco stage, the final stage and the
+stream, and ran the three lanes of `make signoff`. **No uninterrupted
+`make signoff` from an empty build at the head has run**; at a fixed
+thread count of 8 it would repeat these stages, which is expected from
+the flow's repeatability but was not tried. `btu` at route-30f: setup
++0.221 ns at the slow corner (the packer's grant-to-mark loop), hold
++0.015 ns, 55.242 mW, 1,036,639 um2, 48,985 placed cells, port skew
+0.467 ns (set by a spare register on a port branch), clock-pin slew
+82.9 ps, IR drop 0.179%, 0 DRC markers, LVS clean; every own check and
+bad case passed (runs/route-30f.rst, with its layout picture). Route-29 and route-30 failed
+`signoff` on one capacitance fault, and on a setup miss (-0.280 ns) and a
+slew fault that the eco stage's second round made; route-30e on 141
+router faults of its reroutes (runs/route-29.rst, runs/route-30.rst,
+runs/route-30e.rst).
 
-The CI dry run (`bash .ci/run`, empty HOME, clean clone)
-passed on commit 47949ba in 1,307 s with a layout run beside it: bench 12
-of 12 runs, mutants 26 of 30 (20 of 20 in control, the four survivors
-listed below), coverage 99.751% of lines (800 of 802) and 99.738% of
-branches (381 of 382), and every own check of `make test`, the crossing-reset
-bench and its bad case among them. A second dry run passed on commit
-182c2cc, which adds the records, the ECO patch script's fix, the eco
-stage's round count and the class script's fix, in 892 s with the same
-figures; the commits after it change the documentation only.
+The CI dry run (`bash .ci/run`, empty HOME, clean clone) passed on
+commit 8302e2b in 932 s with the antenna stage of route-30e running
+beside it: bench 12 of 12 runs, mutants 26 of 30 (20 of 20 in control,
+the four survivors listed below), coverage 99.751% of lines and 99.738%
+of branches, and every own check of `make test`. A second dry run passed
+on commit cfda3a5, which adds the eco stage's incremental global routes
+and the run records, in 980 s with the same figures.
 
 Release 1.1 keeps release 1.0's RTL, outline (2196.00 x 1689.66 um), pins,
 constraints, limits and repair margins, and spends less power and area:
@@ -162,21 +162,21 @@ on.
 `make views` writes the hand-off views of both revisions (below); route-28
 built and checked them.
 
-| target | specification | measured (route-28, `btu`) | source |
+| target | specification | measured (route-30f, `btu`) | source |
 | --- | --- | --- | --- |
 | packer throughput, workload run | at least 0.99 frame words per `clk_core` cycle | 0.9979 | bench `workload` |
-| size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 35,498 cells after synthesis at `HIST_DEPTH` 2, the smallest setting; 47,264 placed cells, fill aside (by class in the specification) | `signoff`; scripts/cell_classes.py |
-| `clk_core` 115 MHz, `clk_mac` 125 MHz, `clk_reg` 50 MHz | WNS 0 after routing | `clk_core` setup +0.268 ns at the slow corner (+2.313 typical, +3.166 fast); `clk_mac` and `clk_reg` met; shift +9.552 ns | `signoff` |
-| hold, 50 ps | no violation | +0.059 ns at the fast corner, +0.095 typical, +0.143 slow; shift +0.059 ns | `signoff` |
-| power, cell area | no limit; release 1.1 spends less than release 1.0 (61.457 mW, 1,088,872 um2) | 54.347 mW on the workload run (clock 14.494 mW); 1,015,229 um2 | `signoff` |
-| utilization at the floorplan | 56%, 1.3 to 1 | 55.7%, 1.300 to 1 | floorplan check |
-| density per floorplan region | at most 55% | 49.1% worst at the floorplan (west `dsp` band); 52.8% worst as placed (register block) | floorplan check |
+| size | about 30,000 cells, `HIST_DEPTH` 2 to 8 | 35,554 cells after synthesis at `HIST_DEPTH` 2, the smallest setting; 48,985 placed cells, fill aside, 1,435 of them spare cells (by class in runs/route-30f.rst) | `signoff`; scripts/cell_classes.py |
+| `clk_core` 115 MHz, `clk_mac` 125 MHz, `clk_reg` 50 MHz | WNS 0 after routing | `clk_core` setup +0.221 ns at the slow corner (+1.999 typical, +2.992 fast); `clk_mac` and `clk_reg` met; shift +9.587 ns | `signoff` |
+| hold, 50 ps | no violation | +0.015 ns at the fast corner, +0.064 typical, +0.087 slow; shift +0.015 ns | `signoff` |
+| power, cell area | no limit; release 1.1 spends less than release 1.0 (61.457 mW, 1,088,872 um2) | 55.242 mW on the workload run (clock 14.992 mW; spare cells 0.382 mW); 1,036,639 um2 | `signoff` |
+| utilization at the floorplan | 56%, 1.3 to 1 | 55.6%, 1.300 to 1 | floorplan check |
+| density per floorplan region | at most 55% | 49.7% worst at the floorplan (west `dsp` band); 55.2% worst as placed (packer) | floorplan check |
 | record latency, uncontended | at most 8 `clk_core` cycles | at most 8 on all six channels, also when an enable falls during a time record | `make check-latency`, `make check-enable-fall` |
 | time record at a distance of 2^31 | as specified | exact on all six channels, and timestamps across 2^32 and 2^48 | `make check-distance` |
-| SRAM clock lead | at least 0.3 ns slow, 0.1 ns fast | 0.597 to 1.542 ns slow, 0.289 to 0.679 ns fast on the routed block | `make check-clock-tree` |
-| clock-pin slew, port skew | 150 ps typical; 0.5 ns | 81.0 ps worst clock-pin slew; port skew 0.277 ns (`clk_core`, slow corner) | `signoff` |
-| routing | no overflow, no DRC | global overflow 0; detailed route clean after 14 passes | `signoff` |
-| static IR drop | 3% per rail | 0.209% worst (54.3 mW on the workload run) | `signoff` |
+| SRAM clock lead | at least 0.3 ns slow, 0.1 ns fast | 0.662 to 1.518 ns slow, 0.268 to 0.623 ns fast on the routed block | `make check-clock-tree` |
+| clock-pin slew, port skew | 150 ps typical; 0.5 ns | 82.9 ps worst clock-pin slew; port skew 0.467 ns (`clk_core`, slow corner, set by a spare register) | `signoff` |
+| routing | no overflow, no DRC | global overflow 0; detailed route ended after 17 passes with 2 faults, which the antenna stage's reroutes cleared; 0 after the eco stage | `signoff` |
+| static IR drop | 3% per rail | 0.179% worst (55.2 mW on the workload run) | `signoff` |
 | DRC, LVS | clean | 0 DRC markers; LVS clean | `signoff` |
 | antennas | clean | no net over the ratio | `signoff` |
 | electrical | no pin over its slew or capacitance limit | none over | `signoff` |
@@ -223,12 +223,28 @@ in 687 s; the commit after 2f3c083 changes this sentence only.
 - The bench cannot see when a settings transfer begins, so "two writes
   before a transfer take effect together" is checked only as per-port order.
 
-- The timing round on the routed block has not improved setup in four
-  attempts: route-12e stalled at 223 to 280 router faults, route-12x ended
-  with 17 faults and -2.012 ns, route-14e with 3 faults and -1.850 ns, and
-  route-17e (resizing and pin swaps only) took -0.852 ns to -1.076 ns, each
-  on nets that it rerouted longer than its estimates. Route-19e and
-  route-20 met timing before it and did not run it.
+- The timing round on the routed block did not improve setup in four
+  attempts (route-12e stalled at 223 to 280 router faults, route-12x ended
+  with 17 faults and -2.012 ns, route-14e with 3 faults and -1.850 ns,
+  route-17e took -0.852 ns to -1.076 ns), nor in route-30, whose second
+  round went from -0.028 ns to -0.280 ns. Since commit 28fbb4d it sizes on
+  the extracted wires, and since d05e17d it routes globally only the nets
+  that it edits; route-30f's one round took -0.330 ns to +0.221 ns with one
+  move. Its setup repair only resizes within a cell family; the buffers
+  that it puts beside weak drivers and beside drivers of nets over a limit,
+  and its hold repair, are still timed on placement estimates of the nets
+  that they make. The stage keeps its last round, whichever round was
+  better, and it reports the router faults of a round without stopping on
+  them (route-30e ended with 141; `signoff` failed it). No bad case plants
+  a weak driver or a worse later round.
+- The second timing repair round at global route can make a clock group
+  worse and is kept: in route-30 it took `clk_mac` from +0.646 ns to
+  -0.772 ns (a `sg13g2_nor3_2` left driving 277 um), which the detailed
+  route and the eco stage then brought to +0.280 ns.
+- In route-30f the port skew of `clk_core` (0.467 ns against 0.5 ns) is
+  set by a spare register, `spare_packer_5_sdfrbpq_1_1`, which `signoff`
+  counts among its 363 port registers; the skew of the design's own port
+  registers was not measured apart.
 - Release 1.0 (route-20): its worst setup path (+0.153 ns,
   `u_packer.marked[13]` to `u_packer.buffer_length_1[3]`) leaves the
   packer's channel round frame buffer 0, and its port skew (0.400 ns) is set
