@@ -94,3 +94,20 @@ Every own check of the checks lane passed with its bad case: floorplan,
 spares, clock tree, scan shift, TopMetal2, latency, distance, four-state
 reset, ECO lockstep, port B controls, enable fall and crossing reset. The
 views of `btu` were written and passed.
+
+Functional ECO lane (`btu_eco`)
+-------------------------------
+
+On this base the patch script wrote 85 new cells; after its antenna rounds
+the layout held 166 added cells and 1 resized. Its rounds, extracted:
+
+======== =================================== ========== =========
+round    cells (added / resized)             setup      hold
+======== =================================== ========== =========
+0        166 / 1                             +0.110 ns  +0.012 ns
+1        170 / 1 (10 nets rerouted)          -0.601 ns  +0.011 ns
+2        171 / 1 (4 nets rerouted)           running    \
+======== =================================== ========== =========
+
+Round 0 had no net over a limit of the kit, and round 1 still ran; the
+stage hands on its best round.

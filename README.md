@@ -44,8 +44,8 @@ signoff/pending is empty. Figures in this section come from route-28
 unless they name another run; runs/route-28.rst gives every `signoff`
 figure against release 1.0 and the cells, area and power by class.
 **At the head, `btu` is signed off on the layout of run route-30f
-(SIGNOFF PASS, 28 checks); `btu_eco`'s layout on it was still in its
-lanes when this was written.** Commits after f3b6076 repair
+(SIGNOFF PASS, 28 checks). `btu_eco` has no verdict at the head: its
+functional ECO on that base had not finished (runs/route-30f.rst).** Commits after f3b6076 repair
 three RTL defects (commit f25149c; specification, "RTL freeze"), add spare
 cells to the base layout and a placement rule for the prefetch buffers'
 pending-word counts (commits 0e10854 to beefbfc; floorplan chapter, "Spare
