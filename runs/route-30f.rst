@@ -109,5 +109,6 @@ round    cells (added / resized)             setup      hold
 2        171 / 1 (4 nets rerouted)           running    \
 ======== =================================== ========== =========
 
-Round 0 had no net over a limit of the kit, and round 1 still ran; the
-stage hands on its best round.
+Round 0 had no net over a limit of the kit; the stage's rounds run
+whatever the slack until one changes nothing, and it hands on its best
+round (no net over a limit first, then the larger setup slack).
