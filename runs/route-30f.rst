@@ -106,9 +106,20 @@ round    cells (added / resized)             setup      hold
 ======== =================================== ========== =========
 0        166 / 1                             +0.110 ns  +0.012 ns
 1        170 / 1 (10 nets rerouted)          -0.601 ns  +0.011 ns
-2        171 / 1 (4 nets rerouted)           running    \
+2        171 / 1 (4 nets rerouted)           -0.008 ns  +0.013 ns
 ======== =================================== ========== =========
 
 Round 0 had no net over a limit of the kit; the stage's rounds run
 whatever the slack until one changes nothing, and it hands on its best
 round (no net over a limit first, then the larger setup slack).
+
+Round 0 was handed on (+0.110 ns, no net over a limit), and the patched
+layout matched the revision. `signoff` of `btu_eco`: **SIGNOFF PASS**, 29
+checks passed (lock, rebuilt, levels, faults and record do not apply);
+frozen: 0 changes of placement, tree, pins, pin order, outline and ports.
+Setup +0.051 ns at the slow corner, hold +0.012 ns, 55.324 mW, 1,040,613
+um2, 49,151 placed cells, port skew 0.491 ns (set by
+`spare_packer_5_sdfrbpq_1_1`), clock-pin slew 81.9 ps, IR drop 0.171%,
+0 DRC markers, LVS clean. The ECO's own checks (eco-layout-bad,
+eco-verify-bad, check-scan-eco and its bad case), the views of both
+revisions and check-views passed. `make signoff` exited 0 after 7,713 s.

@@ -60,3 +60,4 @@ route-29,2026-12-30,f25149c,2,final and sign-off,0.007,0.000,0.529,10.034,0.070,
 route-30,2026-12-30,beefbfc+973820b,2,final (sign-off stopped),-0.280,-0.370,0.286,10.033,0.012,n/a,n/a,n/a,n/a,"make signoff THREADS=8 in a clean clone of beefbfc (prefetch strip blockage), clone at 973820b from the detailed route on (eco stage of 973820b); floorplan check passes; eco round 1 -0.028, round 2 -0.280 (resizer estimate and a whole-block global route that detoured _02248_ to 209 fF, slew 3.03 ns); lanes stopped by the session end, no verdict; runs/route-30.rst"
 route-30f,2026-12-30,d05e17d,2,eco stage and sign-off,0.221,0.000,0.280,10.033,0.015,0,0,1036639,48985,"make signoff THREADS=8 in route-30's clone at d05e17d: eco stage (sizing on extracted wires, incremental global route of touched nets) on route-30e's antenna database, route-30 base stages; 0 router faults; SIGNOFF PASS for btu (28 checks), every own check passes; 55.242 mW, port skew 0.467 (spare register); runs/route-30f.rst"
 route-30e,2026-12-30,28fbb4d,2,antenna and eco stages and sign-off,0.349,0.000,0.247,10.033,0.015,n/a,141,1036600,n/a,"make antenna then make signoff THREADS=8 in route-30's clone at 28fbb4d: antenna stage of its own, sizing on extracted wires, box guides for rerouted nets; 141 router faults (shorts to supply nets over the frame buffers); SIGNOFF FAIL for btu (routing, drc, lvs), setup +0.191 at sign-off; runs/route-30e.rst"
+route-30f-eco,2026-12-30,d05e17d,2,functional ECO and sign-off,0.051,0.000,n/a,n/a,0.012,0,0,1040613,49151,"ECO lane of route-30f: patch 85 cells, 166 added and 1 resized after repair and antenna rounds; round 0 handed on (+0.110 extracted; rounds 1 and 2 read -0.601 and -0.008); SIGNOFF PASS for btu_eco (29 checks), frozen 0 changes; ECO own checks, views and check-views pass; port skew 0.491 (spare register); runs/route-30f.rst"

@@ -44,8 +44,9 @@ signoff/pending is empty. Figures in this section come from route-28
 unless they name another run; runs/route-28.rst gives every `signoff`
 figure against release 1.0 and the cells, area and power by class.
 **At the head, `btu` is signed off on the layout of run route-30f
-(SIGNOFF PASS, 28 checks). `btu_eco` has no verdict at the head: its
-functional ECO on that base had not finished (runs/route-30f.rst).** Commits after f3b6076 repair
+(SIGNOFF PASS, 28 checks), and `btu_eco` on its functional ECO of that
+layout (SIGNOFF PASS, 29 checks); every own check, bad case and view of
+both revisions passed.** Commits after f3b6076 repair
 three RTL defects (commit f25149c; specification, "RTL freeze"), add spare
 cells to the base layout and a placement rule for the prefetch buffers'
 pending-word counts (commits 0e10854 to beefbfc; floorplan chapter, "Spare
@@ -83,7 +84,13 @@ the flow's repeatability but was not tried. `btu` at route-30f: setup
 +0.015 ns, 55.242 mW, 1,036,639 um2, 48,985 placed cells, port skew
 0.467 ns (set by a spare register on a port branch), clock-pin slew
 82.9 ps, IR drop 0.179%, 0 DRC markers, LVS clean; every own check and
-bad case passed (runs/route-30f.rst, with its layout picture). Route-29 and route-30 failed
+bad case passed (runs/route-30f.rst, with its layout picture).
+`btu_eco` at route-30f: 166 cells added and 1 resized (eco/cells.txt,
+written by the run), setup +0.051 ns, hold +0.012 ns, 55.324 mW, port
+skew 0.491 ns (the same spare register). runs/signoff.csv holds
+route-30f's figures of both revisions, as `signoff --record` wrote them.
+No release was made of the head; release 1.1's record is that file at
+f3b6076. Route-29 and route-30 failed
 `signoff` on one capacitance fault, and on a setup miss (-0.280 ns) and a
 slew fault that the eco stage's second round made; route-30e on 141
 router faults of its reroutes (runs/route-29.rst, runs/route-30.rst,
@@ -182,18 +189,18 @@ built and checked them.
 | electrical | no pin over its slew or capacitance limit | none over | `signoff` |
 | mutants, coverage | 85% of 30, 70% of 20 in control; 90% | 86.7% (26 of 30), 100% in control; 99.75% of lines, 99.74% of branches | `signoff` |
 
-| target | specification | measured (route-28, `btu_eco`) | source |
+| target | specification | measured (route-30f, `btu_eco`) | source |
 | --- | --- | --- | --- |
-| ECO size and freeze | at most 200 cells added or moved; everything else frozen | 105 added, 3 resized in place, 0 moved or removed (eco/cells.txt); frozen placement, tree, pins, outline and ports unchanged | ECO script; `signoff` frozen |
-| `clk_core` 115 MHz | WNS 0 after routing | setup +0.169 ns at the slow corner (+2.318 typical, +3.168 fast); shift +9.523 ns | `signoff` |
-| hold | no violation | +0.059 ns at the fast corner; shift +0.059 ns | `signoff` |
-| clock-pin slew, port skew | 150 ps typical; 0.5 ns | 81.1 ps; 0.277 ns | `signoff` |
+| ECO size and freeze | at most 200 cells added or moved; everything else frozen | 166 added (patch 85, then repair and antenna diodes), 1 resized in place, 0 moved or removed (eco/cells.txt); frozen placement, tree, pins, pin order, outline and ports unchanged | ECO script; `signoff` frozen |
+| `clk_core` 115 MHz | WNS 0 after routing | setup +0.051 ns at the slow corner (+1.901 typical, +2.937 fast); shift +9.585 ns | `signoff` |
+| hold | no violation | +0.012 ns at the fast corner; shift +0.012 ns | `signoff` |
+| clock-pin slew, port skew | 150 ps typical; 0.5 ns | 81.9 ps; 0.491 ns (set by a spare register) | `signoff` |
 | equivalence, DRC, LVS, antennas, electrical | proved; clean | ECO netlist proved against the patched RTL; 0 DRC markers; LVS clean; no antenna net; no pin over its limits | `signoff` |
-| static IR drop | 3% per rail | 0.209% worst (54.4 mW) | `signoff` |
-| power, cell area | no limit | 54.388 mW (clock 14.505 mW); 1,017,164 um2 | `signoff` |
+| static IR drop | 3% per rail | 0.171% worst (55.3 mW) | `signoff` |
+| power, cell area | no limit | 55.324 mW (clock 15.011 mW); 1,040,613 um2; 49,151 placed cells | `signoff` |
 | packer throughput, workload run | at least 0.99 | 0.9979 | bench `workload` |
 | mutants, coverage | 85% of 30, 70% of 20 in control; 90% | 86.7%, 100% in control; 99.76% of lines, 99.74% of branches | `signoff` |
-| scan | every chain shifts | 8 chains, 9,840 flops, shift in the gate-level simulation of the final netlist | `make check-scan-eco` |
+| scan | every chain shifts | shift in the gate-level simulation of the final netlist, and its cut-chain bad case fails | `make check-scan-eco` |
 
 The CI dry run (`bash .ci/run` with an empty HOME on a clean clone)
 passed on f3b6076 in 873 s and on 2f3c083, which adds route-28's records,
@@ -243,8 +250,9 @@ in 687 s; the commit after 2f3c083 changes this sentence only.
   route and the eco stage then brought to +0.280 ns.
 - In route-30f the port skew of `clk_core` (0.467 ns against 0.5 ns) is
   set by a spare register, `spare_packer_5_sdfrbpq_1_1`, which `signoff`
-  counts among its 363 port registers; the skew of the design's own port
-  registers was not measured apart.
+  counts among its 363 port registers (0.491 ns in `btu_eco`, 9 ps under
+  the limit); the skew of the design's own port registers was not
+  measured apart.
 - Release 1.0 (route-20): its worst setup path (+0.153 ns,
   `u_packer.marked[13]` to `u_packer.buffer_length_1[3]`) leaves the
   packer's channel round frame buffer 0, and its port skew (0.400 ns) is set
