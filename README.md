@@ -90,10 +90,10 @@ written by the run), setup +0.051 ns, hold +0.012 ns, 55.324 mW, port
 skew 0.491 ns (the same spare register). runs/signoff.csv holds
 route-30f's figures of both revisions, as `signoff --record` wrote them.
 No release was made of the head; release 1.1's record is that file at
-f3b6076. Route-29 and route-30 failed
-`signoff` on one capacitance fault, and on a setup miss (-0.280 ns) and a
-slew fault that the eco stage's second round made; route-30e on 141
-router faults of its reroutes (runs/route-29.rst, runs/route-30.rst,
+f3b6076. Route-29 failed `signoff` on one capacitance fault; the sign-off
+lane of route-30, stopped by the end of a session before its verdict,
+read a setup miss (-0.280 ns) and a slew fault that the eco stage's second
+round had made; route-30e failed on 141 router faults of its reroutes (runs/route-29.rst, runs/route-30.rst,
 runs/route-30e.rst).
 
 The CI dry run (`bash .ci/run`, empty HOME, clean clone) passed on
