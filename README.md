@@ -102,7 +102,10 @@ beside it: bench 12 of 12 runs, mutants 26 of 30 (20 of 20 in control,
 the four survivors listed below), coverage 99.751% of lines and 99.738%
 of branches, and every own check of `make test`. A second dry run passed
 on commit cfda3a5, which adds the eco stage's incremental global routes
-and the run records, in 980 s with the same figures.
+and the run records, in 980 s with the same figures, and a third on
+commit bc6412a, which adds route-30f's `btu_eco` figures, eco/cells.txt
+and runs/signoff.csv, in 834 s; the commits after it change the README
+only.
 
 Release 1.1 keeps release 1.0's RTL, outline (2196.00 x 1689.66 um), pins,
 constraints, limits and repair margins, and spends less power and area:
